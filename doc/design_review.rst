@@ -1,0 +1,140 @@
+Adair-XTC design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and worked concrete cases through it. Each
+finding below has its failing case, its severity, the fix taken into the plan
+(or the reason for none) and the test or run that covers it. Findings R1 to R8
+come from the first review of the plan, and N1 to N3 from a second reading of
+the plan and the requirements.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With 63 cycles of skew, the first subcarrier's FIFO writes its 65th
+       word to the address that the first common read takes, in the same
+       cycle. The macro promises nothing for that case, so the stream can
+       shift by 64 symbols without a flag.
+     - The deskew never reads and writes one SRAM address in a cycle: the
+       last subcarrier's word is taken from its input register, and a FIFO
+       holds at most 63 words in its SRAM. The macro model returns X on a
+       same-address read and write.
+     - bench run ``skew`` (0, 63 and 64 cycles; 64 raises ``OVERFLOW``)
+   * - R2
+     - medium
+     - One subcarrier's start-of-frame falls inside reset and the next
+       one's just after it. A FIFO fills while another waits a whole frame,
+       and overflow is flagged at a skew of only 10.
+     - Before the first alignment a FIFO that fills is emptied and waits for
+       its next start-of-frame without a flag. Overflow needs two failed
+       frames in a row, or an overflow while aligned.
+     - bench run ``frame_reset``
+   * - R3
+     - high
+     - An AXI read of the coefficient store waits behind a load when either
+       reset pulses alone. The next read gets the old read's data, or a short
+       core reset between two AXI edges leaves the bus hung.
+     - Either reset clears an access's state on both sides. The AXI side sees
+       a core reset through a flag that stays set until it has taken it.
+     - bench reset runs (``reset_core``, ``reset_axi``)
+   * - R4
+     - medium
+     - With ``rst_n`` low and ``s_axi_aresetn`` high, the register port
+       accepted accesses and answered SLVERR, while the logic behind it was in
+       reset.
+     - The ready outputs stay low while the core reset flag is set. An access
+       accepted before the flag was seen completes with SLVERR.
+     - bench run ``reset_core`` (an access held through a core reset is
+       accepted at the edge the interface gives)
+   * - R5
+     - medium
+     - Registered copies of ``rst_n`` reach the output register one or two
+       cycles late, so output valid is high while ``rst_n`` is low, and a
+       start-of-frame taken at the last edge of reset is written after it.
+     - The input register takes no symbol while ``rst_n`` is low, from the
+       first edge that samples it. The interface states, from the real reset
+       pipeline, the cycle at which each port stops and starts.
+     - bench reset runs check every port around each reset edge
+   * - R6
+     - medium
+     - After alignment a subcarrier drops symbols. The FIFOs keep pairing
+       words, nothing overflows, and three tiles cancel and adapt on the
+       wrong neighbor symbols until the next reset.
+     - The eight streams' start-of-frame flags are compared as they leave
+       the deskew. A disagreement sets ``MISALIGN`` and restarts alignment.
+     - bench run ``slip``
+   * - R7
+     - high
+     - The plan's pass-through budgets of 420, 830 and 380 ps ignored the
+       flop, the input driver and the uncertainty. Only 363, 774 and 337 ps
+       exist at the slow corner before derate and skew.
+     - Budgets restated. Stages in the channels after tiles 1 and 5, a
+       repeater in every channel, sites derived from extracted delay and
+       handed off.
+     - placed and routed timing of every ``tx_in`` to ``tx_out`` path at SS
+       with OCV; the check of the register sites against the layout
+   * - R8
+     - medium
+     - With one source point per bump at a 50 um pitch, the top alone drops
+       about 2.7% at 1.6 W/mm2, against the plan's 2% share.
+     - The 3% is shared as 0.5% in the tile and 2.5% at the top. Each bump is
+       given to sign-off as the points of the M9 straps under its 16 um pad.
+     - sign-off IR-drop check at both levels with the workload's power
+   * - N1
+     - high
+     - ``s_axi_aclk`` comes from a divider outside the block on its own
+       port. With 40 ps of port skew, a crossing with 5 ps of hold slack fails
+       by 27 ps in silicon, while block and chip timing are both clean.
+     - A limit of 25 ps of skew between the two clock ports, in either
+       direction. The constraints add it to the setup and hold uncertainty of
+       every path between the clocks, and the integration notes hand it to the
+       chip as a limit at the macro's pins.
+     - sign-off timing at both corners with the added uncertainty; the
+       constraints' inter-clock uncertainty
+   * - N2
+     - high
+     - Dealing consecutive symbols two by two across six instances puts the
+       pilots of a subcarrier into only three of them. The other three never
+       see a start-of-frame and never output a symbol.
+     - The interface states the framing that the DSP must provide: each
+       instance's own stream carries a pilot every 32nd symbol and its own
+       start-of-frame. The integration notes repeat it.
+     - a rule for the DSP, outside this block; the bench drives each
+       subcarrier as one instance's stream
+   * - N3
+     - medium
+     - After a slip just past a start-of-frame, only start-of-frame flags are
+       compared, so the slip shows 4,096 cycles later. Meanwhile three tiles
+       subtract the wrong neighbors and all eight adapt on wrong pilots.
+     - The pilot flags are compared lane by lane as well, in every cycle. A
+       disagreement drops output valid from that cycle, so no LMS update uses
+       the pilot, sets ``MISALIGN`` and restarts alignment. Words of the
+       slipped stream that leave before the next pilot are still output.
+     - bench run ``slip``
+
+Changes since the review
+------------------------
+
+Two changes were made to the plan while the interface was written. Both are
+listed here with the cases worked through for them.
+
+* A deskew output register was added between the deskew and the feeders,
+  because the comparison of the eight streams' flags spans the die. The
+  bypass of the last subcarrier's SRAM removes one cycle, so the latency stays
+  at 10 of 14 cycles.
+* ``rst_n`` reaches the core through two register stages. The register port
+  sees a core reset from the raw port, so the ready outputs fall at the first
+  ``s_axi_aclk`` edge after the reset is sampled, while the logic behind the
+  port is reset no earlier than the second ``clk`` edge after it. An access
+  accepted at that ``s_axi_aclk`` edge is answered with SLVERR.

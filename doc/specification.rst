@@ -1,0 +1,259 @@
+Adair-XTC implementation specification
+======================================
+
+Adair-XTC is the digital-subcarrier crosstalk canceller of an 800G coherent
+optical receiver. It aligns the eight dual-polarization subcarrier streams of
+one receiver slice, subtracts from each subcarrier the leakage of its two
+neighbors with coefficients that it adapts by LMS on QPSK pilots, and passes
+the corrected symbols on. It also carries the transmit path's 512-bit bus
+across its footprint in two register stages. The block is a hard macro in
+ASAP7, closed at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C).
+The DSP holds six instances of it.
+
+What is seen at the ports and registers, and the exact arithmetic, are given
+in the interface specification (``doc/interface.rst``). This document gives
+the implementation: levels, clocking, pipeline, memories, floorplan, power,
+scan and the budgets behind them. Integration rules are in
+``doc/integration.rst``, and the review of this plan in
+``doc/design_review.rst``.
+
+Levels
+------
+
+============ ============ ========= ================================== ==================
+level        module       instances contents                           estimated cells
+============ ============ ========= ================================== ==================
+top          ``adair_xtc`` 1        input registers, deskew, feeders,  14,000
+                                    pilot sequencer, coefficient
+                                    store, register port,
+                                    pass-through, ten SRAMs
+tile         ``xtc_tile`` 8         multiply array, subtraction,       26,000 each
+                                    rounding, LMS engine
+============ ============ ========= ================================== ==================
+
+The tile is hardened once and placed eight times. ``LANES`` (2) is defined in
+``xtc_pkg`` and reaches both levels as their parameter default; the top
+instantiates the tile without a parameter override. The cell counts of the
+first synthesis are recorded in ``runs/``, and the choice of ``LANES`` = 2
+rests on them.
+
+Clocks, modes and resets
+------------------------
+
+=============== ========= =========================================================
+clock           period    notes
+=============== ========= =========================================================
+``clk``         941 ps    every datapath register and all ten SRAMs
+``s_axi_aclk``  1,882 ps  ``clk`` divided by two outside the block, rising edges
+                          together with every other ``clk`` edge
+=============== ========= =========================================================
+
+In mode ``func`` both clocks run at their periods with ``scan_en`` held at 0.
+In mode ``shift`` both run at 4 ns in phase with ``scan_en`` held at 1. The two
+clocks are synchronous. Paths between them are single-cycle paths at the
+``clk`` period, closed with the two trees balanced against each other, so no
+synchronizer is used. Because the two clocks enter on separate ports, the
+block allows 25 ps of skew between the ports in either direction. The
+constraints add it to the uncertainty of every path between the two clocks,
+and chip integration must hold the ports to it.
+
+``rst_n`` resets the core through two register stages (one at the top and one
+in each tile), so that the reset net of each stage is a short, timed,
+single-cycle net. ``s_axi_aresetn`` resets only the AXI protocol logic. The
+cycles at which each port stops and starts are in the interface
+specification.
+
+Pipeline and latency
+--------------------
+
+The requirements allow 14 cycles from the last subcarrier's symbol at the
+input pins to its corrected symbol at the output pins. The pipeline uses 10:
+
+=========================== ====== ======================================================
+stage                       cycles notes
+=========================== ====== ======================================================
+input register              1      south strip, under each tile's column
+deskew SRAM write and read  1      the last subcarrier bypasses its SRAM
+deskew output register      1      flags of the eight streams compared here
+feeder register             1      drives the own tile and both neighbors
+tile input register         1      tile's south edge
+multiply                    2      6x6 partial products, then reduction
+sum                         1      eight products per polarization
+round and saturate          1      ties away from zero, 6 bits
+tile output register        1      straight to the north pins
+=========================== ====== ======================================================
+
+The four spare cycles are kept for long paths found in layout. The deskew
+output register was added to the plan's first allocation for the comparison
+of the eight streams' flags, which spans the die, and the bypass of the last
+subcarrier's SRAM takes one cycle out again, so the total stays at 10.
+
+Memories
+--------
+
+=================== ==================== ============== ======= =============================
+instance            macro                size (um)      power   use
+=================== ==================== ============== ======= =============================
+deskew, 8           ``fakeregfile_64x64`` 8.36 x 28.0   3 mW    one FIFO per subcarrier
+pilot table         ``fakeram7_256x32``   8.36 x 42.0   2 mW    one entry per pilot of a frame
+coefficient store   ``fakeram_256x128``  16.72 x 84.0   4 mW    32 sets of eight words
+=================== ==================== ============== ======= =============================
+
+Each macro stands behind a wrapper (``xtc_regfile_64x64``, ``xtc_ram_256x32``,
+``xtc_ram_256x128``) that blocks writes and chip enables while ``scan_en`` is
+high. The project's own models of the macros replace the kit's, which are wrong
+or missing, and return X when the register file reads and writes one address
+in a cycle. The macros' Liberty views are typical only, so they are timed
+with a 10% derate, and every figure that rests on them (the SRAM paths, their
+power) is an estimate. Their pins are on the left edge on M4, and each is
+turned so that its pins face the logic it serves.
+
+Floorplan
+---------
+
+The die is about 3:1, with the tiles in one row::
+
+    north   sym_out pins, one group above each tile
+    +------+-----------------------------------------------------------+------+
+    | AXI  | T0 |c| T1 |P1| T2 |c| T3 |c| T4 |c| T5 |P2| T6 |c| T7     | east |
+    | regs |    | |    |  |    | |    | |    | |    |  |    | |        |      |
+    | pilot|  tile row, routed M1-M5; pass-through on M6 over it       |      |
+    | coef +-----------------------------------------------------------+      |
+    | SRAMs|  south strip: deskew SRAMs, input registers, feeders      |      |
+    +------+-----------------------------------------------------------+------+
+    south   sym_in pins, one group under each tile; clk, rst_n, scan in the middle
+    west: tx_in, AXI                                          east: tx_out
+
+* The eight tiles stand in one row, tile ``s`` above deskew SRAM ``s``, so
+  every symbol flows straight north. The channels between tiles are at most
+  10 um wide. The feeders' neighbor copies run sideways in the south strip and
+  enter the tiles' south edges, never over a tile.
+* The west column holds the register port, the configuration registers, the
+  pilot table and the coefficient store. The coefficient chain runs along the
+  south strip with one register stage per column.
+* The pass-through runs west to east on M6, with M7 for jogs, over the tiles.
+  Its registers and repeaters stand in the channels, the west column and the
+  east margin.
+
+Tile size
+~~~~~~~~~
+
+The tile's core is sized by the placement flow from its synthesized area
+after scan swap, at 58% utilization and an aspect of about 1:2.5 (width to
+height). The plan's first figure was about 46 by 115 um for 26,000 cells of
+about 0.115 um2. The flow's measured figures are in ``runs/``. Inside the
+tile, a placement script puts the multiply array's input registers
+(``own_q``, ``lo_q``, ``hi_q``), coefficient registers (``coef_q``) and output
+registers (``out_data_q``) in bit-sliced columns, lane 0 and lane 1 on either
+side of the coefficient column, so that each coefficient bit drives short
+wires to both lanes. Every scripted register must end routing within one row
+of its site.
+
+Pass-through budget
+~~~~~~~~~~~~~~~~~~~
+
+The transmit bus enters on the west with 470 ps used outside the block and
+leaves on the east with 470 ps used outside. At the slow corner a scan flop
+takes about 104 ps from clock to output and 33 ps of setup, the input's
+``BUFx4`` driver about 45 ps, and the uncertainty is 30 ps, so the three
+segments have:
+
+============================ ============================================ ========
+segment                      budget                                       ps
+============================ ============================================ ========
+west pin to stage 1          941 - 470 - 45 - 30 - 33                     363
+stage 1 to stage 2           941 - 104 - 30 - 33                          774
+stage 2 to east pin          941 - 470 - 104 - 30                         337
+============================ ============================================ ========
+
+before the 5% derate and clock skew. A buffered M6 wire costs about 0.7 ps
+per um, so with a repeater in every channel, stage 1 in the channel between
+tiles 1 and 2 and stage 2 in the channel between tiles 5 and 6, each segment
+takes about 140 to 180 ps. The layout places the two stages by script and
+writes their sites, which the hand-off lists.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 376 ps on symbol inputs and
+423 ps on symbol outputs, 470 ps each way on the pass-through, and 847 ps of
+the 1,882 ps ``s_axi_aclk`` period on the AXI port. Every input is driven by
+``BUFx4_ASAP7_75t_R``, every output carries 4 fF, and every budget counts
+from the mean clock arrival at the registers. The tile's port budgets follow
+from the top: its inputs come from top registers in the same column or the
+next one, and its ``out_*`` outputs go straight to the top's north pins, so
+the tile's output budget is the top's 423 ps plus the top's wire to the pin.
+The constraints state each derivation.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 0.5% inside the tile and
+2.5% at the top, since the two drops add. The tile's grid uses M1 rails and M4
+and M5 straps, and its supply pins are the M5 straps. The top's grid is M8 and
+M9 straps over the whole die, dropping to the tiles' M5 straps, the top's M1
+rails and the SRAMs' M4 pins through via stacks that leave the M6 tracks of
+the pass-through free. The block is fed from bumps with 16 um pads at a 50 um
+pitch on each rail, VDD and VSS staggered, and sign-off takes each bump as the
+points of the M9 straps under its pad. SRAM power is taken as 3 mW for each
+register file, 2 mW for the pilot table and 4 mW for the coefficient store.
+SLVT cells are at most 35% of each level's cells.
+
+Clock trees
+-----------
+
+The top's ``clk`` tree starts at the south pin, runs along the south strip
+and taps each column for its tile, deskew SRAM and registers. It is balanced
+so that the tiles' registers (the top's latency plus the tile's insertion
+delay from its timing view) and the top's registers arrive within 30 ps. The
+SRAM clock pins hang on the register tree, not on a separate macro tree. The
+``s_axi_aclk`` tree in the west column is delayed at its root to match the
+``clk`` arrival there. Inside the tile, the LMS engine's pipeline registers
+stand behind ``ICGx1`` clock gates whose test enable is ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is a scan flop on a chain, and chains invert at each stage
+(ASAP7's scan flops have only an inverted output). The tile has eight chains
+of at most 600 flops, declared as ports in its RTL. The top has eight
+``clk`` chains and one ``s_axi_aclk`` chain, and joins each tile chain to its
+own pair of ``scan_in`` and ``scan_out`` bits. Chains never mix the two
+clocks. The scan flops are swapped in after the floorplan and stitched by
+location after a first global placement.
+
+Verification
+------------
+
+The specification and the reference model (``model/``) come before the RTL.
+The self-checking testbench (``tb/``) is written from the specification by an
+engineer who did not write the RTL, and its runs are:
+
+================= =====================================================================
+run               what it shows
+================= =====================================================================
+``workload``      sustained traffic with every input valid, bit-exact check of every
+                  word; prints the throughput and latency figures and gives the power
+                  activity
+reset runs        each reset alone in mid-traffic, an access in the first cycle after
+                  it, accesses caught by either reset, the port cycles at every edge
+frame reset       reset released between two subcarriers' start-of-frame flags
+skew              0, 63 and 64 cycles between the first and the last subcarrier
+slip              a subcarrier that drops symbols after alignment
+conflicts         every resource conflict of the interface, registers, pass-through
+pilots            pilot edge cases and every step size
+convergence       LMS convergence from a seed set, snapshot and read-back
+model             replay of the reference model's vectors
+================= =====================================================================
+
+The ``signoff`` command judges the rest at both levels. The project's own
+scripts cover scan shift through every chain, the four-state reset
+simulation, flat timing across the hierarchy, tile utilization and aspect,
+SLVT share, pin sides, macro orientation, the scripted register sites and the
+pass-through register sites.
+
+Status
+------
+
+The RTL is not frozen. Results and open items are listed in the README and in
+``signoff/pending``.

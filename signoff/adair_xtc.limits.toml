@@ -1,0 +1,89 @@
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeregfile_64x64 = 3.0
+fakeram7_256x32 = 2.0
+fakeram_256x128 = 4.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["s_axi_aclk"]
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["sym_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sym_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.423]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tx_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tx_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.847]
+output_ns = [0.0, 0.847]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.423]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[goal]]
+figure = "bench_symbols_per_lane_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 14
