@@ -444,8 +444,8 @@ requests that meet                         outcome
 AXI access and the sequencer, pilot table  the sequencer goes first; the access waits for a cycle
                                            without a pilot read, and a write after the sequencer has
                                            read an entry takes effect at the entry's next use
-AXI access and a command, coefficient      the command goes first; the access waits until ``BUSY``
-store                                      clears
+AXI access and a command, coefficient      the command goes first; the access, a write to the holding
+store                                      register included, waits until ``BUSY`` clears
 A read and a write, same SRAM, same cycle  cannot happen: each SRAM is accessed once per cycle
 A read and a write waiting on AXI          the read is taken first
 A command while another runs               SLVERR, and the running command goes on
@@ -460,10 +460,25 @@ A load and a snapshot                      cannot happen: one command runs at a 
 Responses
 ~~~~~~~~~
 
-Register accesses answer OKAY. The response is valid within four
-``s_axi_aclk`` edges of the handshake. Window accesses answer OKAY when
-the SRAM access is done, after any waiting. SLVERR is given for the cases
-above and for an access cut off by a core reset.
+Let ``h`` be the ``s_axi_aclk`` edge of the address handshake. A register
+access is answered from edge ``h+1``, and a window access that does not wait
+from edge ``h+2``. A window access that waits has its SRAM access at a later
+``clk`` edge ``e`` (counted from ``h`` = 0; ``e`` is at least 1) and is
+answered from ``s_axi_aclk`` edge ``h+1+ceil(e/2)``. Responses are OKAY
+except for the SLVERR cases above and an access cut off by a core reset. A
+write cut off by either reset may already have taken effect, because the
+core can execute it before the reset reaches it.
+
+``ARREADY`` is high while the port is idle and the core reset flag is clear,
+so a read is taken at the first edge that sees ``ARVALID``. ``AWREADY`` and
+``WREADY`` rise together after an edge at which the idle port sees both
+``AWVALID`` and ``WVALID`` and no ``ARVALID``, and the write is taken at the
+next edge. After a response handshake the port is idle again.
+
+A load runs for 73 ``clk`` cycles after the ``COMMAND`` write executes at
+``clk`` edge ``W`` (``h+1``): tile ``t`` takes coefficient ``j`` at edge
+``W+3+9t+j``. A snapshot strobes every tile at ``W+9`` and clears ``BUSY`` at
+``W+99``. A ``CONTROL`` write reaches the configuration registers at ``W``.
 
 Resets
 ------
@@ -516,8 +531,9 @@ port                      behaviour
                           ``r+2`` until the FIFOs align again after ``q``
 ``AWREADY``, ``WREADY``,  low from the first ``s_axi_aclk`` edge after ``r``; an access accepted at that
 ``ARREADY``               edge or before, and not yet answered, is answered with SLVERR
-``AWREADY``, ``ARREADY``  high after the first ``s_axi_aclk`` edge that samples ``F`` clear; a waiting
-                          access is accepted at the next ``s_axi_aclk`` edge
+``ARREADY``               high after the first ``s_axi_aclk`` edge that samples ``F`` clear; a waiting
+                          read is accepted at the next ``s_axi_aclk`` edge, and a waiting write (both
+                          valids, no ``ARVALID``) one edge later, as in normal operation
 ``BVALID``, ``RVALID``    only for accesses accepted before the flag was seen, with SLVERR
 ``tx_out_*``              unaffected
 ========================= ===========================================================================
@@ -529,7 +545,8 @@ is sampled low and ``b`` the first at which it is sampled high:
 port                      behaviour
 ========================= ===========================================================================
 all AXI outputs           low from edge ``a``; accesses in flight get no response
-``AWREADY``, ``ARREADY``  high from edge ``b``, unless a core reset flag is waiting
+``ARREADY``               high from edge ``b``, unless a core reset flag is waiting; writes as in normal
+                          operation
 ``sym_*``, ``tx_*``       unaffected
 ========================= ===========================================================================
 
