@@ -1,0 +1,9 @@
+# tool commands, the only place the flow names them
+THREADS ?= 4
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+PNR_RUN = $(PNR) -exit
+
+include tools/synth.mk tools/equiv.mk
