@@ -24,6 +24,7 @@ module xtc_axi_port
   output logic [1:0] s_axi_rresp,
   output logic s_axi_rvalid,
   input  logic s_axi_rready,
+  input  logic rst_n,
   input  logic core_flag,
   output logic core_flag_seen,
   output logic port_reset,
@@ -81,19 +82,24 @@ module xtc_axi_port
   logic open_read;
   logic open_write;
   logic core_answer;
+  logic core_blocked;
   logic [11:0] accept_index;
+
+  // a core reset blocks the port from the edge that samples rst_n low, and then through the flag until the
+  // port has taken it, so that no transfer is accepted after the logic behind it has been reset
+  assign core_blocked = core_flag || !rst_n;
 
   // handshakes
   assign read_accept = (state_q == PORT_IDLE) && read_ready_q && s_axi_arvalid;
   assign write_accept = (state_q == PORT_WRITE);
   assign response_taken = (bvalid_q && s_axi_bready) || (rvalid_q && s_axi_rready);
-  assign core_answer = (state_q == PORT_CORE) && (core_flag || response_valid);
+  assign core_answer = (state_q == PORT_CORE) && (core_blocked || response_valid);
 
   // readiness of an idle port, reads first
   assign write_waiting = s_axi_awvalid && s_axi_wvalid && !s_axi_arvalid;
   assign port_free = ((state_q == PORT_IDLE) && !read_accept) || ((state_q == PORT_RESPOND) && response_taken);
-  assign open_read = port_free && !core_flag && !write_waiting;
-  assign open_write = port_free && !core_flag && write_waiting;
+  assign open_read = port_free && !core_blocked && !write_waiting;
+  assign open_write = port_free && !core_blocked && write_waiting;
 
   // port reset seen by the core, and the core flag seen by the port
   always_ff @(posedge s_axi_aclk) begin
@@ -140,7 +146,7 @@ module xtc_axi_port
     if (!s_axi_aresetn) begin
       request_valid_q <= 1'b0;
     end else begin
-      request_valid_q <= (read_accept || write_accept) && !core_flag;
+      request_valid_q <= (read_accept || write_accept) && !core_blocked;
     end
   end
 
@@ -158,14 +164,14 @@ module xtc_axi_port
       end else if (port_free) begin
         state_q <= PORT_IDLE;
       end else if (read_accept || write_accept) begin
-        state_q <= core_flag ? PORT_RESPOND : PORT_CORE;
+        state_q <= core_blocked ? PORT_RESPOND : PORT_CORE;
       end else if (core_answer) begin
         state_q <= PORT_RESPOND;
       end
     end
   end
 
-  // responses; a core reset flag seen before the core answers turns the access into SLVERR
+  // responses; a core reset seen before the core answers turns the access into SLVERR
   always_ff @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn) begin
       bvalid_q <= 1'b0;
@@ -175,7 +181,7 @@ module xtc_axi_port
     end else if (response_taken) begin
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
-    end else if ((read_accept || write_accept) && core_flag) begin
+    end else if ((read_accept || write_accept) && core_blocked) begin
       bvalid_q <= write_accept;
       rvalid_q <= read_accept;
       response_code_q <= RESP_SLVERR;
@@ -183,9 +189,9 @@ module xtc_axi_port
     end else if (core_answer) begin
       bvalid_q <= request_write_q;
       rvalid_q <= !request_write_q;
-      response_code_q <= (core_flag || response_error) ? RESP_SLVERR : RESP_OKAY;
+      response_code_q <= (core_blocked || response_error) ? RESP_SLVERR : RESP_OKAY;
       if (!request_write_q) begin
-        rdata_q <= core_flag ? '0 : response_rdata;
+        rdata_q <= core_blocked ? '0 : response_rdata;
       end
     end
   end

@@ -105,6 +105,7 @@ module xtc_control #(
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
+    .rst_n(rst_n),
     .core_flag(core_flag),
     .core_flag_seen(core_flag_seen),
     .port_reset(port_reset),
