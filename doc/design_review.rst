@@ -126,15 +126,87 @@ Findings
 Changes since the review
 ------------------------
 
-Two changes were made to the plan while the interface was written. Both are
-listed here with the cases worked through for them.
+Two changes were made to the plan while the interface was written: a deskew
+output register between the deskew and the feeders, because the comparison
+of the eight streams' flags spans the die (the bypass of the last
+subcarrier's SRAM keeps the latency at 10 of 14 cycles), and a reset that
+reaches the core through two register stages, with the flag by which the
+register port sees it. The interface's new rules (pilot sequencer, coefficient
+chain, load and snapshot timing, clock port skew, framing, register port)
+were then reviewed the same way, from the documents alone, by a reviewer with
+no part in them. Its findings:
 
-* A deskew output register was added between the deskew and the feeders,
-  because the comparison of the eight streams' flags spans the die. The
-  bypass of the last subcarrier's SRAM removes one cycle, so the latency stays
-  at 10 of 14 cycles.
-* ``rst_n`` reaches the core through two register stages. The register port
-  sees a core reset from the raw port, so the ready outputs fall at the first
-  ``s_axi_aclk`` edge after the reset is sampled, while the logic behind the
-  port is reset no earlier than the second ``clk`` edge after it. An access
-  accepted at that ``s_axi_aclk`` edge is answered with SLVERR.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - ``rst_n`` falls at a ``clk`` edge that is also an ``s_axi_aclk`` edge.
+       That edge samples the flag before it is set, so the ready outputs stay
+       high for one more ``s_axi_aclk`` cycle, and a read is accepted while
+       ``rst_n`` has been low for two edges.
+     - The register port samples ``rst_n`` at its own edges as well as the
+       flag. The readies fall after the first ``s_axi_aclk`` edge at or after
+       ``r``, an access accepted at that edge is answered with SLVERR and not
+       passed on, and the logic behind the port is reset at ``r+2``.
+     - bench run ``reset_core``, both phases of ``s_axi_aclk``
+   * - C2
+     - medium
+     - The interface said the top logic was reset one stage after ``rst_n``,
+       so a store write waiting behind a load could be taken again after a
+       one-cycle reset and written with a cleared holding register.
+     - The text was wrong: the top and the tiles both take their reset state
+       at ``r+2``. The port passes no access while the flag is set, and its
+       request lasts one ``s_axi_aclk`` cycle, so none is taken twice.
+     - bench run ``reset_core`` (store access caught by a short reset)
+   * - C3
+     - medium
+     - The ready rules let ``ARREADY`` be high together with ``AWREADY`` and
+       ``WREADY``, so a read and a write could be taken at one edge.
+     - The RTL holds ``ARREADY`` low while a write is waiting; the interface
+       now says so.
+     - bench run ``conflicts``
+   * - C4
+     - medium
+     - A stream that drops a whole pilot interval (32 symbols) keeps its pilot
+       flags in step, so the slip shows only at the next start-of-frame, up to
+       a frame later, while three tiles cancel with shifted neighbors.
+     - None in this design: the streams carry no other marks. The interface
+       states the limit. Overflow while realigning after any restart raises
+       no flag.
+     - open; listed under Known limits in the README
+   * - C5
+     - low
+     - The edge at which ``BUSY`` falls was not given, so the response edge of
+       an access waiting behind a command could not be computed.
+     - ``BUSY`` falls at ``W+73`` (load) and ``W+99`` (snapshot), and a
+       waiting access is answered within two ``s_axi_aclk`` edges after.
+     - bench run ``conflicts``
+   * - C6
+     - low
+     - The reset table asked for SLVERR on a response already valid, which
+       would change ``RRESP`` while ``RVALID`` is high.
+     - Only accesses not yet answered turn into SLVERR; a valid response keeps
+       its value.
+     - bench reset runs
+   * - C7
+     - low
+     - Several details could not be checked: the deskew register files are
+       read and written in one cycle, the clearing of the core's view of an
+       AXI reset, writes to ``ID`` and strobes on ``STATUS`` and ``COMMAND``.
+     - Each is now stated in the interface.
+     - bench run ``conflicts``
+   * - C8
+     - low
+     - With 32-symbol blocks dealt round-robin, a frame start shared by the six
+       instances reaches only three of them, since 256 is not a multiple of
+       six.
+     - Each instance's start-of-frame comes from the DSP's count of that
+       instance's own pilots, and its pilot table holds its own references.
+     - a rule for the DSP, in the integration notes

@@ -49,7 +49,11 @@ Framing of the six instances
 
 Each instance must see, for each subcarrier, a stream that is complete in its
 own right: a pilot on every 32nd symbol of that instance's own stream, and its
-own start-of-frame on the first pilot of each 256-pilot sequence. Dealing
+own start-of-frame on the first pilot of each 256-pilot sequence, counted
+over that instance's own pilots; a frame start shared by all six instances
+reaches only some of them when whole blocks are dealt round-robin, since 256
+is not a multiple of six. Each instance's pilot table holds the references of
+its own pilots. Dealing
 consecutive symbols two by two across the six instances does not meet this,
 because the pilot positions repeat with a period of three instances, so that
 three instances would never see a pilot. The DSP's dealing must be chosen

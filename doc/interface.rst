@@ -65,7 +65,9 @@ that the stream of each instance is a complete pilot-bearing stream in its own
 right: within one instance's stream of a subcarrier, counting lane 0 before
 lane 1 and cycle by cycle, a pilot must fall on every 32nd symbol, and the
 first pilot of each 256-pilot sequence must carry that instance's
-start-of-frame flag. The block never looks at another instance's stream.
+start-of-frame flag. That flag comes from the DSP's count of the pilots of
+that instance's own stream, not from a frame start shared by all six, and
+each instance's pilot table holds the references of its own pilots. The block never looks at another instance's stream.
 Dealing consecutive symbols out two by two across the six instances does not
 meet this rule, because the pilot positions then repeat with a period of three
 instances. The block does not check the 32-symbol spacing itself. It requires
@@ -118,8 +120,9 @@ Scan chain ``8*t + c`` (``t`` = 0 to 7, ``c`` = 0 to 7) is chain ``c`` of tile
 Tile ports
 ----------
 
-Every tile input is registered inside the tile, on ``clk``. Inputs and the
-clock enter on the south edge, outputs leave on the north edge.
+Every tile input is registered inside the tile, on ``clk``. Inputs, the
+clock, ``coef_out_*`` and ``scan_out`` are on the south edge, and ``out_*``
+leaves on the north edge, all on M5.
 
 ================== === ===== ============================================================
 port               dir width function
@@ -302,12 +305,14 @@ A FIFO holds at most 63 words in its SRAM, besides the word in its input
 register, so 63 cycles of skew are absorbed. A word that arrives when its
 FIFO is full and is not read in that cycle overflows:
 
-* before the first alignment, the FIFO is emptied and waits for its next
-  start-of-frame, with no flag, because a start-of-frame can fall inside a
-  reset;
+* while the FIFOs are not aligned (after reset and after every restart), the
+  FIFO is emptied and waits for its next start-of-frame, with no flag,
+  because a start-of-frame can fall inside a reset or a restart, and the
+  overflowing word is dropped;
 * a FIFO that overflows twice in a row before the FIFOs align, or any FIFO
   that overflows while aligned, sets ``STATUS.OVERFLOW`` and restarts
-  alignment.
+  alignment. The count of overflows in a row is cleared when the FIFOs align
+  and at every restart.
 
 With 63 cycles between the first and the last start-of-frame the FIFOs align;
 with 64 the first FIFO overflows at every frame and ``OVERFLOW`` is set at the
@@ -318,7 +323,11 @@ their pilot flags (lane by lane) are compared. If any differ, no word is
 output from that cycle on, ``STATUS.MISALIGN`` is set, and alignment restarts.
 A slip, such as an equalizer that drops symbols, is therefore caught at the
 next pilot, and no LMS update uses the mismatched pilot. Words of a slipped
-stream that leave the deskew before that pilot are output as valid.
+stream that leave the deskew before that pilot are output as valid. A slip of
+a whole number of pilot intervals (16 cycles, 32 symbols of a lane pair)
+keeps the pilot flags in step and is caught only at the next start-of-frame,
+up to a frame later; the deskew cannot see it earlier, since the streams
+carry no other marks.
 
 Alignment is also restarted, and the FIFOs emptied, by reset.
 
@@ -417,7 +426,9 @@ bits   field           meaning
 the set ``n``. A write with any other operation, or while ``BUSY`` is set, is
 answered with SLVERR and does nothing.
 
-``DUAL_PILOT_COUNT`` counts up to 65,535 and holds there. It counts the cycles
+A write to ``ID`` is answered OKAY and changes nothing. ``STATUS`` and
+``COMMAND`` ignore the write strobes. ``DUAL_PILOT_COUNT`` counts up to
+65,535 and holds there. It counts the cycles
 in which the aligned words entering the tiles are valid and carry a pilot
 flag on both lanes. Any write clears it, whatever its strobes.
 
@@ -446,7 +457,9 @@ AXI access and the sequencer, pilot table  the sequencer goes first; the access 
                                            read an entry takes effect at the entry's next use
 AXI access and a command, coefficient      the command goes first; the access, a write to the holding
 store                                      register included, waits until ``BUSY`` clears
-A read and a write, same SRAM, same cycle  cannot happen: each SRAM is accessed once per cycle
+A read and a write, same SRAM, same cycle  single-port SRAMs: cannot happen, each is accessed once per
+                                           cycle; deskew register files: read and write addresses
+                                           always differ (see Deskew)
 A read and a write waiting on AXI          the read is taken first
 A command while another runs               SLVERR, and the running command goes on
 A load and an LMS update, same coefficient the load wins, and updates from earlier pilots are dropped
@@ -469,16 +482,18 @@ except for the SLVERR cases above and an access cut off by a core reset. A
 write cut off by either reset may already have taken effect, because the
 core can execute it before the reset reaches it.
 
-``ARREADY`` is high while the port is idle and the core reset flag is clear,
-so a read is taken at the first edge that sees ``ARVALID``. ``AWREADY`` and
+``ARREADY`` is high while the port is idle, no write is waiting and the core
+is not in reset, so a read is taken at the first edge that sees
+``ARVALID``. ``ARREADY`` is low while ``AWREADY`` and ``WREADY`` are high. ``AWREADY`` and
 ``WREADY`` rise together after an edge at which the idle port sees both
 ``AWVALID`` and ``WVALID`` and no ``ARVALID``, and the write is taken at the
 next edge. After a response handshake the port is idle again.
 
 A load runs for 73 ``clk`` cycles after the ``COMMAND`` write executes at
 ``clk`` edge ``W`` (``h+1``): tile ``t`` takes coefficient ``j`` at edge
-``W+3+9t+j``. A snapshot strobes every tile at ``W+9`` and clears ``BUSY`` at
-``W+99``. A ``CONTROL`` write reaches the configuration registers at ``W``.
+``W+3+9t+j``, and ``BUSY`` falls at ``W+73``. A snapshot strobes every tile at
+``W+9`` and ``BUSY`` falls at ``W+99``. An access that waits behind a command
+is answered within two ``s_axi_aclk`` edges after ``BUSY`` falls. A ``CONTROL`` write reaches the configuration registers at ``W``.
 
 Resets
 ------
@@ -489,8 +504,11 @@ survive both. The pass-through registers have no reset.
 ``rst_n`` clears the deskew pointers and alignment, the feeders, the tiles
 (all coefficients to zero), the pilot sequencer, the store engine and its
 holding register, and the configuration and status registers. It reaches the
-logic through two register stages, one at the top and one in each tile. The
-input register takes no symbol while ``rst_n`` is low.
+logic through two register stages: at the top, a first stage and then the
+top's reset register; for each tile, a first stage in its column and then the
+tile's own reset register. The logic of both levels therefore takes its reset
+state at edge ``r+2`` and runs again from ``q+2``. The input register takes no
+symbol while ``rst_n`` is low.
 
 ``s_axi_aresetn`` clears the AXI protocol logic only. Accesses in flight are
 dropped without a response, and the core side forgets them. The datapath
@@ -504,17 +522,22 @@ in the ``clk`` domain and a register ``T`` in the ``s_axi_aclk`` domain:
   the first ``clk`` edge at which ``rst_n`` is high and ``T`` is set.
 * ``T`` copies ``F`` at every ``s_axi_aclk`` edge, and is cleared while
   ``s_axi_aresetn`` is low.
-* At an ``s_axi_aclk`` edge that samples ``F`` set, an access that was
-  accepted and not yet answered is answered with SLVERR, and the ready outputs
+* The port also samples ``rst_n`` itself at its own edges. At an
+  ``s_axi_aclk`` edge that samples ``F`` set or ``rst_n`` low, an access that
+  was accepted and not yet answered (one accepted at that edge included) is
+  answered with SLVERR and is not passed to the core, and the ready outputs
   go low.
 * The ready outputs are registered. They are high after an ``s_axi_aclk``
-  edge at which the port is idle and samples ``F`` clear, so an access that
-  waits through a core reset is accepted at the second ``s_axi_aclk`` edge
-  after the ``clk`` edge at which ``F`` clears.
+  edge at which the port is idle, samples ``F`` clear and ``rst_n`` high, so
+  an access that waits through a core reset is accepted at the second
+  ``s_axi_aclk`` edge after the ``clk`` edge at which ``F`` clears.
+* The core takes no access while ``F`` is set, because the port passes none
+  to it then.
 
 The core side sees an AXI reset through a register that is set at every
 ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is low, and forgets any access
-it holds while that register is set.
+it holds while that register is set. The register clears at the first
+``s_axi_aclk`` edge at which ``s_axi_aresetn`` is sampled high.
 
 Port cycles at reset edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,12 +552,14 @@ port                      behaviour
                           ``q+1``
 ``sym_out_valid``         may be high after ``r`` and ``r+1`` for words taken before ``r``; low from
                           ``r+2`` until the FIFOs align again after ``q``
-``AWREADY``, ``WREADY``,  low from the first ``s_axi_aclk`` edge after ``r``; an access accepted at that
-``ARREADY``               edge or before, and not yet answered, is answered with SLVERR
+``AWREADY``, ``WREADY``,  low after the first ``s_axi_aclk`` edge at or after ``r``; an access accepted
+``ARREADY``               at that edge or before, and not yet answered, is answered with SLVERR, and
+                          the logic behind the port is reset at ``r+2``, after that edge
 ``ARREADY``               high after the first ``s_axi_aclk`` edge that samples ``F`` clear; a waiting
                           read is accepted at the next ``s_axi_aclk`` edge, and a waiting write (both
                           valids, no ``ARVALID``) one edge later, as in normal operation
-``BVALID``, ``RVALID``    only for accesses accepted before the flag was seen, with SLVERR
+``BVALID``, ``RVALID``    for accesses accepted and not yet answered when the reset was seen, with
+                          SLVERR; a response already valid keeps its value until taken
 ``tx_out_*``              unaffected
 ========================= ===========================================================================
 

@@ -1,0 +1,47 @@
+include = "signoff/adair_xtc.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[vars]
+tile_views = "build/xtc_tile"
+
+[files]
+synth = "build/adair_xtc/synth.v"
+def = "build/adair_xtc/final.def"
+gds = "build/adair_xtc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adair_xtc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adair_xtc.shift.sdc"]
+
+[[macro]]
+name = "xtc_tile"
+lef = "$tile_views/xtc_tile.lef"
+gds = "build/xtc_tile/final.gds"
+lib = { slow = "$tile_views/xtc_tile_ss.lib", typical = "$tile_views/xtc_tile_tt.lib", fast = "$tile_views/xtc_tile_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
