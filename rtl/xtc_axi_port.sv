@@ -85,15 +85,17 @@ module xtc_axi_port
   logic core_blocked;
   logic [11:0] accept_index;
 
-  // a core reset blocks the port from the edge that samples rst_n low, and then through the flag until the
-  // port has taken it, so that no transfer is accepted after the logic behind it has been reset
+  // a core reset closes the port from the edge that samples rst_n low, and then through the flag until the
+  // port has taken it, so that no transfer is accepted after the logic behind it has been reset; the raw
+  // reset only closes the readies and holds back the request, and the flag, set at the same edge, answers
+  // the access with SLVERR one edge later, which keeps the late reset pin off the wide response registers
   assign core_blocked = core_flag || !rst_n;
 
   // handshakes
   assign read_accept = (state_q == PORT_IDLE) && read_ready_q && s_axi_arvalid;
   assign write_accept = (state_q == PORT_WRITE);
   assign response_taken = (bvalid_q && s_axi_bready) || (rvalid_q && s_axi_rready);
-  assign core_answer = (state_q == PORT_CORE) && (core_blocked || response_valid);
+  assign core_answer = (state_q == PORT_CORE) && (core_flag || response_valid);
 
   // readiness of an idle port, reads first
   assign write_waiting = s_axi_awvalid && s_axi_wvalid && !s_axi_arvalid;
@@ -164,7 +166,7 @@ module xtc_axi_port
       end else if (port_free) begin
         state_q <= PORT_IDLE;
       end else if (read_accept || write_accept) begin
-        state_q <= core_blocked ? PORT_RESPOND : PORT_CORE;
+        state_q <= core_flag ? PORT_RESPOND : PORT_CORE;
       end else if (core_answer) begin
         state_q <= PORT_RESPOND;
       end
@@ -181,7 +183,7 @@ module xtc_axi_port
     end else if (response_taken) begin
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
-    end else if ((read_accept || write_accept) && core_blocked) begin
+    end else if ((read_accept || write_accept) && core_flag) begin
       bvalid_q <= write_accept;
       rvalid_q <= read_accept;
       response_code_q <= RESP_SLVERR;
@@ -189,9 +191,9 @@ module xtc_axi_port
     end else if (core_answer) begin
       bvalid_q <= request_write_q;
       rvalid_q <= !request_write_q;
-      response_code_q <= (core_blocked || response_error) ? RESP_SLVERR : RESP_OKAY;
+      response_code_q <= (core_flag || response_error) ? RESP_SLVERR : RESP_OKAY;
       if (!request_write_q) begin
-        rdata_q <= core_blocked ? '0 : response_rdata;
+        rdata_q <= core_flag ? '0 : response_rdata;
       end
     end
   end
