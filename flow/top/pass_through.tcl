@@ -1,0 +1,268 @@
+source flow/common/kit.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+
+# channels between neighbouring tiles
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xtc_tile"} {
+    lappend tiles [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set tiles [lsort -integer -index 0 $tiles]
+for {set k 0} {$k < 7} {incr k} {
+  set west [[lindex $tiles $k 1] getBBox]
+  set east [[lindex $tiles [expr {$k + 1}] 1] getBBox]
+  set channel($k) [list [$west xMax] [$east xMin]]
+}
+
+# channel rows and their fill points
+set endcap [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set k 0} {$k < 7} {incr k} {
+    lassign $channel($k) left right
+    if {[$box xMin] >= $left && [$box xMax] <= $right} {
+      set y [$box yMin]
+      set rows($k,$y) [list [$box xMin] [$box xMax] [$row getOrient]]
+      set fill($k,$y) [expr {[$box xMin] + $endcap}]
+    }
+  }
+}
+
+proc row_of {k y} {
+  foreach key [array names ::rows $k,*] {
+    lassign [split $key ,] - row_y
+    if {$y >= $row_y && $y < $row_y + [$::site getHeight]} {
+      return $row_y
+    }
+  }
+  error "no row in channel $k at [expr {$y / double($::dbu)}] um"
+}
+
+proc put {inst k y} {
+  set row_y [row_of $k $y]
+  lassign $::rows($k,$row_y) left right orient
+  set x $::fill($k,$row_y)
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $right - $::endcap} {
+    error "row at [expr {$row_y / double($::dbu)}] um of channel $k is full"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  set ::fill($k,$row_y) [expr {$x + $width}]
+}
+
+# stage registers by name
+foreach inst [$block getInsts] {
+  if {[regexp {stage([12])_q\\?\[\d+} [$inst getName] -> stage]} {
+    lappend registers($stage) $inst
+  }
+}
+foreach stage {1 2} {
+  if {![info exists registers($stage)] || [llength $registers($stage)] != 513} {
+    error "expected 513 stage $stage registers"
+  }
+}
+
+# tracing the pass-through cells
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc input_of {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc trace_forward {iterm} {
+  set cells {}
+  while 1 {
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ni {SI SE}} {
+        lappend loads $load
+      }
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] == 1 && [llength $loads] == 0} {
+      return [list $cells [lindex $ports 0]]
+    }
+    if {[llength $loads] != 1 || [llength $ports] != 0} {
+      error "pass-through net [$net getName] fans out"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $cells [lindex $loads 0]]
+    }
+    if {[llength [input_of $inst]] != 1} {
+      error "pass-through cell [$inst getName] has more than one input"
+    }
+    lappend cells $inst
+    set iterm [output_of $inst]
+  }
+}
+
+proc trace_backward {iterm} {
+  set cells {}
+  while 1 {
+    set net [$iterm getNet]
+    set ports [$net getBTerms]
+    if {[llength $ports] == 1} {
+      return [list $cells [lindex $ports 0]]
+    }
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[llength [input_of $inst]] != 1 || [[$inst getMaster] isSequential]} {
+      error "pass-through input [$net getName] is driven by [$inst getName]"
+    }
+    set cells [linsert $cells 0 $inst]
+    set iterm [lindex [input_of $inst] 0]
+  }
+}
+
+proc port_y {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# one repeater per channel crossed
+set repeater_master [$db findMaster $::env(PASS_REPEATER)]
+set repeaters {}
+set held {}
+
+proc new_repeater {k y} {
+  set index [llength $::repeaters]
+  set repeater [odb::dbInst_create $::block $::repeater_master pass_repeater_${k}_$index]
+  set net [odb::dbNet_create $::block pass_net_${k}_$index]
+  put $repeater $k $y
+  lappend ::repeaters $repeater
+  return [list $repeater $net]
+}
+
+proc repeat_before {load k y} {
+  lassign [new_repeater $k $y] repeater net
+  [$repeater findITerm A] connect [$load getNet]
+  [$repeater findITerm Y] connect $net
+  $load connect $net
+  return [$repeater findITerm A]
+}
+
+proc repeat_after {driver k y} {
+  lassign [new_repeater $k $y] repeater net
+  set old [$driver getNet]
+  $driver connect $net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $old
+  return [$repeater findITerm Y]
+}
+
+# placing each bit
+set first $::env(PASS_FIRST_CHANNEL)
+set second $::env(PASS_SECOND_CHANNEL)
+set sites {}
+foreach register $registers(1) {
+  lassign [trace_backward [$register findITerm D]] inputs in_port
+  lassign [trace_forward [$register findITerm QN]] middle next
+  set partner [$next getInst]
+  if {$partner ni $registers(2)} {
+    error "[$register getName] feeds [$partner getName], which is not a stage 2 register"
+  }
+  lassign [trace_forward [$partner findITerm QN]] outputs out_port
+  set y [port_y $in_port]
+  set out_y [port_y $out_port]
+
+  foreach inst [concat $inputs [list $register] $middle] {
+    put $inst $first $y
+  }
+  foreach inst [concat [list $partner] $outputs] {
+    put $inst $second $out_y
+  }
+  foreach inst [list $register $partner] stage {1 2} port [list $in_port $out_port] {
+    set location [$inst getLocation]
+    lappend sites [list [$inst getName] $stage [$port getName] \
+      [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] [$inst getOrient]]
+  }
+
+  set load [expr {[llength $inputs] ? [lindex [input_of [lindex $inputs 0]] 0] : [$register findITerm D]}]
+  for {set k [expr {$first - 1}]} {$k >= 0} {incr k -1} {
+    set load [repeat_before $load $k $y]
+  }
+  set load [$partner findITerm D]
+  for {set k [expr {$second - 1}]} {$k > $first} {incr k -1} {
+    set load [repeat_before $load $k $out_y]
+  }
+  set driver [expr {[llength $outputs] ? [output_of [lindex $outputs end]] : [$partner findITerm QN]}]
+  for {set k 6} {$k > $second} {incr k -1} {
+    set driver [repeat_after $driver $k $out_y]
+  }
+
+  lappend held {*}$inputs {*}$middle {*}$outputs
+}
+
+# Repairs leave the pass-through wires and repeaters as placed. They may still
+# buffer the scan load off a register output and resize the synthesized cells.
+set register_outputs {}
+foreach register [concat $registers(1) $registers(2)] {
+  lappend register_outputs [[$register findITerm QN] getNet]
+}
+foreach inst [concat $held $repeaters $registers(1) $registers(2)] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {CLK SE SI} && $net ni $register_outputs} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+foreach inst $repeaters {
+  $inst setDoNotTouch 1
+}
+
+puts "pass-through: [llength $sites] registers, [llength $repeaters] repeaters"
+
+# Each segment's wire, at the buffered M6 delay per micron, must fit its budget
+# less the 5% derate and the 30 ps of port skew.
+proc middle_of {k} {
+  lassign $::channel($k) left right
+  return [expr {($left + $right) / 2.0 / $::dbu}]
+}
+set lengths [list [middle_of $first] [expr {[middle_of $second] - [middle_of $first]}] \
+  [expr {$die_width - [middle_of $second]}]]
+foreach length $lengths budget $::env(PASS_BUDGETS) segment {1 2 3} {
+  set estimate [expr {$::env(PASS_WIRE_DELAY) * $length}]
+  set allowed [expr {$budget / 1.05 - 30}]
+  puts [format "pass-through segment %d: %.0f um, about %.0f ps of wire against %.0f ps" $segment $length $estimate $allowed]
+  if {$estimate > $allowed} {
+    error "pass-through segment $segment is too long for its budget"
+  }
+}
+
+set file [open $::env(SITE_FILE) w]
+puts $file "register\tstage\tport\tx_um\ty_um\torientation"
+foreach site [lsort -index 2 -dictionary $sites] {
+  lassign $site name stage port x y orient
+  puts $file [format "%s\t%d\t%s\t%.3f\t%.3f\t%s" [string map {\\ {}} $name] $stage $port $x $y $orient]
+}
+close $file
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,112 @@
+proc bus_bits {name first count} {
+  set bits {}
+  for {set i $first} {$i < $first + $count} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Pass-through pins sit on M6 tracks that the grid's via stacks leave free, two
+# to a row and spread over the tile row, so that each bit can run straight to its
+# registers, which are placed level with its pins.
+set blocked {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+        lappend blocked [list [microns [$box yMin]] [microns [$box yMax]]]
+      }
+    }
+  }
+}
+
+proc track_free {y} {
+  foreach interval $::blocked {
+    lassign $interval low high
+    if {$y + 0.056 > $low && $y - 0.056 < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# free M6 tracks by row
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_origin [[$first_row getBBox] yMin]
+set band_bottom [expr {round(($tile_y + [microns $row_height]) * $dbu)}]
+set band_top [expr {round(($tile_y + $tile_height) * $dbu) - 2 * $row_height}]
+set free {}
+foreach track [[$block findTrackGrid [[$db getTech] findLayer M6]] getGridY] {
+  if {$track >= $band_bottom && $track < $band_top && [track_free [microns $track]]} {
+    dict lappend free [expr {($track - $row_origin) / $row_height}] [microns $track]
+  }
+}
+set rows {}
+dict for {row tracks} $free {
+  if {[llength $tracks] >= 2} {
+    lappend rows [list [lindex $tracks 0] [lindex $tracks end]]
+  }
+}
+
+set ports {}
+for {set i 0} {$i < 512} {incr i} {
+  lappend ports "tx_in_data\[$i\]" "tx_out_data\[$i\]"
+}
+lappend ports tx_in_valid tx_out_valid
+set needed [expr {([llength $ports] / 2 + 1) / 2}]
+if {[llength $rows] < $needed} {
+  error "only [llength $rows] rows with free M6 tracks for $needed rows of pass-through bits"
+}
+set k 0
+foreach {in out} $ports {
+  set row [lindex $rows [expr {int(($k / 2) * [llength $rows] / double($needed))}]]
+  set y [lindex $row [expr {$k % 2}]]
+  place_pin -pin_name $in -layer M6 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $out -layer M6 -location [list $die_width $y] -force_to_die_boundary
+  incr k
+}
+
+# symbol outputs above their tile pins
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match sym_out_* $name]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "xtc_tile"} {
+      set x [microns [[$iterm getBBox] xCenter]]
+      place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    }
+  }
+}
+
+# Symbol inputs go under their column, with the tile's own scan chains, which
+# run straight to it. Outputs that a buffer drives go above their tile.
+for {set s 0} {$s < 8} {incr s} {
+  set span $tile_x($s)-[expr {$tile_x($s) + $tile_width}]
+  set names [concat [bus_bits sym_in_data [expr {48 * $s}] 48] [bus_bits sym_in_pilot [expr {2 * $s}] 2] \
+    [bus_bits sym_in_valid $s 1] [bus_bits sym_in_sof $s 1] \
+    [bus_bits scan_in [expr {8 * $s}] 8] [bus_bits scan_out [expr {8 * $s}] 8]]
+  set_io_pin_constraint -pin_names $names -region bottom:$span
+  set names [concat [bus_bits sym_out_data [expr {48 * $s}] 48] [bus_bits sym_out_pilot [expr {2 * $s}] 2] \
+    [bus_bits sym_out_valid $s 1] [bus_bits sym_out_sof $s 1]]
+  set_io_pin_constraint -pin_names $names -region top:$span
+}
+
+# clock, reset and top chains in the south middle
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+set names [concat rst_n scan_en [bus_bits scan_in 64 9] [bus_bits scan_out 64 9]]
+set_io_pin_constraint -pin_names $names -region bottom:[expr {$middle - 12}]-[expr {$middle + 12}]
+
+# register port on the west, above the memories
+set names {}
+foreach bterm [$block getBTerms] {
+  if {[string match s_axi_* [$bterm getName]]} {
+    lappend names [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $names -region left:[expr {$pilot_top + $halo}]-[expr {$die_height - $margin}]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
