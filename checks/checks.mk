@@ -1,0 +1,252 @@
+CHECK_TILE_DIR = $(TILE_DIR)/checks
+CHECK_TOP_DIR = $(TOP_DIR)/checks
+CHECK_BAD_DIR = $(CHECK_TOP_DIR)/bad
+CHECK_VTS = RVT LVT SLVT
+CHECK_LIBS = $(call kit_libs,$(CHECK_VTS))
+CHECK_TILES = 8
+PYTHON ?= python3
+STA ?= sta
+
+ifndef sim_run
+include tools/sim.mk
+endif
+
+# $(call check_stage,STAMP,INPUTS) stamps a check's inputs by content
+define check_stage
+$(call content_stamp,$(1),$(2))
+$(1): $(2)
+endef
+
+# Runs a generated bench and keeps its result lines. It passes only when the
+# simulator exits cleanly and the bench prints its pass line.
+# $(call run_bench,FILE_LIST,TOP,LOG,PASS_LINE)
+run_bench = $(call sim_run,$(1),$(2)) > $(3) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|NOTE) |^[a-z ]+: ' $(3) > $@.new; cat $@.new; \
+  if [ $$status = 0 ] && grep -q '^$(4)' $@.new; then mv $@.new $@; else tail -n 5 $(3); exit 1; fi
+
+# netlists of the placed levels, with parasitics estimated from the placement
+CHECK_TILE_PLACED_DB = $(TILE_DIR)/6_detail_place.odb
+CHECK_TOP_PLACED_DB = $(TOP_DIR)/6_detail_place.odb
+CHECK_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R
+placed_netlist = mkdir -p $(@D) && KIT_VTS='$(CHECK_VTS)' KIT_CORNER=SS FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+  PHYSICAL_CELLS='$(CHECK_PHYSICAL_CELLS)' IN_DB=$(1) OUT_NETLIST=$(@D)/placed.v OUT_SPEF=$(@D)/placed.spef \
+  $(PNR_RUN) checks/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1 || { tail -n 20 $(@D)/placed_netlist.log; exit 1; }
+
+$(eval $(call check_stage,$(CHECK_TILE_DIR)/placed.sha,$(CHECK_TILE_PLACED_DB) checks/placed_netlist.tcl flow/common/kit.tcl))
+$(CHECK_TILE_DIR)/placed.v $(CHECK_TILE_DIR)/placed.spef &: $(CHECK_TILE_DIR)/placed.sha
+	$(call placed_netlist,$(CHECK_TILE_PLACED_DB))
+
+$(eval $(call check_stage,$(CHECK_TOP_DIR)/placed.sha,$(CHECK_TOP_PLACED_DB) checks/placed_netlist.tcl flow/common/kit.tcl))
+$(CHECK_TOP_DIR)/placed.v $(CHECK_TOP_DIR)/placed.spef &: $(CHECK_TOP_DIR)/placed.sha
+	$(call placed_netlist,$(CHECK_TOP_PLACED_DB))
+
+# The checks read the placed levels until both are routed, and the routed
+# ones with CHECK_STAGE=final.
+CHECK_STAGE ?= placed
+ifeq ($(CHECK_STAGE),final)
+CHECK_TILE_NETLIST = $(TILE_DIR)/final.v
+CHECK_TOP_NETLIST = $(TOP_DIR)/final.v
+CHECK_TILE_DEF = $(TILE_DIR)/final.def
+CHECK_TOP_DEF = $(TOP_DIR)/final.def
+else
+CHECK_TILE_NETLIST = $(CHECK_TILE_DIR)/placed.v
+CHECK_TOP_NETLIST = $(CHECK_TOP_DIR)/placed.v
+CHECK_TILE_DEF = $(TILE_DIR)/6_detail_place.def
+CHECK_TOP_DEF = $(TOP_DIR)/6_detail_place.def
+endif
+CHECK_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+CHECK_SRAM_MODELS = $(foreach sram,$(SRAMS),rtl/macros/$(sram).sv)
+CHECK_MODEL_SCRIPTS = checks/cell_models.py checks/netlist.py tools/sim.mk
+
+$(eval $(call check_stage,$(CHECK_TOP_DIR)/cells.sha,$(CHECK_NETLISTS) $(CHECK_MODEL_SCRIPTS)))
+$(CHECK_TOP_DIR)/cells.v: $(CHECK_TOP_DIR)/cells.sha
+	$(PYTHON) checks/cell_models.py --netlist $(CHECK_NETLISTS) --lib $(CHECK_LIBS) --macros $(SRAMS) -o $@
+
+# scan shift, tile
+CHECK_TILE_SCAN = $(CHECK_TILE_DIR)/scan_shift
+$(eval $(call check_stage,$(CHECK_TILE_SCAN).sha,$(CHECK_TILE_NETLIST) $(TILE_DIR)/scan_chains.txt \
+  checks/scan_bench.py $(CHECK_MODEL_SCRIPTS)))
+$(CHECK_TILE_SCAN).txt: $(CHECK_TILE_SCAN).sha
+	mkdir -p $(CHECK_TILE_SCAN)
+	$(PYTHON) checks/cell_models.py --netlist $(CHECK_TILE_NETLIST) --lib $(CHECK_LIBS) -o $(CHECK_TILE_SCAN)/cells.v
+	$(PYTHON) checks/scan_bench.py --netlist $(CHECK_TILE_NETLIST) --top xtc_tile \
+	  --chains $(TILE_DIR)/scan_chains.txt --clock clk -o $(CHECK_TILE_SCAN)/bench.sv
+	printf '%s\n' $(CHECK_TILE_SCAN)/cells.v $(CHECK_TILE_NETLIST) $(CHECK_TILE_SCAN)/bench.sv > $(CHECK_TILE_SCAN)/files.f
+	$(call run_bench,$(CHECK_TILE_SCAN)/files.f,scan_shift_tb,$(CHECK_TILE_SCAN).log,scan shift: PASS)
+
+# Scan shift, top with the tiles' netlists in place. Its chains 0 to 63 are
+# the tiles' chains, eight a tile in tile order.
+CHECK_TOP_SCAN = $(CHECK_TOP_DIR)/scan_shift
+$(eval $(call check_stage,$(CHECK_TOP_SCAN).sha,$(CHECK_TOP_DIR)/cells.v $(CHECK_NETLISTS) $(CHECK_SRAM_MODELS) \
+  $(TOP_DIR)/scan_chains.txt $(TILE_DIR)/scan_chains.txt checks/scan_bench.py))
+$(CHECK_TOP_SCAN).txt: $(CHECK_TOP_SCAN).sha
+	mkdir -p $(CHECK_TOP_SCAN)
+	$(PYTHON) checks/scan_bench.py --netlist $(CHECK_TOP_NETLIST) --top adair_xtc --chains $(TOP_DIR)/scan_chains.txt \
+	  --block-chains $(TILE_DIR)/scan_chains.txt $(CHECK_TILES) --clock clk s_axi_aclk -o $(CHECK_TOP_SCAN)/bench.sv
+	printf '%s\n' $(CHECK_TOP_DIR)/cells.v $(CHECK_SRAM_MODELS) $(CHECK_NETLISTS) $(CHECK_TOP_SCAN)/bench.sv > $(CHECK_TOP_SCAN)/files.f
+	$(call run_bench,$(CHECK_TOP_SCAN)/files.f,scan_shift_tb,$(CHECK_TOP_SCAN).log,scan shift: PASS)
+
+# Four-state reset, top with the tiles' netlists in place. Both resets are low
+# from the start, so r is clk edge 1. The interface has sym_out_* known from
+# edge r+2 and the register port's outputs from the first s_axi_aclk edge,
+# which is clk edge 1 too.
+CHECK_RESET = $(CHECK_TOP_DIR)/reset_sim
+CHECK_RESET_OUTPUTS = sym_out_valid:3 sym_out_sof:3 sym_out_pilot:3 \
+  s_axi_awready:1 s_axi_wready:1 s_axi_arready:1 s_axi_bvalid:1 s_axi_rvalid:1
+$(eval $(call check_stage,$(CHECK_RESET).sha,$(CHECK_TOP_DIR)/cells.v $(CHECK_NETLISTS) $(CHECK_SRAM_MODELS) \
+  checks/reset_bench.py))
+$(CHECK_RESET).txt: $(CHECK_RESET).sha
+	mkdir -p $(CHECK_RESET)
+	$(PYTHON) checks/reset_bench.py --netlist $(CHECK_TOP_NETLIST) --top adair_xtc --clock clk:1 s_axi_aclk:2 \
+	  --reset rst_n s_axi_aresetn --check $(CHECK_RESET_OUTPUTS) \
+	  --unchecked 'tx_out_valid:the pass-through stages have no reset by design' -o $(CHECK_RESET)/bench.sv
+	printf '%s\n' $(CHECK_TOP_DIR)/cells.v $(CHECK_SRAM_MODELS) $(CHECK_NETLISTS) $(CHECK_RESET)/bench.sv > $(CHECK_RESET)/files.f
+	$(call run_bench,$(CHECK_RESET)/files.f,reset_tb,$(CHECK_RESET).log,reset simulation: PASS)
+
+# SLVT share of each level's own cells
+CHECK_SLVT_LIMIT = 35
+
+$(eval $(call check_stage,$(CHECK_TILE_DIR)/slvt_share.sha,$(CHECK_TILE_DEF) checks/slvt_share.py checks/netlist.py))
+$(CHECK_TILE_DIR)/slvt_share.txt: $(CHECK_TILE_DIR)/slvt_share.sha
+	$(PYTHON) checks/slvt_share.py --level xtc_tile --limit $(CHECK_SLVT_LIMIT) $(CHECK_TILE_DEF) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+$(eval $(call check_stage,$(CHECK_TOP_DIR)/slvt_share.sha,$(CHECK_TOP_DEF) checks/slvt_share.py checks/netlist.py))
+$(CHECK_TOP_DIR)/slvt_share.txt: $(CHECK_TOP_DIR)/slvt_share.sha
+	$(PYTHON) checks/slvt_share.py --level adair_xtc --limit $(CHECK_SLVT_LIMIT) $(CHECK_TOP_DEF) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# outline, channels, macro orientation and pass-through sites of the top
+CHECK_TOP_LAYOUT = $(PYTHON) checks/top_layout.py --die 500 165 --tile xtc_tile --tiles $(CHECK_TILES) --channel 10 \
+  --srams $(SRAMS)
+$(eval $(call check_stage,$(CHECK_TOP_DIR)/top_layout.sha,$(CHECK_TOP_DEF) $(TOP_DIR)/pass_through_sites.txt \
+  $(TOP_TILE_LEF) checks/top_layout.py checks/layout_check.py))
+$(CHECK_TOP_DIR)/top_layout.txt: $(CHECK_TOP_DIR)/top_layout.sha
+	$(CHECK_TOP_LAYOUT) --def $(CHECK_TOP_DEF) --lef $(call kit_lefs,$(CHECK_VTS)) $(SRAM_LEFS) $(TOP_TILE_LEF) \
+	  --sites $(TOP_DIR)/pass_through_sites.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Flat timing of the top with every tile's netlist and parasitics in place.
+# It runs on the routed levels (FINAL) or on the placed ones (PLACED), whose
+# parasitics are estimated and whose clocks are still ideal. Hold is not
+# repaired before the clock trees, so it fails on the placed levels. A SPEF
+# name holds % for the corner.
+FLAT_CORNERS = ss ff
+FLAT_MODES = func shift
+FLAT_FINAL_TOP_NETLIST = $(TOP_DIR)/final.v
+FLAT_FINAL_TILE_NETLIST = $(TILE_DIR)/final.v
+FLAT_FINAL_TOP_SPEF = $(TOP_DIR)/adair_xtc_%.spef
+FLAT_FINAL_TILE_SPEF = $(TILE_DIR)/xtc_tile_%.spef
+FLAT_FINAL_PROPAGATED = 1
+FLAT_PLACED_TOP_NETLIST = $(CHECK_TOP_DIR)/placed.v
+FLAT_PLACED_TILE_NETLIST = $(CHECK_TILE_DIR)/placed.v
+FLAT_PLACED_TOP_SPEF = $(CHECK_TOP_DIR)/placed.spef
+FLAT_PLACED_TILE_SPEF = $(CHECK_TILE_DIR)/placed.spef
+FLAT_PLACED_PROPAGATED = 0
+
+# Each corner runs in a session of its own, because a SPEF read for one of
+# several corners drops what that corner had read before.
+# $(call flat_rule,NAME,SET,MODE,CORNER)
+define flat_rule
+$(call check_stage,$(CHECK_TOP_DIR)/$(1)_$(3)_$(4).sha,$(FLAT_$(2)_TOP_NETLIST) $(subst %,$(4),$(FLAT_$(2)_TOP_SPEF)) \
+  $(FLAT_$(2)_TILE_NETLIST) $(subst %,$(4),$(FLAT_$(2)_TILE_SPEF)) constraints/adair_xtc.$(3).sdc \
+  constraints/margins.sdc checks/flat_timing.tcl)
+$(CHECK_TOP_DIR)/$(1)_$(3)_$(4).txt: $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).sha
+	mkdir -p $(CHECK_TOP_DIR)/$(1)
+	FLOW_HOME=$(FLOW_HOME) CORNER=$(4) KIT_VTS='$(CHECK_VTS)' MACRO_LIBS='$(SRAM_LIBS)' TOP=adair_xtc BLOCK=xtc_tile \
+	  TOP_NETLIST=$(FLAT_$(2)_TOP_NETLIST) TOP_SPEF=$(subst %,$(4),$(FLAT_$(2)_TOP_SPEF)) \
+	  BLOCK_NETLIST=$(FLAT_$(2)_TILE_NETLIST) BLOCK_SPEF=$(subst %,$(4),$(FLAT_$(2)_TILE_SPEF)) \
+	  SDC_FILE=constraints/adair_xtc.$(3).sdc MODE=$(3) PROPAGATED=$(FLAT_$(2)_PROPAGATED) REPORT_DIR=$(CHECK_TOP_DIR)/$(1) \
+	  $(STA) -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl > $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) |^flat timing' $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).log > $$@.new; cat $$@.new; \
+	  if [ $$$$status = 0 ]; then mv $$@.new $$@; else exit 1; fi
+endef
+
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_timing,FINAL,$(mode),$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_placed,PLACED,$(mode),$(corner)))))
+
+.PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout flat_timing flat_timing_placed checks
+scan_shift_tile: $(CHECK_TILE_SCAN).txt
+scan_shift_top: $(CHECK_TOP_SCAN).txt
+scan_shift: scan_shift_tile scan_shift_top
+reset_sim: $(CHECK_RESET).txt
+slvt_share: $(CHECK_TILE_DIR)/slvt_share.txt $(CHECK_TOP_DIR)/slvt_share.txt
+top_layout: $(CHECK_TOP_DIR)/top_layout.txt
+flat_timing: $(foreach run,$(FLAT_RUNS),$(CHECK_TOP_DIR)/flat_timing_$(run).txt)
+flat_timing_placed: $(foreach run,$(FLAT_RUNS),$(CHECK_TOP_DIR)/flat_placed_$(run).txt)
+checks: scan_shift reset_sim slvt_share top_layout flat_timing
+
+# Each check must be seen to fail on its bad case, on the item that the case
+# breaks and on no other.
+CHECK_BAD_SCAN = $(CHECK_BAD_DIR)/scan_shift
+scan_shift_bad:
+	mkdir -p $(CHECK_BAD_SCAN)
+	$(PYTHON) checks/cell_models.py --netlist tests/cases/scan_broken.v --lib $(CHECK_LIBS) -o $(CHECK_BAD_SCAN)/cells.v
+	$(PYTHON) checks/scan_bench.py --netlist tests/cases/scan_broken.v --top scan_case \
+	  --chains tests/cases/scan_broken.chains --clock clk -o $(CHECK_BAD_SCAN)/bench.sv
+	printf '%s\n' $(CHECK_BAD_SCAN)/cells.v tests/cases/scan_broken.v $(CHECK_BAD_SCAN)/bench.sv > $(CHECK_BAD_SCAN)/files.f
+	! $(call sim_run,$(CHECK_BAD_SCAN)/files.f,scan_shift_tb) > $(CHECK_BAD_SCAN).log 2>&1
+	grep -E '^(PASS|FAIL) |^scan shift: ' $(CHECK_BAD_SCAN).log
+	grep -q '^FAIL chain 1: 3 flops listed, output known after 2 shifts' $(CHECK_BAD_SCAN).log
+	grep -q '^PASS chain 0: ' $(CHECK_BAD_SCAN).log
+	grep -q '^scan shift: FAIL, 1 of 2 chains' $(CHECK_BAD_SCAN).log
+
+CHECK_BAD_RESET = $(CHECK_BAD_DIR)/reset_sim
+reset_sim_bad:
+	mkdir -p $(CHECK_BAD_RESET)
+	$(PYTHON) checks/cell_models.py --netlist tests/cases/reset_unknown.v --lib $(CHECK_LIBS) -o $(CHECK_BAD_RESET)/cells.v
+	$(PYTHON) checks/reset_bench.py --netlist tests/cases/reset_unknown.v --top reset_case --clock clk:1 s_axi_aclk:2 \
+	  --reset rst_n s_axi_aresetn --check sym_out_valid:1 s_axi_rvalid:1 -o $(CHECK_BAD_RESET)/bench.sv
+	printf '%s\n' $(CHECK_BAD_RESET)/cells.v tests/cases/reset_unknown.v $(CHECK_BAD_RESET)/bench.sv > $(CHECK_BAD_RESET)/files.f
+	! $(call sim_run,$(CHECK_BAD_RESET)/files.f,reset_tb) > $(CHECK_BAD_RESET).log 2>&1
+	grep -E '^(PASS|FAIL) |^reset simulation: ' $(CHECK_BAD_RESET).log
+	grep -q '^FAIL s_axi_rvalid: unknown after 32 of the edges 1 to 32' $(CHECK_BAD_RESET).log
+	grep -q '^PASS sym_out_valid: ' $(CHECK_BAD_RESET).log
+
+slvt_share_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(PYTHON) checks/slvt_share.py --level slvt_case --limit $(CHECK_SLVT_LIMIT) tests/cases/slvt_heavy.def \
+	  > $(CHECK_BAD_DIR)/slvt_share.txt
+	cat $(CHECK_BAD_DIR)/slvt_share.txt
+	grep -q '^FAIL SLVT share of slvt_case: 50.0% of 4 cells' $(CHECK_BAD_DIR)/slvt_share.txt
+
+# one channel too wide, one SRAM turned away from its cells and one stage
+# register two rows off its site
+top_layout_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(CHECK_TOP_LAYOUT) --def tests/cases/top_layout_bad.def --sites tests/cases/top_layout_bad.sites \
+	  --lef $(call kit_lefs,RVT) $(SRAM_LEFS) tests/cases/top_layout_bad.lef > $(CHECK_BAD_DIR)/top_layout.txt
+	cat $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^PASS die: ' $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^FAIL channels: channel 6 is 12.436 um$$' $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^FAIL macro orientation: u_deskew.gen_fifo\\\[1\\\]' $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^FAIL pass-through sites: u_pass_through.stage2_q\[0\]' $(CHECK_BAD_DIR)/top_layout.txt
+	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/top_layout.txt)" = 3
+
+# two copies of a small block on a 30 ps clock, then the same with the
+# block's SPEF missing and with the top's SPEF given for the block's
+CHECK_BAD_FLAT = $(CHECK_BAD_DIR)/flat_timing
+flat_case = FLOW_HOME=$(FLOW_HOME) CORNER=ss KIT_VTS=RVT MACRO_LIBS= TOP=flat_case BLOCK=flat_block \
+  TOP_NETLIST=tests/cases/flat_timing_top.v TOP_SPEF=tests/cases/flat_timing_top.spef \
+  BLOCK_NETLIST=tests/cases/flat_timing_block.v BLOCK_SPEF=$(1) \
+  SDC_FILE=tests/cases/flat_timing.sdc MODE=case PROPAGATED=1 REPORT_DIR=$(CHECK_BAD_FLAT) \
+  $(STA) -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl
+flat_timing_bad:
+	mkdir -p $(CHECK_BAD_FLAT)
+	! $(call flat_case,tests/cases/flat_timing_block.spef) > $(CHECK_BAD_FLAT).log 2>&1
+	grep -E '^(PASS|FAIL) |^flat timing' $(CHECK_BAD_FLAT).log
+	grep -q '^FAIL case setup at SS: worst slack -' $(CHECK_BAD_FLAT).log
+	grep -q '^PASS case hold at SS: ' $(CHECK_BAD_FLAT).log
+	! $(call flat_case,tests/cases/no_such_block.spef) > $(CHECK_BAD_FLAT)_missing.log 2>&1
+	cat $(CHECK_BAD_FLAT)_missing.log
+	grep -q '^FAIL flat timing: tests/cases/no_such_block.spef is missing' $(CHECK_BAD_FLAT)_missing.log
+	! $(call flat_case,tests/cases/flat_timing_top.spef) > $(CHECK_BAD_FLAT)_names.log 2>&1
+	grep '^FAIL' $(CHECK_BAD_FLAT)_names.log
+	grep -q '^FAIL flat timing: [0-9]* drivers of [0-9]* nets have no parasitics' $(CHECK_BAD_FLAT)_names.log
+
+.PHONY: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad flat_timing_bad checks_bad
+checks_bad: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad flat_timing_bad
