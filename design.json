@@ -64,7 +64,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_sof",
+      "+test=skew",
+      "+test=slip",
+      "+test=conflicts",
+      "+test=registers",
+      "+test=pilots",
+      "+test=converge",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,7 +52,17 @@
     ],
     "instance": "dut.gen_tile[3].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_sof",
+      "+test=skew",
+      "+test=slip",
+      "+test=conflicts",
+      "+test=registers",
+      "+test=pilots",
+      "+test=converge",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",
