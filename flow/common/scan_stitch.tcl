@@ -105,10 +105,20 @@ proc stitch_scan_chains {clock_port enable_port in_ports out_ports max_length} {
       lappend names [$flop getName]
     }
 
-    # the scan output was tied low until now
+    # The scan output was tied low until now, in places through a buffer.
+    # A buffer left driving nothing goes too, because its output net keeps
+    # the port's name and would read as a second driver of the port.
     set out [$block findBTerm [lindex $out_ports $chain]]
+    set tied [$out getNet]
     $out disconnect
     $out connect $previous
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set driver [[lindex [$tied getITerms] 0] getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+      }
+    }
     lappend chains $names
   }
 

@@ -63,11 +63,21 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name tile -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 
+# The rails are doubled on M2, on the kit's own rail track, to keep the
+# static drop under 0.5%. On M1 alone a leaf buffer of the clock tree
+# half-way between two M5 straps saw 0.6%.
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+
 # The M4 straps stay at the least width and between rails, because a wider
 # strap blocks the via stacks from the rails beside it up to the M5 straps.
-add_pdn_stripe -grid tile -layer M4 -width 0.024 -spacing 0.246 -pitch 5.4 -offset 2.76 -snap_to_grid
+# Their pitch of 4.32 um is a whole number of row pairs and of M4 tracks, so
+# that every strap lies halfway between two rails. At 5.4 um every other
+# strap snapped to 36 nm from a rail, and its via to M5 broke the cut
+# spacing with the rail's.
+add_pdn_stripe -grid tile -layer M4 -width 0.024 -spacing 0.246 -pitch 4.32 -offset 2.28 -snap_to_grid
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_connect -grid tile -layers {M1 M5}
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M4 M5}
 pdngen
 check_supplies -floorplanning

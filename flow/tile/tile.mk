@@ -95,14 +95,18 @@ $(TILE_DIR)/6_detail_place.odb $(TILE_DIR)/6_detail_place.def &: $(TILE_DIR)/sta
 	  SDC_FILE=$(TILE_SDC) OUT_DB=$(TILE_DIR)/6_detail_place.odb OUT_DEF=$(TILE_DIR)/6_detail_place.def \
 	  REPORT_DIR=$(TILE_DIR)/reports)
 
-# abstract for the top: LEF and each corner's timing view in a session of its own
-$(eval $(call tile_stage,views,$(TILE_DIR)/6_detail_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl \
+# Placed-level abstract, for a top that starts before the tile is routed:
+# LEF and each corner's timing view in a session of its own
+TILE_PLACED_DIR = $(TILE_DIR)/placed
+$(eval $(call tile_stage,views_placed,$(TILE_DIR)/6_detail_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl \
   flow/common/kit.tcl flow/common/stage_checks.tcl,TILE_KIT_VTS))
-$(TILE_DIR)/xtc_tile.lef $(TILE_DIR)/xtc_tile_ss.lib $(TILE_DIR)/xtc_tile_ff.lib &: $(TILE_DIR)/stamps/views.sha
-	$(call tile_run,views_ss,flow/tile/abstract.tcl,KIT_CORNER=SS IN_DB=$(TILE_DIR)/6_detail_place.odb \
-	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LEF=$(TILE_DIR)/xtc_tile.lef OUT_LIB=$(TILE_DIR)/xtc_tile_ss.lib,views)
-	$(call tile_run,views_ff,flow/tile/abstract.tcl,KIT_CORNER=FF IN_DB=$(TILE_DIR)/6_detail_place.odb \
-	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LIB=$(TILE_DIR)/xtc_tile_ff.lib,views)
+$(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_ff.lib &: \
+  $(TILE_DIR)/stamps/views_placed.sha
+	mkdir -p $(TILE_PLACED_DIR)
+	$(call tile_run,views_placed_ss,flow/tile/abstract.tcl,KIT_CORNER=SS IN_DB=$(TILE_DIR)/6_detail_place.odb \
+	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LEF=$(TILE_PLACED_DIR)/xtc_tile.lef OUT_LIB=$(TILE_PLACED_DIR)/xtc_tile_ss.lib,views_placed)
+	$(call tile_run,views_placed_ff,flow/tile/abstract.tcl,KIT_CORNER=FF IN_DB=$(TILE_DIR)/6_detail_place.odb \
+	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LIB=$(TILE_PLACED_DIR)/xtc_tile_ff.lib,views_placed)
 
 # pictures, drawn by the open tool from the DEF
 TILE_IMAGE_WIDTH = 600
@@ -136,10 +140,117 @@ tile_check_bad:
 	grep -q '^FAIL pins: out_data\[0\] on the south edge' $(TILE_DIR)/reports/layout_check_bad.txt
 	test "$$(grep -c '^FAIL' $(TILE_DIR)/reports/layout_check_bad.txt)" = 1
 
-.PHONY: tile_floorplan tile_global_place tile_place tile_views tile_image tile_check tile_check_bad
+.PHONY: tile_floorplan tile_global_place tile_place tile_views_placed tile_image tile_check tile_check_bad
 tile_floorplan: $(TILE_DIR)/1_floorplan.odb
 tile_global_place: $(TILE_DIR)/4_global_place.odb
 tile_place: $(TILE_DIR)/6_detail_place.def
-tile_views: $(TILE_DIR)/xtc_tile.lef $(TILE_DIR)/xtc_tile_ss.lib $(TILE_DIR)/xtc_tile_ff.lib
+tile_views_placed: $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_ff.lib
 tile_image: $(TILE_DIR)/xtc_tile_placed.png
 tile_check: $(TILE_DIR)/reports/layout_check.txt tile_check_bad
+
+# clock tree
+TILE_CORNERS = SS FF
+TILE_PORT_BUFFER = BUFx2_ASAP7_75t_R
+TILE_CLOCK_WIRE_LAYER = M5
+TILE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TILE_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+TILE_CTS_MAX_SKEW = 20
+TILE_CTS_MAX_SLEW = 50
+TILE_SETUP_MARGIN = 10
+TILE_HOLD_MARGIN = 10
+TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# routing
+# No layer gives up global-routing capacity: no layer is over 29% used in
+# the congestion report, and detailed routing closes in a few passes.
+TILE_LAYER_ADJUSTMENTS =
+TILE_ROUTE_THREADS = 8
+TILE_ROUTE_SEED = 1
+TILE_FILL_CELLS = $(foreach vt,$(TILE_KIT_VTS),FILLER_ASAP7_75t_$(vt:VT=) FILLERxp5_ASAP7_75t_$(vt:VT=))
+TILE_PHYSICAL_CELLS = $(TILE_FILL_CELLS) $(TILE_TAP_CELL_NAME)
+
+# hand-off
+TILE_VIEW_CORNERS = SS TT FF
+TILE_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TILE_KIT_DIR = $(FLOW_HOME)/platforms/asap7
+TILE_CELL_LEFS = $(foreach vt,$(TILE_KIT_VTS),$(TILE_KIT_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach vt,$(TILE_KIT_VTS),$(TILE_KIT_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+TILE_CORNER_KIT = TILE_KIT_VTS TILE_CORNERS TILE_DONT_USE_CELLS TILE_HOLD_CELLS
+TILE_ROUTE_COMMON = flow/tile/corners.tcl flow/common/stage_checks.tcl $(TILE_SDC_FILES)
+
+$(eval $(call tile_stage,cts,$(TILE_DIR)/6_detail_place.odb flow/tile/cts.tcl $(TILE_ROUTE_COMMON), \
+  $(TILE_CORNER_KIT) TILE_PORT_BUFFER TILE_CLOCK_WIRE_LAYER TILE_CTS_BUFFERS TILE_CTS_ROOT_BUFFER TILE_CTS_MAX_SKEW \
+  TILE_CTS_MAX_SLEW TILE_SETUP_MARGIN TILE_HOLD_MARGIN))
+$(TILE_DIR)/7_cts.odb: $(TILE_DIR)/stamps/cts.sha
+	$(call tile_run,cts,flow/tile/cts.tcl,KIT_CORNERS='$(TILE_CORNERS)' IN_DB=$(TILE_DIR)/6_detail_place.odb \
+	  SDC_FILE=$(TILE_SDC) OUT_DB=$@ REPORT_DIR=$(TILE_DIR)/reports)
+
+$(eval $(call tile_stage,global_route,$(TILE_DIR)/7_cts.odb flow/tile/global_route.tcl $(TILE_ROUTE_COMMON), \
+  $(TILE_CORNER_KIT) $(TILE_LAYERS) TILE_CLOCK_WIRE_LAYER TILE_LAYER_ADJUSTMENTS TILE_SETUP_MARGIN TILE_HOLD_MARGIN))
+$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/stamps/global_route.sha
+	$(call tile_run,global_route,flow/tile/global_route.tcl,KIT_CORNERS='$(TILE_CORNERS)' \
+	  IN_DB=$(TILE_DIR)/7_cts.odb SDC_FILE=$(TILE_SDC) OUT_DB=$@ REPORT_DIR=$(TILE_DIR)/reports)
+
+$(eval $(call tile_stage,detail_route,$(TILE_DIR)/8_global_route.odb flow/tile/detail_route.tcl $(TILE_ROUTE_COMMON), \
+  $(TILE_CORNER_KIT) TILE_MIN_ROUTING_LAYER TILE_MAX_ROUTING_LAYER TILE_ROUTE_THREADS TILE_ROUTE_SEED TILE_FILL_CELLS))
+$(TILE_DIR)/9_detail_route.odb: $(TILE_DIR)/stamps/detail_route.sha
+	$(call tile_run,detail_route,flow/tile/detail_route.tcl,KIT_CORNERS='$(TILE_CORNERS)' \
+	  IN_DB=$(TILE_DIR)/8_global_route.odb SDC_FILE=$(TILE_SDC) OUT_DB=$@ REPORT_DIR=$(TILE_DIR)/reports)
+
+# final database, DEF and netlist
+$(eval $(call tile_stage,finish,$(TILE_DIR)/9_detail_route.odb flow/tile/finish.tcl,TILE_PHYSICAL_CELLS))
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: $(TILE_DIR)/stamps/finish.sha
+	$(call tile_run,finish,flow/tile/finish.tcl,IN_DB=$(TILE_DIR)/9_detail_route.odb OUT_DB=$(TILE_DIR)/final.odb \
+	  OUT_DEF=$(TILE_DIR)/final.def OUT_NETLIST=$(TILE_DIR)/final.v)
+
+# layout merged with the kit's cells by KLayout
+$(eval $(call tile_stage,gds,$(TILE_DIR)/final.def flow/tile/gds.py,TILE_KIT_VTS))
+$(TILE_DIR)/final.gds: $(TILE_DIR)/stamps/gds.sha
+	$(TILE_GDS_PYTHON) flow/tile/gds.py --def $(TILE_DIR)/final.def --tech $(TILE_KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS) --gds $(TILE_CELL_GDS) \
+	  --top xtc_tile --out $@.new > $(TILE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+# Hand-off views from the final database, each corner in a session of its
+# own. The LEF, SDC and netlist come with the slow corner.
+lc = $(shell echo $(1) | tr A-Z a-z)
+TILE_VIEWS = $(TILE_DIR)/xtc_tile.lef $(TILE_DIR)/xtc_tile.sdc $(TILE_DIR)/xtc_tile.v \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib $(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef)
+$(eval $(call tile_stage,views,$(TILE_DIR)/final.odb flow/tile/views.tcl flow/tile/corners.tcl \
+  flow/common/stage_checks.tcl $(TILE_SDC_FILES),TILE_KIT_VTS TILE_VIEW_CORNERS TILE_FILL_CELLS))
+$(TILE_VIEWS) &: $(TILE_DIR)/stamps/views.sha
+	$(call tile_run,views_ss,flow/tile/views.tcl,KIT_CORNERS=SS IN_DB=$(TILE_DIR)/final.odb SDC_FILE=$(TILE_VIEW_SDC) \
+	  OUT_SPEF=$(TILE_DIR)/xtc_tile_ss.spef OUT_LIB=$(TILE_DIR)/xtc_tile_ss.lib OUT_LEF=$(TILE_DIR)/xtc_tile.lef \
+	  OUT_SDC=$(TILE_DIR)/xtc_tile.sdc OUT_NETLIST=$(TILE_DIR)/xtc_tile.v,views)
+	$(foreach corner,$(filter-out SS,$(TILE_VIEW_CORNERS)),$(call tile_run,views_$(call lc,$(corner)),flow/tile/views.tcl, \
+	  KIT_CORNERS=$(corner) IN_DB=$(TILE_DIR)/final.odb SDC_FILE=$(TILE_VIEW_SDC) \
+	  OUT_SPEF=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef OUT_LIB=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib,views) &&) true
+
+# picture of the routed tile
+$(eval $(call tile_stage,final_image,$(TILE_DIR)/final.def flow/tile/final_image.tcl flow/common/kit.tcl, \
+  $(TILE_KIT) TILE_IMAGE_WIDTH))
+$(TILE_DIR)/xtc_tile_final.png: $(TILE_DIR)/stamps/final_image.sha
+	(. ./$(TILE_DIR)/stamps/final_image.env && QT_QPA_PLATFORM=offscreen IN_DEF=$(TILE_DIR)/final.def \
+	  OUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/tile/final_image.tcl) \
+	  > $(TILE_DIR)/logs/final_image.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/final_image.log; exit 1; }
+
+# scripted registers and the other floorplan targets on the routed tile
+$(eval $(call tile_stage,final_check,$(TILE_DIR)/final.def $(TILE_DIR)/slice_sites.txt \
+  checks/layout_check.py $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env,TILE_KIT_VTS))
+$(TILE_DIR)/reports/final_check.txt: $(TILE_DIR)/stamps/final_check.sha
+	$(TILE_CHECK) --def $(TILE_DIR)/final.def --sites $(TILE_DIR)/slice_sites.txt \
+	  --settings $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: tile_cts tile_global_route tile_route tile_final tile_gds tile_views tile_final_image tile_final_check
+tile_cts: $(TILE_DIR)/7_cts.odb
+tile_global_route: $(TILE_DIR)/8_global_route.odb
+tile_route: $(TILE_DIR)/9_detail_route.odb
+tile_final: $(TILE_DIR)/final.def
+tile_gds: $(TILE_DIR)/final.gds
+tile_views: $(TILE_VIEWS)
+tile_final_image: $(TILE_DIR)/xtc_tile_final.png
+tile_final_check: $(TILE_DIR)/reports/final_check.txt
