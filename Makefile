@@ -33,8 +33,8 @@ function-tile:
 early-tile: $(TILE_DIR)/6_detail_place.def
 	$(SIGNOFF) run signoff/xtc_tile.toml --early $(TILE_DIR)/6_detail_place.def --out $(CI_DIR)/early_tile
 
-early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/adair_xtc.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
+early-top: $(TOP_NETLIST) tile_views_placed
+	$(SIGNOFF) run signoff/adair_xtc.toml --early $(TOP_NETLIST) -D tile_views=$(TILE_PLACED_DIR) --out $(CI_DIR)/early_top
 
 early: early-tile early-top
 

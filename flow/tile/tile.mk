@@ -100,11 +100,13 @@ $(TILE_DIR)/6_detail_place.odb $(TILE_DIR)/6_detail_place.def &: $(TILE_DIR)/sta
 TILE_PLACED_DIR = $(TILE_DIR)/placed
 $(eval $(call tile_stage,views_placed,$(TILE_DIR)/6_detail_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl \
   flow/common/kit.tcl flow/common/stage_checks.tcl,TILE_KIT_VTS))
-$(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_ff.lib &: \
-  $(TILE_DIR)/stamps/views_placed.sha
+$(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_tt.lib \
+  $(TILE_PLACED_DIR)/xtc_tile_ff.lib &: $(TILE_DIR)/stamps/views_placed.sha
 	mkdir -p $(TILE_PLACED_DIR)
 	$(call tile_run,views_placed_ss,flow/tile/abstract.tcl,KIT_CORNER=SS IN_DB=$(TILE_DIR)/6_detail_place.odb \
 	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LEF=$(TILE_PLACED_DIR)/xtc_tile.lef OUT_LIB=$(TILE_PLACED_DIR)/xtc_tile_ss.lib,views_placed)
+	$(call tile_run,views_placed_tt,flow/tile/abstract.tcl,KIT_CORNER=TT IN_DB=$(TILE_DIR)/6_detail_place.odb \
+	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LIB=$(TILE_PLACED_DIR)/xtc_tile_tt.lib,views_placed)
 	$(call tile_run,views_placed_ff,flow/tile/abstract.tcl,KIT_CORNER=FF IN_DB=$(TILE_DIR)/6_detail_place.odb \
 	  SDC_FILE=$(TILE_VIEW_SDC) OUT_LIB=$(TILE_PLACED_DIR)/xtc_tile_ff.lib,views_placed)
 
@@ -144,7 +146,8 @@ tile_check_bad:
 tile_floorplan: $(TILE_DIR)/1_floorplan.odb
 tile_global_place: $(TILE_DIR)/4_global_place.odb
 tile_place: $(TILE_DIR)/6_detail_place.def
-tile_views_placed: $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_ff.lib
+tile_views_placed: $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_tt.lib \
+  $(TILE_PLACED_DIR)/xtc_tile_ff.lib
 tile_image: $(TILE_DIR)/xtc_tile_placed.png
 tile_check: $(TILE_DIR)/reports/layout_check.txt tile_check_bad
 
