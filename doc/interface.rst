@@ -254,7 +254,9 @@ is in it when ``n+9`` is ``s`` or earlier. A read (``coef_in_valid`` with
 ``coef_in_read`` high) returns snapshot coefficient ``j`` on
 ``coef_out_data``, with ``coef_out_valid`` high, two cycles after it is
 sampled, from the snapshot register as it stands after edge ``s`` (a
-snapshot sampled at the same edge is not seen by it).
+snapshot sampled at the same edge is not seen by it). ``coef_out_valid`` is
+high only for reads, and ``coef_out_data`` holds the last returned
+coefficient until the next read returns; before the first read after power-up it is unknown.
 
 Top-level pipeline
 ------------------
