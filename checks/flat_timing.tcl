@@ -51,6 +51,11 @@ if {$unannotated > 0.05 * $nets} {
   exit 1
 }
 
+# behind a built tree the port budgets count from the mean clock arrival,
+# which the constraints compute only when they know the tree is there
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
