@@ -11,12 +11,26 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_DIR = build/ci
 
-.PHONY: all place views model-test function function-tile early early-tile early-top ci
+.PHONY: all place views handoff signoff model-test function function-tile mutants early early-tile early-top ci
 
-all: place views
+all: handoff
 
 place: tile_place top_place
-views: tile_views
+views: tile_views top_views
+
+# the hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and
+# the pass-through register sites
+handoff: tile_gds tile_views top_gds top_views
+
+# whole sign-off of both levels from the built layouts, then the own checks on
+# the final databases; every step runs, and any failure fails the target
+signoff: handoff
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/signoff.failed
+	$(SIGNOFF) run signoff/xtc_tile.toml -j 8 || touch $(CI_DIR)/signoff.failed
+	$(SIGNOFF) run signoff/adair_xtc.toml -j 8 || touch $(CI_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || touch $(CI_DIR)/signoff.failed
+	@test ! -e $(CI_DIR)/signoff.failed
 
 # reference model
 model-test:
@@ -25,6 +39,10 @@ model-test:
 # testbench on the RTL, as sign-off runs it
 function:
 	$(SIGNOFF) run signoff/adair_xtc.toml --only lock,design,bench --out $(CI_DIR)/function_top
+
+# coverage and mutants of the testbench on the RTL
+mutants:
+	$(SIGNOFF) run signoff/adair_xtc.toml --only coverage,mutants -j 8 --out $(CI_DIR)/mutants_top
 
 function-tile:
 	$(SIGNOFF) run signoff/xtc_tile.toml --only lock,design,bench --out $(CI_DIR)/function_tile
@@ -39,7 +57,7 @@ early-top: $(TOP_NETLIST) tile_views_placed
 early: early-tile early-top
 
 # what every landing must pass, each step counted
-CI_STEPS = model-test function function-tile tile_place tile_check checks_bad equiv-tile early-tile early-top
+CI_STEPS = model-test function function-tile mutants tile_place tile_check checks_bad equiv-tile early-tile early-top
 
 ci:
 	@pass=0; fail=0; \
