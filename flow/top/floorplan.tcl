@@ -89,8 +89,11 @@ foreach inst [macros_of fakeregfile_64x64] {
 }
 
 # west column memories, pins east
+# The store stands on the 2.16 um grid above the core margin, because at the
+# margin itself its M4 pins fall between tracks and the router can't reach them.
 set store [lindex [macros_of fakeram_256x128] 0]
-place_macro -macro_name [$store getName] -location [list $margin $margin] -orientation MY -exact
+set store_y [expr {2.16 * ceil($margin / 2.16)}]
+place_macro -macro_name [$store getName] -location [list $margin $store_y] -orientation MY -exact
 set pilot [lindex [macros_of fakeram7_256x32] 0]
 set pilot_y [snap [expr {[microns [[$store getBBox] yMax]] + 2 * $::env(MACRO_HALO)}] 2.16]
 place_macro -macro_name [$pilot getName] -location [list $margin $pilot_y] -orientation MY -exact

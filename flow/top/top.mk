@@ -1,8 +1,10 @@
 TOP_DIR = build/adair_xtc
 TOP_NETLIST = $(TOP_DIR)/synth.v
 TOP_SDC = constraints/adair_xtc.func.sdc
-TOP_TILE_LEF ?= $(TILE_PLACED_DIR)/xtc_tile.lef
-TOP_TILE_LIB ?= $(TILE_PLACED_DIR)/xtc_tile_ss.lib
+TOP_TILE_LEF ?= $(TILE_DIR)/xtc_tile.lef
+TOP_TILE_LIB ?= $(TILE_DIR)/xtc_tile_ss.lib
+TOP_TILE_FAST_LIB ?= $(TILE_DIR)/xtc_tile_ff.lib
+TOP_TILE_GDS ?= $(TILE_DIR)/final.gds
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
@@ -60,10 +62,10 @@ $(call content_stamp,$(TOP_DIR)/stamps/$(1).sha,$(2) $(TOP_DIR)/stamps/$(1).env)
 $(TOP_DIR)/stamps/$(1).sha: $(2) $(TOP_DIR)/stamps/$(1).env
 endef
 
-# $(call top_run,STAGE,SCRIPT,ENVIRONMENT) runs a stage with its settings
+# $(call top_run,STAGE,SCRIPT,ENVIRONMENT[,LOG]) runs a stage with its settings
 top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
-  (. ./$(TOP_DIR)/stamps/$(1).env && $(3) $(PNR_RUN) $(2)) > $(TOP_DIR)/logs/$(1).log 2>&1 \
-  || { tail -n 40 $(TOP_DIR)/logs/$(1).log; exit 1; }
+  (. ./$(TOP_DIR)/stamps/$(1).env && $(3) $(PNR_RUN) $(2)) > $(TOP_DIR)/logs/$(or $(4),$(1)).log 2>&1 \
+  || { tail -n 40 $(TOP_DIR)/logs/$(or $(4),$(1)).log; exit 1; }
 
 TOP_KIT = TOP_KIT_VTS TOP_KIT_CORNER TOP_EXTRA_LEFS TOP_EXTRA_LIBS TOP_THREADS
 TOP_LAYERS = TOP_MIN_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
@@ -119,3 +121,148 @@ top_floorplan: $(TOP_DIR)/1_floorplan.odb
 top_global_place: $(TOP_DIR)/4_global_place.odb
 top_place: $(TOP_DIR)/6_detail_place.def
 top_picture: $(TOP_DIR)/6_detail_place.png
+
+# clock tree
+TOP_KIT_CORNERS = SS FF
+TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+TOP_TILE_LIB_SS = $(TOP_TILE_LIB)
+TOP_TILE_LIB_FF = $(TOP_TILE_FAST_LIB)
+TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
+TOP_CLOCK_WIRE_LAYER = M5
+TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+TOP_CTS_MAX_SKEW = 20
+TOP_CTS_MAX_SLEW = 50
+TOP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# 2.16 um of halo and a 5.4 um pitch of M5 straps, so that the buffer sits
+# between two straps rather than on a rail stub by the macro
+TOP_SRAM_CLOCK_BUFFER_GAP = 8
+TOP_AXI_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+TOP_SETUP_MARGIN = 10
+TOP_HOLD_MARGIN = 10
+
+# routing
+TOP_ROUTE_HOOKS = tools/route_hooks.tcl
+TOP_PASS_BOTTOM_LAYER = M6
+TOP_PASS_TOP_LAYER = M7
+TOP_LAYER_ADJUSTMENTS =
+TOP_ROUTE_THREADS = 8
+TOP_ROUTE_SEED = 1
+TOP_ECO_SETUP_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 5
+TOP_FILL_CELLS = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+  $(foreach vt,$(TOP_KIT_VTS),$(cell)_ASAP7_75t_$(vt:VT=)))
+TOP_PHYSICAL_CELLS = $(TOP_FILL_CELLS) $(TOP_TAP_CELL_NAME)
+
+# hand-off
+TOP_VIEW_CORNERS = SS FF
+TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PYTHON ?= python3
+TOP_KIT_DIR = $(FLOW_HOME)/platforms/asap7
+TOP_CELL_LEFS = $(foreach vt,$(TOP_KIT_VTS),$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+TOP_CELL_GDS = $(foreach vt,$(TOP_KIT_VTS),$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+TOP_SRAM_LEFS = $(foreach sram,$(TOP_SRAMS),$(TOP_KIT_DIR)/lef/$(sram).lef)
+TOP_BUMP_PITCH = 50
+TOP_BUMP_SIZE = 16
+
+TOP_ROUTE_KIT = TOP_KIT_VTS TOP_KIT_CORNERS TOP_SRAMS TOP_SRAM_LIBS TOP_TILE_LIB_SS TOP_TILE_LIB_FF \
+  TOP_DONT_USE_CELLS TOP_THREADS
+TOP_ROUTE_COMMON = flow/top/session.tcl flow/top/report_clocks.tcl flow/common/stage_checks.tcl \
+  $(TOP_SDC) constraints/margins.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
+
+$(eval $(call top_stage,cts,$(TOP_DIR)/6_detail_place.odb flow/top/cts.tcl $(TOP_ROUTE_COMMON), \
+  $(TOP_ROUTE_KIT) TOP_PORT_BUFFER TOP_CLOCK_WIRE_LAYER TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW \
+  TOP_CTS_MAX_SLEW TOP_SRAM_CLOCK_BUFFER TOP_SRAM_CLOCK_BUFFER_GAP TOP_AXI_DELAY_BUFFER TOP_SETUP_MARGIN TOP_HOLD_MARGIN))
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts.sha
+	$(call top_run,cts,flow/top/cts.tcl,IN_DB=$(TOP_DIR)/6_detail_place.odb SDC_FILE=$(TOP_SDC) \
+	  OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
+
+$(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_HOOKS) \
+  $(TOP_ROUTE_COMMON),$(TOP_ROUTE_KIT) $(TOP_LAYERS) TOP_CLOCK_WIRE_LAYER TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
+  TOP_PASS_TOP_LAYER TOP_LAYER_ADJUSTMENTS TOP_SETUP_MARGIN TOP_HOLD_MARGIN))
+$(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/stamps/global_route.sha
+	$(call top_run,global_route,flow/top/global_route.tcl,IN_DB=$(TOP_DIR)/7_cts.odb SDC_FILE=$(TOP_SDC) \
+	  OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
+
+$(eval $(call top_stage,detail_route,$(TOP_DIR)/8_global_route.odb $(TOP_DIR)/pass_through_sites.txt \
+  flow/top/detail_route.tcl flow/top/route_checks.tcl $(TOP_ROUTE_HOOKS) $(TOP_ROUTE_COMMON), \
+  $(TOP_ROUTE_KIT) TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
+  TOP_PASS_TOP_LAYER TOP_ROUTE_THREADS TOP_ROUTE_SEED TOP_FILL_CELLS))
+$(TOP_DIR)/9_detail_route.odb: $(TOP_DIR)/stamps/detail_route.sha
+	$(call top_run,detail_route,flow/top/detail_route.tcl,IN_DB=$(TOP_DIR)/8_global_route.odb \
+	  SDC_FILE=$(TOP_SDC) SITE_FILE=$(TOP_DIR)/pass_through_sites.txt OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
+
+# The routed layout is extracted, and its last violations are repaired
+# on those wires and routed again.
+$(eval $(call top_stage,extract,$(TOP_DIR)/9_detail_route.odb flow/top/extract.tcl flow/top/session.tcl, \
+  TOP_KIT_VTS TOP_KIT_CORNERS TOP_SRAM_LIBS TOP_TILE_LIB_SS TOP_TILE_LIB_FF TOP_THREADS))
+$(TOP_DIR)/9_detail_route.spef: $(TOP_DIR)/stamps/extract.sha
+	$(call top_run,extract,flow/top/extract.tcl,IN_DB=$(TOP_DIR)/9_detail_route.odb OUT_SPEF=$@)
+
+$(eval $(call top_stage,eco,$(TOP_DIR)/9_detail_route.odb $(TOP_DIR)/9_detail_route.spef \
+  $(TOP_DIR)/pass_through_sites.txt flow/top/eco.tcl flow/top/route_checks.tcl $(TOP_ROUTE_HOOKS) $(TOP_ROUTE_COMMON), \
+  $(TOP_ROUTE_KIT) TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
+  TOP_PASS_TOP_LAYER TOP_ROUTE_THREADS TOP_ROUTE_SEED TOP_FILL_CELLS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN))
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/stamps/eco.sha
+	$(call top_run,eco,flow/top/eco.tcl,IN_DB=$(TOP_DIR)/9_detail_route.odb IN_SPEF=$(TOP_DIR)/9_detail_route.spef \
+	  SDC_FILE=$(TOP_SDC) SITE_FILE=$(TOP_DIR)/pass_through_sites.txt OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
+
+# final database, DEF, netlist and the pass-through sites as routed
+$(eval $(call top_stage,finish,$(TOP_DIR)/10_eco.odb flow/top/finish.tcl flow/top/route_checks.tcl, \
+  TOP_PHYSICAL_CELLS))
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/pass_through_sites_final.txt &: \
+  $(TOP_DIR)/stamps/finish.sha
+	$(call top_run,finish,flow/top/finish.tcl,IN_DB=$(TOP_DIR)/10_eco.odb OUT_DB=$(TOP_DIR)/final.odb \
+	  OUT_DEF=$(TOP_DIR)/final.def OUT_NETLIST=$(TOP_DIR)/final.v SITE_FILE=$(TOP_DIR)/pass_through_sites_final.txt)
+
+# layout merged by KLayout with the kit's cells and the tile's layout
+$(eval $(call top_stage,gds,$(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/top/gds.py,TOP_KIT_VTS))
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha
+	$(TOP_GDS_PYTHON) flow/top/gds.py --def $(TOP_DIR)/final.def --tech $(TOP_KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF) \
+	  --gds $(TOP_CELL_GDS) --blocks $(TOP_TILE_GDS) --empty 'fake.*' --top adair_xtc --out $@.new \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+# Hand-off views from the final database, each corner in a session of its
+# own. The LEF, SDC and netlist come with the slow corner.
+top_lc = $(shell echo $(1) | tr A-Z a-z)
+TOP_HANDOFF = $(TOP_DIR)/adair_xtc.lef $(TOP_DIR)/adair_xtc.sdc $(TOP_DIR)/adair_xtc.v \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).lib \
+  $(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef)
+TOP_VIEW_SDC = constraints/adair_xtc.views.sdc
+$(eval $(call top_stage,views,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def flow/top/views.tcl flow/top/lef_supply.py \
+  flow/top/power_sources.py $(TOP_ROUTE_COMMON) $(TOP_VIEW_SDC), \
+  TOP_KIT_VTS TOP_SRAMS TOP_SRAM_LIBS TOP_TILE_LIB_SS TOP_TILE_LIB_FF TOP_DONT_USE_CELLS TOP_THREADS \
+  TOP_VIEW_CORNERS TOP_PHYSICAL_CELLS))
+$(TOP_HANDOFF) &: $(TOP_DIR)/stamps/views.sha
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_run,views,flow/top/views.tcl,KIT_CORNERS=$(corner) \
+	  IN_DB=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_VIEW_SDC) OUT_SPEF=$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef \
+	  OUT_LIB=$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).lib \
+	  $(if $(filter SS,$(corner)),OUT_LEF=$(TOP_DIR)/adair_xtc.lef OUT_SDC=$(TOP_DIR)/adair_xtc.sdc \
+	  OUT_NETLIST=$(TOP_DIR)/adair_xtc.v),views_$(call top_lc,$(corner))) &&) true
+	$(PYTHON) flow/top/lef_supply.py --lef $(TOP_DIR)/adair_xtc.lef --def $(TOP_DIR)/final.def --layers M8 M9
+
+# picture of the routed layout, drawn by the open tool from the DEF
+$(eval $(call top_stage,final_picture,$(TOP_DIR)/final.def flow/top/picture.tcl flow/common/kit.tcl, \
+  TOP_KIT_VTS TOP_KIT_CORNER TOP_EXTRA_LEFS))
+$(TOP_DIR)/adair_xtc_final.png: $(TOP_DIR)/stamps/final_picture.sha
+	(. ./$(TOP_DIR)/stamps/final_picture.env && QT_QPA_PLATFORM=offscreen IN_DEF=$(TOP_DIR)/final.def PICTURE=$@ \
+	  $(OPENROAD) -no_init -exit flow/top/picture.tcl) > $(TOP_DIR)/logs/final_picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/final_picture.log; exit 1; }
+
+# Supply feed points for the sign-off drop check, written into the
+# configuration from the final DEF. The result is committed with the layout.
+top_power_sources: $(TOP_DIR)/final.def flow/top/power_sources.py
+	$(PYTHON) flow/top/power_sources.py --def $< --pitch $(TOP_BUMP_PITCH) --size $(TOP_BUMP_SIZE) \
+	  --layer M9 --config signoff/adair_xtc.toml
+
+.PHONY: top_cts top_global_route top_route top_eco top_final top_gds top_views top_final_picture top_power_sources
+top_cts: $(TOP_DIR)/7_cts.odb
+top_global_route: $(TOP_DIR)/8_global_route.odb
+top_route: $(TOP_DIR)/9_detail_route.odb
+top_eco: $(TOP_DIR)/10_eco.odb
+top_final: $(TOP_DIR)/final.def
+top_gds: $(TOP_DIR)/final.gds
+top_views: $(TOP_HANDOFF)
+top_final_picture: $(TOP_DIR)/adair_xtc_final.png

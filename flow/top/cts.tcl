@@ -1,0 +1,219 @@
+source flow/top/session.tcl
+source flow/common/stage_checks.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(IN_DB)
+read_top_constraints
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc drives_nothing {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# The scan chains took the scan_out ports over from the tied buffers that
+# synthesis put there. Those buffers now drive nets that keep the ports'
+# names, which a written netlist shows as second drivers of the ports, so
+# cells that drive nothing are taken out with their nets.
+set removed 0
+while 1 {
+  set dead [lmap inst [$block getInsts] { expr {![$inst isBlock] && [drives_nothing $inst] ? $inst : [continue]} }]
+  if {![llength $dead]} {
+    break
+  }
+  foreach inst $dead {
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+  }
+}
+puts "$removed cells that drive nothing taken out"
+
+# Sign-off wants a buffer at every port that switches. The pass-through
+# ports keep the repeaters that stand on their nets already.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# The scan enable is held constant in both modes, and repairs leave the nets
+# of a constant alone, among them the long one that blocks the SRAM writes.
+# Its case analysis is lifted for this repair, and comes back when the
+# constraints are read again after the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers around them. Their clock pins are taken off
+# the clock here and hung on the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SRAMS)} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk"} {
+      lappend pins $iterm
+      $iterm disconnect
+    }
+  }
+  lappend sram_clock_pins [list $inst $pins]
+}
+
+# clock trees
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+# the port at the head of a chain of buffers, or nothing
+proc clock_port_of {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# leaf buffers: tree buffers that drive register clock pins
+proc leaf_buffers {clock} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS) || [clock_port_of $inst] ne $clock} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc distance {point inst} {
+  lassign $point x y
+  lassign [[$inst findITerm A] getAvgXY] - ax ay
+  return [expr {abs($x - $ax) + abs($y - $ay)}]
+}
+
+# Each SRAM gets a leaf buffer of its own, fed where the nearest register
+# leaf is fed, so that its clock pins switch with the registers around it.
+# The buffer stands a gap away from the SRAM's edge. Next to the macro halo
+# the rows end in M1 rail stubs beyond the last M5 strap, and a clock buffer
+# there dropped its supply by 14 mV.
+set leaves [leaf_buffers clk]
+set sram_buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+foreach entry $sram_clock_pins {
+  lassign $entry inst pins
+  lassign [[lindex $pins 0] getAvgXY] - x y
+  set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves { list [distance [list $x $y] $leaf] $leaf }]] 0 1]
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  set box [$inst getBBox]
+  set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {round($x + $outward * $::env(SRAM_CLOCK_BUFFER_GAP) * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: clock pins fed beside [$nearest getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The s_axi_aclk tree is short, so its root is delayed by a chain of tree
+# buffers at the port until it matches the clk arrival at the slow corner.
+set ::clock_tree_built 1
+set port_box [[$block findBTerm s_axi_aclk] getBBox]
+set chain_x [expr {[$port_box xMax] / double($dbu) + 2}]
+set chain_y [expr {[$port_box yMin] / double($dbu)}]
+proc axi_lag {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival s_axi_aclk ss]}]
+}
+set lag [axi_lag]
+set count 0
+while {$lag > 0 && $count < 64} {
+  set last $lag
+  set buffer [insert_buffer -net [get_nets s_axi_aclk] -buffer_cell $::env(AXI_DELAY_BUFFER) \
+    -location [list $chain_x $chain_y] -buffer_name axi_clock_delay -net_name axi_clock_delay]
+  incr count
+  set lag [axi_lag]
+}
+
+# the last buffer stays only if it brought the trees closer
+if {$count > 0 && -$lag > $last} {
+  remove_buffers [get_full_name $buffer]
+  incr count -1
+  set lag [axi_lag]
+}
+foreach scene {ss ff} {
+  puts [format "%s: clk %.1f ps, s_axi_aclk %.1f ps after %d delay buffers" $scene \
+    [mean_clock_arrival clk $scene] [mean_clock_arrival s_axi_aclk $scene] $count]
+}
+
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again once the trees stand.
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/cts_hold_before_repair.rpt
+
+# timing repair
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+source flow/top/report_clocks.tcl
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORT_DIR)/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT_DIR)/cts_paths.rpt
+
+write_db $::env(OUT_DB)
