@@ -468,7 +468,7 @@ A load and an LMS update, same coefficient the load wins, and updates from earli
 A snapshot and an LMS update               the snapshot holds the coefficients in use in the cycle
                                            after the strobe
 A load and a snapshot                      cannot happen: one command runs at a time
-``CONTROL`` write during traffic          the order is free: words and pilots within 8 cycles of
+``CONTROL`` write during traffic           the order is free: words and pilots within 8 cycles of
                                            the new value reaching the tiles may use either value
 ========================================== ===========================================================
 

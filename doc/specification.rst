@@ -11,25 +11,25 @@ ASAP7, closed at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C).
 The DSP holds six instances of it.
 
 What is seen at the ports and registers, and the exact arithmetic, are given
-in the interface specification (``doc/interface.rst``). This document gives
+in the Adair-XTC interface document. This document gives
 the implementation: levels, clocking, pipeline, memories, floorplan, power,
 scan and the budgets behind them. Integration rules are in
-``doc/integration.rst``, and the review of this plan in
-``doc/design_review.rst``.
+the Adair-XTC integration notes, and the review of this plan in the
+Adair-XTC design review.
 
 Levels
 ------
 
-============ ============ ========= ================================== ==================
-level        module       instances contents                           estimated cells
-============ ============ ========= ================================== ==================
-top          ``adair_xtc`` 1        input registers, deskew, feeders,  14,000
-                                    pilot sequencer, coefficient
-                                    store, register port,
-                                    pass-through, ten SRAMs
-tile         ``xtc_tile`` 8         multiply array, subtraction,       26,000 each
-                                    rounding, LMS engine
-============ ============ ========= ================================== ==================
+============ ============== ========= ================================== ==================
+level        module         instances contents                           estimated cells
+============ ============== ========= ================================== ==================
+top          ``adair_xtc``  1         input registers, deskew, feeders,  14,000
+                                      pilot sequencer, coefficient
+                                      store, register port,
+                                      pass-through, ten SRAMs
+tile         ``xtc_tile``   8         multiply array, subtraction,       26,000 each
+                                      rounding, LMS engine
+============ ============== ========= ================================== ==================
 
 The tile is hardened once and placed eight times. ``LANES`` (2) is defined in
 ``xtc_pkg`` and reaches both levels as their parameter default; the top
@@ -91,13 +91,13 @@ subcarrier's SRAM takes one cycle out again, so the total stays at 10.
 Memories
 --------
 
-=================== ==================== ============== ======= =============================
-instance            macro                size (um)      power   use
-=================== ==================== ============== ======= =============================
-deskew, 8           ``fakeregfile_64x64`` 8.36 x 28.0   3 mW    one FIFO per subcarrier
-pilot table         ``fakeram7_256x32``   8.36 x 42.0   2 mW    one entry per pilot of a frame
-coefficient store   ``fakeram_256x128``  16.72 x 84.0   4 mW    32 sets of eight words
-=================== ==================== ============== ======= =============================
+=================== ======================= ============== ======= ==============================
+instance            macro                   size (um)      power   use
+=================== ======================= ============== ======= ==============================
+deskew, 8           ``fakeregfile_64x64``   8.36 x 28.0    3 mW    one FIFO per subcarrier
+pilot table         ``fakeram7_256x32``     8.36 x 42.0    2 mW    one entry per pilot of a frame
+coefficient store   ``fakeram_256x128``     16.72 x 84.0   4 mW    32 sets of eight words
+=================== ======================= ============== ======= ==============================
 
 Each macro stands behind a wrapper (``xtc_regfile_64x64``, ``xtc_ram_256x32``,
 ``xtc_ram_256x128``) that blocks writes and chip enables while ``scan_en`` is
@@ -226,8 +226,8 @@ Verification
 ------------
 
 The specification and the reference model (``model/``) come before the RTL.
-The self-checking testbench (``tb/``) is written from the specification by an
-engineer who did not write the RTL, and its runs are:
+The self-checking testbench (``tb/``) is written from the specification,
+independently of the RTL, and its runs are:
 
 ================= =====================================================================
 run               what it shows

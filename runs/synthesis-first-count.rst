@@ -5,12 +5,12 @@ Both levels were synthesized at 941 ps against the slow corner (SS, 0.63 V,
 100 C) with RVT and LVT cells, registers kept one for one, and the tile as a
 black box at the top. The counts decide ``LANES``.
 
-============ ====== ====== ======== ========= ====== ===========================
-level        cells  flops  buffers  area um2  SLVT   timing estimate at 941 ps
-============ ====== ====== ======== ========= ====== ===========================
-``xtc_tile`` 17,495 3,148  8        2,554.3   0.0%   met by 5 ps
-``adair_xtc`` 9,436 3,679  12       1,465.5   0.0%   missed by 21 ps (see below)
-============ ====== ====== ======== ========= ====== ===========================
+============== ====== ====== ======== ========= ====== ===========================
+level          cells  flops  buffers  area um2  SLVT   timing estimate at 941 ps
+============== ====== ====== ======== ========= ====== ===========================
+``xtc_tile``   17,495 3,148  8        2,554.3   0.0%   met by 5 ps
+``adair_xtc``  9,436  3,679  12       1,465.5   0.0%   missed by 21 ps (see below)
+============== ====== ====== ======== ========= ====== ===========================
 
 The cells exclude the SRAM macros and the tile black box.
 

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has a record beside this table, failed runs
+included. Timing is at SS with 5% derates unless a column says otherwise;
+"est" marks a flow's own estimate, other slacks are the sign-off command's
+with its own extraction. ``runs/signoff.csv`` holds the figures of the last
+recorded sign-off runs, which the sign-off command compares.
+
+=====  ====================  ==================  =========  ==========  ==========  ==============  =====================
+level  run                   stage reached       WNS ps     TNS ps      hold ps     overflow / DRC  cell area um2
+=====  ====================  ==================  =========  ==========  ==========  ==============  =====================
+both   first synthesis       netlist             est +5     est -2,308  not read    - / -           2,554 tile, 1,466 top
+tile   T1a (tile placement)  detailed placement  -21.1      -52         not read    - / -           not read
+tile   T2 (tile placement)   detailed placement  +14.9      0           -9.7 ideal  - / -           2,873
+top    P0 (top placement)    detailed placement  -113.3     -795.8      not read    - / -           not read
+top    P1 (top placement)    detailed placement  +47.9      0           -6.4 ideal  - / -           2,135
+top    P2d (top placement)   detailed placement  -63.1      -1,758      not read    - / -           not read
+top    P2 (top placement)    detailed placement  +9.2       0           -6.6 ideal  - / -           2,533
+tile   R1 (tile routing)     detailed route      est +35.8  0           est +10.0   0 / 160 router  2,981
+tile   R2 (tile routing)     final check, fail   est +27.8  0           est +10.1   0 / 0           2,982
+tile   R3 (tile routing)     sign-off slack      +47.7      0           +10.2       0 / 0           2,927
+tile   R5 (tile routing)     whole sign-off      +41.4      0           +9.6        0 / 0           2,951
+tile   R7 (tile routing)     whole sign-off      +40.1      0           +8.8        0 / 0           2,924
+top    R1 (top routing)      detailed route      est +23.2  0           est +5.5    0 / stopped     about 2,350
+top    R2 (top routing)      views               +93.2      0           +4.0        0 / 0 router    about 2,600
+top    R5 (top routing)      views               +64.9      0           +7.6        0 / 0 router    3,139
+top    R6 (top routing)      whole sign-off      +68.7      0           met         0 / 3 rules     not read
+top    R7 (top routing)      whole sign-off      +81.9      0           +6.1        0 / 712 deck    2,999
+=====  ====================  ==================  =========  ==========  ==========  ==============  =====================
+
+Records
+-------
+
+============================== ================================================================
+record                         what it decided
+============================== ================================================================
+``synthesis-first-count.rst``  cell counts of both levels, ``LANES`` = 2, Vt flavours
+``tile-placement.rst``         tile floorplan, grid and pin order; placed at 941 ps
+``top-placement.rst``          top floorplan; the register port's raw reset path moved
+``tile-routing.rst``           tile grid vias, hold padding, port buffers, IR drop; signed-off layout
+``top-routing.rst``            macro on the track grid, constant nets, hold padding, IR drop, DRC
+============================== ================================================================
+
+Pictures
+--------
+
+``images/`` holds the layout pictures named in the README and the records,
+drawn by the flows' picture stages (OpenROAD's ``save_image``) and reduced in
+size for the repository.
