@@ -158,7 +158,11 @@ port               dir width function
 
 The tile's latency from a word at ``own_*`` to the corrected word at
 ``out_*`` is 6 cycles: a word sampled at edge ``n`` is at the outputs after
-edge ``n+5``.
+edge ``n+5``. If the tile first samples ``rst_n`` low at edge ``r'`` and high
+again at ``q'``, its logic is in reset from ``r'+1``: what was sampled at
+``r'`` is lost, inputs from ``r'+1`` to ``q'`` are ignored, and the first
+inputs taken again are those sampled at ``q'+1``. A read sampled at ``r'``
+never returns, and ``coef_out_data`` keeps its value.
 
 Coefficients
 ------------

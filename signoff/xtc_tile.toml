@@ -71,5 +71,12 @@ output_ns = [0.0, 1.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# the tile's own pins (read-back, reset against loads) are seen only by a
+# bench of the tile itself
+[[extra_bench]]
+top = "xtc_tile_tb"
+files = ["tb/xtc_tb_pkg.sv", "tb/xtc_tile_tb.sv"]
+plusargs = ["+test=lms", "+test=readback", "+test=reset"]
+
 [power]
 workload = "test=workload"

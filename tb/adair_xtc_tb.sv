@@ -201,8 +201,6 @@ module adair_xtc_tb;
   longint stall_to [8];
   longint drop_from [8];
   longint drop_to [8];
-  longint quiet_from = NEVER;
-  longint quiet_to = NEVER;
   longint sof_drive_edge [8];
   bit [31:0] bench_table [256];
   int leak [8][16];
@@ -323,7 +321,6 @@ module adair_xtc_tb;
     parity = int'(frame % 2);
     word.sof = offset == 0;
     word.pilot = pattern_flags[parity][offset];
-    if (p >= quiet_from && p < quiet_to) word.pilot = 0;
     entry = pattern_entry[parity][offset];
     for (int l = 0; l < LANES; l++) begin
       if (data_mode == DATA_CHANNEL)
@@ -441,15 +438,6 @@ module adair_xtc_tb;
 
   // register port
 
-  longint last_drive_edge = NEVER;
-
-  function automatic longint ahead_position();
-    longint ahead;
-    ahead = position[0];
-    for (int s = 1; s < 8; s++) if (position[s] > ahead) ahead = position[s];
-    return ahead;
-  endfunction
-
   function automatic longint second_axi_edge_after(longint clk_edge);
     return clk_edge + ((clk_edge % 2 == model.axi_edge_parity) ? 4 : 3);
   endfunction
@@ -469,7 +457,6 @@ module adair_xtc_tb;
     s_axi_wstrb = strobe;
     s_axi_awvalid = 1;
     s_axi_wvalid = 1;
-    last_drive_edge = now() + 1;
     while (!(s_axi_awready && s_axi_wready)) begin
       axi_slot();
       if (!s_axi_aresetn) return;
@@ -585,12 +572,8 @@ module adair_xtc_tb;
   endtask
 
   task automatic load_set(int set);
-    bit was_driving;
-    was_driving = driving;
-    if (was_driving) pause_traffic(24);
     run_command(1, set);
     wait_cycles(4);
-    if (was_driving) resume_traffic();
   endtask
 
   // resets
@@ -774,34 +757,45 @@ module adair_xtc_tb;
     wait_aligned(700);
     wait_cycles(200);
 
-    // R3: store read behind a load, one-edge rst_n pulse
-    @(negedge clk);
-    quiet_from = ahead_position() + 10;
-    quiet_to = FAR;
-    wait_cycles(60);
-    write_reg(ADDR_COMMAND, (1 << 8) | 1);
-    fork
-      axi_read(COEF_BASE + 14'(16 * 9 + 4), value, response, answered);
-      begin
-        wait (model.last_hs_edge > model.load_hs_edge && !model.last_hs_write);
-        do @(negedge clk); while (s_axi_aclk !== 1'b1);
-        rst_n = 0;
-        @(negedge clk);
-        rst_n = 1;
-      end
-    join
-    check(answered && response == SLVERR, "R3: the store read cut by rst_n did not end with SLVERR");
+    // R3: store read behind a load, one-edge rst_n pulses
+    // The pulse reaches tile 3 in the cycle it takes a coefficient of the load, which the reset must
+    // still clear. The first pulse falls between two s_axi_aclk edges, the second on one.
+    for (int phase = 0; phase < 2; phase++) begin
+      longint pulse;
+      write_reg(ADDR_COMMAND, (1 << 8) | 1);
+      pulse = model.load_w + 2 + 9 * 3 + ((phase == 0) ? 7 : 0);
+      fork
+        axi_read(COEF_BASE + 14'(16 * 9 + 4), value, response, answered);
+        begin
+          to_edge(pulse);
+          rst_n = 0;
+          @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      check(!model.last_hs_write && model.last_hs_edge > model.load_hs_edge && model.last_hs_edge < pulse,
+            "R3: the store read was not waiting behind the load at the reset");
+      check(answered && response == SLVERR, "R3: the store read cut by rst_n did not end with SLVERR");
 
-    // access right after the reset
-    axi_read(COEF_BASE + 14'(16 * 17 + 8), value, response, answered);
-    expect_edge = second_axi_edge_after(model.last_f_clear_edge);
-    check(answered && response == OKAY, "read after rst_n: no OKAY response");
-    check(model.last_hs_edge == expect_edge,
-          $sformatf("R4: read after rst_n accepted at edge %0d, expected %0d", model.last_hs_edge, expect_edge));
-    quiet_to = ahead_position() + 20;
-    wait_aligned(1200);
-    set_control(control_value(1, 0, 6, amplitude));
-    wait_cycles(300);
+      // access right after the reset
+      axi_read(COEF_BASE + 14'(16 * 17 + 8), value, response, answered);
+      expect_edge = second_axi_edge_after(model.last_f_clear_edge);
+      check(answered && response == OKAY, "read after rst_n: no OKAY response");
+      check(model.last_hs_edge == expect_edge,
+            $sformatf("R4: read after rst_n accepted at edge %0d, expected %0d", model.last_hs_edge, expect_edge));
+
+      // every tile starts again from zero coefficients
+      run_command(2, 3);
+      for (int w = 24; w < 32; w++)
+        for (int b = 0; b < 3; b++) begin
+          read_reg(COEF_BASE + 14'(16 * w + 4 * b), value);
+          check(value == 0, $sformatf("snapshot word %0d part %0d after rst_n is %h, expected zero", w, b, value));
+        end
+      wait_aligned(1200);
+      wait_cycles(100);
+      set_control(control_value(1, 0, 6, amplitude));
+      wait_cycles(200);
+    end
 
     // R4: read waiting, reset edges on s_axi_aclk
     fork
@@ -892,10 +886,6 @@ module adair_xtc_tb;
     aligned_events = model.align_events;
 
     // R3: store read behind a load dropped
-    @(negedge clk);
-    quiet_from = ahead_position() + 10;
-    quiet_to = FAR;
-    wait_cycles(60);
     write_reg(ADDR_COMMAND, (1 << 8) | 1);
     dropped = model.dropped_accesses;
     fork
@@ -915,7 +905,6 @@ module adair_xtc_tb;
           $sformatf("read after the AXI reset accepted at edge %0d, expected %0d", model.last_hs_edge,
                     model.last_axi_reset_edge + 4));
     wait_not_busy();
-    quiet_to = ahead_position() + 20;
 
     // register read dropped, then a write
     fork
@@ -1310,9 +1299,7 @@ module adair_xtc_tb;
     bit [31:0] value;
     longint burst_drive;
     longint burst_read_end;
-    longint hs_delay;
-    longint arrival_delay;
-    longint min_arrival;
+    longint loads_before;
 
     watchdog_edges = 16000;
     start_bench();
@@ -1355,10 +1342,6 @@ module adair_xtc_tb;
 
     // store access against a command
     $display("conflicts: coefficient store against commands");
-    @(negedge clk);
-    quiet_from = ahead_position() + 20;
-    quiet_to = FAR;
-    wait_cycles(40);
     write_reg(ADDR_COMMAND, (2 << 8) | 1);
     read_reg(COEF_BASE + 14'(16 * 17 + 4), value);
     check(value == leak_word(1, 1)[63:32], "store read behind a load");
@@ -1378,68 +1361,34 @@ module adair_xtc_tb;
     for (int b = 0; b < 4; b++) read_reg(COEF_BASE + 14'(16 * 32 + 4 * b), value);
     wait_cycles(60);
 
-    // load arrival at the tiles
-    write_reg(ADDR_COMMAND, (2 << 8) | 1);
-    hs_delay = model.load_hs_edge - last_drive_edge;
-    wait_not_busy();
-    min_arrival = FAR;
-    for (int t = 0; t < 8; t++)
-      for (int j = 0; j < 8; j++)
-        if (model.load_arrival[t][j] != NEVER && model.load_arrival[t][j] < min_arrival)
-          min_arrival = model.load_arrival[t][j];
-    check(min_arrival != FAR, "load arrival not seen at the outputs");
-    arrival_delay = min_arrival - model.load_hs_edge;
-    $display("conflicts: first loaded coefficient used at tile input %0d edges after the command", arrival_delay);
-    wait_cycles(40);
-
     // load against LMS updates in flight
+    // A pilot in every cycle leaves updates in flight for every coefficient as it is loaded, and random
+    // symbols make those updates large.
     $display("conflicts: load against LMS updates");
+    data_mode = DATA_RANDOM;
     pattern_fill(0, 0, 512, 1, 2'b01);
     pattern_fill(1, 0, 512, 1, 2'b01);
     pattern_entries();
-    @(negedge clk);
-    begin
-      longint drive;
-      longint last_pilot_step;
-      drive = now() + 41;
-      if (s_axi_aclk == 1'b1) drive++;
-      // two edges of margin, since the first arrival is only seen when it changes an output
-      last_pilot_step = drive + hs_delay + arrival_delay - 4;
-      quiet_from = position[7] + (last_pilot_step - 4 - now());
-      quiet_to = quiet_from + 2000;
-      to_edge(drive - 2);
-      write_reg(ADDR_COMMAND, (3 << 8) | 1);
-      check(last_drive_edge == drive, "load against LMS: command not driven at the planned edge");
-      wait_not_busy();
-    end
-    min_arrival = FAR;
-    for (int t = 0; t < 8; t++)
-      for (int j = 0; j < 8; j++)
-        if (model.load_arrival[t][j] != NEVER && model.load_arrival[t][j] < min_arrival)
-          min_arrival = model.load_arrival[t][j];
-    $display("conflicts: load accepted at edge %0d, last pilot at tile input %0d, first loaded coefficient used at %0d",
-             model.load_hs_edge, model.infer_last_pilot, min_arrival);
-    check(model.infer_last_pilot != NEVER && model.infer_last_pilot + 9 > min_arrival - 1,
-          $sformatf("load against LMS: last pilot at %0d, first arrival %0d, no update in flight",
-                    model.infer_last_pilot, min_arrival));
-    for (int w = 24; w < 32; w++)
-      for (int b = 0; b < 3; b++) read_reg(COEF_BASE + 14'(16 * w + 4 * b), value);
+    set_control(control_value(1, 0, 9, amplitude));
+    wait_cycles(40);
+    loads_before = model.loads_in_traffic;
+    write_reg(ADDR_COMMAND, (3 << 8) | 1);
+    wait_not_busy();
+    check(model.loads_in_traffic == loads_before + 64,
+          $sformatf("load against LMS: %0d of 64 coefficients met updates in flight",
+                    model.loads_in_traffic - loads_before));
+    wait_cycles(60);
     write_reg(ADDR_COMMAND, (7 << 8) | 2);
     wait_not_busy();
-    for (int t = 0; t < 8; t++)
-      for (int b = 0; b < 3; b++) begin
-        read_reg(COEF_BASE + 14'(16 * (56 + t) + 4 * b), value);
-        check(value == leak_word(t, 2)[32*b +: 32],
-              $sformatf("load against LMS: tile %0d word part %0d is %h, loaded %h", t, b, value, leak_word(t, 2)[32*b +: 32]));
-      end
+    for (int w = 56; w < 64; w++)
+      for (int b = 0; b < 4; b++) read_reg(COEF_BASE + 14'(16 * w + 4 * b), value);
+    data_mode = DATA_CHANNEL;
+    set_control(control_value(1, 0, 6, amplitude));
 
     // snapshot against LMS updates
     $display("conflicts: snapshot against LMS updates");
     pattern_normal(512, 2);
     pattern_entries();
-    @(negedge clk);
-    quiet_from = ahead_position() + 10;
-    quiet_to = quiet_from;
     wait_cycles(80);
     write_reg(ADDR_COMMAND, (6 << 8) | 2);
     wait_not_busy();

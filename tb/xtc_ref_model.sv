@@ -63,7 +63,7 @@ module xtc_ref_model
   longint cut_accesses = 0;
   longint pilot_error_sum [$];
   longint load_hs_edge = NEVER;
-  longint load_arrival [8][8];
+  longint loads_in_traffic = 0;
   longint last_pilot_entry_edge = NEVER;
 
   // input register and deskew
@@ -86,7 +86,6 @@ module xtc_ref_model
   bit [1:0] rec_pilot [RING];
   longint rec_step [RING];
   bit rec_bypass [RING];
-  bit rec_infer [RING];
   bit [47:0] rec_own [RING][8];
   bit [47:0] rec_lo [RING][8];
   bit [47:0] rec_hi [RING][8];
@@ -107,7 +106,6 @@ module xtc_ref_model
   bit misalign_flag = 0;
   int dual_count = 0;
   bit [3:0] status_value [HISTORY];
-  bit [3:0] status_dc [HISTORY];
   int dual_value [HISTORY];
 
   // configuration at the tiles
@@ -119,26 +117,22 @@ module xtc_ref_model
   longint bypass_loose_from = NEVER;
   longint bypass_loose_to = NEVER;
 
-  // store command
+  // store command, BUSY after edge e for busy_from <= e < busy_to
   bit command_open = 0;
   int command_op = 0;
   int command_set = 0;
-  longint command_hs = NEVER;
+  longint busy_from = NEVER;
+  longint busy_to = NEVER;
 
-  // load window
-  bit infer_on = 0;
-  bit infer_closing = 0;
-  longint infer_from = NEVER;
-  longint infer_last = NEVER;
+  // load, coefficient j of tile t taken at edge load_w + 3 + 9t + j
+  longint load_w = NEVER;
   bit [95:0] load_value [8];
-  bit [255:0] infer_possible [8];
-  longint infer_last_pilot = NEVER;
+  longint drop_until [8][8];
 
-  // snapshot window
-  bit snap_recording = 0;
-  int snap_set = -1;
-  bit [767:0] snap_history [$];
-  bit [767:0] snap_candidates [$];
+  // snapshot, strobed at snap_w + 9
+  longint snap_w = NEVER;
+  bit snap_taken = 0;
+  bit [767:0] snap_value;
 
   // core reset flags F and T
   bit flag_f = 0;
@@ -151,6 +145,7 @@ module xtc_ref_model
   bit [31:0] access_wdata = 0;
   bit [3:0] access_strb = 0;
   longint access_hs = NEVER;
+  bit access_busy = 0;
   bit access_cut = 0;
   longint access_cut_edge = NEVER;
   bit response_seen = 0;
@@ -190,6 +185,10 @@ module xtc_ref_model
     return value;
   endfunction
 
+  function automatic bit busy_at(longint when);
+    return when >= busy_from && when < busy_to;
+  endfunction
+
   // reset of the core logic
 
   function automatic void restart_alignment();
@@ -218,8 +217,8 @@ module xtc_ref_model
     misalign_flag = 0;
     holding = '0;
     command_open = 0;
-    snap_recording = 0;
-    snap_history.delete();
+    snap_w = NEVER;
+    if (busy_to > edge_count + 1) busy_to = edge_count + 1;
   endfunction
 
   function automatic void reset_tiles(longint current);
@@ -227,8 +226,9 @@ module xtc_ref_model
       for (int i = 0; i < 16; i++) acc[t][i] = 0;
     for (int i = 0; i < RING; i++) pending_valid[i] = 0;
     for (longint m = current - 5; m <= current; m++) if (m >= 0) rec_valid[m % RING] = 0;
-    infer_on = 0;
-    infer_closing = 0;
+    for (int t = 0; t < 8; t++)
+      for (int j = 0; j < 8; j++) drop_until[t][j] = NEVER;
+    load_w = NEVER;
   endfunction
 
   // deskew
@@ -318,7 +318,6 @@ module xtc_ref_model
     slot = int'(step % RING);
     rec_step[slot] = step;
     rec_valid[slot] = feeder_word[0].valid;
-    rec_infer[slot] = infer_on && !infer_closing;
     rec_bypass[slot] = cfg[1];
     if (!feeder_word[0].valid) return;
 
@@ -377,7 +376,6 @@ module xtc_ref_model
         for (int i = 0; i < 16; i++) pending_delta[landing][t][i] = delta[i];
       end
       pilot_updates++;
-      if (infer_on) infer_last_pilot = step;
       begin
         longint error_sum;
         error_sum = 0;
@@ -401,132 +399,53 @@ module xtc_ref_model
     if (!pending_valid[slot]) return;
     pending_valid[slot] = 0;
     for (int t = 0; t < 8; t++)
-      for (int i = 0; i < 16; i++) acc[t][i] = sat14(acc[t][i] + pending_delta[slot][t][i]);
+      for (int i = 0; i < 16; i++)
+        if (current > drop_until[t][i/2]) acc[t][i] = sat14(acc[t][i] + pending_delta[slot][t][i]);
   endfunction
 
-  // The interface does not give the cycle in which each coefficient of a load reaches its tile, so every
-  // output during a load is matched against each set of coefficients that one arrival per cycle allows.
-
-  function automatic bit [95:0] mixed_coefs(bit [95:0] old_value, bit [95:0] new_value, int mask);
-    bit [95:0] value;
-    for (int j = 0; j < 8; j++) value[12*j +: 12] = mask[j] ? new_value[12*j +: 12] : old_value[12*j +: 12];
-    return value;
-  endfunction
-
-  function automatic void infer_step(longint step);
-    int slot;
-    bit observed;
-    slot = int'(step % RING);
-    observed = rec_valid[slot] && rec_step[slot] == step && sym_out_valid === 8'hFF && !rec_bypass[slot];
-    for (int t = 0; t < 8; t++) begin
-      bit [255:0] grown;
-      grown = infer_possible[t];
-      for (int mask = 0; mask < 256; mask++) begin
-        if (!infer_possible[t][mask]) continue;
-        for (int j = 0; j < 8; j++) grown[mask | (1 << j)] = 1;
-      end
-      if (observed) begin
-        for (int mask = 0; mask < 256; mask++) begin
-          bit [47:0] expect_word;
-          if (!grown[mask]) continue;
-          expect_word = correct_word(rec_own[slot][t], rec_lo[slot][t], rec_hi[slot][t],
-                                     mixed_coefs(rec_coefs[slot][t], load_value[t], mask), 0);
-          if (expect_word !== sym_out_data[48*t +: 48]) grown[mask] = 0;
+  // A coefficient taken at edge s is set at s+1, and the updates of pilots sampled at s or earlier, which
+  // land up to s+9, are dropped for it.
+  function automatic void apply_loads(longint current);
+    longint offset;
+    if (load_w == NEVER) return;
+    offset = current - 1 - load_w - 3;
+    if (offset < 0 || offset >= 72 || offset % 9 == 8) return;
+    begin
+      int t;
+      int j;
+      bit [11:0] value;
+      t = int'(offset / 9);
+      j = int'(offset % 9);
+      value = load_value[t][12*j +: 12];
+      acc[t][2*j] = 256 * coef_re(value);
+      acc[t][2*j+1] = 256 * coef_im(value);
+      drop_until[t][j] = current + 8;
+      for (longint landing = current; landing <= current + 8; landing++)
+        if (pending_valid[int'(landing % RING)]) begin
+          loads_in_traffic++;
+          break;
         end
-      end
-      if (step <= infer_last_pilot + 1) grown &= 256'd1;
-      if (step == infer_last) grown &= (256'd1 << 255);
-      if (grown == '0) begin
-        $display("load inference: tile %0d step %0d own %h lo %h hi %h old %h new %h possible-before %0d",
-                 t, step, rec_own[slot][t], rec_lo[slot][t], rec_hi[slot][t], rec_coefs[slot][t], load_value[t],
-                 $countones(infer_possible[t]));
-        for (int mask = 0; mask < 256; mask++)
-          if (infer_possible[t][mask]) $display("load inference: possible mask %b", 8'(mask));
-        error($sformatf("tile %0d output %h matches no set of loaded coefficients during the load (step %0d)",
-                        t, sym_out_data[48*t +: 48], step));
-        grown = 256'd1 << 255;
-      end
-      infer_possible[t] = grown;
-      for (int j = 0; j < 8; j++) begin
-        bit all_have;
-        all_have = 1;
-        for (int mask = 0; mask < 256; mask++) if (grown[mask] && !mask[j]) all_have = 0;
-        if (all_have && load_arrival[t][j] == NEVER) load_arrival[t][j] = step;
-      end
-    end
-    if (step == infer_last) begin
-      infer_on = 0;
-      infer_closing = 0;
     end
   endfunction
 
   function automatic void open_load(int set);
     load_hs_edge = edge_count;
+    load_w = edge_count + 1;
     for (int t = 0; t < 8; t++) begin
       int word;
       word = 8 * set + t;
       if (!store_known[word]) error($sformatf("bench: load of store word %0d whose content is not known", word));
       load_value[t] = store[word][95:0];
-      infer_possible[t] = 256'd1;
-      for (int j = 0; j < 8; j++) load_arrival[t][j] = NEVER;
     end
-    infer_on = 1;
-    infer_closing = 0;
-    infer_from = edge_count;
-    infer_last = NEVER;
-    infer_last_pilot = NEVER;
   endfunction
 
-  // command ended
+  // command ended, at the edge at which BUSY falls
   function automatic void close_command();
-    if (!command_open) return;
     command_open = 0;
-    if (command_op == 1 && infer_on) begin
-      infer_closing = 1;
-      infer_last = edge_count;
-      for (int t = 0; t < 8; t++)
-        for (int j = 0; j < 8; j++) begin
-          acc[t][2*j] = 256 * coef_re(load_value[t][12*j +: 12]);
-          acc[t][2*j+1] = 256 * coef_im(load_value[t][12*j +: 12]);
-        end
-      for (int i = 0; i < RING; i++) pending_valid[i] = 0;
-    end
-    if (command_op == 2) begin
-      snap_recording = 0;
-      snap_candidates = snap_history;
-      snap_history.delete();
-      snap_set = command_set;
-      for (int t = 0; t < 8; t++) store_known[8 * command_set + t] = 0;
-    end
-  endfunction
-
-  // A snapshot must hold the coefficients of a single cycle of its window.
-  function automatic bit check_snapshot_read(int word, int part, bit [31:0] data);
-    bit [767:0] kept [$];
-    int tile;
-    tile = word % 8;
-    foreach (snap_candidates[i]) begin
-      bit [127:0] value;
-      value = {32'b0, snap_candidates[i][96*tile +: 96]};
-      if (value[32*part +: 32] === data) kept.push_back(snap_candidates[i]);
-    end
-    if (kept.size() == 0) return 0;
-    snap_candidates = kept;
-    return 1;
-  endfunction
-
-  function automatic void settle_snapshot_words();
-    if (snap_set < 0 || snap_candidates.size() == 0) return;
-    for (int t = 0; t < 8; t++) begin
-      int word;
-      bit same;
-      word = 8 * snap_set + t;
-      if (store_known[word]) continue;
-      same = 1;
-      foreach (snap_candidates[i]) if (snap_candidates[i][96*t +: 96] != snap_candidates[0][96*t +: 96]) same = 0;
-      if (same) begin
-        store[word] = {32'b0, snap_candidates[0][96*t +: 96]};
-        store_known[word] = 1;
+    if (command_op == 2 && snap_taken) begin
+      for (int t = 0; t < 8; t++) begin
+        store[8 * command_set + t] = {32'b0, snap_value[96*t +: 96]};
+        store_known[8 * command_set + t] = 1;
       end
     end
   endfunction
@@ -542,8 +461,6 @@ module xtc_ref_model
     slot = int'(step % RING);
     expect_valid = step >= 0 && rec_valid[slot] && rec_step[slot] == step;
     optional = !rst_q1 || !rst_q2;
-
-    if (infer_on && step >= infer_from) infer_step(step);
 
     if ($isunknown(sym_out_valid)) begin
       error($sformatf("sym_out_valid is unknown (%b)", sym_out_valid));
@@ -565,7 +482,6 @@ module xtc_ref_model
       error($sformatf("sym_out_sof %b, expected %b", sym_out_sof, {8{rec_sof[slot]}}));
     if (sym_out_pilot !== {8{rec_pilot[slot]}})
       error($sformatf("sym_out_pilot %b, expected %b", sym_out_pilot, {8{rec_pilot[slot]}}));
-    if (rec_infer[slot]) return;
     for (int t = 0; t < 8; t++) begin
       bit [47:0] expect_word;
       bit [47:0] other_word;
@@ -594,20 +510,16 @@ module xtc_ref_model
 
   // register port
 
-  function automatic void status_at(longint when, output bit [3:0] value, output bit [3:0] dc);
-    value = status_value[int'(when % HISTORY)];
-    dc = status_dc[int'(when % HISTORY)];
+  function automatic bit [3:0] status_at(longint when);
+    return status_value[int'(when % HISTORY)];
   endfunction
 
   function automatic bit status_matches(bit [31:0] data, longint from, longint to);
     if (data[31:4] != 0) return 0;
     if (from < to - HISTORY + 2) from = to - HISTORY + 2;
     for (longint c = from; c <= to; c++) begin
-      bit [3:0] value;
-      bit [3:0] dc;
       if (c < 0) continue;
-      status_at(c, value, dc);
-      if (((data[3:0] ^ value) & ~dc) == 0) return 1;
+      if (data[3:0] == status_at(c)) return 1;
     end
     return 0;
   endfunction
@@ -643,7 +555,7 @@ module xtc_ref_model
     if (access_write && region != REGION_REGISTER && access_strb != 4'hF) expect_code = SLVERR;
     if (access_write && address == ADDR_COMMAND) begin
       if (access_wdata[1:0] != 1 && access_wdata[1:0] != 2) expect_code = SLVERR;
-      else if (command_open && command_hs != access_hs) expect_code = SLVERR;
+      else if (access_busy) expect_code = SLVERR;
     end
     if (code != expect_code) begin
       error($sformatf("%s of %h answered %b, expected %b", access_write ? "write" : "read", address, code,
@@ -666,7 +578,6 @@ module xtc_ref_model
             ADDR_STATUS: begin
               if (!status_matches(data, access_hs - 6, edge_count))
                 error($sformatf("STATUS read %h matches no model state in its window", data));
-              if (command_open && access_hs > command_hs && !data[STATUS_BUSY]) close_command();
             end
             ADDR_DUAL:
               if (!dual_matches(data, access_hs - 6, edge_count))
@@ -688,17 +599,10 @@ module xtc_ref_model
           int part;
           word = (address - COEF_BASE) >> 4;
           part = address[3:2];
-          if (command_open && access_hs > command_hs) close_command();
-          if (store_known[word]) begin
-            if (data !== store[word][32*part +: 32])
-              error($sformatf("store word %0d part %0d read %h, expected %h", word, part, data,
-                              store[word][32*part +: 32]));
-          end else if (snap_set >= 0 && word / 8 == snap_set) begin
-            if (!check_snapshot_read(word, part, data))
-              error($sformatf("snapshot word %0d part %0d read %h matches the coefficients of no cycle",
-                              word, part, data));
-            settle_snapshot_words();
-          end
+          if (busy_at(edge_count)) error($sformatf("store word %0d read answered while BUSY", word));
+          if (store_known[word] && data !== store[word][32*part +: 32])
+            error($sformatf("store word %0d part %0d read %h, expected %h", word, part, data,
+                            store[word][32*part +: 32]));
         end
         default: ;
       endcase
@@ -735,7 +639,7 @@ module xtc_ref_model
         int part;
         word = (address - COEF_BASE) >> 4;
         part = address[3:2];
-        if (command_open && access_hs > command_hs) close_command();
+        if (busy_at(edge_count)) error($sformatf("store word %0d write answered while BUSY", word));
         if (part < 3) begin
           holding[32*part +: 32] = access_wdata;
         end else begin
@@ -756,6 +660,7 @@ module xtc_ref_model
     access_wdata = s_axi_wdata;
     access_strb = s_axi_wstrb;
     access_hs = edge_count;
+    access_busy = busy_at(edge_count);
     access_cut = flag_f;
     access_cut_edge = flag_f ? edge_count : NEVER;
     response_seen = 0;
@@ -783,15 +688,17 @@ module xtc_ref_model
       pilot_busy_from[entry] = edge_count;
       pilot_busy_to[entry] = edge_count + 1000000;
     end
-    if (address == ADDR_COMMAND && !command_open && (s_axi_wdata[1:0] == 1 || s_axi_wdata[1:0] == 2)) begin
+    if (address == ADDR_COMMAND && !access_busy && (s_axi_wdata[1:0] == 1 || s_axi_wdata[1:0] == 2)) begin
       command_open = 1;
       command_op = s_axi_wdata[1:0];
       command_set = s_axi_wdata[12:8];
-      command_hs = edge_count;
+      busy_from = edge_count + 1;
+      busy_to = busy_from + ((command_op == 1) ? 73 : 99);
       if (command_op == 1) open_load(command_set);
       if (command_op == 2) begin
-        snap_recording = 1;
-        snap_history.delete();
+        snap_w = edge_count + 1;
+        snap_taken = 0;
+        for (int t = 0; t < 8; t++) store_known[8 * command_set + t] = 0;
       end
     end
   endfunction
@@ -853,6 +760,8 @@ module xtc_ref_model
       if (!response_seen) begin
         if (region_of({access_addr[13:2], 2'b00}) == REGION_REGISTER && !access_cut && edge_count > access_hs + 10)
           error($sformatf("register response %0d edges after the handshake", edge_count - access_hs));
+        if (region_of({access_addr[13:2], 2'b00}) == REGION_COEF && access_busy && !access_cut && edge_count > busy_to + 6)
+          error($sformatf("store access seen answered %0d edges after BUSY fell", edge_count - busy_to));
         response_seen = 1;
         response_code = code;
         response_data = data;
@@ -922,9 +831,13 @@ module xtc_ref_model
       reset_tiles(edge_count);
     end else begin
       tile_entry(edge_count);
+      apply_loads(edge_count);
       apply_updates(edge_count);
     end
-    if (snap_recording) snap_history.push_back(all_coefs_in_use());
+    if (snap_w != NEVER && edge_count == snap_w + 9) begin
+      snap_value = all_coefs_in_use();
+      snap_taken = 1;
+    end
     if (cfg_open && edge_count >= cfg_to) begin
       if (bypass_loose_to > edge_count + 8) bypass_loose_to = edge_count + 8;
       cfg = cfg_next;
@@ -946,12 +859,12 @@ module xtc_ref_model
     flag_f = flag_f_next;
     rst_q2 = rst_q1;
     rst_q1 = rst_n;
+    if (command_open && edge_count >= busy_to) close_command();
 
     begin
       int slot;
       slot = int'(edge_count % HISTORY);
-      status_value[slot] = {1'b0, misalign_flag, overflow_flag, aligned};
-      status_dc[slot] = {command_open, 3'b000};
+      status_value[slot] = {busy_at(edge_count), misalign_flag, overflow_flag, aligned};
       dual_value[slot] = dual_count;
     end
   end
@@ -969,12 +882,11 @@ module xtc_ref_model
     end
     for (int i = 0; i < HISTORY; i++) begin
       status_value[i] = 0;
-      status_dc[i] = 0;
       dual_value[i] = 0;
     end
     for (int t = 0; t < 8; t++) begin
       for (int i = 0; i < 16; i++) acc[t][i] = 0;
-      for (int j = 0; j < 8; j++) load_arrival[t][j] = NEVER;
+      for (int j = 0; j < 8; j++) drop_until[t][j] = NEVER;
     end
     reset_top();
   end
