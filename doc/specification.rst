@@ -255,5 +255,9 @@ pass-through register sites.
 Status
 ------
 
-The RTL is not frozen. Results and open items are listed in the README and in
-``signoff/pending``.
+The RTL is frozen at the commit "Register port: raw reset only closes the
+readies". Both levels have been routed from it and taken through the whole
+sign-off, with the open items listed in ``signoff/pending``, and the testbench
+covers all of its lines and branches. A later change of the RTL needs a reason
+from a sign-off report, a review finding or a failing test, recorded in
+``runs/``.
