@@ -37,6 +37,15 @@ proc net_pins {} {
   return $pins
 }
 
+# Hold into the first pass-through stage rests on the skew between clock
+# leaves alone, so the register's input net is opened for a hold buffer. Its
+# wire keeps the layers set above.
+foreach inst [$block getInsts] {
+  if {[regexp {stage1_q\\?\[\d+} [$inst getName]]} {
+    [[$inst findITerm D] getNet] setDoNotTouch 0
+  }
+}
+
 # repair on the extracted wires
 remove_fillers
 set before [net_pins]

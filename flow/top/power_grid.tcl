@@ -7,26 +7,31 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# An M6 landing may be at most 0.64 um tall, so the M8 straps are 0.6 um wide
+# and twice as many, which keeps the cut count and shortens the M5 runs. The
+# offset keeps a strap of each net clear of the north and west channels,
+# where a repair strap would break M8 spacing.
+add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 1.9 -pitch 5.0 -offset 0.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M5}
 
 # M5 reaches M8 through via stacks at the strap crossings only, so M6 is taken
 # under the M8 straps and stays open for the pass-through between them. The
-# V6 and V8 arrays need these cut pitches for their spacing rules.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# V6 and V8 arrays need these cut pitches for their spacing rules, and eight
+# rows keep each landing under the M6 width limit.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles through their M5 straps
 define_pdn_grid -name tiles -macro -cells xtc_tile -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 # memories through M5 straps
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_256x32 fakeram_256x128} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 pdngen
 check_supplies -floorplanning
