@@ -40,6 +40,9 @@ record                         what it decided
 ``top-placement.rst``          top floorplan; the register port's raw reset path moved
 ``tile-routing.rst``           tile grid vias, hold padding, port buffers, IR drop; signed-off layout
 ``top-routing.rst``            macro on the track grid, constant nets, hold padding, IR drop, DRC
+``tile-signoff.rst``           the tile's whole sign-off: SIGNOFF PASS, recorded
+``own-checks.rst``             scan, reset, SLVT, top layout and flat timing on the final layouts
+``top-grid-drc.rst``           the top's grid via stacks against the DRC deck; top sign-off
 ============================== ================================================================
 
 Pictures
