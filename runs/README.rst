@@ -42,7 +42,8 @@ record                         what it decided
 ``top-routing.rst``            macro on the track grid, constant nets, hold padding, IR drop, DRC
 ``tile-signoff.rst``           the tile's whole sign-off: SIGNOFF PASS, recorded
 ``own-checks.rst``             scan, reset, SLVT, top layout and flat timing on the final layouts
-``top-grid-drc.rst``           the top's grid via stacks against the DRC deck; top sign-off
+``top-grid-drc.rst``           the top's grid via stacks against the DRC deck
+``top-signoff.rst``            the top's whole sign-off: SIGNOFF OPEN on DRC, recorded
 ============================== ================================================================
 
 Pictures

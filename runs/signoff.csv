@@ -1,4 +1,21 @@
 name,figure,value
+adair_xtc,bench_cycles,8528
+adair_xtc,bench_latency_cycles,10
+adair_xtc,bench_symbols_per_lane_cycle,8
+adair_xtc,bench_workload_from_ns,2827
+adair_xtc,bench_workload_to_ns,8006
+adair_xtc,cell_area_um2,3018.44
+adair_xtc,core_area_um2,80065.4
+adair_xtc,die_area_um2,81478.2
+adair_xtc,excepted_endpoints,0
+adair_xtc,exceptions,2
+adair_xtc,hold_slack_ns,0.007914
+adair_xtc,period_ns,0.941
+adair_xtc,power_mw,154.914
+adair_xtc,setup_slack_ns,0.059684
+adair_xtc,synth_cells,9412
+adair_xtc,timed_endpoints,21038
+adair_xtc,wire_length_um,447618
 xtc_tile,bench_cycles,8528
 xtc_tile,bench_latency_cycles,10
 xtc_tile,bench_symbols_per_lane_cycle,8

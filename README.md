@@ -20,9 +20,9 @@ and coefficient store in the west column.
 
 ## Status
 
-**Not signed off.** The tile gives SIGNOFF PASS. The top passes every check
-but DRC, where 38 markers of one via-spacing rule remain beside the power
-rails; `signoff/pending` lists it with its figure, and the locked cell
+**Not signed off.** The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN:
+it passes every check but DRC, where 38 markers of one via-spacing rule
+remain beside the power rails; `signoff/pending` lists it with its figure, and the locked cell
 counts, which misstate the specification's estimates. The RTL is frozen at
 the commit "Register port: raw reset only closes the readies". Figures below
 come from the layouts built from commit "Top grid: via stacks that land
@@ -43,8 +43,8 @@ legally on M6 and M7" and the sign-off runs recorded in `runs/signoff.csv`.
 | IR drop, tile | at most 0.5% | 0.19% VDD, 0.22% VSS | tile sign-off |
 | IR drop, top | at most 2.5% | 2.20% VDD, 2.42% VSS | top sign-off |
 | SLVT share | at most 35% per level | 0% and 0% | own check, final layouts |
-| clock slew at TT | at most 60 ps | 34.5 ps tile, 34.0 ps top | sign-off |
-| registers at ports | within 30 ps of the mean arrival | 8.2 ps tile, 17.1 ps top | sign-off |
+| clock slew at TT | at most 60 ps | 34.5 ps tile, 35.4 ps top | sign-off |
+| registers at ports | within 30 ps of the mean arrival | 8.2 ps tile, 16.3 ps top | sign-off |
 | pass-through | two stages, 941 ps | segments +218.8, +381.8, +96.2 ps | top routing R7 |
 | DRC | no error beyond a stock block's | tile 0; top 38 (V1.S.3) | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off |
