@@ -27,6 +27,8 @@ top    R2 (top routing)      views               +93.2      0           +4.0    
 top    R5 (top routing)      views               +64.9      0           +7.6        0 / 0 router    3,139
 top    R6 (top routing)      whole sign-off      +68.7      0           met         0 / 3 rules     not read
 top    R7 (top routing)      whole sign-off      +81.9      0           +6.1        0 / 712 deck    2,999
+tile   tile sign-off         whole sign-off      +40.1      0           +8.8        0 / 0           2,924
+top    grid fix, sign-off    whole sign-off      +59.7      0           +7.9        0 / 38 deck     3,018
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 Records
