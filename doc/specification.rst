@@ -21,21 +21,24 @@ Levels
 ------
 
 ============ ============== ========= ================================== ==================
-level        module         instances contents                           estimated cells
+level        module         instances contents                           planned cells
 ============ ============== ========= ================================== ==================
-top          ``adair_xtc``  1         input registers, deskew, feeders,  14,000
+top          ``adair_xtc``  1         input registers, deskew, feeders,  9,500
                                       pilot sequencer, coefficient
                                       store, register port,
                                       pass-through, ten SRAMs
-tile         ``xtc_tile``   8         multiply array, subtraction,       26,000 each
+tile         ``xtc_tile``   8         multiply array, subtraction,       18,000 each
                                       rounding, LMS engine
 ============ ============== ========= ================================== ==================
 
 The tile is hardened once and placed eight times. ``LANES`` (2) is defined in
 ``xtc_pkg`` and reaches both levels as their parameter default; the top
-instantiates the tile without a parameter override. The cell counts of the
-first synthesis are recorded in ``runs/``, and the choice of ``LANES`` = 2
-rests on them.
+instantiates the tile without a parameter override. The planned sizes are
+those of the first synthesis at ``LANES`` = 2 (recorded in ``runs/``), which
+replaced the first estimates of 26,000 cells a tile and 14,000 at the top.
+The sign-off cell ceilings are twice the planned sizes, 36,000 and 19,000.
+The outlines that 58% tile utilization gives are bounded at 5,300 um2 for
+the tile and 83,000 um2 for the top.
 
 Clocks, modes and resets
 ------------------------

@@ -22,7 +22,9 @@ ASAP7. Nothing was added to reach a size.
 
 The locked limits give ``cells = 52000`` for the tile and ``28000`` for the
 top, twice the specification's estimates. The size check then allows up to
-78,000 and 42,000 synthesized cells. This is listed in ``signoff/pending``.
+78,000 and 42,000 synthesized cells. The planned sizes were then set from
+this run to 18,000 cells a tile and 9,500 at the top, and the locked ceilings
+became 36,000 and 19,000.
 
 The top's missed estimate was an artifact of the estimator: the D pin of the
 register that takes the core reset flag also saw a path from an

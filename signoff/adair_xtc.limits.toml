@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 19000
 
 [limits]
 ir_drop_pct = 2.5
@@ -87,3 +87,7 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 83000
