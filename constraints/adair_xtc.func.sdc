@@ -15,9 +15,13 @@ set_clock_uncertainty -hold 33 -from s_axi_aclk -to clk
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 
-# Scan shift is off in functional mode: scan_en is held at 0 so that only the
-# functional data pins of the scan flops are timed.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional mode, so scan_en is held at 0. The layout
+# flows set scan_en_free and leave it switching at this period with its port
+# budget, so that its buffer tree is built, repaired and timed to a tighter
+# bound than shift mode's.
+if {![info exists ::scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # The timing views are written without input drivers (the views variant
 # sets timing_views), because a driver here would be counted into every arc

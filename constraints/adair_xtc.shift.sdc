@@ -15,9 +15,9 @@ set_clock_uncertainty -hold 33 -from s_axi_aclk -to clk
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 
-# Shift mode holds scan_en at 1, so that the chains through the scan data
-# pins are timed and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its tree to the scan flops, the clock gates' test
+# enables and the SRAM write blocking are timed from its port budget, along
+# with the shift paths through the scan data pins.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

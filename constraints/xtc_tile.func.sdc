@@ -3,9 +3,13 @@ create_clock -name clk -period 941 [get_ports clk]
 
 source [file join [file dirname [info script]] margins.sdc]
 
-# Scan shift is off in functional mode: scan_en is held at 0 so that only the
-# functional data pins of the scan flops are timed.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional mode, so scan_en is held at 0. The layout
+# flows set scan_en_free and leave it switching at this period with its port
+# budget, so that its buffer tree is built, repaired and timed to a tighter
+# bound than shift mode's.
+if {![info exists ::scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # The timing views are written without input drivers (the views variant
 # sets timing_views), because a driver here would be counted into every arc

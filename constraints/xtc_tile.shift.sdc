@@ -3,9 +3,9 @@ create_clock -name clk -period 4000 [get_ports clk]
 
 source [file join [file dirname [info script]] margins.sdc]
 
-# Shift mode holds scan_en at 1, so that the chains through the scan data
-# pins are timed and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its tree to the scan flops, the clock gates' test
+# enables and the SRAM write blocking are timed from its port budget, along
+# with the shift paths through the scan data pins.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,5 +1,7 @@
 # a warning while the constraints are read, such as a name that matches nothing, stops the stage
 proc read_constraints {sdc} {
+  # the layout times and repairs the scan enable tree at the functional period
+  set ::scan_en_free 1
   with_output_to_variable messages {
     read_sdc $sdc
   }
