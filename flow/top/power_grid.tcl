@@ -6,6 +6,11 @@ set_voltage_domain -power VDD -ground VSS
 # core grid
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+
+# The rails are doubled on M2, as in the tile. A rail's V1 array then lies
+# inside a continuous M2 rail, and a signal V1 on the next M2 track meets the
+# 27 nm corner rule of a capped cut instead of the 30 nm of a bare landing.
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 # An M6 landing may be at most 0.64 um tall, so the M8 straps are 0.6 um wide
 # and twice as many, which keeps the cut count and shortens the M5 runs. The
@@ -13,7 +18,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # where a repair strap would break M8 spacing.
 add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 1.9 -pitch 5.0 -offset 0.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_connect -grid top -layers {M1 M5}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
 
 # M5 reaches M8 through via stacks at the strap crossings only, so M6 is taken
 # under the M8 straps and stays open for the pass-through between them. The
