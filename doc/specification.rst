@@ -52,7 +52,7 @@ clock           period    notes
 =============== ========= =========================================================
 
 In mode ``func`` both clocks run at their periods with ``scan_en`` held at 0.
-In mode ``shift`` both run at 4 ns in phase with ``scan_en`` held at 1. The two
+In mode ``shift`` both run at 4 ns in phase and ``scan_en`` switches. The two
 clocks are synchronous. Paths between them are single-cycle paths at the
 ``clk`` period, closed with the two trees balanced against each other, so no
 synchronizer is used. Because the two clocks enter on separate ports, the
@@ -169,11 +169,26 @@ stage 1 to stage 2           941 - 104 - 30 - 33                          774
 stage 2 to east pin          941 - 470 - 104 - 30                         337
 ============================ ============================================ ========
 
-before the 5% derate and clock skew. A buffered M6 wire costs about 0.7 ps
-per um, so with a repeater in every channel, stage 1 in the channel between
-tiles 1 and 2 and stage 2 in the channel between tiles 5 and 6, each segment
-takes about 140 to 180 ps. The layout places the two stages by script and
-writes their sites, which the hand-off lists.
+before the 5% derate and clock skew. Each channel crossed holds one
+repeater, and the stage registers stand in two of the seven channels (channel
+k lies between tiles k and k+1). The channels were chosen from the extracted
+delay of three complete layouts of the top, which differed only in the stage
+channels. Each slack below is the worst of the segment's 513 bits at SS from
+the flow's extraction of the routed top (runs C15, C16 and C06 of the
+pass-through record in ``runs/``):
+
+================ ============ ============ ============ ===============
+stage channels   west pin to  stage 1 to   stage 2 to   least of the
+                 stage 1      stage 2      east pin     three
+================ ============ ============ ============ ===============
+1 and 5          +213.4 ps    +372.7 ps    +150.7 ps    +150.7 ps
+1 and 6 (used)   +211.2 ps    +317.8 ps    +204.7 ps    +204.7 ps
+0 and 6          +191.5 ps    +216.9 ps    +166.2 ps    +166.2 ps
+================ ============ ============ ============ ===============
+
+Stage 1 stands in channel 1 and stage 2 in channel 6, which gives the largest
+least slack. The layout places the two stages by script and writes their
+sites, which the hand-off lists.
 
 Port budgets
 ------------
@@ -224,6 +239,16 @@ of at most 600 flops, declared as ports in its RTL. The top has eight
 own pair of ``scan_in`` and ``scan_out`` bits. Chains never mix the two
 clocks. The scan flops are swapped in after the floorplan and stitched by
 location after a first global placement.
+
+``scan_en`` is a synchronous input on ``clk``. The tester changes it within
+the shift mode's port budget after a ``clk`` edge (1.0 ns at the top's pins,
+with 4 ns between edges), and the capture edge that follows its fall comes
+at the shift period too, so no at-speed path starts at ``scan_en``. Shift
+mode times its whole tree from that budget at every corner: the scan flops'
+``SE`` pins, the clock gates' test enables and the SRAM write and chip enable
+blocking, setup and hold alike. The layout builds and repairs the same tree
+to a tighter bound, with ``scan_en`` switching at the 941 ps period and the
+functional input budget (376 ps at the top, 556 ps at the tile pin).
 
 Verification
 ------------

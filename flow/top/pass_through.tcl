@@ -5,7 +5,6 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
 # channels between neighbouring tiles
 set tiles {}
@@ -15,7 +14,8 @@ foreach inst [$block getInsts] {
   }
 }
 set tiles [lsort -integer -index 0 $tiles]
-for {set k 0} {$k < 7} {incr k} {
+set channels [expr {[llength $tiles] - 1}]
+for {set k 0} {$k < $channels} {incr k} {
   set west [[lindex $tiles $k 1] getBBox]
   set east [[lindex $tiles [expr {$k + 1}] 1] getBBox]
   set channel($k) [list [$west xMax] [$east xMin]]
@@ -26,7 +26,7 @@ set endcap [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  for {set k 0} {$k < 7} {incr k} {
+  for {set k 0} {$k < $channels} {incr k} {
     lassign $channel($k) left right
     if {[$box xMin] >= $left && [$box xMax] <= $right} {
       set y [$box yMin]
@@ -66,9 +66,10 @@ foreach inst [$block getInsts] {
     lappend registers($stage) $inst
   }
 }
+set bits [llength [lmap bterm [$block getBTerms] { expr {[string match tx_in_* [$bterm getName]] ? 1 : [continue]} }]]
 foreach stage {1 2} {
-  if {![info exists registers($stage)] || [llength $registers($stage)] != 513} {
-    error "expected 513 stage $stage registers"
+  if {![info exists registers($stage)] || [llength $registers($stage)] != $bits} {
+    error "expected $bits stage $stage registers"
   }
 }
 
@@ -210,7 +211,7 @@ foreach register $registers(1) {
     set load [repeat_before $load $k $out_y]
   }
   set driver [expr {[llength $outputs] ? [output_of [lindex $outputs end]] : [$partner findITerm QN]}]
-  for {set k 6} {$k > $second} {incr k -1} {
+  for {set k [expr {$channels - 1}]} {$k > $second} {incr k -1} {
     set driver [repeat_after $driver $k $out_y]
   }
 
@@ -239,23 +240,6 @@ foreach inst $repeaters {
 }
 
 puts "pass-through: [llength $sites] registers, [llength $repeaters] repeaters"
-
-# Each segment's wire, at the buffered M6 delay per micron, must fit its budget
-# less the 5% derate and the 30 ps of port skew.
-proc middle_of {k} {
-  lassign $::channel($k) left right
-  return [expr {($left + $right) / 2.0 / $::dbu}]
-}
-set lengths [list [middle_of $first] [expr {[middle_of $second] - [middle_of $first]}] \
-  [expr {$die_width - [middle_of $second]}]]
-foreach length $lengths budget $::env(PASS_BUDGETS) segment {1 2 3} {
-  set estimate [expr {$::env(PASS_WIRE_DELAY) * $length}]
-  set allowed [expr {$budget / 1.05 - 30}]
-  puts [format "pass-through segment %d: %.0f um, about %.0f ps of wire against %.0f ps" $segment $length $estimate $allowed]
-  if {$estimate > $allowed} {
-    error "pass-through segment $segment is too long for its budget"
-  }
-}
 
 set file [open $::env(SITE_FILE) w]
 puts $file "register\tstage\tport\tx_um\ty_um\torientation"

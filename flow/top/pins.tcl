@@ -1,3 +1,11 @@
+proc bus_width {name} {
+  set width 0
+  while {[$::block findBTerm "$name\[$width\]"] ne "NULL"} {
+    incr width
+  }
+  return $width
+}
+
 proc bus_bits {name first count} {
   set bits {}
   for {set i $first} {$i < $first + $count} {incr i} {
@@ -50,7 +58,7 @@ dict for {row tracks} $free {
 }
 
 set ports {}
-for {set i 0} {$i < 512} {incr i} {
+for {set i 0} {$i < [bus_width tx_in_data]} {incr i} {
   lappend ports "tx_in_data\[$i\]" "tx_out_data\[$i\]"
 }
 lappend ports tx_in_valid tx_out_valid
@@ -83,21 +91,35 @@ foreach bterm [$block getBTerms] {
 
 # Symbol inputs go under their column, with the tile's own scan chains, which
 # run straight to it. Outputs that a buffer drives go above their tile.
-for {set s 0} {$s < 8} {incr s} {
+set tiles [array size tile_x]
+set data_bits [expr {[bus_width sym_in_data] / $tiles}]
+set pilot_bits [expr {[bus_width sym_in_pilot] / $tiles}]
+set tile_chains 0
+foreach mterm [$tile_master getMTerms] {
+  if {[string match {scan_in\[*} [$mterm getName]]} {
+    incr tile_chains
+  }
+}
+for {set s 0} {$s < $tiles} {incr s} {
   set span $tile_x($s)-[expr {$tile_x($s) + $tile_width}]
-  set names [concat [bus_bits sym_in_data [expr {48 * $s}] 48] [bus_bits sym_in_pilot [expr {2 * $s}] 2] \
-    [bus_bits sym_in_valid $s 1] [bus_bits sym_in_sof $s 1] \
-    [bus_bits scan_in [expr {8 * $s}] 8] [bus_bits scan_out [expr {8 * $s}] 8]]
+  set names [concat [bus_bits sym_in_data [expr {$data_bits * $s}] $data_bits] \
+    [bus_bits sym_in_pilot [expr {$pilot_bits * $s}] $pilot_bits] [bus_bits sym_in_valid $s 1] \
+    [bus_bits sym_in_sof $s 1] [bus_bits scan_in [expr {$tile_chains * $s}] $tile_chains] \
+    [bus_bits scan_out [expr {$tile_chains * $s}] $tile_chains]]
   set_io_pin_constraint -pin_names $names -region bottom:$span
-  set names [concat [bus_bits sym_out_data [expr {48 * $s}] 48] [bus_bits sym_out_pilot [expr {2 * $s}] 2] \
-    [bus_bits sym_out_valid $s 1] [bus_bits sym_out_sof $s 1]]
+  set names [concat [bus_bits sym_out_data [expr {$data_bits * $s}] $data_bits] \
+    [bus_bits sym_out_pilot [expr {$pilot_bits * $s}] $pilot_bits] [bus_bits sym_out_valid $s 1] \
+    [bus_bits sym_out_sof $s 1]]
   set_io_pin_constraint -pin_names $names -region top:$span
 }
 
 # clock, reset and top chains in the south middle
 set middle [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
-set names [concat rst_n scan_en [bus_bits scan_in 64 9] [bus_bits scan_out 64 9]]
+set first_top_chain [expr {$tile_chains * $tiles}]
+set top_chains [expr {[bus_width scan_in] - $first_top_chain}]
+set names [concat rst_n scan_en [bus_bits scan_in $first_top_chain $top_chains] \
+  [bus_bits scan_out $first_top_chain $top_chains]]
 set_io_pin_constraint -pin_names $names -region bottom:[expr {$middle - 12}]-[expr {$middle + 12}]
 
 # register port on the west, above the memories

@@ -33,10 +33,8 @@ TOP_MAX_ROUTING_LAYER = M7
 
 # pass-through, channel k lying between tiles k and k+1
 TOP_PASS_FIRST_CHANNEL = 1
-TOP_PASS_SECOND_CHANNEL = 5
+TOP_PASS_SECOND_CHANNEL = 6
 TOP_PASS_REPEATER = BUFx4_ASAP7_75t_R
-TOP_PASS_BUDGETS = 363 774 337
-TOP_PASS_WIRE_DELAY = 0.7
 
 # placement
 TOP_PLACE_DENSITY = 0.60
@@ -85,8 +83,7 @@ $(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/stamps/scan_swap.sha
 	$(call top_run,scan_swap,flow/top/scan_swap.tcl,IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@)
 
 $(eval $(call top_stage,pass_through,$(TOP_DIR)/2_scan_swap.odb flow/top/pass_through.tcl $(TOP_COMMON), \
-  $(TOP_KIT) TOP_TAP_CELL_NAME TOP_PASS_FIRST_CHANNEL TOP_PASS_SECOND_CHANNEL TOP_PASS_REPEATER \
-  TOP_PASS_BUDGETS TOP_PASS_WIRE_DELAY))
+  $(TOP_KIT) TOP_TAP_CELL_NAME TOP_PASS_FIRST_CHANNEL TOP_PASS_SECOND_CHANNEL TOP_PASS_REPEATER))
 $(TOP_DIR)/3_pass_through.odb $(TOP_DIR)/pass_through_sites.txt &: $(TOP_DIR)/stamps/pass_through.sha
 	$(call top_run,pass_through,flow/top/pass_through.tcl,IN_DB=$(TOP_DIR)/2_scan_swap.odb \
 	  OUT_DB=$(TOP_DIR)/3_pass_through.odb SITE_FILE=$(TOP_DIR)/pass_through_sites.txt)
@@ -170,11 +167,12 @@ TOP_ROUTE_KIT = TOP_KIT_VTS TOP_KIT_CORNERS TOP_SRAMS TOP_SRAM_LIBS TOP_TILE_LIB
 TOP_ROUTE_COMMON = flow/top/session.tcl flow/top/report_clocks.tcl flow/common/stage_checks.tcl \
   $(TOP_SDC) constraints/margins.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
-$(eval $(call top_stage,cts,$(TOP_DIR)/6_detail_place.odb flow/top/cts.tcl $(TOP_ROUTE_COMMON), \
+TOP_CTS_SCRIPT ?= flow/top/cts.tcl
+$(eval $(call top_stage,cts,$(TOP_DIR)/6_detail_place.odb $(TOP_CTS_SCRIPT) $(TOP_ROUTE_COMMON), \
   $(TOP_ROUTE_KIT) TOP_PORT_BUFFER TOP_CLOCK_WIRE_LAYER TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW \
   TOP_CTS_MAX_SLEW TOP_SRAM_CLOCK_BUFFER TOP_SRAM_CLOCK_BUFFER_GAP TOP_AXI_DELAY_BUFFER TOP_SETUP_MARGIN TOP_HOLD_MARGIN))
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts.sha
-	$(call top_run,cts,flow/top/cts.tcl,IN_DB=$(TOP_DIR)/6_detail_place.odb SDC_FILE=$(TOP_SDC) \
+	$(call top_run,cts,$(TOP_CTS_SCRIPT),IN_DB=$(TOP_DIR)/6_detail_place.odb SDC_FILE=$(TOP_SDC) \
 	  OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
 
 $(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_HOOKS) \
