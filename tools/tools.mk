@@ -1,5 +1,5 @@
 # tool commands, the only place the flow names them
-THREADS ?= 4
+THREADS ?= 8
 SYNTH ?= gatesyn
 PNR ?= laypnr
 SIM ?= poppy
