@@ -22,6 +22,46 @@ set stagger [expr {$slot_sites < $flop_sites + 2}]
 set lane_x0(0) [expr {$core_x0 + round(($coef_x0 - $core_x0 - $lane_width) / 2 / $site_width) * $site_width}]
 set lane_x0(1) [expr {$coef_x1 + round(($core_x1 - $coef_x1 - $lane_width) / 2 / $site_width) * $site_width}]
 
+# A tap inside a slot would push its flop aside, so each lane moves by the
+# fewest sites that leave every tap between two slots.
+set flop_width [expr {$flop_sites * $site_width}]
+set tap_spans {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend tap_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set tap_spans [lsort -unique $tap_spans]
+
+proc lane_clear {x0} {
+  for {set slot 0} {$slot < 12} {incr slot} {
+    set left [expr {$x0 + $slot * $::slot_pitch}]
+    foreach span $::tap_spans {
+      lassign $span tap_left tap_right
+      if {$left < $tap_right - 0.001 && $left + $::flop_width > $tap_left + 0.001} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+foreach lane {0 1} {
+  set base $lane_x0($lane)
+  for {set step 0} {$step <= 2 * $slot_sites} {incr step} {
+    set try [expr {$base + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+    if {[lane_clear $try]} {
+      set lane_x0($lane) $try
+      break
+    }
+  }
+}
+if {$lane_x0(0) < $core_x0 || $lane_x0(0) + $lane_width > $coef_x0 + 0.001 ||
+    $lane_x0(1) < $coef_x1 - 0.001 || $lane_x0(1) + $lane_width > $core_x1 + 0.001} {
+  error "no lane position clear of the taps"
+}
+
 # rows: own words at the south edge, the multiply array in eight bands
 # above them, the output words at the north edge
 set own_rows {4 6}
