@@ -1,5 +1,6 @@
 source flow/top/session.tcl
 source flow/common/stage_checks.tcl
+source flow/top/clock_trunk.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(IN_DB)
@@ -58,11 +59,6 @@ puts "$removed cells that drive nothing taken out"
 # ports keep the repeaters that stand on their nets already.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
-# The scan enable is held constant in both modes, and repairs leave the nets
-# of a constant alone, among them the long one that blocks the SRAM writes.
-# Its case analysis is lifted for this repair, and comes back when the
-# constraints are read again after the tree.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -86,8 +82,86 @@ foreach inst [$block getInsts] {
   lappend sram_clock_pins [list $inst $pins]
 }
 
-# clock trees
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+# columns: one for each tile, at its clock pin, and the west column
+set columns {}
+set tile_pins {}
+set first_tile_west ""
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] - x y
+  lappend tile_pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+  set west [[$inst getBBox] xMin]
+  if {$first_tile_west eq "" || $west < $first_tile_west} {
+    set first_tile_west $west
+  }
+}
+set index 0
+foreach pin [lsort -real -index 0 $tile_pins] {
+  lassign $pin x y iterm
+  lappend columns [dict create name column_$index x $x y $y tile $iterm head_x $x]
+  incr index
+}
+set west_x [expr {([[$block getCoreArea] xMin] + $first_tile_west) / 2.0 / $dbu}]
+set west_column [dict create name column_west x $west_x y [dict get [lindex $columns 0] y] tile "" \
+  head_x [dict get [lindex $columns 0] x]]
+
+# register clock pins, taken before the trunk joins the clk net
+set sinks [lmap iterm [[$block findNet clk] getITerms] {
+  expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+}]
+
+# The trunk runs along the south strip just below the tiles' clock pins,
+# from the clk pin to a branch buffer midway between the outer tiles, and
+# halves at each level down to one tap for every two tile columns.
+set trunk_y [expr {[dict get [lindex $columns 0] y] - $::env(CLOCK_TRUNK_OFFSET)}]
+set taps [trunk_branch clk_trunk [$block findNet clk] $columns $trunk_y]
+
+# The west column hangs on the tap of the first tile. Its chain starts at
+# that tap, so that the long wire west does not load the tile's clock pin.
+lappend taps [list column_west [lindex $taps 0 1]]
+lappend columns $west_column
+
+# Each tile's clock pin sits on its tap. The column's registers get a
+# tree of their own behind a delay chain that starts at the tap, so that they
+# switch together with the tile's registers.
+set column_heads {}
+set column_delays {}
+set column_nets {}
+foreach column $columns {
+  set name [dict get $column name]
+  set tap [lindex [lsearch -inline -index 0 $taps $name] 1]
+  if {[dict get $column tile] ne ""} {
+    [dict get $column tile] disconnect
+    [dict get $column tile] connect $tap
+  }
+  set net [add_clock_buffer clk_$name $::env(COLUMN_DELAY_BUFFER) [dict get $column head_x] $trunk_y $tap]
+  dict set column_heads $name [$block findInst clk_${name}_buffer]
+  dict set column_delays $name {}
+  dict set column_nets $name $net
+}
+
+set column_pins {}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] - x y
+  set name [nearest_column $columns [expr {$x / double($dbu)}]]
+  $iterm disconnect
+  $iterm connect [dict get $column_nets $name]
+  dict lappend column_pins $name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+foreach column $columns {
+  set name [dict get $column name]
+  puts [format "%s: x %.1f um, %d registers" $name [dict get $column x] [llength [dict get $column_pins $name]]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Trees are built below the column taps and at the s_axi_aclk port alone.
+# Without the list the builder would buffer the trunk again.
+set tree_nets [concat [lmap net [dict values $column_nets] { $net getName }] s_axi_aclk]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 # the port at the head of a chain of buffers, or nothing
@@ -157,10 +231,75 @@ foreach entry $sram_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# Every column's registers are delayed until they reach the mean of the
+# tiles' registers (tap arrival plus the tile's own insertion), or the latest
+# column if that is later, one buffer at a time at the slow corner. A buffer
+# that overshoots by more than it gained is taken out again.
+set tile_arrivals {}
+foreach column $columns {
+  if {[dict get $column tile] eq ""} {
+    continue
+  }
+  set pin [get_pins [[[dict get $column tile] getInst] getName]/[[[dict get $column tile] getMTerm] getName]]
+  set insertion [tile_insertion $::env(TILE_LIB_SS) [get_property $pin slew_max_rise]]
+  set tile_registers [expr {[clock_pin_arrival $pin ss] + $insertion}]
+  puts [format "%s: tile registers at %.1f ps" [dict get $column name] $tile_registers]
+  lappend tile_arrivals $tile_registers
+}
+set arrivals [column_arrivals ss]
+set target [expr {[tcl::mathop::+ {*}$tile_arrivals] / [llength $tile_arrivals]}]
+set target [tcl::mathfunc::max $target {*}[dict values $arrivals]]
+puts [format "column registers aimed at %.1f ps" $target]
+set open [dict keys $arrivals]
+set gaps {}
+while {[llength $open]} {
+  foreach name $open {
+    set gap [expr {$target - [dict get $arrivals $name]}]
+    if {[dict exists $gaps $name] && $gap < 0 && -$gap > [dict get $gaps $name]} {
+      shorten_column $name
+      set open [lsearch -all -inline -not -exact $open $name]
+    } elseif {$gap > 0} {
+      lengthen_column $name
+      dict set gaps $name $gap
+    } else {
+      set open [lsearch -all -inline -not -exact $open $name]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [column_arrivals ss]
+}
+
+# The chains move in steps of a whole buffer, so the first buffer of each
+# chain then takes the size that brings its column nearest the aim.
+set choices {}
+foreach master $::env(COLUMN_DELAY_SIZES) {
+  dict for {name head} $column_heads {
+    $head swapMaster [[ord::get_db] findMaster $master]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name arrival} [column_arrivals ss] {
+    dict lappend choices $name [list [expr {abs($target - $arrival)}] $master]
+  }
+}
+dict for {name sizes} $choices {
+  [dict get $column_heads $name] swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $sizes] 0 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach scene {ss ff} {
+  dict for {name arrival} [column_arrivals $scene] {
+    puts [format "%s %s: registers at %.1f ps after %d delay buffers" $scene $name $arrival \
+      [llength [dict get $column_delays $name]]]
+  }
+}
 
 # The s_axi_aclk tree is short, so its root is delayed by a chain of tree
 # buffers at the port until it matches the clk arrival at the slow corner.
-set ::clock_tree_built 1
 set port_box [[$block findBTerm s_axi_aclk] getBBox]
 set chain_x [expr {[$port_box xMax] / double($dbu) + 2}]
 set chain_y [expr {[$port_box yMin] / double($dbu)}]
