@@ -80,7 +80,46 @@ foreach clock {clk s_axi_aclk} ports [list $::env(CORE_CHAINS) $::env(AXI_CHAINS
 close $chain_file
 remove_unloaded_ties
 
-foreach net $held {
+# A pass-through register whose next flop in its chain stands far away feeds
+# it through a buffer placed beside the register, so that its output net stays
+# a short pass-through net on M6 and M7. Left to repair, such a long scan hop
+# was once buffered on the pass-through side, and its wire then ran on M5 as
+# part of the pass-through net.
+set tap_master [[ord::get_db] findMaster $::env(SCAN_TAP_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {stage[12]_q\\?\[\d+} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set net [[$inst findITerm QN] getNet]
+  set far {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {[[$iterm getMTerm] getName] eq "SI" && abs($load_x - $x) + abs($load_y - $y) > $::env(SCAN_TAP_DISTANCE) * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name [string map {\\ {} [ _ ] _ . _ $ _} [$inst getName]]_scan
+  set tap [odb::dbInst_create $block $tap_master ${name}_buffer]
+  set scan_net [odb::dbNet_create $block $name]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $scan_net
+  foreach iterm $far {
+    $iterm connect $scan_net
+  }
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend taps $net
+}
+global_connect
+puts "scan stitch: [llength $taps] pass-through registers feed a far scan hop through a buffer"
+
+foreach net [concat $held $taps] {
   $net setDoNotTouch 1
 }
 write_db $::env(OUT_DB)

@@ -43,6 +43,8 @@ TOP_PLACE_DENSITY = 0.60
 TOP_CORE_CHAINS = 64 65 66 67 68 69 70 71
 TOP_AXI_CHAINS = 72
 TOP_SCAN_CHAIN_MAX_LENGTH = 600
+TOP_SCAN_TAP_BUFFER = BUFx2_ASAP7_75t_R
+TOP_SCAN_TAP_DISTANCE = 10
 
 # $(call top_settings,FILE,VARIABLES) writes the variables without their
 # TOP_ prefix, and rewrites FILE only when a value changes
@@ -97,7 +99,7 @@ $(TOP_DIR)/4_global_place.odb: $(TOP_DIR)/stamps/global_place.sha
 
 $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/4_global_place.odb flow/top/scan_stitch.tcl \
   flow/common/scan_stitch.tcl $(TOP_COMMON), \
-  $(TOP_KIT) TOP_CORE_CHAINS TOP_AXI_CHAINS TOP_SCAN_CHAIN_MAX_LENGTH))
+  $(TOP_KIT) TOP_CORE_CHAINS TOP_AXI_CHAINS TOP_SCAN_CHAIN_MAX_LENGTH TOP_SCAN_TAP_BUFFER TOP_SCAN_TAP_DISTANCE))
 $(TOP_DIR)/5_scan_stitch.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/stamps/scan_stitch.sha
 	$(call top_run,scan_stitch,flow/top/scan_stitch.tcl,IN_DB=$(TOP_DIR)/4_global_place.odb \
 	  OUT_DB=$(TOP_DIR)/5_scan_stitch.odb CHAIN_FILE=$(TOP_DIR)/scan_chains.txt)
@@ -154,7 +156,7 @@ TOP_LAYER_ADJUSTMENTS =
 TOP_ROUTE_THREADS = 8
 TOP_ROUTE_SEED = 1
 TOP_ECO_SETUP_MARGIN = 5
-TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 10
 TOP_FILL_CELLS = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
   $(foreach vt,$(TOP_KIT_VTS),$(cell)_ASAP7_75t_$(vt:VT=)))
 TOP_PHYSICAL_CELLS = $(TOP_FILL_CELLS) $(TOP_TAP_CELL_NAME)
