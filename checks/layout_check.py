@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import shlex
 import sys
@@ -11,6 +12,16 @@ BUFFERS = re.compile(r"^(BUF|INV|HB)")
 FLOPS = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOPS = re.compile(r"^SDFH")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# The slice plan's registers and its rule (flow/tile/slice_plan.tcl), which
+# the check computes again from the floorplan instead of reading back where
+# the registers ended up.
+LANE_REGISTERS = re.compile(r"^(own_q|lo_q|hi_q|out_data_q)(?:_reg)?\[(\d+)\]")
+COEF_REGISTERS = re.compile(r"^coef_q(?:_reg)?\[(\d+)\](?:\[(\d+)\])?")
+COEFFICIENTS = 8
+COEF_BITS = 12
+SLICE_FLOP = "SDFHx1_ASAP7_75t_R"
+BAND_ORDER = [0, 2, 1, 3, 4, 6, 5, 7]
 
 ORIENTATIONS = {
     "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
@@ -121,6 +132,71 @@ def pin_side(box, die):
     return side if gaps[side] < 0.001 else "inside"
 
 
+def tcl_round(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+# gives the slot (x, y) of a register, by its name and bit, as the plan does
+def slice_plan(core, site_width, row_height, flop_width, taps):
+    x0, y0, x1, y1 = core
+    row_count = tcl_round((y1 - y0) / row_height)
+    slot_sites = min(30, int((x1 - x0) / 27 / site_width))
+    slot_pitch = slot_sites * site_width
+    coef_x0 = x0 + tcl_round(((x1 - x0) / 2 - slot_pitch) / site_width) * site_width
+    coef_x1 = coef_x0 + 2 * slot_pitch
+    lane_width = 12 * slot_pitch
+    stagger = 1 if slot_sites < flop_width / site_width + 2 else 0
+    lane_x0 = [x0 + tcl_round((coef_x0 - x0 - lane_width) / 2 / site_width) * site_width,
+               coef_x1 + tcl_round((x1 - coef_x1 - lane_width) / 2 / site_width) * site_width]
+
+    # each lane moves by the fewest sites that leave every tap between two slots
+    def lane_clear(left):
+        return not any(slot_x < tap_right - 0.001 and slot_x + flop_width > tap_left + 0.001
+                       for slot_x in (left + slot * slot_pitch for slot in range(12))
+                       for tap_left, tap_right in taps)
+
+    for lane in (0, 1):
+        base = lane_x0[lane]
+        for step in range(2 * slot_sites + 1):
+            trial = base + (-1 if step % 2 else 1) * ((step + 1) // 2) * site_width
+            if lane_clear(trial):
+                lane_x0[lane] = trial
+                break
+    own_rows = [4, 6]
+    out_rows = [row_count - 7, row_count - 5]
+    array_row0 = 12
+    band_rows = (int(0.7 * row_count) - array_row0) // 8
+
+    def slot(register, bit):
+        if register == "coef_q":
+            index, bit = divmod(bit, COEF_BITS)
+            band = BAND_ORDER.index(index)
+            row = array_row0 + band * band_rows + (band_rows - 11) // 2 + 2 * (bit % 6)
+            return coef_x0 + bit // 6 * slot_pitch, y0 + row * row_height
+        lane, polarization, position = bit // 24, bit % 24 // 12, bit % 12
+        if register == "own_q":
+            row = own_rows[polarization]
+        elif register == "out_data_q":
+            row = out_rows[polarization]
+        else:
+            row = array_row0 + (2 * ((2 if register == "hi_q" else 0) + polarization) + 1) * band_rows
+        return lane_x0[lane] + position * slot_pitch, y0 + (row + stagger * (position % 2)) * row_height
+
+    return slot
+
+
+def scripted_register(name):
+    name = name.replace("\\", "")
+    match = LANE_REGISTERS.match(name)
+    if match:
+        return match.group(1), int(match.group(2))
+    match = COEF_REGISTERS.match(name)
+    if match:
+        index, bit = int(match.group(1)), match.group(2)
+        return "coef_q", index if bit is None else index * COEF_BITS + int(bit)
+    return None
+
+
 class Report:
     def __init__(self):
         self.passed = 0
@@ -140,7 +216,6 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--sites", required=True)
     parser.add_argument("--side", nargs="+", required=True, help="PATTERN:EDGE, first match wins")
     parser.add_argument("--clock", required=True)
     parser.add_argument("--tap-distance", type=float, required=True)
@@ -304,20 +379,37 @@ def main():
               f"at most {longest}, all on {args.clock}") if ok else "; ".join(faults[:5])
     report.item("scan", ok, detail)
 
-    # scripted registers
+    # Scripted registers against the plan's slots. The core is the floorplan's,
+    # the die less its margin, in database units as the plan sees it.
+    scale = design["scale"]
+    margin = round(float(settings["CORE_MARGIN"]) * scale)
+    core = [(round(value * scale) + step) / scale for value, step in zip(design["die"], (margin, margin, -margin, -margin))]
+    site_width = sizes[rows[0][2]][0]
+    tap_spans = sorted({(location[0], location[0] + sizes[master][0]) for master, location in components.values()
+                        if master.startswith("TAPCELL") and location is not None})
+    slot = slice_plan(core, site_width, row_height, sizes[SLICE_FLOP][0], tap_spans)
+    word_bits = sum(1 for name in design["pins"] if name.startswith("own_data["))
+    expected = {(register, bit) for register in ("own_q", "lo_q", "hi_q", "out_data_q") for bit in range(word_bits)}
+    expected |= {("coef_q", bit) for bit in range(COEFFICIENTS * COEF_BITS)}
+    found = defaultdict(list)
+    for name, (master, location) in components.items():
+        key = scripted_register(name)
+        if key in expected:
+            found[key].append((name.replace("\\", ""), location))
     moved = []
-    count = 0
-    with open(args.sites) as lines:
-        for line in lines:
-            name, x, y = line.split()
-            count += 1
-            location = components.get(name, (None, None))[1]
-            if location is None:
-                moved.append(f"{name} missing or unplaced")
-            elif abs(location[0] - float(x)) > row_height or abs(location[1] - float(y)) > row_height:
-                moved.append(f"{name} at ({location[0]:.3f}, {location[1]:.3f}), site ({x}, {y})")
-    report.item("scripted sites", count and not moved,
-                f"{count} registers within one row of their sites" if not moved else "; ".join(moved[:5]))
+    for key in sorted(expected):
+        if len(found[key]) != 1:
+            moved.append(f"{key[0]} bit {key[1]} held by {len(found[key])} registers")
+            continue
+        name, location = found[key][0]
+        x, y = slot(*key)
+        if location is None:
+            moved.append(f"{name} unplaced")
+        elif abs(location[0] - x) > row_height + 1e-6 or abs(location[1] - y) > row_height + 1e-6:
+            moved.append(f"{name} at ({location[0]:.3f}, {location[1]:.3f}), slot ({x:.3f}, {y:.3f})")
+    report.item("scripted sites", not moved,
+                f"{len(expected)} registers within one row of their slots in the slice plan" if not moved
+                else f"{len(moved)} of {len(expected)} registers off their slots: " + "; ".join(moved[:5]))
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

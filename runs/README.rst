@@ -46,6 +46,8 @@ record                         what it decided
 ``own-checks.rst``             scan, reset, SLVT, top layout and flat timing on the final layouts
 ``top-grid-drc.rst``           the top's grid via stacks against the DRC deck
 ``top-signoff.rst``            the top's whole sign-off: SIGNOFF OPEN on DRC, recorded
+``top-checks.rst``             own checks of the top's pins, layers, chains and bumps, its floorplan in CI
+``tile-checks.rst``            scripted sites by the slice plan, flat timing's endpoints, placed tile proved
 ============================== ================================================================
 
 Pictures

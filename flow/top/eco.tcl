@@ -79,5 +79,6 @@ check_supplies
 check_pass_sites $::env(SITE_FILE)
 check_wires_over_tiles [list $::env(PASS_BOTTOM_LAYER) $::env(PASS_TOP_LAYER)]
 report_layer_misses
+check_pass_layers [list $::env(PASS_BOTTOM_LAYER) $::env(PASS_TOP_LAYER)]
 
 write_db $::env(OUT_DB)

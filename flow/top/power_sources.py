@@ -2,6 +2,8 @@ import argparse
 import math
 import re
 import sys
+import tomllib
+from collections import Counter
 
 MARKER = "# Supply bumps for the drop check"
 HEADER = f"""{MARKER}: pads of {{size:g}} um at a {{pitch:g}} um pitch on each rail,
@@ -63,19 +65,40 @@ def bumps(region, pitch, size):
             yield rail, left + step * column, bottom + step * row
 
 
+# points of the committed list that are gone, and new points
+def compare(committed, generated):
+    lines = []
+    for rail in ("VDD", "VSS"):
+        old = Counter((layer, round(x, 3), round(y, 3)) for layer, x, y in committed.get(rail, []))
+        new = Counter((layer, round(x, 3), round(y, 3)) for layer, x, y in generated[rail])
+        gone, added = sorted((old - new).elements()), sorted((new - old).elements())
+        if gone or added:
+            line = f"{rail}: {len(gone)} of {sum(old.values())} committed points gone"
+            if gone:
+                line += f" (first {gone[0][0]} {gone[0][1]:.3f} {gone[0][2]:.3f})"
+            line += f", {len(added)} of {sum(new.values())} new"
+            if added:
+                line += f" (first {added[0][0]} {added[0][1]:.3f} {added[0][2]:.3f})"
+            lines.append(line)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch on each rail, um")
     parser.add_argument("--size", type=float, required=True, help="pad width, um")
     parser.add_argument("--layer", required=True)
-    parser.add_argument("--config", required=True, help="sign-off configuration to write the list into")
+    parser.add_argument("--config", required=True, help="sign-off configuration that holds the committed list")
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--update", action="store_true", help="write the list into the configuration")
+    action.add_argument("--out", help="write the list here and compare it with the committed one")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file, args.layer)
     boxes = [box for rail in ("VDD", "VSS") for box in straps.get(rail, [])]
     if not boxes:
-        sys.exit(f"no {args.layer} straps of VDD or VSS in {args.def_file}")
+        sys.exit(f"FAIL power sources: no {args.layer} straps of VDD or VSS in {args.def_file}")
     region = (min(box[0] for box in boxes), min(box[1] for box in boxes),
               max(box[2] for box in boxes), max(box[3] for box in boxes))
     half = args.size / 2
@@ -85,7 +108,7 @@ def main():
         under = [box for box in straps.get(rail, [])
                  if box[0] < x + half and box[2] > x - half and box[1] <= y - half and box[3] >= y + half]
         if not under:
-            sys.exit(f"no {args.layer} strap of {rail} under the pad at ({x:.1f}, {y:.1f})")
+            sys.exit(f"FAIL power sources: no {args.layer} strap of {rail} under the pad at ({x:.1f}, {y:.1f})")
         pads[rail] += 1
         for box in under:
             centre = (max(box[0], x - half) + min(box[2], x + half)) / 2
@@ -97,17 +120,34 @@ def main():
     for rail in ("VDD", "VSS"):
         entries = ",\n".join(f'  ["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points[rail])
         block += f"{rail} = [\n{entries},\n]\n"
+    summary = (f"{pads['VDD']} VDD and {pads['VSS']} VSS pads, "
+               f"{len(points['VDD'])} and {len(points['VSS'])} points on {args.layer}")
 
     with open(args.config) as file:
         text = file.read()
-    if MARKER in text:
-        text = text[:text.index(MARKER)]
-    text = text.rstrip("\n") + "\n\n" + block
-    with open(args.config, "w") as file:
-        file.write(text)
-    print(f"{args.config}: {pads['VDD']} VDD and {pads['VSS']} VSS pads, "
-          f"{len(points['VDD'])} and {len(points['VSS'])} points on {args.layer}")
+    if args.update:
+        if MARKER in text:
+            text = text[:text.index(MARKER)]
+        text = (text.rstrip("\n") + "\n\n" if text.strip() else "") + block
+        with open(args.config, "w") as file:
+            file.write(text)
+        print(f"{args.config}: {summary}")
+        return 0
+
+    # The list is compared by its points, read back as written, so that a
+    # change of the comment alone does not count.
+    with open(args.out, "w") as file:
+        file.write(block)
+    generated = tomllib.loads(block)["power"]["sources"]
+    committed = tomllib.loads(text).get("power", {}).get("sources", {})
+    faults = compare(committed, generated)
+    if faults:
+        print(f"FAIL power sources: {args.config} is stale against {args.def_file}, "
+              f"run make top_power_sources; " + "; ".join(faults))
+        return 1
+    print(f"PASS power sources: {args.config} equals the list from {args.def_file}, {summary}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -77,9 +77,9 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off with coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, and the early sign-off of both levels |
+| `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off with coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
 | `make` | both levels to GDS and the hand-off views |
-| `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make signoff` | the whole sign-off of both levels, the top's bump list against its final DEF, and the project's own checks |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, top layout, flat timing |
 
 ## Layout of the repository
