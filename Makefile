@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include checks/checks.mk
+include checks/readback.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -22,12 +23,14 @@ views: tile_views top_views
 # the pass-through register sites
 handoff: tile_gds tile_views top_gds top_views
 
-# whole sign-off of both levels from the built layouts, then the own checks on
-# the final databases; every step runs, and any failure fails the target
+# whole sign-off of both levels from the built layouts, with the top's supply
+# bumps checked against its final DEF, then the own checks on the final
+# databases; every step runs, and any failure fails the target
 signoff: handoff
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/signoff.failed
 	$(SIGNOFF) run signoff/xtc_tile.toml -j 8 || touch $(CI_DIR)/signoff.failed
+	$(MAKE) --no-print-directory top_power_sources_check || touch $(CI_DIR)/signoff.failed
 	$(SIGNOFF) run signoff/adair_xtc.toml -j 8 || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || touch $(CI_DIR)/signoff.failed
 	@test ! -e $(CI_DIR)/signoff.failed
@@ -57,7 +60,8 @@ early-top: $(TOP_NETLIST) tile_views_placed
 early: early-tile early-top
 
 # what every landing must pass, each step counted
-CI_STEPS = model-test function function-tile mutants tile_place tile_check checks_bad equiv-tile early-tile early-top
+CI_STEPS = model-test function function-tile mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
+  top_floorplan_check
 
 ci:
 	@pass=0; fail=0; \

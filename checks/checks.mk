@@ -118,16 +118,41 @@ $(CHECK_TOP_DIR)/slvt_share.txt: $(CHECK_TOP_DIR)/slvt_share.sha
 	mv $@.new $@
 	cat $@
 
-# outline, channels, macro orientation and pass-through sites of the top
+# Outline, channels, macro orientation, pass-through sites, pin sides, signal
+# layers and scan chain clocks of the top. With CHECK_STAGE=floorplan it reads
+# the floorplan, which has no sites or chains yet, and says what it left out.
 CHECK_TOP_LAYOUT = $(PYTHON) checks/top_layout.py --die 500 165 --tile xtc_tile --tiles $(CHECK_TILES) --channel 10 \
-  --srams $(SRAMS)
-$(eval $(call check_stage,$(CHECK_TOP_DIR)/top_layout.sha,$(CHECK_TOP_DEF) $(TOP_DIR)/pass_through_sites.txt \
-  $(TOP_TILE_LEF) checks/top_layout.py checks/layout_check.py))
+  --srams $(SRAMS) --middle 50 --top-signal-layer M7 --clock clk --chain-clock 72:s_axi_aclk
+ifeq ($(CHECK_STAGE),floorplan)
+CHECK_TOP_LAYOUT_DEF = $(CHECK_TOP_DIR)/floorplan.def
+CHECK_TOP_LAYOUT_SITES =
+CHECK_TOP_LAYOUT_CHAINS =
+else
+CHECK_TOP_LAYOUT_DEF = $(CHECK_TOP_DEF)
+CHECK_TOP_LAYOUT_SITES = $(TOP_DIR)/pass_through_sites.txt
+CHECK_TOP_LAYOUT_CHAINS = $(TOP_DIR)/scan_chains.txt
+endif
+$(eval $(call check_stage,$(CHECK_TOP_DIR)/top_layout.sha,$(CHECK_TOP_LAYOUT_DEF) $(CHECK_TOP_LAYOUT_SITES) \
+  $(CHECK_TOP_LAYOUT_CHAINS) $(TOP_TILE_LEF) checks/top_layout.py checks/layout_check.py))
 $(CHECK_TOP_DIR)/top_layout.txt: $(CHECK_TOP_DIR)/top_layout.sha
-	$(CHECK_TOP_LAYOUT) --def $(CHECK_TOP_DEF) --lef $(call kit_lefs,$(CHECK_VTS)) $(SRAM_LEFS) $(TOP_TILE_LEF) \
-	  --sites $(TOP_DIR)/pass_through_sites.txt > $@.new || { cat $@.new; exit 1; }
+	$(CHECK_TOP_LAYOUT) --def $(CHECK_TOP_LAYOUT_DEF) --lef $(call kit_lefs,$(CHECK_VTS)) $(SRAM_LEFS) $(TOP_TILE_LEF) \
+	  $(addprefix --sites ,$(CHECK_TOP_LAYOUT_SITES)) $(addprefix --chains ,$(CHECK_TOP_LAYOUT_CHAINS)) \
+	  > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+$(eval $(call check_stage,$(CHECK_TOP_DIR)/floorplan_def.sha,$(TOP_DIR)/1_floorplan.odb checks/write_def.tcl))
+$(CHECK_TOP_DIR)/floorplan.def: $(CHECK_TOP_DIR)/floorplan_def.sha
+	IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DEF=$@ $(PNR_RUN) checks/write_def.tcl > $(CHECK_TOP_DIR)/floorplan_def.log 2>&1 \
+	  || { tail -n 20 $(CHECK_TOP_DIR)/floorplan_def.log; exit 1; }
+
+# CI builds the top's floorplan stage alone, on the tile's placed abstract and
+# into a folder of its own, and runs the layout check on it.
+CHECK_CI_FLOORPLAN_DIR = $(CI_DIR)/top_floorplan
+top_floorplan_check: $(TOP_NETLIST) $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib
+	$(MAKE) --no-print-directory TOP_DIR=$(CHECK_CI_FLOORPLAN_DIR) TOP_NETLIST=$(TOP_NETLIST) \
+	  TOP_TILE_LEF=$(TILE_PLACED_DIR)/xtc_tile.lef TOP_TILE_LIB=$(TILE_PLACED_DIR)/xtc_tile_ss.lib \
+	  CHECK_STAGE=floorplan top_layout
 
 # Flat timing of the top with every tile's netlist and parasitics in place.
 # It runs on the routed levels (FINAL) or on the placed ones (PLACED), whose
@@ -169,7 +194,8 @@ FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_timing,FINAL,$(mode),$(corner)))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_placed,PLACED,$(mode),$(corner)))))
 
-.PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout flat_timing flat_timing_placed checks
+.PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout top_floorplan_check flat_timing \
+  flat_timing_placed checks
 scan_shift_tile: $(CHECK_TILE_SCAN).txt
 scan_shift_top: $(CHECK_TOP_SCAN).txt
 scan_shift: scan_shift_tile scan_shift_top
@@ -178,7 +204,9 @@ slvt_share: $(CHECK_TILE_DIR)/slvt_share.txt $(CHECK_TOP_DIR)/slvt_share.txt
 top_layout: $(CHECK_TOP_DIR)/top_layout.txt
 flat_timing: $(foreach run,$(FLAT_RUNS),$(CHECK_TOP_DIR)/flat_timing_$(run).txt)
 flat_timing_placed: $(foreach run,$(FLAT_RUNS),$(CHECK_TOP_DIR)/flat_placed_$(run).txt)
-checks: scan_shift reset_sim slvt_share top_layout flat_timing
+# the tile's floorplan, scan and scripted-register check on the stage's DEF
+CHECK_TILE_LAYOUT = $(if $(filter final,$(CHECK_STAGE)),tile_final_check,tile_check)
+checks: scan_shift reset_sim slvt_share top_layout flat_timing $(CHECK_TILE_LAYOUT)
 
 # Each check must be seen to fail on its bad case, on the item that the case
 # breaks and on no other.
@@ -214,39 +242,98 @@ slvt_share_bad:
 	cat $(CHECK_BAD_DIR)/slvt_share.txt
 	grep -q '^FAIL SLVT share of slvt_case: 50.0% of 4 cells' $(CHECK_BAD_DIR)/slvt_share.txt
 
-# one channel too wide, one SRAM turned away from its cells and one stage
-# register two rows off its site
+# one channel too wide, one SRAM turned away from its cells, one stage
+# register two rows off its site, a symbol pin under the wrong tile and a
+# register port pin below the memories, a net on M8, and a top chain with one
+# flop on s_axi_aclk
 top_layout_bad:
 	mkdir -p $(CHECK_BAD_DIR)
 	! $(CHECK_TOP_LAYOUT) --def tests/cases/top_layout_bad.def --sites tests/cases/top_layout_bad.sites \
-	  --lef $(call kit_lefs,RVT) $(SRAM_LEFS) tests/cases/top_layout_bad.lef > $(CHECK_BAD_DIR)/top_layout.txt
+	  --chains tests/cases/top_layout_bad.chains --lef $(call kit_lefs,RVT) $(SRAM_LEFS) tests/cases/top_layout_bad.lef \
+	  > $(CHECK_BAD_DIR)/top_layout.txt
 	cat $(CHECK_BAD_DIR)/top_layout.txt
 	grep -q '^PASS die: ' $(CHECK_BAD_DIR)/top_layout.txt
 	grep -q '^FAIL channels: channel 6 is 12.436 um$$' $(CHECK_BAD_DIR)/top_layout.txt
-	grep -q '^FAIL macro orientation: u_deskew.gen_fifo\\\[1\\\]' $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^FAIL macro orientation: u_deskew.gen_fifo\\\[1\\\][^;]*$$' $(CHECK_BAD_DIR)/top_layout.txt
 	grep -q '^FAIL pass-through sites: u_pass_through.stage2_q\[0\]' $(CHECK_BAD_DIR)/top_layout.txt
-	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/top_layout.txt)" = 3
+	grep -q '^FAIL pin sides: s_axi_rdata\[0\] at y 120.948 um, below .*; sym_in_data\[50\] at x 61.000 um, outside tile 1 ' \
+	  $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^FAIL signal layers: net read_data_0_0 on M8$$' $(CHECK_BAD_DIR)/top_layout.txt
+	grep -q '^FAIL scan chain clocks: chain 64 should run on clk: 3 on clk, 1 on s_axi_aclk$$' $(CHECK_BAD_DIR)/top_layout.txt
+	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/top_layout.txt)" = 6
 
-# two copies of a small block on a 30 ps clock, then the same with the
-# block's SPEF missing and with the top's SPEF given for the block's
+# A pass-through net runs on M5 from one stage register to the other, beside
+# two that leave M6 only for their pins. The layer check of the routing
+# stages must fail on that net alone.
+CHECK_BAD_PASS = $(CHECK_BAD_DIR)/pass_layers.log
+pass_layers_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! LEFS='$(call kit_lefs,RVT)' IN_DEF=tests/cases/pass_layers_bad.def \
+	  PASS_LAYERS='$(TOP_PASS_BOTTOM_LAYER) $(TOP_PASS_TOP_LAYER)' $(PNR_RUN) checks/pass_layers.tcl > $(CHECK_BAD_PASS) 2>&1
+	grep -E '^pass|pass-through wire' $(CHECK_BAD_PASS)
+	grep -q '^pass-through layers: 3 nets, ' $(CHECK_BAD_PASS)
+	grep -q '^pass_stage_0 on M5 at (5.311, 10.118), 24.973 um from its nearest pin$$' $(CHECK_BAD_PASS)
+	grep -q ' 1 pass-through wire shapes off M6 and M7 beyond 3.0 um of a pin' $(CHECK_BAD_PASS)
+
+# The committed bump list was written before the VSS straps moved 2 um west.
+power_sources_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(PYTHON) flow/top/power_sources.py --def tests/cases/power_sources_bad.def --pitch $(TOP_BUMP_PITCH) \
+	  --size $(TOP_BUMP_SIZE) --layer M9 --config tests/cases/power_sources_stale.toml \
+	  --out $(CHECK_BAD_DIR)/power_sources.toml > $(CHECK_BAD_DIR)/power_sources.txt
+	cat $(CHECK_BAD_DIR)/power_sources.txt
+	grep -q '^FAIL power sources: .* VSS: 48 of 48 committed points gone (first M9 12.000 31.500), 64 of 64 new' \
+	  $(CHECK_BAD_DIR)/power_sources.txt
+	! grep -q 'VDD:' $(CHECK_BAD_DIR)/power_sources.txt
+
+# Two copies of a small block, each with a clock gate, a register behind it
+# and a small SRAM view, passed through the check with one fault at a time: a
+# 30 ps clock, the block's SPEF missing, the top's SPEF given for the block's,
+# one loaded net left out of the block's SPEF, an output without a delay, an
+# SRAM view without a check on one input, and the clock gates' enables held
+# low. Without a fault (tests/cases/flat_timing.sdc at 300 ps) every item passes.
+# $(call flat_case,NAME,BLOCK_SPEF,SDC,SRAM_VIEW) must fail; it lists its items.
 CHECK_BAD_FLAT = $(CHECK_BAD_DIR)/flat_timing
-flat_case = FLOW_HOME=$(FLOW_HOME) CORNER=ss KIT_VTS=RVT MACRO_LIBS= TOP=flat_case BLOCK=flat_block \
+flat_case = ! FLOW_HOME=$(FLOW_HOME) CORNER=ss KIT_VTS=RVT MACRO_LIBS=tests/cases/$(4) TOP=flat_case BLOCK=flat_block \
   TOP_NETLIST=tests/cases/flat_timing_top.v TOP_SPEF=tests/cases/flat_timing_top.spef \
-  BLOCK_NETLIST=tests/cases/flat_timing_block.v BLOCK_SPEF=$(1) \
-  SDC_FILE=tests/cases/flat_timing.sdc MODE=case PROPAGATED=1 REPORT_DIR=$(CHECK_BAD_FLAT) \
-  $(STA) -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl
+  BLOCK_NETLIST=tests/cases/flat_timing_block.v BLOCK_SPEF=tests/cases/$(2) \
+  SDC_FILE=tests/cases/$(3) MODE=case PROPAGATED=1 REPORT_DIR=$(CHECK_BAD_FLAT) \
+  $(STA) -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl > $(CHECK_BAD_FLAT)_$(1).log 2>&1 && \
+  grep -E '^(PASS|FAIL) |^flat timing' $(CHECK_BAD_FLAT)_$(1).log
+flat_fails = test "$$(grep -c '^FAIL' $(CHECK_BAD_FLAT)_$(1).log)" = $(2)
 flat_timing_bad:
 	mkdir -p $(CHECK_BAD_FLAT)
-	! $(call flat_case,tests/cases/flat_timing_block.spef) > $(CHECK_BAD_FLAT).log 2>&1
-	grep -E '^(PASS|FAIL) |^flat timing' $(CHECK_BAD_FLAT).log
-	grep -q '^FAIL case setup at SS: worst slack -' $(CHECK_BAD_FLAT).log
-	grep -q '^PASS case hold at SS: ' $(CHECK_BAD_FLAT).log
-	! $(call flat_case,tests/cases/no_such_block.spef) > $(CHECK_BAD_FLAT)_missing.log 2>&1
-	cat $(CHECK_BAD_FLAT)_missing.log
+	$(call flat_case,slow,flat_timing_block.spef,flat_timing_slow.sdc,flat_timing_memory.lib)
+	grep -q '^FAIL case setup at SS: worst slack -' $(CHECK_BAD_FLAT)_slow.log
+	grep -q '^PASS case clock gates at SS: 2 gates in 2 instances of flat_block, 2 registers' $(CHECK_BAD_FLAT)_slow.log
+	$(call flat_fails,slow,1)
+	$(call flat_case,missing,no_such_block.spef,flat_timing.sdc,flat_timing_memory.lib)
 	grep -q '^FAIL flat timing: tests/cases/no_such_block.spef is missing' $(CHECK_BAD_FLAT)_missing.log
-	! $(call flat_case,tests/cases/flat_timing_top.spef) > $(CHECK_BAD_FLAT)_names.log 2>&1
-	grep '^FAIL' $(CHECK_BAD_FLAT)_names.log
-	grep -q '^FAIL flat timing: [0-9]* drivers of [0-9]* nets have no parasitics' $(CHECK_BAD_FLAT)_names.log
+	$(call flat_case,names,flat_timing_top.spef,flat_timing.sdc,flat_timing_memory.lib)
+	grep -q '^FAIL case parasitics at SS: 15 loaded nets have no or partial parasitics' $(CHECK_BAD_FLAT)_names.log
+	$(call flat_fails,names,1)
+	$(call flat_case,partial,flat_timing_block_partial.spef,flat_timing.sdc,flat_timing_memory.lib)
+	grep -q '^FAIL case parasitics at SS: 2 loaded nets .*gen_block\\\[0\\\].u_block/gate_buffer/Y' \
+	  $(CHECK_BAD_FLAT)_partial.log
+	$(call flat_fails,partial,1)
+	$(call flat_case,output,flat_timing_block.spef,flat_timing_unconstrained.sdc,flat_timing_memory.lib)
+	grep -q '^FAIL case unconstrained endpoints at SS: 1 of 13, such as data_out$$' $(CHECK_BAD_FLAT)_output.log
+	grep -q '^FAIL case endpoint count at SS: 12 timed by the timer, 13 in the netlists .* such as data_out$$' \
+	  $(CHECK_BAD_FLAT)_output.log
+	$(call flat_fails,output,2)
+	$(call flat_case,view,flat_timing_block.spef,flat_timing.sdc,flat_timing_memory_unchecked.lib)
+	grep -q '^FAIL case unconstrained endpoints at SS: 2 of 13, such as gen_block\[0\].u_block/memory/mask' \
+	  $(CHECK_BAD_FLAT)_view.log
+	grep -q '^FAIL case endpoint count at SS: 11 timed by the timer, 13 in the netlists' $(CHECK_BAD_FLAT)_view.log
+	$(call flat_fails,view,2)
+	$(call flat_case,gates,flat_timing_block.spef,flat_timing_gate_held.sdc,flat_timing_memory.lib)
+	grep -q '^FAIL case clock gates at SS: 2 faults, such as gen_block\[0\].u_block/gated_q/CLK sees no clock' \
+	  $(CHECK_BAD_FLAT)_gates.log
+	grep -q '^FAIL case unconstrained endpoints at SS: 2 of 13, such as gen_block\[0\].u_block/gated_q/D' \
+	  $(CHECK_BAD_FLAT)_gates.log
+	$(call flat_fails,gates,3)
 
-.PHONY: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad flat_timing_bad checks_bad
-checks_bad: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad flat_timing_bad
+.PHONY: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad flat_timing_bad \
+  checks_bad
+checks_bad: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad flat_timing_bad \
+  tile_check_bad equiv_bad readback_bad

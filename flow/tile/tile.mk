@@ -120,27 +120,32 @@ $(TILE_DIR)/xtc_tile_placed.png $(TILE_DIR)/xtc_tile_slices.png &: $(TILE_DIR)/s
 	  OUT_SLICE_IMAGE=$(TILE_DIR)/xtc_tile_slices.png $(OPENROAD) -no_splash -exit flow/tile/image.tcl) \
 	  > $(TILE_DIR)/logs/image.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/image.log; exit 1; }
 
-# floorplan and scan targets of the placed tile
+# Floorplan and scan targets of the placed tile. The check computes each
+# scripted register's slot from the slice plan's rule, so the plan reruns it.
 TILE_CHECK = $(PYTHON) checks/layout_check.py --limits signoff/xtc_tile.limits.toml \
   --side 'out_*:north' '*:south' --clock clk --tap-distance 25 \
   --lef $(foreach vt,$(TILE_KIT_VTS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
-$(eval $(call tile_stage,check,$(TILE_DIR)/6_detail_place.def $(TILE_DIR)/slice_sites.txt \
+$(eval $(call tile_stage,check,$(TILE_DIR)/6_detail_place.def flow/tile/slice_plan.tcl \
   checks/layout_check.py $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env,TILE_KIT_VTS))
 $(TILE_DIR)/reports/layout_check.txt: $(TILE_DIR)/stamps/check.sha
-	$(TILE_CHECK) --def $(TILE_DIR)/6_detail_place.def --sites $(TILE_DIR)/slice_sites.txt \
+	$(TILE_CHECK) --def $(TILE_DIR)/6_detail_place.def \
 	  --settings $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env > $@.new \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
-# The check must be seen to fail: the small case has one output pin on the
-# south edge, and that must be the only item that fails.
+# The check must be seen to fail. The short tile of the bad case has one
+# output pin on the south edge and lo_q[36] 10 sites west of its slot, where a
+# tap would push it, and those must be the only items that fail.
 tile_check_bad:
-	@mkdir -p $(TILE_DIR)/reports
-	! $(TILE_CHECK) --def tests/cases/pin_wrong_side.def --sites tests/cases/pin_wrong_side.sites \
-	  --settings tests/cases/pin_wrong_side.env > $(TILE_DIR)/reports/layout_check_bad.txt
-	grep -q '^FAIL pins: out_data\[0\] on the south edge' $(TILE_DIR)/reports/layout_check_bad.txt
-	test "$$(grep -c '^FAIL' $(TILE_DIR)/reports/layout_check_bad.txt)" = 1
+	@mkdir -p $(CHECK_BAD_DIR)
+	! $(TILE_CHECK) --def tests/cases/tile_layout_bad.def --settings tests/cases/tile_layout_bad.env \
+	  > $(CHECK_BAD_DIR)/tile_layout.txt
+	cat $(CHECK_BAD_DIR)/tile_layout.txt
+	grep -q '^FAIL pins: out_data\[0\] on the south edge' $(CHECK_BAD_DIR)/tile_layout.txt
+	grep -q '^FAIL scripted sites: 1 of 288 registers off their slots: lo_q\[36\]\$$_DFF_P_ at (24.678, 11.610), slot (25.218, 11.610)$$' \
+	  $(CHECK_BAD_DIR)/tile_layout.txt
+	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/tile_layout.txt)" = 2
 
 .PHONY: tile_floorplan tile_global_place tile_place tile_views_placed tile_image tile_check tile_check_bad
 tile_floorplan: $(TILE_DIR)/1_floorplan.odb
@@ -149,7 +154,7 @@ tile_place: $(TILE_DIR)/6_detail_place.def
 tile_views_placed: $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_tt.lib \
   $(TILE_PLACED_DIR)/xtc_tile_ff.lib
 tile_image: $(TILE_DIR)/xtc_tile_placed.png
-tile_check: $(TILE_DIR)/reports/layout_check.txt tile_check_bad
+tile_check: $(TILE_DIR)/reports/layout_check.txt
 
 # clock tree
 TILE_CORNERS = SS FF
@@ -207,28 +212,48 @@ $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: $(TILE_DIR)/s
 	$(call tile_run,finish,flow/tile/finish.tcl,IN_DB=$(TILE_DIR)/9_detail_route.odb OUT_DB=$(TILE_DIR)/final.odb \
 	  OUT_DEF=$(TILE_DIR)/final.def OUT_NETLIST=$(TILE_DIR)/final.v)
 
+# The hand-off reads the final database and DEF, or copies of them named on
+# the command line.
+TILE_FINAL_DB ?= $(TILE_DIR)/final.odb
+TILE_FINAL_DEF ?= $(TILE_DIR)/final.def
+
 # layout merged with the kit's cells by KLayout
-$(eval $(call tile_stage,gds,$(TILE_DIR)/final.def flow/tile/gds.py,TILE_KIT_VTS))
+$(eval $(call tile_stage,gds,$(TILE_FINAL_DEF) flow/common/gds.py,TILE_KIT_VTS))
 $(TILE_DIR)/final.gds: $(TILE_DIR)/stamps/gds.sha
-	$(TILE_GDS_PYTHON) flow/tile/gds.py --def $(TILE_DIR)/final.def --tech $(TILE_KIT_DIR)/KLayout/asap7.lyt \
+	mkdir -p $(TILE_DIR)/logs
+	$(TILE_GDS_PYTHON) flow/common/gds.py --def $(TILE_FINAL_DEF) --tech $(TILE_KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS) --gds $(TILE_CELL_GDS) \
 	  --top xtc_tile --out $@.new > $(TILE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/gds.log; exit 1; }
 	mv $@.new $@
 
 # Hand-off views from the final database, each corner in a session of its
-# own. The LEF, SDC and netlist come with the slow corner.
+# own and from constraints without input drivers. The LEF and both netlists
+# come with the slow corner.
 lc = $(shell echo $(1) | tr A-Z a-z)
-TILE_VIEWS = $(TILE_DIR)/xtc_tile.lef $(TILE_DIR)/xtc_tile.sdc $(TILE_DIR)/xtc_tile.v \
-  $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib $(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef)
-$(eval $(call tile_stage,views,$(TILE_DIR)/final.odb flow/tile/views.tcl flow/tile/corners.tcl \
-  flow/common/stage_checks.tcl $(TILE_SDC_FILES),TILE_KIT_VTS TILE_VIEW_CORNERS TILE_FILL_CELLS))
+TILE_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib)
+TILE_SPEFS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef)
+TILE_VIEWS = $(TILE_DIR)/xtc_tile.lef $(TILE_DIR)/xtc_tile.v $(TILE_DIR)/xtc_tile_pg.v $(TILE_LIBS) $(TILE_SPEFS)
+$(eval $(call tile_stage,views,$(TILE_FINAL_DB) flow/tile/views.tcl flow/tile/corners.tcl \
+  flow/common/stage_checks.tcl $(TILE_SDC_FILES),TILE_KIT_VTS TILE_VIEW_CORNERS TILE_PHYSICAL_CELLS))
 $(TILE_VIEWS) &: $(TILE_DIR)/stamps/views.sha
-	$(call tile_run,views_ss,flow/tile/views.tcl,KIT_CORNERS=SS IN_DB=$(TILE_DIR)/final.odb SDC_FILE=$(TILE_VIEW_SDC) \
+	$(call tile_run,views_ss,flow/tile/views.tcl,KIT_CORNERS=SS IN_DB=$(TILE_FINAL_DB) SDC_FILE=$(TILE_VIEW_SDC) \
 	  OUT_SPEF=$(TILE_DIR)/xtc_tile_ss.spef OUT_LIB=$(TILE_DIR)/xtc_tile_ss.lib OUT_LEF=$(TILE_DIR)/xtc_tile.lef \
-	  OUT_SDC=$(TILE_DIR)/xtc_tile.sdc OUT_NETLIST=$(TILE_DIR)/xtc_tile.v,views)
+	  OUT_NETLIST=$(TILE_DIR)/xtc_tile.v OUT_PG_NETLIST=$(TILE_DIR)/xtc_tile_pg.v,views)
 	$(foreach corner,$(filter-out SS,$(TILE_VIEW_CORNERS)),$(call tile_run,views_$(call lc,$(corner)),flow/tile/views.tcl, \
-	  KIT_CORNERS=$(corner) IN_DB=$(TILE_DIR)/final.odb SDC_FILE=$(TILE_VIEW_SDC) \
+	  KIT_CORNERS=$(corner) IN_DB=$(TILE_FINAL_DB) SDC_FILE=$(TILE_VIEW_SDC) \
 	  OUT_SPEF=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef OUT_LIB=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib,views) &&) true
+
+# Constraints of each mode at each corner, with every object a port or a
+# clock, to be read beside the LEF and that corner's Liberty
+TILE_MODES = func shift
+TILE_PORT_SDCS = $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_VIEW_CORNERS), \
+  $(TILE_DIR)/xtc_tile_$(mode)_$(call lc,$(corner)).sdc))
+$(eval $(call tile_stage,port_sdc,$(TILE_FINAL_DB) $(TILE_SPEFS) flow/common/port_sdc.tcl flow/common/kit.tcl \
+  $(foreach mode,$(TILE_MODES),constraints/xtc_tile.$(mode).sdc) constraints/margins.sdc,TILE_KIT_VTS))
+$(TILE_PORT_SDCS) &: $(TILE_DIR)/stamps/port_sdc.sha
+	$(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_run,port_sdc_$(mode)_$(call lc,$(corner)), \
+	  flow/common/port_sdc.tcl,KIT_CORNER=$(corner) IN_DB=$(TILE_FINAL_DB) IN_SPEF=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef \
+	  SDC_FILE=constraints/xtc_tile.$(mode).sdc OUT_SDC=$(TILE_DIR)/xtc_tile_$(mode)_$(call lc,$(corner)).sdc,port_sdc) &&)) true
 
 # picture of the routed tile
 $(eval $(call tile_stage,final_image,$(TILE_DIR)/final.def flow/tile/final_image.tcl flow/common/kit.tcl, \
@@ -239,10 +264,10 @@ $(TILE_DIR)/xtc_tile_final.png: $(TILE_DIR)/stamps/final_image.sha
 	  > $(TILE_DIR)/logs/final_image.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/final_image.log; exit 1; }
 
 # scripted registers and the other floorplan targets on the routed tile
-$(eval $(call tile_stage,final_check,$(TILE_DIR)/final.def $(TILE_DIR)/slice_sites.txt \
+$(eval $(call tile_stage,final_check,$(TILE_DIR)/final.def flow/tile/slice_plan.tcl \
   checks/layout_check.py $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env,TILE_KIT_VTS))
 $(TILE_DIR)/reports/final_check.txt: $(TILE_DIR)/stamps/final_check.sha
-	$(TILE_CHECK) --def $(TILE_DIR)/final.def --sites $(TILE_DIR)/slice_sites.txt \
+	$(TILE_CHECK) --def $(TILE_DIR)/final.def \
 	  --settings $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env > $@.new \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -254,6 +279,6 @@ tile_global_route: $(TILE_DIR)/8_global_route.odb
 tile_route: $(TILE_DIR)/9_detail_route.odb
 tile_final: $(TILE_DIR)/final.def
 tile_gds: $(TILE_DIR)/final.gds
-tile_views: $(TILE_VIEWS)
+tile_views: $(TILE_VIEWS) $(TILE_PORT_SDCS)
 tile_final_image: $(TILE_DIR)/xtc_tile_final.png
 tile_final_check: $(TILE_DIR)/reports/final_check.txt

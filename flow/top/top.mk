@@ -126,6 +126,7 @@ TOP_KIT_CORNERS = SS FF
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
 TOP_TILE_LIB_SS = $(TOP_TILE_LIB)
 TOP_TILE_LIB_FF = $(TOP_TILE_FAST_LIB)
+TOP_TILE_LIB_TT ?= $(TILE_DIR)/xtc_tile_tt.lib
 TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
 TOP_CLOCK_WIRE_LAYER = M5
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -162,7 +163,7 @@ TOP_FILL_CELLS = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER 
 TOP_PHYSICAL_CELLS = $(TOP_FILL_CELLS) $(TOP_TAP_CELL_NAME)
 
 # hand-off
-TOP_VIEW_CORNERS = SS FF
+TOP_VIEW_CORNERS = SS TT FF
 TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PYTHON ?= python3
 TOP_KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -226,33 +227,74 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/pass_thr
 	$(call top_run,finish,flow/top/finish.tcl,IN_DB=$(TOP_DIR)/10_eco.odb OUT_DB=$(TOP_DIR)/final.odb \
 	  OUT_DEF=$(TOP_DIR)/final.def OUT_NETLIST=$(TOP_DIR)/final.v SITE_FILE=$(TOP_DIR)/pass_through_sites_final.txt)
 
+# The hand-off reads the final database and DEF, or copies of them named on
+# the command line.
+TOP_FINAL_DB ?= $(TOP_DIR)/final.odb
+TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
+
 # layout merged by KLayout with the kit's cells and the tile's layout
-$(eval $(call top_stage,gds,$(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/top/gds.py,TOP_KIT_VTS))
+$(eval $(call top_stage,gds,$(TOP_FINAL_DEF) $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/common/gds.py,TOP_KIT_VTS))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha
-	$(TOP_GDS_PYTHON) flow/top/gds.py --def $(TOP_DIR)/final.def --tech $(TOP_KIT_DIR)/KLayout/asap7.lyt \
+	mkdir -p $(TOP_DIR)/logs
+	$(TOP_GDS_PYTHON) flow/common/gds.py --def $(TOP_FINAL_DEF) --tech $(TOP_KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF) \
 	  --gds $(TOP_CELL_GDS) --blocks $(TOP_TILE_GDS) --empty 'fake.*' --top adair_xtc --out $@.new \
 	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 	mv $@.new $@
 
 # Hand-off views from the final database, each corner in a session of its
-# own. The LEF, SDC and netlist come with the slow corner.
+# own and from constraints without input drivers. The LEF and both netlists
+# come with the slow corner.
 top_lc = $(shell echo $(1) | tr A-Z a-z)
-TOP_HANDOFF = $(TOP_DIR)/adair_xtc.lef $(TOP_DIR)/adair_xtc.sdc $(TOP_DIR)/adair_xtc.v \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).lib \
-  $(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef)
+TOP_LIBS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).lib)
+TOP_SPEFS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef)
+TOP_VIEWS = $(TOP_DIR)/adair_xtc.lef $(TOP_DIR)/adair_xtc.v $(TOP_DIR)/adair_xtc_pg.v $(TOP_LIBS) $(TOP_SPEFS)
 TOP_VIEW_SDC = constraints/adair_xtc.views.sdc
-$(eval $(call top_stage,views,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def flow/top/views.tcl flow/top/lef_supply.py \
-  flow/top/power_sources.py $(TOP_ROUTE_COMMON) $(TOP_VIEW_SDC), \
-  TOP_KIT_VTS TOP_SRAMS TOP_SRAM_LIBS TOP_TILE_LIB_SS TOP_TILE_LIB_FF TOP_DONT_USE_CELLS TOP_THREADS \
-  TOP_VIEW_CORNERS TOP_PHYSICAL_CELLS))
-$(TOP_HANDOFF) &: $(TOP_DIR)/stamps/views.sha
+TOP_VIEW_TILE_LIBS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE_LIB_$(corner)))
+$(eval $(call top_stage,views,$(TOP_FINAL_DB) $(TOP_FINAL_DEF) flow/top/views.tcl flow/top/session.tcl \
+  flow/top/lef_supply.py flow/top/power_sources.py flow/common/stage_checks.tcl $(TOP_VIEW_SDC) $(TOP_SDC) \
+  constraints/margins.sdc $(TOP_VIEW_TILE_LIBS), \
+  TOP_KIT_VTS TOP_SRAMS TOP_SRAM_LIBS $(foreach corner,$(TOP_VIEW_CORNERS),TOP_TILE_LIB_$(corner)) TOP_DONT_USE_CELLS \
+  TOP_THREADS TOP_VIEW_CORNERS TOP_PHYSICAL_CELLS))
+$(TOP_VIEWS) &: $(TOP_DIR)/stamps/views.sha
 	$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_run,views,flow/top/views.tcl,KIT_CORNERS=$(corner) \
-	  IN_DB=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_VIEW_SDC) OUT_SPEF=$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef \
+	  IN_DB=$(TOP_FINAL_DB) SDC_FILE=$(TOP_VIEW_SDC) OUT_SPEF=$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef \
 	  OUT_LIB=$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).lib \
-	  $(if $(filter SS,$(corner)),OUT_LEF=$(TOP_DIR)/adair_xtc.lef OUT_SDC=$(TOP_DIR)/adair_xtc.sdc \
-	  OUT_NETLIST=$(TOP_DIR)/adair_xtc.v),views_$(call top_lc,$(corner))) &&) true
-	$(PYTHON) flow/top/lef_supply.py --lef $(TOP_DIR)/adair_xtc.lef --def $(TOP_DIR)/final.def --layers M8 M9
+	  $(if $(filter SS,$(corner)),OUT_LEF=$(TOP_DIR)/adair_xtc.lef OUT_NETLIST=$(TOP_DIR)/adair_xtc.v \
+	  OUT_PG_NETLIST=$(TOP_DIR)/adair_xtc_pg.v),views_$(call top_lc,$(corner))) &&) true
+	$(PYTHON) flow/top/lef_supply.py --lef $(TOP_DIR)/adair_xtc.lef --def $(TOP_FINAL_DEF) --layers M8 M9
+
+# Constraints of each mode at each corner, with every object a port or a
+# clock, to be read beside the LEF and that corner's Liberty. The functional
+# sessions also time the pass-through segments.
+TOP_MODES = func shift
+TOP_PORT_SDCS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_VIEW_CORNERS), \
+  $(TOP_DIR)/adair_xtc_$(mode)_$(call top_lc,$(corner)).sdc))
+TOP_PASS_OUTPUTS = tx_out_*
+TOP_PASS_SLACKS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/reports/pass_through_$(call top_lc,$(corner)).txt)
+$(eval $(call top_stage,port_sdc,$(TOP_FINAL_DB) $(TOP_SPEFS) $(TOP_VIEW_TILE_LIBS) flow/common/port_sdc.tcl \
+  flow/common/kit.tcl flow/top/route_checks.tcl $(foreach mode,$(TOP_MODES),constraints/adair_xtc.$(mode).sdc) \
+  constraints/margins.sdc,TOP_KIT_VTS TOP_SRAM_LIBS TOP_THREADS TOP_PASS_OUTPUTS))
+$(TOP_PORT_SDCS) $(TOP_PASS_SLACKS) &: $(TOP_DIR)/stamps/port_sdc.sha
+	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_run,port_sdc,flow/common/port_sdc.tcl, \
+	  KIT_CORNER=$(corner) EXTRA_LIBS='$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_$(corner))' IN_DB=$(TOP_FINAL_DB) \
+	  IN_SPEF=$(TOP_DIR)/adair_xtc_$(call top_lc,$(corner)).spef SDC_FILE=constraints/adair_xtc.$(mode).sdc \
+	  OUT_SDC=$(TOP_DIR)/adair_xtc_$(mode)_$(call top_lc,$(corner)).sdc \
+	  $(if $(filter func,$(mode)),OUT_PASS_SLACKS=$(TOP_DIR)/reports/pass_through_$(call top_lc,$(corner)).txt \
+	  PASS_OUTPUTS='$(TOP_PASS_OUTPUTS)') \
+	  ,port_sdc_$(mode)_$(call top_lc,$(corner))) &&)) true
+
+# Pass-through register sites as routed, with setup of each segment at SS
+# and hold at FF. The slack is sign-off's when its last report is of this
+# layout and these constraints.
+TOP_PASS_SITES = $(TOP_DIR)/adair_xtc_pass_sites.txt
+TOP_SIGNOFF_DIR ?= build/signoff/adair_xtc
+$(TOP_PASS_SITES): $(TOP_DIR)/reports/pass_through_ss.txt $(TOP_DIR)/reports/pass_through_ff.txt flow/top/pass_sites.py \
+  $(TOP_FINAL_DEF) $(TOP_SDC) $(wildcard $(TOP_SIGNOFF_DIR)/report.json)
+	$(PYTHON) flow/top/pass_sites.py --setup $(TOP_DIR)/reports/pass_through_ss.txt \
+	  --hold $(TOP_DIR)/reports/pass_through_ff.txt --signoff $(TOP_SIGNOFF_DIR) --def $(TOP_FINAL_DEF) \
+	  --sdc $(TOP_SDC) -o $@.new
+	mv $@.new $@
 
 # picture of the routed layout, drawn by the open tool from the DEF
 $(eval $(call top_stage,final_picture,$(TOP_DIR)/final.def flow/top/picture.tcl flow/common/kit.tcl, \
@@ -263,17 +305,25 @@ $(TOP_DIR)/adair_xtc_final.png: $(TOP_DIR)/stamps/final_picture.sha
 	  || { tail -n 20 $(TOP_DIR)/logs/final_picture.log; exit 1; }
 
 # Supply feed points for the sign-off drop check, written into the
-# configuration from the final DEF. The result is committed with the layout.
-top_power_sources: $(TOP_DIR)/final.def flow/top/power_sources.py
-	$(PYTHON) flow/top/power_sources.py --def $< --pitch $(TOP_BUMP_PITCH) --size $(TOP_BUMP_SIZE) \
-	  --layer M9 --config signoff/adair_xtc.toml
+# configuration from the final DEF by top_power_sources and committed with the
+# layout. The sign-off writes them again into the build and fails through
+# top_power_sources_check while the committed list differs.
+TOP_POWER_DEF ?= $(TOP_DIR)/final.def
+top_bump_list = $(PYTHON) flow/top/power_sources.py --def $(TOP_POWER_DEF) --pitch $(TOP_BUMP_PITCH) \
+  --size $(TOP_BUMP_SIZE) --layer M9 --config signoff/adair_xtc.toml
+top_power_sources: $(TOP_POWER_DEF) flow/top/power_sources.py
+	$(top_bump_list) --update
 
-.PHONY: top_cts top_global_route top_route top_eco top_final top_gds top_views top_final_picture top_power_sources
+top_power_sources_check: $(TOP_POWER_DEF) flow/top/power_sources.py
+	$(top_bump_list) --out $(dir $(TOP_POWER_DEF))power_sources.toml
+
+.PHONY: top_cts top_global_route top_route top_eco top_final top_gds top_views top_final_picture top_power_sources \
+  top_power_sources_check
 top_cts: $(TOP_DIR)/7_cts.odb
 top_global_route: $(TOP_DIR)/8_global_route.odb
 top_route: $(TOP_DIR)/9_detail_route.odb
 top_eco: $(TOP_DIR)/10_eco.odb
 top_final: $(TOP_DIR)/final.def
 top_gds: $(TOP_DIR)/final.gds
-top_views: $(TOP_HANDOFF)
+top_views: $(TOP_VIEWS) $(TOP_PORT_SDCS) $(TOP_PASS_SITES)
 top_final_picture: $(TOP_DIR)/adair_xtc_final.png

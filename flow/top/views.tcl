@@ -16,8 +16,9 @@ report_worst_slack -min
 # timing view of this corner
 write_timing_model -library_name adair_xtc_[string tolower $kit_corners] -cell_name adair_xtc $::env(OUT_LIB)
 
+# abstract and netlists, written with the slow corner
 if {[info exists ::env(OUT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
-  write_sdc $::env(OUT_SDC)
-  write_verilog -include_pwr_gnd -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_NETLIST)
+  write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_NETLIST)
+  write_verilog -include_pwr_gnd -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_PG_NETLIST)
 }

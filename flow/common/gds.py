@@ -56,14 +56,14 @@ def main():
     if renamed:
         sys.exit(f"{len(renamed)} cells came twice, such as {', '.join(renamed[:5])}")
 
-    # Only the cells that the pattern names may be placed without a layout.
+    # Only the cells that the pattern names may be placed without a layout,
+    # and they are written as empty cells rather than left undefined.
     empty = sorted({layout.cell(index).name for index in top.each_child_cell()
                     if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell()})
     allowed = [name for name in empty if args.empty and re.fullmatch(args.empty, name)]
     missing = [name for name in empty if name not in allowed]
     if missing:
         sys.exit(f"{len(missing)} cells have no layout, such as {', '.join(missing[:5])}")
-    # They are written as empty cells rather than left undefined.
     for name in allowed:
         layout.cell(name).ghost_cell = False
     if allowed:
