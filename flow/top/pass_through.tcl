@@ -21,12 +21,17 @@ for {set k 0} {$k < $channels} {incr k} {
   set channel($k) [list [$west xMax] [$east xMin]]
 }
 
+# The west column takes a repeater at each input pin. A timing view holds a
+# pin's wire only as a load, and the 89 um from the pin to the first channel
+# read 4 to 5 ps of hold better in the view than in the layout.
+set channel(west) [list [[$block getCoreArea] xMin] [[[lindex $tiles 0 1] getBBox] xMin]]
+
 # channel rows and their fill points
 set endcap [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  for {set k 0} {$k < $channels} {incr k} {
+  foreach k [array names channel] {
     lassign $channel($k) left right
     if {[$box xMin] >= $left && [$box xMax] <= $right} {
       set y [$box yMin]
@@ -206,6 +211,7 @@ foreach register $registers(1) {
   for {set k [expr {$first - 1}]} {$k >= 0} {incr k -1} {
     set load [repeat_before $load $k $y]
   }
+  set load [repeat_before $load west $y]
   set load [$partner findITerm D]
   for {set k [expr {$second - 1}]} {$k > $first} {incr k -1} {
     set load [repeat_before $load $k $out_y]
