@@ -25,13 +25,17 @@ handoff: tile_gds tile_views top_gds top_views
 
 # whole sign-off of both levels from the built layouts, with the top's supply
 # bumps checked against its final DEF, then the own checks on the final
-# databases; every step runs, and any failure fails the target
+# databases; every step runs, and any failure fails the target. The
+# pass-through site table is written again with sign-off's slacks. A release
+# runs it with SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/signoff.failed
-	$(SIGNOFF) run signoff/xtc_tile.toml -j 8 || touch $(CI_DIR)/signoff.failed
+	$(SIGNOFF) run signoff/xtc_tile.toml -j 8 $(SIGNOFF_FLAGS) || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory top_power_sources_check || touch $(CI_DIR)/signoff.failed
-	$(SIGNOFF) run signoff/adair_xtc.toml -j 8 || touch $(CI_DIR)/signoff.failed
+	$(SIGNOFF) run signoff/adair_xtc.toml -j 8 $(SIGNOFF_FLAGS) || touch $(CI_DIR)/signoff.failed
+	$(MAKE) --no-print-directory top_views || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || touch $(CI_DIR)/signoff.failed
 	@test ! -e $(CI_DIR)/signoff.failed
 
