@@ -1,12 +1,14 @@
 Adair-XTC design review
 =======================
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it and worked concrete cases through it. Each
-finding below has its failing case, its severity, the fix taken into the plan
-(or the reason for none) and the test or run that covers it. Findings R1 to R8
-come from the first review of the plan, and N1 to N3 from a second reading of
-the plan and the requirements.
+The plan's review findings come from concrete cases worked through the plan
+and the requirements before any design work. Each finding below has
+its failing case, its severity, the fix taken into the plan (or the reason for
+none) and the test or run that covers it. Findings R1 to R8 come from the
+first pass over the plan, and N1 to N3 from a second pass over the plan and
+the requirements. Bench runs are named by their ``+test`` name in
+``tb/adair_xtc_tb.sv``, and in every run the reference model checks the
+outputs in every cycle.
 
 Findings
 --------
@@ -30,7 +32,8 @@ Findings
        last subcarrier's word is taken from its input register, and a FIFO
        holds at most 63 words in its SRAM. The macro model returns X on a
        same-address read and write.
-     - bench run ``skew`` (0, 63 and 64 cycles; 64 raises ``OVERFLOW``)
+     - bench run ``skew`` (0, 63 and 64 cycles, with the register file
+       model that returns X, and 64 raises ``OVERFLOW``)
    * - R2
      - medium
      - One subcarrier's start-of-frame falls inside reset and the next
@@ -39,7 +42,8 @@ Findings
      - Before the first alignment a FIFO that fills is emptied and waits for
        its next start-of-frame without a flag. Overflow needs two failed
        frames in a row, or an overflow while aligned.
-     - bench run ``frame_reset``
+     - bench run ``reset_sof`` (releases ``rst_n`` between the subcarriers'
+       start-of-frame flags)
    * - R3
      - high
      - An AXI read of the coefficient store waits behind a load when either
@@ -47,7 +51,8 @@ Findings
        core reset between two AXI edges leaves the bus hung.
      - Either reset clears an access's state on both sides. The AXI side sees
        a core reset through a flag that stays set until it has taken it.
-     - bench reset runs (``reset_core``, ``reset_axi``)
+     - bench runs ``reset_core`` and ``reset_axi`` (a store read waiting
+       behind a load, cut by each reset alone)
    * - R4
      - medium
      - With ``rst_n`` low and ``s_axi_aresetn`` high, the register port
@@ -65,7 +70,9 @@ Findings
      - The input register takes no symbol while ``rst_n`` is low, from the
        first edge that samples it. The interface states, from the real reset
        pipeline, the cycle at which each port stops and starts.
-     - bench reset runs check every port around each reset edge
+     - bench runs ``reset_core``, ``reset_axi`` and ``reset_sof``, with
+       every port checked in the cycles around each reset edge, and the
+       four-state reset simulation (``make reset_sim``)
    * - R6
      - medium
      - After alignment a subcarrier drops symbols. The FIFOs keep pairing
@@ -79,18 +86,21 @@ Findings
      - The plan's pass-through budgets of 420, 830 and 380 ps ignored the
        flop, the input driver and the uncertainty. Only 363, 774 and 337 ps
        exist at the slow corner before derate and skew.
-     - Budgets restated. Stages in the channels after tiles 1 and 5, a
-       repeater in every channel, sites derived from extracted delay and
-       handed off.
-     - placed and routed timing of every ``tx_in`` to ``tx_out`` path at SS
-       with OCV; the check of the register sites against the layout
+     - Budgets restated. Stages in the channels after tiles 1 and 5 as a
+       first estimate, a repeater in every channel, sites derived from
+       extracted delay and handed off. The extracted delay moved stage 2 to
+       the channel after tile 6.
+     - sign-off setup at SS with OCV on every ``tx_in`` to ``tx_out`` path
+       (top sign-off), the segment slacks of the hand-off site list, and the
+       top layout check of the register sites (bad case ``top_layout_bad``)
    * - R8
      - medium
      - With one source point per bump at a 50 um pitch, the top alone drops
        about 2.7% at 1.6 W/mm2, against the plan's 2% share.
-     - The 3% is shared as 0.5% in the tile and 2.5% at the top. Each bump is
+     - The 3% is split into 0.5% in the tile and 2.5% at the top. Each bump is
        given to sign-off as the points of the M9 straps under its 16 um pad.
      - sign-off IR-drop check at both levels with the workload's power
+       (tile sign-off, top sign-off)
    * - N1
      - high
      - ``s_axi_aclk`` comes from a divider outside the block on its own
@@ -100,8 +110,9 @@ Findings
        direction. The constraints add it to the setup and hold uncertainty of
        every path between the clocks, and the integration notes hand it to the
        chip as a limit at the macro's pins.
-     - sign-off timing at both corners with the added uncertainty; the
-       constraints' inter-clock uncertainty
+     - sign-off timing in both modes at SS and FF with the added
+       uncertainty (top sign-off). The limit at the macro's pins is the
+       chip's to check, and no test of this block covers it.
    * - N2
      - high
      - Dealing consecutive symbols two by two across six instances puts the
@@ -110,8 +121,8 @@ Findings
      - The interface states the framing that the DSP must provide: each
        instance's own stream carries a pilot every 32nd symbol and its own
        start-of-frame. The integration notes repeat it.
-     - a rule for the DSP, outside this block; the bench drives each
-       subcarrier as one instance's stream
+     - No test. It is a rule for the DSP, outside this block, and the bench
+       drives each subcarrier as one instance's stream.
    * - N3
      - medium
      - After a slip just past a start-of-frame, only start-of-frame flags are
@@ -121,7 +132,7 @@ Findings
        disagreement drops output valid from that cycle, so no LMS update uses
        the pilot, sets ``MISALIGN`` and restarts alignment. Words of the
        slipped stream that leave before the next pilot are still output.
-     - bench run ``slip``
+     - bench run ``slip`` (a loss just ahead of a pilot)
 
 Changes since the review
 ------------------------
@@ -131,10 +142,10 @@ output register between the deskew and the feeders, because the comparison
 of the eight streams' flags spans the die (the bypass of the last
 subcarrier's SRAM keeps the latency at 10 of 14 cycles), and a reset that
 reaches the core through two register stages, with the flag by which the
-register port sees it. The interface's new rules (pilot sequencer, coefficient
-chain, load and snapshot timing, clock port skew, framing, register port)
-were then reviewed the same way, from the documents alone, by a reviewer with
-no part in them. Its findings:
+register port sees it. Findings C1 to C8 come from the same kind of pass over
+the interface's new rules (pilot sequencer, coefficient chain, load and
+snapshot timing, clock port skew, framing, register port), worked from the
+documents alone.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +166,8 @@ no part in them. Its findings:
        flag. The readies fall after the first ``s_axi_aclk`` edge at or after
        ``r``, an access accepted at that edge is answered with SLVERR and not
        passed on, and the logic behind the port is reset at ``r+2``.
-     - bench run ``reset_core``, both phases of ``s_axi_aclk``
+     - bench run ``reset_core``, with ``rst_n`` falling on an
+       ``s_axi_aclk`` edge and between two of them
    * - C2
      - medium
      - The interface said the top logic was reset one stage after ``rst_n``,
@@ -164,14 +176,16 @@ no part in them. Its findings:
      - The text was wrong: the top and the tiles both take their reset state
        at ``r+2``. The port passes no access while the flag is set, and its
        request lasts one ``s_axi_aclk`` cycle, so none is taken twice.
-     - bench run ``reset_core`` (store access caught by a short reset)
+     - bench run ``reset_core`` (a store read waiting behind a load, cut by
+       one-cycle core resets). No run cuts a waiting store write.
    * - C3
      - medium
      - The ready rules let ``ARREADY`` be high together with ``AWREADY`` and
        ``WREADY``, so a read and a write could be taken at one edge.
      - The RTL holds ``ARREADY`` low while a write is waiting; the interface
        now says so.
-     - bench run ``conflicts``
+     - bench run ``registers`` (a read and a write waiting together), and
+       every run fails on a read and a write accepted at one edge
    * - C4
      - medium
      - A stream that drops a whole pilot interval (32 symbols) keeps its pilot
@@ -180,33 +194,119 @@ no part in them. Its findings:
      - None in this design: the streams carry no other marks. The interface
        states the limit. Overflow while realigning after any restart raises
        no flag.
-     - open; listed under Known limits in the README
+     - No test. The limit stays open and is listed under Known limits in
+       the README.
    * - C5
      - low
      - The edge at which ``BUSY`` falls was not given, so the response edge of
        an access waiting behind a command could not be computed.
      - ``BUSY`` falls at ``W+73`` (load) and ``W+99`` (snapshot), and a
        waiting access is answered within two ``s_axi_aclk`` edges after.
-     - bench run ``conflicts``
+     - bench run ``conflicts`` (store accesses behind a load and a
+       snapshot)
    * - C6
      - low
      - The reset table asked for SLVERR on a response already valid, which
        would change ``RRESP`` while ``RVALID`` is high.
      - Only accesses not yet answered turn into SLVERR; a valid response keeps
        its value.
-     - bench reset runs
+     - bench runs ``reset_core`` and ``reset_axi``. Every run checks that a
+       valid response keeps its value until taken, but no run holds a
+       response back with its ready low across a reset.
    * - C7
      - low
      - Several details could not be checked: the deskew register files are
        read and written in one cycle, the clearing of the core's view of an
        AXI reset, writes to ``ID`` and strobes on ``STATUS`` and ``COMMAND``.
      - Each is now stated in the interface.
-     - bench run ``conflicts``
+     - bench runs ``skew`` (same-address read and write, with the register
+       file model that returns X), ``reset_axi`` (the core's view of an AXI
+       reset) and ``registers`` (writes to ``ID``). No run writes ``STATUS``
+       or ``COMMAND`` with other than all four strobes.
    * - C8
      - low
-     - With 32-symbol blocks dealt round-robin, a frame start shared by the six
+     - With 32-symbol blocks dealt round-robin, a frame start common to the six
        instances reaches only three of them, since 256 is not a multiple of
        six.
      - Each instance's start-of-frame comes from the DSP's count of that
        instance's own pilots, and its pilot table holds its own references.
-     - a rule for the DSP, in the integration notes
+     - No test. It is a rule for the DSP, given in the integration notes.
+
+Layout closure
+--------------
+
+The first complete layouts of both levels left the faults below, which the
+closure of the layouts fixed. Records named here are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 28
+
+   * - id
+     - fault
+     - fix
+     - covered by
+   * - F1
+     - The top's DRC found 38 markers of rule V1.S.3 on the sampled fifth of
+       its windows, beside the grid's V1 arrays on bare M1 rails.
+     - M2 follow-pin rails over the M1 rails in the top's grid, as in the
+       tile, so that every grid V1 is capped by M2.
+     - the top's DRC in sign-off (run W16 of record ``top-closure.rst``)
+   * - F2
+     - ``scan_en`` was untimed in every mode.
+     - The shift constraints leave ``scan_en`` free, and the layout flows
+       time it at 941 ps with its functional budget.
+     - sign-off timing in shift mode, setup and hold from ``scan_en`` to the
+       ``SE`` pins
+   * - F3
+     - The top's clock tree was the stock builder's, not the specified
+       trunk.
+     - A placed trunk along the south strip with a tap for each column
+       (``flow/top/cts.tcl``, ``flow/top/clock_trunk.tcl``).
+     - record ``top-clock-trunk.rst``
+   * - F4
+     - The pass-through stage channels and wire delay were fixed settings.
+     - Channels chosen from extracted delay (the specification, Pass-through
+       budget), and the pin and chain widths taken from the netlist.
+     - record ``top-closure.rst``
+   * - F5
+     - The top's layout check left out the pin sides, the signal layers and
+       the clock of each scan chain, and did not run in CI.
+     - The check holds all three, and CI runs it on the top's floorplan
+       (``make top_floorplan_check``).
+     - bad case ``top_layout_bad`` and record ``top-checks.rst``
+   * - F6
+     - The scripted-register check compared the registers with the sites
+       that the placement script wrote, not with the plan's slots, and its
+       bad case moved no register.
+     - The check computes each slot from the slice plan's rule, and runs on
+       the placed tile in CI and on the routed tile in ``make signoff``.
+     - bad case ``tile_check_bad`` and record ``tile-checks.rst``. The check
+       now fails on six registers that a tap moved off their slots.
+   * - F7
+     - Flat timing could pass with unconstrained or uncounted endpoints, nets
+       without parasitics, and the LMS engine's gated registers untimed in
+       shift.
+     - It fails on an unconstrained endpoint, on an endpoint count short of
+       the netlists', on a loaded net without parasitics and on a gated
+       register that sees no clock.
+     - bad cases of ``flat_timing_bad`` and record ``tile-checks.rst``
+   * - F8
+     - The routing stages listed pass-through nets that left M6 and M7, and
+       went on.
+     - The stage fails on a pass-through wire or via off M6 and M7 farther
+       than 3 um from its own pins.
+     - bad case ``pass_layers_bad`` and record ``top-checks.rst``
+   * - F9
+     - The bump list was written outside ``make signoff`` and could go
+       stale.
+     - ``make signoff`` writes it again from the final DEF and fails when it
+       differs from the committed list.
+     - bad case ``power_sources_bad`` and record ``top-checks.rst``
+   * - F10
+     - CI proved the tile's synthesized netlist, not the last netlist of
+       its layout flow.
+     - ``make equiv-tile`` proves the placed tile with its chains stitched,
+       ``scan_en`` held at 0 and the scan outputs left out, as a CI step.
+     - CI step ``equiv-tile``, bad case ``equiv_bad`` and record
+       ``tile-checks.rst``

@@ -1,90 +1,473 @@
 Adair-XTC integration notes
 ===========================
 
-These notes are for the chip team that places the Adair-XTC macro six times
-in the DSP. Ports, registers and timing at the ports are defined in the
-Adair-XTC interface document.
+Adair-XTC is a hard macro in ASAP7 that cancels the crosstalk between the
+eight subcarriers of one receiver slice and carries the transmit bus across
+its footprint in two register stages. It measures 489.888 by 166.320 um and
+closes at 941 ps at the slow corner (SS, 0.63 V, 100 C). The DSP places it six
+times. Inside, eight canceller tiles (``xtc_tile``) stand in one row over the
+deskew SRAMs, and a west column holds the register port, the pilot table and
+the coefficient store.
+
+Ports, registers, arithmetic and reset behaviour are defined in the Adair-XTC
+interface document, and the implementation with its budgets in the Adair-XTC
+implementation specification. These notes give what the chip needs to place,
+time, power and test the macro.
 
 Hand-off views
 --------------
 
-=============================== ==========================================================
-view                            contents
-=============================== ==========================================================
-GDS                             the merged layout of the top, with the eight tiles
-LEF                             the top's abstract: pins on their edges, M8 and M9 supply
-Liberty, SS and FF              the top's timing model, each corner written alone
-Netlists                        the top's and the tile's final netlists
-SPEF                            the top's and the tile's extracted parasitics
-SDC                             the constraints by mode (``func``, ``shift``)
-Pass-through register sites     the placed sites of both register stages
-=============================== ==========================================================
+``make handoff`` writes the views of both levels from their final layouts
+into ``build/adair_xtc`` and ``build/xtc_tile``. The chip needs the top's
+views below. The tile has views of the same kinds, which are needed only
+where a gate-level simulation or a flat timing run goes inside the macro,
+because the top's netlist instantiates ``xtc_tile`` eight times.
 
-The timing models cover the ports only, not the paths inside the block.
-Figures that rest on the SRAMs (their paths and power) are estimates, since
-the macros' Liberty views are typical only.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - view
+     - file
+     - corners
+     - contents
+   * - GDS
+     - ``final.gds``
+     - none
+     - the top's layout with the tile's layout and the kit's cells merged
+       in, and the SRAMs as empty cells under their macro names
+   * - LEF
+     - ``adair_xtc.lef``
+     - written at SS
+     - the abstract: signal pins on their edges, ``VDD`` and ``VSS`` as the
+       M8 and M9 straps, and an obstruction over the whole macro on all
+       layers
+   * - netlist
+     - ``adair_xtc.v``
+     - none
+     - the final netlist without supply pins, with fill, decap and tap cells
+       left out
+   * - netlist with supplies
+     - ``adair_xtc_pg.v``
+     - none
+     - the same netlist with ``VDD`` and ``VSS`` connected
+   * - Liberty
+     - ``adair_xtc_ss.lib``, ``adair_xtc_tt.lib``, ``adair_xtc_ff.lib``
+     - SS, TT, FF
+     - timing model of the ports, one corner per file
+   * - SPEF
+     - ``adair_xtc_ss.spef``, ``adair_xtc_tt.spef``, ``adair_xtc_ff.spef``
+     - one per extraction corner
+     - parasitics of the top's own nets (the tiles' are in the tile's SPEF)
+   * - SDC
+     - ``adair_xtc_func_ss.sdc`` to ``adair_xtc_shift_ff.sdc``
+     - each mode (``func``, ``shift``) at each corner
+     - clocks, uncertainty and port budgets, naming only ports and
+       clocks
+   * - pass-through register sites
+     - ``adair_xtc_pass_sites.txt``
+     - setup at SS, hold at FF
+     - the routed site of each stage register and the slack of the segments
+       into and out of it
+
+The Liberty views are extracted from the routed layout with the ``func``
+constraints and hold arcs at the ports only. They cannot show a path between
+two internal registers. The kit has a single set of RC rules, so the three
+SPEF files carry the same parasitics and differ only in name.
+
+Each SDC file is the mode's constraint file read at that corner behind the
+built clock tree. Its port delays are moved from the mean clock arrival at
+the block's registers to the clock pins by that corner's arrival, and a
+comment at its head gives the arrival used. It is read together with the LEF
+and the Liberty view of the same corner.
+
+The Liberty views are written without input drivers, so the chip's
+drivers and wires enter its timing in the ordinary way. The port budgets
+still assume the drivers and loads that the constraints
+(``constraints/adair_xtc.func.sdc``, ``constraints/adair_xtc.shift.sdc``)
+and the locked limits (``signoff/adair_xtc.limits.toml``) set on all ports:
+
+============== ================================
+item           assumed at each port
+============== ================================
+input driver   ``BUFx4_ASAP7_75t_R``
+output load    4 fF
+============== ================================
+
+A weaker driver or a larger load takes time from the budget outside the
+macro, and the chip's own paths must make it up.
 
 Clocks
 ------
 
-``s_axi_aclk`` must be ``clk`` divided by two, with its rising edges together
-with every other rising edge of ``clk``. The skew between the two clock ports
-at the macro's pins must stay within 25 ps in either direction, for setup and
-hold. The block's own timing assumes exactly that limit on every path between
-the two clocks, and the handed-off Liberty model cannot show a violation of
-it, because it has no paths between internal registers. The chip's clock
-design must check it at the macro's pins.
+=============== ====================== =============================================== ===========================
+clock           pin                    ``func``                                        ``shift``
+=============== ====================== =============================================== ===========================
+``clk``         south, middle, M5      941 ps                                          4 ns
+``s_axi_aclk``  west, M4               1,882 ps, rising with every other ``clk``       4 ns, in phase with ``clk``
+                                       rising edge
+=============== ====================== =============================================== ===========================
+
+``s_axi_aclk`` is ``clk`` divided by two outside the macro. The two clocks
+are synchronous, each path between them is a single-cycle path at the
+``clk`` period, and nothing inside the macro synchronizes them.
+
+The skew between the ``clk`` and ``s_axi_aclk`` pins of the macro must stay
+within 25 ps in either direction, for setup and hold, at every corner. The
+constraints add the 25 ps to the uncertainty of every path between the two
+clocks (55 ps for setup and 33 ps for hold), so the block's timing holds only
+within that limit. The Liberty views cannot show a violation of it, because
+they have no paths between internal registers, so the chip's clock design
+must check it at the macro's pins.
+
+Each clock otherwise carries 30 ps of setup and 8 ps of hold uncertainty,
+with 5% on-chip variation on cells and wires (``constraints/margins.sdc``).
+The chip's jitter and variation must fit within them.
+
+The port budgets count from the mean clock arrival at the block's registers.
+A chip register that exchanges data with the macro should be clocked at
+about that arrival, or the difference comes out of its budget. The figures
+of the last recorded layout are:
+
+================================================ ========== ==============
+figure                                           value      run
+================================================ ========== ==============
+clock latency to the registers                   348 ps     top sign-off
+clock skew inside the top                        26.6 ps    top sign-off
+port registers from the mean arrival, at most    16.3 ps    top sign-off
+================================================ ========== ==============
+
+Port budgets and pins
+---------------------
+
+An input budget is the time taken outside the macro from the launching clock
+edge to the pin. An output budget is the time that the chip's capture path
+needs after the pin. Both count from the mean clock arrival at the block's
+registers, and the hold-side bound is 0 ns at all ports. The budgets are
+those of ``constraints/adair_xtc.func.sdc`` and
+``constraints/adair_xtc.shift.sdc``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 14 20 10
+
+   * - interface
+     - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - symbol inputs
+     - ``sym_in_valid``, ``sym_in_sof``, ``sym_in_pilot``, ``sym_in_data``,
+       ``rst_n``
+     - ``clk``
+     - 376 ps
+     - 1.0 ns
+   * - symbol outputs
+     - ``sym_out_valid``, ``sym_out_sof``, ``sym_out_pilot``,
+       ``sym_out_data``
+     - ``clk``
+     - 423 ps
+     - 1.0 ns
+   * - transmit input
+     - ``tx_in_valid``, ``tx_in_data``
+     - ``clk``
+     - 470 ps
+     - 1.0 ns
+   * - transmit output
+     - ``tx_out_valid``, ``tx_out_data``
+     - ``clk``
+     - 470 ps
+     - 1.0 ns
+   * - register port
+     - ``s_axi_aresetn`` and the AXI4-Lite channels, inputs and outputs
+     - ``s_axi_aclk``
+     - 847 ps
+     - 1.0 ns
+   * - scan enable
+     - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 1.0 ns
+   * - scan chains 0 to 71
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 376 ps in, 423 ps out
+     - 1.0 ns
+   * - scan chain 72
+     - ``scan_in[72]``, ``scan_out[72]``
+     - ``s_axi_aclk``
+     - 376 ps in, 423 ps out
+     - 1.0 ns
+
+The register port has no ``AWPROT`` or ``ARPROT``, and the interconnect leaves
+them unconnected.
+
+The pins are placed by ``flow/top/pins.tcl`` and held to this map by the
+top's layout check. Signal pins use M4 to M6, and M8 and M9 carry only the
+supply. The LEF gives the position of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - edge
+     - layer
+     - pins
+     - position
+   * - west
+     - M6
+     - ``tx_in_valid``, ``tx_in_data``
+     - two bits to a row, on M6 tracks left free by the grid, spread over
+       the height of the tile row
+   * - east
+     - M6
+     - ``tx_out_valid``, ``tx_out_data``
+     - each bit at the height of its ``tx_in`` bit
+   * - west
+     - M4
+     - ``s_axi_aclk``, ``s_axi_aresetn`` and the AXI4-Lite channels
+     - above the memories of the west column
+   * - south
+     - M5
+     - ``sym_in_*`` of subcarrier ``s``, and ``scan_in`` and ``scan_out``
+       ``8s`` to ``8s+7``
+     - under tile ``s``
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 64 to 72
+     - within 25 um of the middle of the edge, ``clk`` at the middle
+   * - north
+     - M5
+     - ``sym_out_*`` of subcarrier ``s``
+     - above tile ``s``
+
+Power
+-----
+
+The macro is fed from bumps over its area onto its M9 straps. The pads are
+16 um square and stand on a lattice of 25 um with VDD and VSS alternating, so
+each rail has a pitch of 50 um and the two rails are staggered. Sign-off
+takes each pad as the points of the M9 straps under it. The list is written
+from the final DEF by ``flow/top/power_sources.py`` into ``[power.sources]``
+of ``signoff/adair_xtc.toml``, and ``make signoff`` fails when the committed
+list differs from the layout. The drop figures hold for this pattern only,
+and a chip bump map that differs must be checked again.
+
+============================== ===================================
+bump pattern                   value
+============================== ===================================
+pad                            16 by 16 um
+pitch on each rail             50 um
+lattice                        25 um, VDD and VSS alternating
+pads over the macro            57 VDD and 57 VSS
+feed points on M9              456 on each rail
+============================== ===================================
+
+The static IR-drop limit of 3% per rail is divided between the levels, because
+the drop inside a tile adds to the drop of the top's grid that feeds it. The
+tile has 0.5% and the top 2.5%. The power comes from the testbench's
+workload and rests partly on the SRAM estimates below. The supply current is
+the power divided by the 0.70 V supply of the drop analysis, of which the
+top's 16.96 mV is 2.42%.
+
+================================== ======== ===================================== ==============
+figure                             limit    value                                 run
+================================== ======== ===================================== ==============
+power of the macro                          154.91 mW, 136.77 mW of it in the     top sign-off
+                                            tiles and SRAMs
+supply current on each rail                 221 mA                                top sign-off
+power of one tile                           6.75 mW at TT                         tile sign-off
+drop inside the tile, VDD and VSS  0.5%     0.19% and 0.22%                       tile sign-off
+drop at the top, VDD and VSS       2.5%     2.20% and 2.42% (16.96 mV)            top sign-off
+================================== ======== ===================================== ==============
 
 Resets
 ------
 
-Both resets are synchronous to their own clock and active low. Either may be
-asserted alone. A core reset lasts at least one ``clk`` cycle and an AXI reset
-at least one ``s_axi_aclk`` cycle. The register port holds its ready outputs
-low until it has seen the end of a core reset, so software must not treat an
-access that is held off as an error.
+Both resets are active low and synchronous to their own clock, and either may
+be asserted alone, in any order and at any time. The cycle at which each port
+stops and starts is given in the interface document (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - reset
+     - clock
+     - budget
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - 376 ps
+     - the deskew and alignment, feeders, tiles (coefficients to zero),
+       pilot sequencer, store engine and its holding register, and the
+       configuration and status registers, through two register stages
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - 847 ps
+     - the AXI4-Lite protocol logic only
+
+At power-up both clocks must run while both resets are low. A reset that is
+sampled low at one edge of its clock is enough. If ``r`` is the first ``clk``
+edge that samples ``rst_n`` low and ``q`` the first that samples it high,
+the core takes its reset state at ``r+2`` and runs again from ``q+2``. The
+symbol outputs are known from ``r+2`` and the register port's outputs from
+the first ``s_axi_aclk`` edge, as the four-state reset simulation shows. After
+the release the sequence is:
+
+#. The input registers take symbols from ``q+1``. ``sym_out_valid`` stays low
+   until each subcarrier has brought a start-of-frame and the FIFOs align.
+#. The register port accepts a waiting access at the second ``s_axi_aclk``
+   edge after the core reset flag clears.
+#. Software writes the pilot table and a coefficient set, loads the set and
+   sets ``CONTROL``. The SRAMs keep their content through both resets, but it
+   is unknown after power-up.
+
+While the core is in reset the register port holds its ready outputs low, so
+an access that waits is not an error. An access that was accepted and is cut
+off by a core reset is answered with SLVERR. An AXI reset drops the accesses
+in flight without a response, so the interconnect must reset its own side of
+the port with it, and the datapath keeps running on its configuration.
+
+The pass-through stages have no reset. ``tx_out`` carries the ``tx_in`` of
+two edges earlier through both resets, and is unknown after power-up until
+two ``clk`` edges have passed.
+
+Scan
+----
+
+Every flip-flop is a scan flop on one of 73 chains, and no chain mixes the two
+clocks. The top joins each of the tiles' chains to a pair of its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 38
+
+   * - chains
+     - clock
+     - contents
+     - pins
+   * - 0 to 63
+     - ``clk``
+     - chain ``c`` of tile ``t`` is chain ``8t+c``, eight to a tile
+     - south edge, under tile ``t``
+   * - 64 to 71
+     - ``clk``
+     - the top's ``clk`` registers
+     - south edge, middle
+   * - 72
+     - ``s_axi_aclk``
+     - the top's ``s_axi_aclk`` registers
+     - south edge, middle
+
+================================ ===================== ===================
+chain length                     flops                 run
+================================ ===================== ===================
+tile chains (0 to 63)            393 and 394           tile routing R7
+top ``clk`` chains (64 to 71)    448 and 449           top placement P2
+top ``s_axi_aclk`` chain (72)    97                    top placement P2
+================================ ===================== ===================
+
+The layout writes the exact order, from ``scan_in`` to ``scan_out``, into
+``scan_chains.txt`` in the build folder of each level. ASAP7's scan flops
+have an inverted output only, so each stage inverts, and a chain of ``n``
+flops returns a sent bit inverted when ``n`` is odd.
+
+``scan_en`` is a synchronous input on ``clk``. Shift runs as follows:
+
+#. Drive ``clk`` and ``s_axi_aclk`` in phase at 4 ns.
+#. Raise ``scan_en`` within 1.0 ns after a ``clk`` edge, and apply each
+   ``scan_in`` bit within 1.0 ns after the edge that shifts it. ``scan_out``
+   is settled from 1.0 ns before the next edge.
+#. Lower ``scan_en`` within 1.0 ns after an edge. The capture edge that
+   follows comes at the 4 ns shift period, so no at-speed path starts at
+   ``scan_en``.
+
+Shift mode times the whole ``scan_en`` tree from its 1.0 ns budget at each
+corner, including the ``SE`` pins, the test enables of the tiles' clock gates
+and the blocking of the SRAMs. The layout builds that tree to the tighter
+functional bound (376 ps at 941 ps). While ``scan_en`` is high the SRAMs'
+writes and chip enables are blocked, so shifting leaves their content alone,
+but a capture cycle can write them. The SRAMs are not on the chains.
+
+Pass-through
+------------
+
+The transmit bus (``tx_in_data`` and ``tx_in_valid``, 513 bits) crosses the
+macro west to east on M6 over the tile row, with M7 for jogs, and leaves two
+``clk`` edges later. Each bit leaves at the height at which it enters. The
+two register stages stand in the channels between tiles (channel ``k`` lies
+between tiles ``k`` and ``k+1``), placed by ``flow/top/pass_through.tcl``:
+
+========================= ====================================================
+channel                   cells of each bit
+========================= ====================================================
+0                         a repeater (``BUFx4_ASAP7_75t_R``)
+1                         the stage 1 register, with the buffers before and
+                          after it
+2 to 5                    a repeater in each
+6                         the stage 2 register, with the buffers after it
+========================= ====================================================
+
+The M6 tracks over the tile row, the channel rows that hold the stage
+registers and repeaters, and the pins at their heights belong to the
+pass-through. The abstract blocks all layers over the macro, so the chip
+routes nothing across it, and the chip's transmit wires must meet each
+pin at its height on M6 within the 470 ps budget on each side. The segment
+budgets inside are derived in the implementation specification
+(Pass-through budget).
+
+``adair_xtc_pass_sites.txt`` lists, for each of the 1,026 stage registers,
+its instance, bus bit, stage, position in um and orientation as routed, with
+the setup slack at SS and the hold slack at FF of the segment into it and
+out of it. Its head gives the worst slack of each segment. The top's layout
+check holds each stage register within one row of its site. The least slack
+of each segment in the chosen layout, from the flow's own extraction, is:
+
+===================== ============ ============ ============ =========================
+stage channels        west pin to  stage 1 to   stage 2 to   run
+                      stage 1      stage 2      east pin
+===================== ============ ============ ============ =========================
+1 and 6               +211.2 ps    +317.8 ps    +204.7 ps    C16, top closure
+===================== ============ ============ ============ =========================
+
+Estimates
+---------
+
+The following figures rest on estimates, and the last two checks cover only
+part of the macro:
+
+* The SRAMs' Liberty views are typical only. The constraints time their arcs
+  with a 10% derate in place of the 5% used elsewhere, so each path through
+  an SRAM is an estimate.
+* The SRAMs' power is their Liberty figure plus the locked milliwatts of each
+  macro in ``signoff/adair_xtc.limits.toml`` (3 mW for each register file,
+  2 mW for the pilot table and 4 mW for the coefficient store). The macro's
+  power, its supply current and its IR drop are therefore estimates.
+* The SRAMs have no layout. The GDS holds them as empty cells named after the
+  macros (``fakeregfile_64x64``, ``fakeram7_256x32``, ``fakeram_256x128``),
+  which the chip must fill, and LVS took them by their LEF pins.
+* ASAP7 has no device-level LVS deck, so LVS traced the metal and vias to the
+  cells' pins.
+* Sign-off's DRC samples the die, and on the top it ran on 167 of 833
+  windows.
 
 Framing of the six instances
 ----------------------------
 
 Each instance must see, for each subcarrier, a stream that is complete in its
-own right: a pilot on every 32nd symbol of that instance's own stream, and its
-own start-of-frame on the first pilot of each 256-pilot sequence, counted
-over that instance's own pilots; a frame start shared by all six instances
-reaches only some of them when whole blocks are dealt round-robin, since 256
-is not a multiple of six. Each instance's pilot table holds the references of
-its own pilots. Dealing
-consecutive symbols two by two across the six instances does not meet this,
-because the pilot positions repeat with a period of three instances, so that
-three instances would never see a pilot. The DSP's dealing must be chosen
-with this rule. The eight subcarriers of one instance must carry their pilots
-in the same positions once aligned, within 63 cycles of skew.
+own right: a pilot on every 32nd symbol of that instance's own stream, and
+its own start-of-frame on the first pilot of each 256-pilot sequence, counted
+over that instance's own pilots. Each instance's pilot table holds the
+references of its own pilots. The DSP's dealing must be chosen with this
+rule, which the interface document states in full (Framing of the six
+instances). Two common dealings break it:
 
-AXI4-Lite
----------
+* Dealing consecutive symbols two by two across the six instances repeats
+  the pilot positions with a period of three instances, so three instances
+  never see a pilot.
+* Dealing whole 32-symbol blocks round-robin with one frame start common to
+  all six reaches only some of them, since 256 is not a multiple of six.
 
-The port has no ``AWPROT`` or ``ARPROT``. It answers SLVERR for unmapped
-addresses, for window writes without all four byte strobes, for a command
-written while another runs, and for an access cut off by a core reset. Reads
-and writes to the coefficient store wait while a load or snapshot runs, and
-accesses to the pilot table wait for a cycle without a pilot.
-
-Physical
---------
-
-Symbols enter on the south edge, under each tile's column, and leave on the
-north edge, above it. The transmit bus enters on the west and leaves on the
-east, the register port is on the west, and ``clk``, ``rst_n`` and scan are in
-the middle of the south edge. Signals use M1 to M7, and M8 and M9 carry only
-power. The block is fed from bumps with 16 um pads at a 50 um pitch on each
-rail, and its IR-drop share at the top level is 2.5% per rail, on top of 0.5%
-inside each tile.
-
-Scan
-----
-
-The block has 73 scan chains: chains 0 to 63 are the tiles' (chain ``8*t +
-c`` is chain ``c`` of tile ``t``), 64 to 71 the top's ``clk`` chains and 72
-the top's ``s_axi_aclk`` chain. Each stage of a chain inverts. Shift runs at
-up to 250 MHz with both clocks in phase and ``scan_en`` high, which blocks
-every SRAM write.
+The eight subcarriers of one instance must carry their pilots in the same
+positions once aligned, within 63 cycles of skew.

@@ -66,7 +66,7 @@ right: within one instance's stream of a subcarrier, counting lane 0 before
 lane 1 and cycle by cycle, a pilot must fall on every 32nd symbol, and the
 first pilot of each 256-pilot sequence must carry that instance's
 start-of-frame flag. That flag comes from the DSP's count of the pilots of
-that instance's own stream, not from a frame start shared by all six, and
+that instance's own stream, not from a frame start common to all six, and
 each instance's pilot table holds the references of its own pilots. The block never looks at another instance's stream.
 Dealing consecutive symbols out two by two across the six instances does not
 meet this rule, because the pilot positions then repeat with a period of three

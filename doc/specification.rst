@@ -206,11 +206,11 @@ The constraints state each derivation.
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared as 0.5% inside the tile and
-2.5% at the top, since the two drops add. The tile's grid uses M1 rails and M4
-and M5 straps, and its supply pins are the M5 straps. The top's grid is M8 and
-M9 straps over the whole die, dropping to the tiles' M5 straps, the top's M1
-rails and the SRAMs' M4 pins through via stacks that leave the M6 tracks of
+The static IR-drop limit of 3% per rail is split as 0.5% inside the tile and
+2.5% at the top, since the two drops add. The tile's grid uses M1 rails
+doubled on M2 and M4 and M5 straps, and its supply pins are the M5 straps.
+The top's grid is M8 and M9 straps over the whole die, dropping to the tiles'
+M5 straps, the top's M5 straps over its M1 and M2 rails, and the SRAMs' M4 pins through via stacks that leave the M6 tracks of
 the pass-through free. The block is fed from bumps with 16 um pads at a 50 um
 pitch on each rail, VDD and VSS staggered, and sign-off takes each bump as the
 points of the M9 straps under its pad. SRAM power is taken as 3 mW for each
