@@ -63,6 +63,7 @@ endef
 # $(call equiv_rules,TOP,DIR,SOURCES,NETLIST,CLOCKS,BLACKBOXES,JOB_LINES)
 define equiv_rules
 $(eval $(call content_stamp,$(2)/equiv.sha,tools/equiv.mk tools/remove_ports.py $(4) $(2)/synth/inputs.sha $(3)))
+$(2)/equiv.sha: $(4)
 
 $(2)/equiv/pass: $(2)/equiv.sha $(2)/synth.v $(4)
 	$(call equiv_inputs,$(1),$(2)/equiv,$(3),$(4),$(6))
