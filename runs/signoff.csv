@@ -4,32 +4,32 @@ adair_xtc,bench_latency_cycles,10
 adair_xtc,bench_symbols_per_lane_cycle,8
 adair_xtc,bench_workload_from_ns,2827
 adair_xtc,bench_workload_to_ns,8006
-adair_xtc,cell_area_um2,3018.44
+adair_xtc,cell_area_um2,3075.27
 adair_xtc,core_area_um2,80065.4
 adair_xtc,die_area_um2,81478.2
 adair_xtc,excepted_endpoints,0
-adair_xtc,exceptions,2
-adair_xtc,hold_slack_ns,0.007914
+adair_xtc,exceptions,1
+adair_xtc,hold_slack_ns,0.00875
 adair_xtc,period_ns,0.941
-adair_xtc,power_mw,154.914
-adair_xtc,setup_slack_ns,0.059684
+adair_xtc,power_mw,156.175
+adair_xtc,setup_slack_ns,0.05818
 adair_xtc,synth_cells,9412
-adair_xtc,timed_endpoints,21038
-adair_xtc,wire_length_um,447618
+adair_xtc,timed_endpoints,24747
+adair_xtc,wire_length_um,444599
 xtc_tile,bench_cycles,8528
 xtc_tile,bench_latency_cycles,10
 xtc_tile,bench_symbols_per_lane_cycle,8
 xtc_tile,bench_workload_from_ns,2827
 xtc_tile,bench_workload_to_ns,8006
-xtc_tile,cell_area_um2,2924.06
+xtc_tile,cell_area_um2,2938.6
 xtc_tile,core_area_um2,4830.06
 xtc_tile,die_area_um2,5168.09
 xtc_tile,excepted_endpoints,0
-xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.008758
+xtc_tile,exceptions,1
+xtc_tile,hold_slack_ns,0.010165
 xtc_tile,period_ns,0.941
-xtc_tile,power_mw,6.74674
-xtc_tile,setup_slack_ns,0.040082
+xtc_tile,power_mw,6.7465
+xtc_tile,setup_slack_ns,0.050719
 xtc_tile,synth_cells,17646
-xtc_tile,timed_endpoints,12754
-xtc_tile,wire_length_um,105086
+xtc_tile,timed_endpoints,15910
+xtc_tile,wire_length_um,105890
