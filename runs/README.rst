@@ -29,7 +29,27 @@ top    R6 (top routing)      whole sign-off      +68.7      0           met     
 top    R7 (top routing)      whole sign-off      +81.9      0           +6.1        0 / 712 deck    2,999
 tile   tile sign-off         whole sign-off      +40.1      0           +8.8        0 / 0           2,924
 top    grid fix, sign-off    whole sign-off      +59.7      0           +7.9        0 / 38 deck     3,018
+top    C15 (closure)         extraction          est +150.7 not read    not read    0 / -           not read
+top    C16 (closure)         extraction          est +204.7 not read    not read    0 / -           not read
+top    C06 (closure)         extraction          est +166.2 not read    not read    0 / -           not read
+top    V16 (closure)         ECO, stopped        not read   not read    not read    0 / 2 layer     not read
+top    V16b (closure)        detailed route,     not read   not read    not read    0 / 674 layer   not read
+                             stopped
+top    W16 (closure)         sign-off DRC        not read   not read    not read    0 / 0 deck      not read
+top    V16c (trunk)          sign-off slack      +29.3      0           +7.8        0 / -           not read
+top    T16 (trunk)           sign-off slack      +59.8      0           +6.6        0 / -           not read
+tile   S-T1 (closure)        whole sign-off,     not read   not read    not read    - / -           not read
+                             stopped
+tile   S-T2 (closure)        whole sign-off      +50.7      0           +10.2       0 / 0 deck      2,939
+top    S-A1 (closure)        sign-off slack;     +50.7      0           +9.4        0 / -           not read
+                             whole run stopped
+top    S-A2 (closure)        whole sign-off      +58.2      0           +8.8        0 / 0 deck      3,075
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
+
+The C runs' figure is the least of the three pass-through segments' slacks
+from the flow's extraction; the V runs were stopped by the pass-through
+layer check (shapes off M6 and M7 beyond a pin's reach). Hold is at FF from
+the closure on.
 
 Records
 -------
@@ -46,6 +66,9 @@ record                         what it decided
 ``own-checks.rst``             scan, reset, SLVT, top layout and flat timing on the final layouts
 ``top-grid-drc.rst``           the top's grid via stacks against the DRC deck
 ``top-signoff.rst``            the top's whole sign-off: SIGNOFF OPEN on DRC, recorded
+``top-closure.rst``            M2 rails against V1.S.3, stage channels from extraction, scan hop buffers
+``top-clock-trunk.rst``        the specified clock trunk against the stock tree
+``closure-signoff.rst``        both levels' whole sign-off after the closure, recorded
 ``top-checks.rst``             own checks of the top's pins, layers, chains and bumps, its floorplan in CI
 ``tile-checks.rst``            scripted sites by the slice plan, flat timing's endpoints, placed tile proved
 ============================== ================================================================
