@@ -132,9 +132,9 @@ of the last recorded layout are:
 ================================================ ========== ==============
 figure                                           value      run
 ================================================ ========== ==============
-clock latency to the registers                   348 ps     top sign-off
-clock skew inside the top                        26.6 ps    top sign-off
-port registers from the mean arrival, at most    16.3 ps    top sign-off
+clock latency to the registers                   348 ps     top S-A2
+clock skew inside the top                        12.9 ps    top S-A2
+port registers from the mean arrival, at most    7.4 ps     top S-A2
 ================================================ ========== ==============
 
 Port budgets and pins
@@ -268,17 +268,18 @@ the drop inside a tile adds to the drop of the top's grid that feeds it. The
 tile has 0.5% and the top 2.5%. The power comes from the testbench's
 workload and rests partly on the SRAM estimates below. The supply current is
 the power divided by the 0.70 V supply of the drop analysis, of which the
-top's 16.96 mV is 2.42%.
+top's 16.76 mV is 2.39%. The figures are those of the closure's recorded
+sign-off runs S-T2 and S-A2.
 
 ================================== ======== ===================================== ==============
 figure                             limit    value                                 run
 ================================== ======== ===================================== ==============
-power of the macro                          154.91 mW, 136.77 mW of it in the     top sign-off
+power of the macro                          156.18 mW, 136.77 mW of it in the     top S-A2
                                             tiles and SRAMs
-supply current on each rail                 221 mA                                top sign-off
-power of one tile                           6.75 mW at TT                         tile sign-off
-drop inside the tile, VDD and VSS  0.5%     0.19% and 0.22%                       tile sign-off
-drop at the top, VDD and VSS       2.5%     2.20% and 2.42% (16.96 mV)            top sign-off
+supply current on each rail                 223 mA                                top S-A2
+power of one tile                           6.75 mW at TT                         tile S-T2
+drop inside the tile, VDD and VSS  0.5%     0.18% and 0.19%                       tile S-T2
+drop at the top, VDD and VSS       2.5%     2.17% and 2.39% (16.76 mV)            top S-A2
 ================================== ======== ===================================== ==============
 
 Resets
@@ -363,9 +364,9 @@ clocks. The top joins each of the tiles' chains to a pair of its ports.
 ================================ ===================== ===================
 chain length                     flops                 run
 ================================ ===================== ===================
-tile chains (0 to 63)            393 and 394           tile routing R7
-top ``clk`` chains (64 to 71)    448 and 449           top placement P2
-top ``s_axi_aclk`` chain (72)    97                    top placement P2
+tile chains (0 to 63)            393 and 394           tile S-T2
+top ``clk`` chains (64 to 71)    448                   top S-A2
+top ``s_axi_aclk`` chain (72)    97                    top S-A2
 ================================ ===================== ===================
 
 The layout writes the exact order, from ``scan_in`` to ``scan_out``, into
@@ -422,14 +423,16 @@ its instance, bus bit, stage, position in um and orientation as routed, with
 the setup slack at SS and the hold slack at FF of the segment into it and
 out of it. Its head gives the worst slack of each segment. The top's layout
 check holds each stage register within one row of its site. The least slack
-of each segment in the chosen layout, from the flow's own extraction, is:
+of each segment in the released layout, from sign-off's timing (run S-A2),
+is:
 
-===================== ============ ============ ============ =========================
-stage channels        west pin to  stage 1 to   stage 2 to   run
+===================== ============ ============ ============
+slack                 west pin to  stage 1 to   stage 2 to
                       stage 1      stage 2      east pin
-===================== ============ ============ ============ =========================
-1 and 6               +211.2 ps    +317.8 ps    +204.7 ps    C16, top closure
-===================== ============ ============ ============ =========================
+===================== ============ ============ ============
+setup at SS           +172.9 ps    +295.5 ps    +160.8 ps
+hold at FF            +12.7 ps     +128.8 ps    +69.0 ps
+===================== ============ ============ ============
 
 Estimates
 ---------

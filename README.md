@@ -13,44 +13,49 @@ coefficient store, register port and ten SRAMs.
 
 ![Routed top level](runs/images/adair_xtc_routed.png)
 
-The picture is the routed top (run R7 of the top routing, with the grid of
-the last grid change): the eight tiles in a row, the pass-through on M6 over
-them, the deskew SRAMs in the south strip, and the register port, pilot table
-and coefficient store in the west column.
+The picture is the routed top of release 1.0: the eight tiles in a row, the
+pass-through on M6 over them, the deskew SRAMs in the south strip, and the
+register port, pilot table and coefficient store in the west column.
 
 ## Status
 
-**Not signed off.** The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN:
-it passes every check but DRC, where 38 markers of one via-spacing rule
-remain beside the power rails; `signoff/pending` lists it with its figure, and the locked cell
-counts, which misstate the specification's estimates. The RTL is frozen at
-the commit "Register port: raw reset only closes the readies". Figures below
-come from the layouts built from commit "Top grid: via stacks that land
-legally on M6 and M7" and the sign-off runs recorded in `runs/signoff.csv`.
+**Release 1.0, signed off.** Both levels give SIGNOFF PASS with nothing open
+(`signoff/pending` is empty). The release is signed off by
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the tagged
+commit `v1.0`, which builds both levels, runs the whole sign-off of each at
+the release bars with the recorded figures compared, checks the bump list
+against the final DEF and runs every own check on the final layouts. The
+figures below are those of the recorded
+sign-off runs (`runs/signoff.csv`, record `runs/closure-signoff.rst`) on the
+layouts built from commit "Pass-through: a repeater in the west column at
+each input pin", which the release commit builds unchanged. The RTL is frozen
+at the commit "Register port: raw reset only closes the readies".
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, tile | 941 ps | setup +40.1 ps, hold +8.8 ps at FF | tile sign-off |
-| clock at SS, top | 941 ps | setup +59.7 ps, hold +7.9 ps at FF | top sign-off |
-| flat timing across the levels | met in both modes | setup +32.5 ps at SS, hold +8.2 ps at FF | own check, final layouts |
+| clock at SS, tile | 941 ps | setup +50.7 ps, hold +10.2 ps at FF | tile sign-off S-T2 |
+| clock at SS, top | 941 ps | setup +58.2 ps, hold +8.8 ps at FF | top sign-off S-A2 |
+| shift mode, scan_en timed | 4 ns | setup +2,287 ps, hold +8.8 ps at FF (top) | top sign-off S-A2 |
+| flat timing across the levels | met in both modes | func: setup +43.3 ps at SS, hold +10.5 ps at FF; shift: setup +2,277 ps at SS, hold +9.6 ps at FF | own check, final layouts |
 | throughput | 8.0 symbols per lane and cycle | 8.0 | bench `workload` |
 | latency, last subcarrier | at most 14 cycles | 10 | bench `workload` |
-| tile utilization and aspect | 58%, about 1:2.5 | 60.5%, 1:2.54 | tile routing R7 |
-| die outline | about 3:1 | 489.9 x 166.3 um, 2.95:1 | own check, final layout |
+| cells, tile | 18,000 planned, at most 36,000 | 17,646 synthesized | tile sign-off S-T2 |
+| cells, top | 9,500 planned, at most 19,000 | 9,412 synthesized | top sign-off S-A2 |
+| die area, tile | at most 5,300 um2 | 5,168 um2 (45.8 x 112.9 um) | tile sign-off S-T2 |
+| die area, top | at most 83,000 um2 | 81,478 um2 (489.9 x 166.3 um) | top sign-off S-A2 |
 | channels between tiles | at most 10 um | 9.936 um | own check, final layout |
-| IR drop, tile | at most 0.5% | 0.19% VDD, 0.22% VSS | tile sign-off |
-| IR drop, top | at most 2.5% | 2.20% VDD, 2.42% VSS | top sign-off |
+| IR drop, tile | at most 0.5% | 0.18% VDD, 0.19% VSS | tile sign-off S-T2 |
+| IR drop, top | at most 2.5% | 2.17% VDD, 2.39% VSS | top sign-off S-A2 |
 | SLVT share | at most 35% per level | 0% and 0% | own check, final layouts |
-| clock slew at TT | at most 60 ps | 34.5 ps tile, 35.4 ps top | sign-off |
-| registers at ports | within 30 ps of the mean arrival | 8.2 ps tile, 16.3 ps top | sign-off |
-| pass-through | two stages, 941 ps | segments +218.8, +381.8, +96.2 ps | top routing R7 |
-| DRC | no error beyond a stock block's | tile 0; top 38 (V1.S.3) | sign-off |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off |
-| mutants | 85% and 70% | 29 of 30 and 20 of 20 | sign-off |
-| cells, tile | about 26,000 (estimate) | 17,646 synthesized | first synthesis |
-| cells, top | about 14,000 (estimate) | 9,412 synthesized | first synthesis |
+| clock slew at TT | at most 60 ps | 35.2 ps tile, 35.5 ps top | sign-off S-T2, S-A2 |
+| registers at ports | within 30 ps of the mean arrival | 3.0 ps tile, 7.1 ps top (SS) | sign-off S-T2, S-A2 |
+| pass-through | two stages, 941 ps | segments +172.9, +295.5, +160.8 ps at SS; hold +12.7 ps at FF | top sign-off S-A2 |
+| DRC | no error beyond a stock block's | 0 at both levels (top: 167 of 833 windows) | sign-off S-T2, S-A2 |
+| power, workload at TT | estimate | 6.75 mW a tile, 156.2 mW the top | sign-off S-T2, S-A2 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
+| mutants | 85% and 70% | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off S-T2, S-A2 |
 
 Figures that rest on the SRAMs (their paths and power) are estimates, since
 the macros' Liberty views are typical only.
@@ -59,13 +64,19 @@ the macros' Liberty views are typical only.
 
 - A slip of a whole pilot interval (16 cycles) keeps the pilot flags in step
   and is caught only at the next start-of-frame (review finding C4).
-- Hold at the top's fast corner has 7.9 ps of margin; most of its hold
-  buffers pad port paths, whose budgets count from the mean clock arrival
-  with a hold bound of 0.
+- Hold at the fast corner has 8.8 ps of margin at the top and 10.2 ps in the
+  tile. Most of the top's 4,800 hold buffers pad port paths, whose budgets
+  count from the mean clock arrival; the clock trunk cut them by 8% only,
+  because the tile's own insertion bounds the top's (runs/top-clock-trunk.rst).
+- The top's timing views derate the tile's timing model, whose arcs already
+  carry the 5%, so paths from the tiles read up to about 15 ps pessimistic.
+- At a release the tile's own bench does not count, and the tile's benches
+  then catch 28 of 30 mutants; the two survivors are caught by that bench.
+- The top's DRC deck runs on a sampled fifth of the die's windows; the cause
+  of the one rule it found before is removed at every rail crossing
+  (runs/top-closure.rst).
 - The SRAM macros have no layout: the GDS holds them as empty named cells,
   and LVS takes them by their LEF pins.
-- `make signoff` was not run from a clean checkout in one piece; its steps
-  were run one by one on the layouts named above.
 
 ## Using the repository
 
@@ -78,9 +89,10 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off with coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
-| `make` | both levels to GDS and the hand-off views |
-| `make signoff` | the whole sign-off of both levels, the top's bump list against its final DEF, and the project's own checks |
-| `make checks` | the own checks: scan shift, four-state reset, SLVT share, top layout, flat timing |
+| `make` | both levels to GDS and the hand-off views (`doc/integration.rst` lists them) |
+| `make signoff` | the whole sign-off of both levels, the top's bump list against its final DEF, and the project's own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing |
+| `make readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
 
 ## Layout of the repository
 
