@@ -69,6 +69,7 @@ record                         what it decided
 ``top-closure.rst``            M2 rails against V1.S.3, stage channels from extraction, scan hop buffers
 ``top-clock-trunk.rst``        the specified clock trunk against the stock tree
 ``closure-signoff.rst``        both levels' whole sign-off after the closure, recorded
+``readback.rst``               the hand-off views read back against the layouts
 ``top-checks.rst``             own checks of the top's pins, layers, chains and bumps, its floorplan in CI
 ``tile-checks.rst``            scripted sites by the slice plan, flat timing's endpoints, placed tile proved
 ============================== ================================================================
