@@ -282,7 +282,8 @@ closure of the layouts fixed. Records named here are in ``runs/``.
      - The check computes each slot from the slice plan's rule, and runs on
        the placed tile in CI and on the routed tile in ``make signoff``.
      - bad case ``tile_check_bad`` and record ``tile-checks.rst``. The check
-       now fails on six registers that a tap moved off their slots.
+       found six registers that a tap had moved off their slots, and the
+       slice plan now keeps every tap between two slots.
    * - F7
      - Flat timing could pass with unconstrained or uncounted endpoints, nets
        without parasitics, and the LMS engine's gated registers untimed in
@@ -310,3 +311,17 @@ closure of the layouts fixed. Records named here are in ``runs/``.
        ``scan_en`` held at 0 and the scan outputs left out, as a CI step.
      - CI step ``equiv-tile``, bad case ``equiv_bad`` and record
        ``tile-checks.rst``
+   * - F11
+     - The top's timing view read every ``tx_in`` port 4 to 5 ps better on
+       hold than the layout, because the 89 um from each pin to its first
+       repeater stands in a Liberty view only as a load.
+     - A repeater in the west column at each input pin.
+     - ``make readback`` and record ``readback.rst``
+   * - F12
+     - A long scan hop from a stage register was buffered on the
+       pass-through side, so a scan wire on M5 became part of a pass-through
+       net.
+     - A scan hop of more than 10 um leaves a stage register through a
+       buffer of its own, and the register's output net is held.
+     - the pass-through layer check of the routing stages (record
+       ``top-closure.rst``)
