@@ -44,6 +44,8 @@ tile   S-T2 (closure)        whole sign-off      +50.7      0           +10.2   
 top    S-A1 (closure)        sign-off slack;     +50.7      0           +9.4        0 / -           not read
                              whole run stopped
 top    S-A2 (closure)        whole sign-off      +58.2      0           +8.8        0 / 0 deck      3,075
+both   release 1.0           make signoff,       +50.7 /    0           +10.2 /     0 / 0 deck      2,939 / 3,075
+                             --release           +58.2                  +8.8
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -70,6 +72,7 @@ record                         what it decided
 ``top-clock-trunk.rst``        the specified clock trunk against the stock tree
 ``closure-signoff.rst``        both levels' whole sign-off after the closure, recorded
 ``readback.rst``               the hand-off views read back against the layouts
+``release.rst``                release 1.0: make signoff at the release bars from a clean checkout
 ``top-checks.rst``             own checks of the top's pins, layers, chains and bumps, its floorplan in CI
 ``tile-checks.rst``            scripted sites by the slice plan, flat timing's endpoints, placed tile proved
 ============================== ================================================================

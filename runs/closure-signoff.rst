@@ -86,7 +86,7 @@ IR drop, VDD / VSS       0.18% / 0.19%        2.17% / 2.39%
 power (workload, TT)     6.75 mW              156.2 mW
 clock slew at TT         35.2 ps              35.5 ps
 port register skew, SS   3.0 ps               7.1 ps (clk)
-DRC beyond stock blocks  0 (every window)     0 (167 of 833 windows)
+DRC beyond stock blocks  0 (36 of 60 windows)  0 (167 of 833 windows)
 mutants, all / control   30 of 30, 20 of 20   29 of 30, 20 of 20
 coverage, lines / bran.  100% / 100%          100% / 100%
 ======================== ==================== ====================

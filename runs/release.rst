@@ -1,0 +1,46 @@
+Release 1.0
+===========
+
+Release 1.0 is commit "Release 1.0: README with the recorded figures of both
+levels; integration notes refreshed", tagged ``v1.0``. It was signed off by
+one ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of that
+commit with an empty build folder, at eight threads. The run synthesized and
+laid out both levels, wrote the hand-off views, ran the whole sign-off of
+each level at the release bars with the recorded figures compared, checked
+the top's bump list against its final DEF, wrote the pass-through site table
+from sign-off's timing, and ran every own check on the final layouts.
+
+The rebuilt final DEFs of both levels were byte-identical to those of the
+recorded runs S-T2 and S-A2 (runs/closure-signoff.rst).
+
+::
+
+    SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS power sources: signoff/adair_xtc.toml equals the list from build/adair_xtc/final.def, 57 VDD and 57 VSS pads, 456 and 456 points on M9
+    SIGNOFF PASS adair_xtc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat timing of func at SS, 8 instances of xtc_tile: PASS
+    flat timing of shift at FF, 8 instances of xtc_tile: PASS
+    scan shift: PASS, 73 chains of adair_xtc
+    reset simulation: PASS, 8 outputs of adair_xtc known after reset
+    top layout: PASS, 7 items checked
+
+Both levels passed ``record`` (19 of 19 figures within 2% of
+``runs/signoff.csv``), and nothing was open.
+
+================================ ==================== ====================
+figure                           tile                 top
+================================ ==================== ====================
+setup, func SS                   +50.7 ps             +58.2 ps
+hold, func FF                    +10.2 ps             +8.8 ps
+setup, shift SS                  +2,474.6 ps          +2,287.3 ps
+IR drop, VDD / VSS               0.18% / 0.19%        2.17% / 2.39%
+DRC beyond stock blocks          0 (36 of 60          0 (167 of 833
+                                 windows)             windows)
+mutants, all / control           28 of 30, 20 of 20   29 of 30, 20 of 20
+coverage, lines / branches       100% / 100%          100% / 100%
+================================ ==================== ====================
+
+At a release the tile's own bench does not count, so the tile's mutants are
+judged by the top's bench alone; the two survivors (``coef_in_read_q`` and
+``read_valid_q`` held at 1) are caught by the tile bench at a normal
+sign-off. The run took about 68 minutes.
