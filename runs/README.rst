@@ -29,9 +29,9 @@ top    R6 (top routing)      whole sign-off      +68.7      0           met     
 top    R7 (top routing)      whole sign-off      +81.9      0           +6.1        0 / 712 deck    2,999
 tile   tile sign-off         whole sign-off      +40.1      0           +8.8        0 / 0           2,924
 top    grid fix, sign-off    whole sign-off      +59.7      0           +7.9        0 / 38 deck     3,018
-top    C15 (closure)         extraction          est +150.7 not read    not read    0 / -           not read
-top    C16 (closure)         extraction          est +204.7 not read    not read    0 / -           not read
-top    C06 (closure)         extraction          est +166.2 not read    not read    0 / -           not read
+top    C15 (closure)         flow extraction     est +151   not read    not read    0 / -           not read
+top    C16 (closure)         flow extraction     est +205   not read    not read    0 / -           not read
+top    C06 (closure)         flow extraction     est +166   not read    not read    0 / -           not read
 top    V16 (closure)         ECO, stopped        not read   not read    not read    0 / 2 layer     not read
 top    V16b (closure)        detailed route,     not read   not read    not read    0 / 674 layer   not read
                              stopped
