@@ -77,11 +77,12 @@ $(CHECK_TILE_SCAN).txt: $(CHECK_TILE_SCAN).sha
 # Scan shift, top with the tiles' netlists in place. Its chains 0 to 63 are
 # the tiles' chains, eight a tile in tile order.
 CHECK_TOP_SCAN = $(CHECK_TOP_DIR)/scan_shift
+CHECK_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.txt
 $(eval $(call check_stage,$(CHECK_TOP_SCAN).sha,$(CHECK_TOP_DIR)/cells.v $(CHECK_NETLISTS) $(CHECK_SRAM_MODELS) \
-  $(TOP_DIR)/scan_chains.txt $(TILE_DIR)/scan_chains.txt checks/scan_bench.py))
+  $(CHECK_TOP_CHAINS) $(TILE_DIR)/scan_chains.txt checks/scan_bench.py))
 $(CHECK_TOP_SCAN).txt: $(CHECK_TOP_SCAN).sha
 	mkdir -p $(CHECK_TOP_SCAN)
-	$(PYTHON) checks/scan_bench.py --netlist $(CHECK_TOP_NETLIST) --top adair_xtc --chains $(TOP_DIR)/scan_chains.txt \
+	$(PYTHON) checks/scan_bench.py --netlist $(CHECK_TOP_NETLIST) --top adair_xtc --chains $(CHECK_TOP_CHAINS) \
 	  --block-chains $(TILE_DIR)/scan_chains.txt $(CHECK_TILES) --clock clk s_axi_aclk -o $(CHECK_TOP_SCAN)/bench.sv
 	printf '%s\n' $(CHECK_TOP_DIR)/cells.v $(CHECK_SRAM_MODELS) $(CHECK_NETLISTS) $(CHECK_TOP_SCAN)/bench.sv > $(CHECK_TOP_SCAN)/files.f
 	$(call run_bench,$(CHECK_TOP_SCAN)/files.f,scan_shift_tb,$(CHECK_TOP_SCAN).log,scan shift: PASS)
@@ -89,17 +90,17 @@ $(CHECK_TOP_SCAN).txt: $(CHECK_TOP_SCAN).sha
 # Four-state reset, top with the tiles' netlists in place. Both resets are low
 # from the start, so r is clk edge 1. The interface has sym_out_* known from
 # edge r+2 and the register port's outputs from the first s_axi_aclk edge,
-# which is clk edge 1 too.
+# which is clk edge 1 too. The pass-through has no reset, so tx_in_valid is
+# driven and tx_out_valid must be known once two edges have passed.
 CHECK_RESET = $(CHECK_TOP_DIR)/reset_sim
-CHECK_RESET_OUTPUTS = sym_out_valid:3 sym_out_sof:3 sym_out_pilot:3 \
+CHECK_RESET_OUTPUTS = sym_out_valid:3 sym_out_sof:3 sym_out_pilot:3 tx_out_valid:3 \
   s_axi_awready:1 s_axi_wready:1 s_axi_arready:1 s_axi_bvalid:1 s_axi_rvalid:1
 $(eval $(call check_stage,$(CHECK_RESET).sha,$(CHECK_TOP_DIR)/cells.v $(CHECK_NETLISTS) $(CHECK_SRAM_MODELS) \
   checks/reset_bench.py))
 $(CHECK_RESET).txt: $(CHECK_RESET).sha
 	mkdir -p $(CHECK_RESET)
 	$(PYTHON) checks/reset_bench.py --netlist $(CHECK_TOP_NETLIST) --top adair_xtc --clock clk:1 s_axi_aclk:2 \
-	  --reset rst_n s_axi_aresetn --check $(CHECK_RESET_OUTPUTS) \
-	  --unchecked 'tx_out_valid:the pass-through stages have no reset by design' -o $(CHECK_RESET)/bench.sv
+	  --reset rst_n s_axi_aresetn --check $(CHECK_RESET_OUTPUTS) --drive tx_in_valid -o $(CHECK_RESET)/bench.sv
 	printf '%s\n' $(CHECK_TOP_DIR)/cells.v $(CHECK_SRAM_MODELS) $(CHECK_NETLISTS) $(CHECK_RESET)/bench.sv > $(CHECK_RESET)/files.f
 	$(call run_bench,$(CHECK_RESET)/files.f,reset_tb,$(CHECK_RESET).log,reset simulation: PASS)
 
@@ -186,16 +187,55 @@ $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).txt: $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).sha
 	  BLOCK_NETLIST=$(FLAT_$(2)_TILE_NETLIST) BLOCK_SPEF=$(subst %,$(4),$(FLAT_$(2)_TILE_SPEF)) \
 	  SDC_FILE=constraints/adair_xtc.$(3).sdc MODE=$(3) PROPAGATED=$(FLAT_$(2)_PROPAGATED) REPORT_DIR=$(CHECK_TOP_DIR)/$(1) \
 	  $(STA) -threads $(THREADS) -no_splash -exit checks/flat_timing.tcl > $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).log 2>&1; \
-	  status=$$$$?; grep -E '^(PASS|FAIL) |^flat timing' $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).log > $$@.new; cat $$@.new; \
-	  if [ $$$$status = 0 ]; then mv $$@.new $$@; else exit 1; fi
+	  status=$$$$?; grep -E '^(PASS|FAIL|slack) |^flat timing' $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).log > $$@.new; cat $$@.new; \
+	  if [ $$$$status = 0 ] && $(call flat_parsed,$(3),$$@.new); then mv $$@.new $$@; else exit 1; fi
 endef
+
+# A session passes only with its worst setup and hold slack on one line that
+# the records can quote. $(call flat_parsed,MODE,FILE)
+flat_parsed = { grep -qE '^slack $(1) at [A-Z]+: setup -?[0-9]+\.[0-9] ps, hold -?[0-9]+\.[0-9] ps' $(2) || \
+  { echo "FAIL flat timing: no setup and hold slack of $(1) in $(2)"; false; }; }
 
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_timing,FINAL,$(mode),$(corner)))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_placed,PLACED,$(mode),$(corner)))))
 
+# The worst paths of every mode and corner that sign-off timed at one level,
+# each in a session of its own, from sign-off's netlist, SPEF and block
+# masters in its out folder and the libraries, constraints and variables that
+# its own session script names. A session passes when its worst setup and
+# hold slack equal sign-off's to 0.1 ps. It judges no slack against a limit
+# and leaves the parasitics to sign-off. LEVEL is the sign-off
+# configuration's name, and its out folder build/signoff/LEVEL.
+LEVEL ?= adair_xtc
+TIMING_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+TIMING_PATHS_DIR ?= build/timing_paths/$(LEVEL)
+TIMING_PATH_COUNT = 3
+TIMING_TOP = $(if $(filter xtc_tile%,$(LEVEL)),xtc_tile,adair_xtc)
+TIMING_SESSIONS = $(patsubst $(TIMING_SIGNOFF_DIR)/timing/%/sta.tcl,%,$(wildcard $(TIMING_SIGNOFF_DIR)/timing/*/*/sta.tcl))
+
+# $(call timing_paths_rule,MODE,CORNER)
+define timing_paths_rule
+$(call check_stage,$(TIMING_PATHS_DIR)/$(1)_$(2).sha,$(TIMING_SIGNOFF_DIR)/layout/final.v \
+  $(TIMING_SIGNOFF_DIR)/parasitics/$(2).spef $(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tcl \
+  $(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv $(TIMING_SIGNOFF_DIR)/layout/export.log checks/timing_paths.tcl)
+$(TIMING_PATHS_DIR)/$(1)_$(2).txt: $(TIMING_PATHS_DIR)/$(1)_$(2).sha
+	FLOW_HOME=$(FLOW_HOME) LEVEL=$(TIMING_TOP) MODE=$(1) CORNER=$(2) PATH_COUNT=$(TIMING_PATH_COUNT) \
+	  NETLIST=$(TIMING_SIGNOFF_DIR)/layout/final.v SESSION=$(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tcl \
+	  FACTS=$(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv MASTERS=$(TIMING_SIGNOFF_DIR)/layout/export.log \
+	  REPORT_DIR=$(TIMING_PATHS_DIR) \
+	  $(STA) -threads $(THREADS) -no_splash -exit checks/timing_paths.tcl > $(TIMING_PATHS_DIR)/$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|PATH) |^timing paths' $(TIMING_PATHS_DIR)/$(1)_$(2).log > $$@.new; cat $$@.new; \
+	  if [ $$$$status = 0 ]; then mv $$@.new $$@; else exit 1; fi
+endef
+$(foreach session,$(TIMING_SESSIONS),$(eval $(call timing_paths_rule,$(patsubst %/,%,$(dir $(session))),$(notdir $(session)))))
+
+timing_paths: $(foreach session,$(TIMING_SESSIONS),$(TIMING_PATHS_DIR)/$(subst /,_,$(session)).txt)
+	@test -n "$(TIMING_SESSIONS)" || { echo "FAIL timing paths: no session of sign-off in $(TIMING_SIGNOFF_DIR)/timing"; exit 1; }
+	cat $^ > $(TIMING_PATHS_DIR)/summary.txt
+
 .PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout top_floorplan_check flat_timing \
-  flat_timing_placed checks
+  flat_timing_placed timing_paths checks
 scan_shift_tile: $(CHECK_TILE_SCAN).txt
 scan_shift_top: $(CHECK_TOP_SCAN).txt
 scan_shift: scan_shift_tile scan_shift_top
@@ -234,6 +274,24 @@ reset_sim_bad:
 	grep -E '^(PASS|FAIL) |^reset simulation: ' $(CHECK_BAD_RESET).log
 	grep -q '^FAIL s_axi_rvalid: unknown after 32 of the edges 1 to 32' $(CHECK_BAD_RESET).log
 	grep -q '^PASS sym_out_valid: ' $(CHECK_BAD_RESET).log
+
+# a pass-through whose second stage feeds its own output back, so that
+# tx_out_valid stays unknown while tx_in_valid is driven
+CHECK_BAD_RESET_PASS = $(CHECK_BAD_DIR)/reset_sim_pass
+reset_sim_pass_bad:
+	mkdir -p $(CHECK_BAD_RESET_PASS)
+	$(PYTHON) checks/cell_models.py --netlist tests/cases/reset_pass_unknown.v --lib $(CHECK_LIBS) \
+	  -o $(CHECK_BAD_RESET_PASS)/cells.v
+	$(PYTHON) checks/reset_bench.py --netlist tests/cases/reset_pass_unknown.v --top reset_pass_case \
+	  --clock clk:1 s_axi_aclk:2 --reset rst_n s_axi_aresetn --check sym_out_valid:3 tx_out_valid:3 \
+	  --drive tx_in_valid -o $(CHECK_BAD_RESET_PASS)/bench.sv
+	printf '%s\n' $(CHECK_BAD_RESET_PASS)/cells.v tests/cases/reset_pass_unknown.v $(CHECK_BAD_RESET_PASS)/bench.sv \
+	  > $(CHECK_BAD_RESET_PASS)/files.f
+	! $(call sim_run,$(CHECK_BAD_RESET_PASS)/files.f,reset_tb) > $(CHECK_BAD_RESET_PASS).log 2>&1
+	grep -E '^(PASS|FAIL) |^reset simulation: ' $(CHECK_BAD_RESET_PASS).log
+	grep -q '^FAIL tx_out_valid: unknown after 30 of the edges 3 to 32, first after edge 3$$' \
+	  $(CHECK_BAD_RESET_PASS).log
+	grep -q '^PASS sym_out_valid: ' $(CHECK_BAD_RESET_PASS).log
 
 slvt_share_bad:
 	mkdir -p $(CHECK_BAD_DIR)
@@ -290,8 +348,9 @@ power_sources_bad:
 # and a small SRAM view, passed through the check with one fault at a time: a
 # 30 ps clock, the block's SPEF missing, the top's SPEF given for the block's,
 # one loaded net left out of the block's SPEF, an output without a delay, an
-# SRAM view without a check on one input, and the clock gates' enables held
-# low. Without a fault (tests/cases/flat_timing.sdc at 300 ps) every item passes.
+# SRAM view without a check on one input, the clock gates' enables held low,
+# and no clock, which leaves no slack to parse. Without a fault
+# (tests/cases/flat_timing.sdc at 300 ps) every item passes.
 # $(call flat_case,NAME,BLOCK_SPEF,SDC,SRAM_VIEW) must fail; it lists its items.
 CHECK_BAD_FLAT = $(CHECK_BAD_DIR)/flat_timing
 flat_case = ! FLOW_HOME=$(FLOW_HOME) CORNER=ss KIT_VTS=RVT MACRO_LIBS=tests/cases/$(4) TOP=flat_case BLOCK=flat_block \
@@ -332,8 +391,31 @@ flat_timing_bad:
 	grep -q '^FAIL case unconstrained endpoints at SS: 2 of 13, such as gen_block\[0\].u_block/gated_q/D' \
 	  $(CHECK_BAD_FLAT)_gates.log
 	$(call flat_fails,gates,3)
+	$(call flat_case,unclocked,flat_timing_block.spef,flat_timing_unclocked.sdc,flat_timing_memory.lib)
+	grep -q '^FAIL case setup at SS: no path timed' $(CHECK_BAD_FLAT)_unclocked.log
+	grep -q '^slack case at SS: setup none ps, hold none ps$$' $(CHECK_BAD_FLAT)_unclocked.log
+	! $(call flat_parsed,case,$(CHECK_BAD_FLAT)_unclocked.log)
 
-.PHONY: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad flat_timing_bad \
-  checks_bad
-checks_bad: scan_shift_bad reset_sim_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad flat_timing_bad \
-  tile_check_bad equiv_bad readback_bad
+# The small block of the flat timing cases as a level that sign-off timed,
+# with sign-off's hold slack 3 ps above the timer's, and once more with more
+# paths asked for than the block has endpoints.
+CHECK_BAD_PATHS = $(CHECK_BAD_DIR)/timing_paths
+timing_paths_case = ! FLOW_HOME=$(FLOW_HOME) LEVEL=flat_block MODE=case CORNER=SS PATH_COUNT=$(2) \
+  NETLIST=tests/cases/flat_timing_block.v SESSION=tests/cases/timing_paths_session.tcl \
+  FACTS=tests/cases/timing_paths_facts.tsv MASTERS=tests/cases/timing_paths_masters.txt REPORT_DIR=$(CHECK_BAD_PATHS) \
+  $(STA) -threads $(THREADS) -no_splash -exit checks/timing_paths.tcl > $(CHECK_BAD_PATHS)_$(1).log 2>&1 && \
+  grep -E '^(PASS|FAIL|PATH) |^timing paths' $(CHECK_BAD_PATHS)_$(1).log
+timing_paths_bad:
+	mkdir -p $(CHECK_BAD_PATHS)
+	$(call timing_paths_case,apart,3)
+	grep -q '^PASS flat_block case at SS setup: worst slack 100.0 ps, sign-off 100.0 ps' $(CHECK_BAD_PATHS)_apart.log
+	grep -q '^FAIL flat_block case at SS hold: worst slack 9.0 ps, sign-off 12.0 ps' $(CHECK_BAD_PATHS)_apart.log
+	test "$$(grep -c '^PATH flat_block case at SS hold' $(CHECK_BAD_PATHS)_apart.log)" = 3
+	$(call timing_paths_case,few,20)
+	grep -q '^FAIL flat_block case at SS setup paths: [0-9]* of 20 found$$' $(CHECK_BAD_PATHS)_few.log
+	grep -q '^FAIL flat_block case at SS hold paths: [0-9]* of 20 found$$' $(CHECK_BAD_PATHS)_few.log
+
+.PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
+  flat_timing_bad timing_paths_bad checks_bad
+checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
+  flat_timing_bad timing_paths_bad tile_check_bad equiv_bad readback_bad

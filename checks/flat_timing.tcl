@@ -230,11 +230,20 @@ result [expr {[llength $faults] == 0}] "clock gates" [expr {[llength $faults] ==
   "[llength $gates] gates in [llength $block_instances] instances of $::env(BLOCK), $registers registers behind them clocked and timed" :
   "[llength $faults] faults, such as [join [lrange $faults 0 2] {; }]"}]
 
+# A session without a timed path has no finite worst slack, and fails.
+set worst {}
 foreach {check delay} {setup max hold min} {
   set slack [worst_slack -$delay]
   set total [total_negative_slack -$delay]
-  result [expr {$slack >= 0}] $check [format "worst slack %.1f ps, total negative slack %.1f ps" $slack $total]
+  if {[string is double -strict $slack] && abs($slack) < 1e6} {
+    result [expr {$slack >= 0}] $check [format "worst slack %.1f ps, total negative slack %.1f ps" $slack $total]
+    dict set worst $check [format %.1f $slack]
+  } else {
+    result 0 $check "no path timed, worst slack $slack"
+    dict set worst $check none
+  }
   report_checks -path_delay $delay -group_path_count 5 -digits 1 > $report.$check
 }
+puts "slack $::env(MODE) at $corner: setup [dict get $worst setup] ps, hold [dict get $worst hold] ps"
 puts "flat timing of $::env(MODE) at $corner, [llength $block_instances] instances of $::env(BLOCK): [expr {$failed ? "FAIL" : "PASS"}]"
 exit [expr {$failed ? 1 : 0}]

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--check", nargs="+", required=True,
                         help="PORT:EDGE, known from the first-clock edge EDGE on")
     parser.add_argument("--unchecked", nargs="*", default=[], help="PORT:REASON")
+    parser.add_argument("--drive", nargs="*", default=[],
+                        help="inputs driven from 0 and inverted at every falling edge of the first clock")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -28,7 +30,7 @@ def main():
     widths = {name: width for _, name, width in ports}
     clocks = [(name, int(ratio)) for name, ratio in pairs(args.clock)]
     checks = [(name, int(edge)) for name, edge in pairs(args.check)]
-    wanted = [name for name, _ in clocks + checks] + args.reset
+    wanted = [name for name, _ in clocks + checks] + args.reset + args.drive
     absent = [name for name in wanted if name not in widths]
     if absent:
         print(f"{args.top} has no port {', '.join(absent)}", file=sys.stderr)
@@ -43,6 +45,8 @@ def main():
             connections.append(f".{name}({name})")
         elif name in args.reset:
             connections.append(f".{name}(reset_n)")
+        elif name in args.drive:
+            connections.append(f".{name}({name})")
         elif direction == "input":
             connections.append(f".{name}({width}'d0)")
         elif name in dict(checks):
@@ -52,6 +56,7 @@ def main():
 
     declarations = [f"  logic {name};" for name, _ in clocks]
     declarations += [f"  wire [{widths[name] - 1}:0] {name};" for name, _ in checks]
+    declarations += [f"  logic [{widths[name] - 1}:0] {name} = '0;" for name in args.drive]
     declarations = "\n".join(declarations)
     connections = ",\n    ".join(connections)
     settle = " ".join(f"{name} = 1'b0;" for name, _ in clocks)
@@ -62,6 +67,7 @@ def main():
           if (first_unknown[{index}] < 0) first_unknown[{index}] = edges;
           unknown[{index}]++;
         end""")
+    samples += [f"        {name} = ~{name};" for name in args.drive]
     reports = []
     for index, (name, edge) in enumerate(checks):
         reports.append(f"""    if (unknown[{index}] == 0) begin
@@ -95,7 +101,8 @@ module reset_tb;
 
   // Every register starts unknown. The clocks settle low before their first
   // edge, and the resets, low from the start, rise between two edges after
-  // RESET_CYCLES edges of the fastest clock.
+  // RESET_CYCLES edges of the fastest clock. Driven inputs change at its
+  // falling edges, after the sampling and half a period from its rising edges.
   initial begin
     for (int index = 0; index < CHECKS; index++) begin
       first_unknown[index] = -1;

@@ -1,0 +1,1 @@
+# no clock, so no path is timed
