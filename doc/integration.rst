@@ -78,8 +78,8 @@ SPEF files carry the same parasitics and differ only in name.
 Each SDC file is the mode's constraint file read at that corner behind the
 built clock tree. Its port delays are moved from the mean clock arrival at
 the block's registers to the clock pins by that corner's arrival, and a
-comment at its head gives the arrival used. It is read together with the LEF
-and the Liberty view of the same corner.
+comment at its head gives the arrival used for each clock. It is read
+together with the LEF and the Liberty view of the same corner.
 
 The Liberty views are written without input drivers, so the chip's
 drivers and wires enter its timing in the ordinary way. The port budgets
@@ -124,18 +124,43 @@ Each clock otherwise carries 30 ps of setup and 8 ps of hold uncertainty,
 with 5% on-chip variation on cells and wires (``constraints/margins.sdc``).
 The chip's jitter and variation must fit within them.
 
-The port budgets count from the mean clock arrival at the block's registers.
-A chip register that exchanges data with the macro should be clocked at
-about that arrival, or the difference comes out of its budget. The figures
-of the last recorded layout are:
+The port budgets count from the mean clock arrival at the block's registers,
+which differs between the two clocks and between corners. A chip register
+that exchanges data with the macro should be clocked at the arrival of its
+own clock at the corner being timed, or the difference comes out of its
+budget. Note that at SS ``clk`` arrives 14 ps before ``s_axi_aclk``, so a
+single latency for both clocks would cost the ``clk`` ports that much. The
+arrivals are those of sign-off's clock check on the released layouts, and
+are the same in both modes:
 
-================================================ ========== ==============
-figure                                           value      run
-================================================ ========== ==============
-clock latency to the registers                   348 ps     top S-A2
-clock skew inside the top                        12.9 ps    top S-A2
-port registers from the mean arrival, at most    7.4 ps     top S-A2
-================================================ ========== ==============
+============================== ========== ========== ========== ==========
+mean arrival at the registers  SS         TT         FF         run
+============================== ========== ========== ========== ==========
+``clk``                        334.4 ps   249.3 ps   201.7 ps   top S-A2
+``s_axi_aclk``                 348.4 ps   256.7 ps   202.4 ps   top S-A2
+``clk`` inside a tile          193.2 ps   140.2 ps   110.6 ps   tile S-T2
+============================== ========== ========== ========== ==========
+
+The tile's figure counts from its own ``clk`` pin and matters only to a flat
+timing run inside the macro.
+
+Every register at a port is clocked close to the mean arrival of its clock,
+and the table gives the largest difference.
+The ``clk`` port registers spread the most, and give the figure that the
+project's README quotes (7.1 ps, ``func`` at SS). In ``shift`` the flops of
+the top's scan chains count as port registers too (3,584 on ``clk``, against
+1,457 in ``func``), which gives the larger figure of 7.4 ps.
+
+========================================= ========== ============== ==========
+port registers, at most                   ``clk``    ``s_axi_aclk`` run
+========================================= ========== ============== ==========
+``func`` at SS                            7.1 ps     0.6 ps         top S-A2
+``func`` at TT                            5.4 ps     0.6 ps         top S-A2
+``func`` at FF                            4.2 ps     0.6 ps         top S-A2
+``shift`` at SS                           7.4 ps     0.6 ps         top S-A2
+========================================= ========== ============== ==========
+
+The clock skew inside the top is 12.9 ps (top S-A2).
 
 Port budgets and pins
 ---------------------
@@ -245,21 +270,30 @@ Power
 -----
 
 The macro is fed from bumps over its area onto its M9 straps. The pads are
-16 um square and stand on a lattice of 25 um with VDD and VSS alternating, so
-each rail has a pitch of 50 um and the two rails are staggered. Sign-off
-takes each pad as the points of the M9 straps under it. The list is written
-from the final DEF by ``flow/top/power_sources.py`` into ``[power.sources]``
-of ``signoff/adair_xtc.toml``, and ``make signoff`` fails when the committed
-list differs from the layout. The drop figures hold for this pattern only,
-and a chip bump map that differs must be checked again.
+16 um square and stand on a square lattice of 25 um, with VDD and VSS
+alternating as on a checkerboard. Neighbouring pads are 25 um apart centre to
+centre, which leaves 9 um between their edges, and every neighbour is of the
+other rail. Pads of the same rail are 35.4 um apart on the diagonals and
+50 um apart along the rows and columns. Each rail has one pad per 1,250 um2
+(800 per mm2), which is twice the density of a 50 um square grid for each
+rail.
+
+Sign-off takes each pad as the points of the M9 straps under it. The list is
+written from the final DEF by ``flow/top/power_sources.py`` into
+``[power.sources]`` of ``signoff/adair_xtc.toml``, and ``make signoff`` fails
+when the committed list differs from the layout.
 
 ============================== ===================================
 bump pattern                   value
 ============================== ===================================
 pad                            16 by 16 um
-pitch on each rail             50 um
-lattice                        25 um, VDD and VSS alternating
-pads over the macro            57 VDD and 57 VSS
+lattice                        25 um square, VDD and VSS alternating
+nearest pad                    25 um, of the other rail
+nearest pad of the same rail   35.4 um
+pads of each rail              800 per mm2
+pads over the macro            57 VDD and 57 VSS, in 6 rows of 19
+pad centres                    x 20.58 to 470.58 um, y 20.66 to
+                               145.66 um, VDD at the south-west corner
 feed points on M9              456 on each rail
 ============================== ===================================
 
@@ -281,6 +315,24 @@ power of one tile                           6.75 mW at TT                       
 drop inside the tile, VDD and VSS  0.5%     0.18% and 0.19%                       tile S-T2
 drop at the top, VDD and VSS       2.5%     2.17% and 2.39% (16.76 mV)            top S-A2
 ================================== ======== ===================================== ==============
+
+The chip must supply the bump pattern above over the macro, in the position
+given, because the drop figures hold for it alone. A sparser pattern exceeds
+the top's share. With each rail on its own 50 um square grid, offset by 25 um
+in x and y from the other, one rail has no pad in the row nearest the deskew
+SRAMs along the south edge, and its drop rises well beyond 2.5% in either
+phase of the two grids. A chip bump map that differs from the pattern above
+must be checked again.
+
+=========================== ================= ======== ============================ ========
+50 um grid on each rail     pads, VDD and VSS limit    drop, VDD and VSS            run
+=========================== ================= ======== ============================ ========
+VDD on the even rows        30 and 27         2.5%     2.52% and 4.18% (29.3 mV)    top B1
+VSS on the even rows        27 and 30         2.5%     4.41% (30.8 mV) and 2.35%    top B2
+=========================== ================= ======== ============================ ========
+
+The even rows and columns are those of the lattice above, counted from the
+south-west corner.
 
 Resets
 ------
@@ -332,7 +384,8 @@ the port with it, and the datapath keeps running on its configuration.
 
 The pass-through stages have no reset. ``tx_out`` carries the ``tx_in`` of
 two edges earlier through both resets, and is unknown after power-up until
-two ``clk`` edges have passed.
+two ``clk`` edges have passed. The reset simulation drives ``tx_in_valid``
+and shows ``tx_out_valid`` known from the third edge.
 
 Scan
 ----
@@ -401,14 +454,20 @@ two register stages stand in the channels between tiles (channel ``k`` lies
 between tiles ``k`` and ``k+1``), placed by ``flow/top/pass_through.tcl``:
 
 ========================= ====================================================
-channel                   cells of each bit
+place                     cells of each bit
 ========================= ====================================================
-0                         a repeater (``BUFx4_ASAP7_75t_R``)
-1                         the stage 1 register, with the buffers before and
+west column               a repeater (``BUFx4_ASAP7_75t_R``) at the height of
+                          the ``tx_in`` pin, within 21 um of the west edge
+channel 0                 a repeater
+channel 1                 the stage 1 register, with the buffers before and
                           after it
-2 to 5                    a repeater in each
-6                         the stage 2 register, with the buffers after it
+channels 2 to 5           a repeater in each
+channel 6                 the stage 2 register, with the buffers after it
 ========================= ====================================================
+
+The repeater at the pin puts the 89 um wire to channel 0 behind a cell. The
+``tx_in`` pins then load only that repeater, and the Liberty view's timing
+at them reads within 1.2 ps of the layout's (top S-A2).
 
 The M6 tracks over the tile row, the channel rows that hold the stage
 registers and repeaters, and the pins at their heights belong to the

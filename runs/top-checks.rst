@@ -99,3 +99,51 @@ The checks were not run inside a layout build: the routing stages' check ran
 on copies of their saved databases. The floorplan built with the current
 grid gives the committed bump list too. A rebuilt top that moves an M9 strap
 fails ``make signoff`` until the list is written again.
+
+Pass-through in the reset simulation
+------------------------------------
+
+The reset simulation tied every data input to 0 and left ``tx_out_valid``
+unchecked, with a note that the pass-through stages have no reset. The bench
+now drives ``tx_in_valid`` from 0 and inverts it at every falling edge of
+``clk``, and ``tx_out_valid`` must be known from the third ``clk`` edge on,
+once both stage registers have taken a known bit. The ``tx_in_data`` bits
+are still tied to 0 and ``tx_out_data`` is not checked. The check reads the
+final netlists of both levels, the cell models written from the kit's
+Liberty and the SRAMs' models, and shows that ``tx_out_valid`` is known, not
+that it follows ``tx_in_valid``.
+
+The new bad case ``tests/cases/reset_pass_unknown.v`` (``make
+reset_sim_pass_bad``, in ``make checks_bad``) has a second stage that takes
+its own output back in, so ``tx_out_valid`` never leaves the unknown start
+while ``sym_out_valid`` is reset as it should be. It fails on
+``tx_out_valid`` alone::
+
+    PASS sym_out_valid: known from edge 3 to edge 32
+    FAIL tx_out_valid: unknown after 30 of the edges 3 to 32, first after edge 3
+    reset simulation: FAIL, 1 of 2 outputs of reset_pass_case unknown after reset
+
+``make reset_sim_bad`` fails as before, on ``s_axi_rvalid`` alone.
+
+The check was run on 2026-12-21 on copies of release 1.0's final netlists of
+both levels (equal by hash to ``build/adair_xtc/final.v`` and
+``build/xtc_tile/final.v``), in the scratch folder ``build/h_docs_ir``, by
+``make reset_sim CHECK_STAGE=final`` with ``CHECK_TOP_DIR``,
+``CHECK_TOP_NETLIST`` and ``CHECK_TILE_NETLIST`` pointed at the copies::
+
+    PASS tx_out_valid: known from edge 3 to edge 32
+    reset simulation: PASS, 9 outputs of adair_xtc known after reset
+
+=============================== ======================== =========================
+item                            before                   after
+=============================== ======================== =========================
+``tx_in_valid``                 tied to 0                inverted every ``clk``
+                                                         cycle
+``tx_out_valid``                not checked              known from edge 3
+outputs checked, release 1.0    8, all known             9, all known
+bad cases                       ``reset_sim_bad``        ``reset_sim_bad`` and
+                                                         ``reset_sim_pass_bad``
+=============================== ======================== =========================
+
+The top's reset simulation took 17 seconds. The new bad case adds about
+6 seconds to CI.

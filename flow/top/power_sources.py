@@ -6,11 +6,19 @@ import tomllib
 from collections import Counter
 
 MARKER = "# Supply bumps for the drop check"
-HEADER = f"""{MARKER}: pads of {{size:g}} um at a {{pitch:g}} um pitch on each rail,
+HEADERS = {
+    "lattice": f"""{MARKER}: pads of {{size:g}} um at a {{pitch:g}} um pitch on each rail,
 # VDD and VSS staggered, each given as the points of the {{layer}} straps under
 # its pad. This list is generated from the final DEF by
 # flow/top/power_sources.py (make top_power_sources); do not edit it by hand.
-"""
+""",
+    "square": f"""{MARKER}: pads of {{size:g}} um, each rail on its own
+# {{pitch:g}} um square grid, offset by half a pitch in x and y from the other,
+# {{even_rail}} on the lattice's even rows and columns, each given as the points
+# of the {{layer}} straps under its pad. This list is generated from the final
+# DEF by flow/top/power_sources.py --pattern square.
+""",
+}
 
 
 def read_straps(path, layer):
@@ -51,9 +59,12 @@ def read_straps(path, layer):
     return straps
 
 
-def bumps(region, pitch, size):
-    """Pad centres: a lattice at half the pitch over the grid, the two rails alternating."""
+def bumps(region, pitch, size, pattern="lattice", even_rail="VDD"):
+    """Pad centres on a lattice at half the pitch over the grid. On the lattice
+    pattern every point holds a pad, the two rails alternating; on the square
+    one the even rail takes the even rows and columns and the other the odd."""
     x0, y0, x1, y1 = region
+    odd_rail = "VSS" if even_rail == "VDD" else "VDD"
     step = pitch / 2
     columns = math.floor((x1 - x0 - size) / step) + 1
     rows = math.floor((y1 - y0 - size) / step) + 1
@@ -61,7 +72,12 @@ def bumps(region, pitch, size):
     bottom = y0 + (y1 - y0 - step * (rows - 1)) / 2
     for row in range(rows):
         for column in range(columns):
-            rail = "VDD" if (row + column) % 2 == 0 else "VSS"
+            if pattern == "square":
+                if row % 2 != column % 2:
+                    continue
+                rail = even_rail if row % 2 == 0 else odd_rail
+            else:
+                rail = "VDD" if (row + column) % 2 == 0 else "VSS"
             yield rail, left + step * column, bottom + step * row
 
 
@@ -89,6 +105,11 @@ def main():
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch on each rail, um")
     parser.add_argument("--size", type=float, required=True, help="pad width, um")
     parser.add_argument("--layer", required=True)
+    parser.add_argument("--pattern", choices=("lattice", "square"), default="lattice",
+                        help="lattice: both rails alternating at half the pitch; "
+                             "square: each rail on its own grid at the pitch")
+    parser.add_argument("--even-rail", choices=("VDD", "VSS"), default="VDD",
+                        help="rail on the even rows and columns of the square pattern")
     parser.add_argument("--config", required=True, help="sign-off configuration that holds the committed list")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--update", action="store_true", help="write the list into the configuration")
@@ -104,7 +125,7 @@ def main():
     half = args.size / 2
     points = {"VDD": [], "VSS": []}
     pads = {"VDD": 0, "VSS": 0}
-    for rail, x, y in bumps(region, args.pitch, args.size):
+    for rail, x, y in bumps(region, args.pitch, args.size, args.pattern, args.even_rail):
         under = [box for box in straps.get(rail, [])
                  if box[0] < x + half and box[2] > x - half and box[1] <= y - half and box[3] >= y + half]
         if not under:
@@ -115,7 +136,8 @@ def main():
             for offset in (-0.375, -0.125, 0.125, 0.375):
                 points[rail].append((centre, y + offset * args.size))
 
-    block = HEADER.format(size=args.size, pitch=args.pitch, layer=args.layer)
+    block = HEADERS[args.pattern].format(size=args.size, pitch=args.pitch, layer=args.layer,
+                                         even_rail=args.even_rail)
     block += "[power.sources]\n"
     for rail in ("VDD", "VSS"):
         entries = ",\n".join(f'  ["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points[rail])
