@@ -46,6 +46,8 @@ top    S-A1 (closure)        sign-off slack;     +50.7      0           +9.4    
 top    S-A2 (closure)        whole sign-off      +58.2      0           +8.8        0 / 0 deck      3,075
 both   release 1.0           make signoff,       +50.7 /    0           +10.2 /     0 / 0 deck      2,939 / 3,075
                              --release           +58.2                  +8.8
+top    B1 (bump pattern)     sign-off drop only  not read   not read    not read    - / -           not read
+top    B2 (bump pattern)     sign-off drop only  not read   not read    not read    - / -           not read
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -56,26 +58,29 @@ the closure on.
 Records
 -------
 
-============================== ================================================================
-record                         what it decided
-============================== ================================================================
-``synthesis-first-count.rst``  cell counts of both levels, ``LANES`` = 2, Vt flavours
-``tile-placement.rst``         tile floorplan, grid and pin order; placed at 941 ps
-``top-placement.rst``          top floorplan; the register port's raw reset path moved
-``tile-routing.rst``           tile grid vias, hold padding, port buffers, IR drop; signed-off layout
-``top-routing.rst``            macro on the track grid, constant nets, hold padding, IR drop, DRC
-``tile-signoff.rst``           the tile's whole sign-off: SIGNOFF PASS, recorded
-``own-checks.rst``             scan, reset, SLVT, top layout and flat timing on the final layouts
-``top-grid-drc.rst``           the top's grid via stacks against the DRC deck
-``top-signoff.rst``            the top's whole sign-off: SIGNOFF OPEN on DRC, recorded
-``top-closure.rst``            M2 rails against V1.S.3, stage channels from extraction, scan hop buffers
-``top-clock-trunk.rst``        the specified clock trunk against the stock tree
-``closure-signoff.rst``        both levels' whole sign-off after the closure, recorded
-``readback.rst``               the hand-off views read back against the layouts
-``release.rst``                release 1.0: make signoff at the release bars from a clean checkout
-``top-checks.rst``             own checks of the top's pins, layers, chains and bumps, its floorplan in CI
-``tile-checks.rst``            scripted sites by the slice plan, flat timing's endpoints, placed tile proved
-============================== ================================================================
+=============================== =============================================================================
+record                          what it decided
+=============================== =============================================================================
+``synthesis-first-count.rst``   cell counts of both levels, ``LANES`` = 2, Vt flavours
+``tile-placement.rst``          tile floorplan, grid and pin order; placed at 941 ps
+``top-placement.rst``           top floorplan; the register port's raw reset path moved
+``tile-routing.rst``            tile grid vias, hold padding, port buffers, IR drop; signed-off layout
+``top-routing.rst``             macro on the track grid, constant nets, hold padding, IR drop, DRC
+``tile-signoff.rst``            the tile's whole sign-off: SIGNOFF PASS, recorded
+``own-checks.rst``              scan, reset, SLVT, top layout and flat timing on the final layouts
+``top-grid-drc.rst``            the top's grid via stacks against the DRC deck
+``top-signoff.rst``             the top's whole sign-off: SIGNOFF OPEN on DRC, recorded
+``top-closure.rst``             M2 rails against V1.S.3, stage channels from extraction, scan hop buffers
+``top-clock-trunk.rst``         the specified clock trunk against the stock tree
+``closure-signoff.rst``         both levels' whole sign-off after the closure, recorded
+``readback.rst``                the hand-off views read back against the layouts
+``release.rst``                 release 1.0: make signoff at the release bars from a clean checkout
+``timing-paths.rst``            the three worst paths of each signed level, mode and corner
+``pass-through-parasitics.rst`` pass-through wires, flow against sign-off; channels 1 and 6 stand
+``top-checks.rst``              own checks of the top's pins, layers, chains and bumps, its floorplan in CI
+``tile-checks.rst``             scripted sites by the slice plan, flat timing's endpoints, placed tile proved
+``bump-pattern.rst``            the top's drop on a 50 um square grid a rail, over the limit in both phases
+=============================== =============================================================================
 
 Pictures
 --------

@@ -44,3 +44,29 @@ At a release the tile's own bench does not count, so the tile's mutants are
 judged by the top's bench alone; the two survivors (``coef_in_read_q`` and
 ``read_valid_q`` held at 1) are caught by the tile bench at a normal
 sign-off. The run took about 68 minutes.
+
+Flat timing
+-----------
+
+The release run's four flat timing sessions (the logs
+``flat_timing_MODE_CORNER.log`` in ``build/adair_xtc/checks`` of its build
+folder) gave these worst slacks across both levels:
+
+=============== ============ ==========
+session         setup        hold
+=============== ============ ==========
+func at SS      +43.3 ps     +31.0 ps
+func at FF      +272.1 ps    +10.5 ps
+shift at SS     +2,277.2 ps  +31.0 ps
+shift at FF     +2,625.6 ps  +10.5 ps
+=============== ============ ==========
+
+::
+
+    PASS shift setup at SS: worst slack 2277.2 ps, total negative slack 0.0 ps
+    PASS shift hold at FF: worst slack 10.5 ps, total negative slack 0.0 ps
+
+The hold figure of +9.6 ps in shift at FF is that of the own checks on an
+earlier layout (runs/own-checks.rst), not of the release. The check now
+prints each session's worst setup and hold slack on one line, and fails
+when that line is missing.
