@@ -396,6 +396,7 @@ address           name                    access contents
 0x0008            ``STATUS``              RO/W1C status, below
 0x000C            ``COMMAND``             WO     store command, below; reads 0
 0x0010            ``DUAL_PILOT_COUNT``    RO/W   cycles with pilots on both lanes; a write clears it
+0x0014            ``SUBCARRIER_CONTROL``  RW     hold and bypass of each tile, below (release 1.1)
 0x1000 to 0x13FC  pilot table             RW     entry ``i`` at ``0x1000 + 4*i``
 0x2000 to 0x2FFC  coefficient store       RW     word ``w`` at ``0x2000 + 16*w``, bits ``32*b+31 : 32*b`` at ``+4*b``
 ================= ======================= ====== =============================================
@@ -416,6 +417,27 @@ bits   field           meaning
 Other bits read 0. ``CONTROL`` takes byte strobes.
 A changed ``CONTROL`` value reaches the tiles two cycles after the core
 executes the write.
+
+``SUBCARRIER_CONTROL`` (reset value 0, added in release 1.1):
+
+====== =============== =====================================================
+bits   field           meaning
+====== =============== =====================================================
+7:0    ``HOLD``        bit ``s`` set: tile ``s`` does not adapt
+15:8   ``BYPASS``      bit ``8+s`` set: tile ``s`` outputs its own symbols
+                       unchanged
+====== =============== =====================================================
+
+Tile ``s`` adapts only while ``CONTROL.ADAPT`` is 1 and ``HOLD[s]`` is 0, and
+it bypasses while ``CONTROL.BYPASS`` or ``BYPASS[s]`` is 1. Its
+``cfg_adapt`` and ``cfg_bypass`` pins carry these two results. A held tile
+keeps its coefficients, and a load or a reset still changes them. A bypassed
+tile goes on adapting unless it is also held. Other bits read 0, and the
+register takes byte strobes. A new value reaches the tiles exactly as a
+``CONTROL`` write does, two cycles after the core executes the write, with
+the same window in which a word or a pilot may use either value. With the
+reset value the block behaves as release 1.0. Release 1.0 answers 0x0014
+with SLVERR, as an unmapped address.
 
 ``STATUS``:
 
@@ -472,8 +494,8 @@ A load and an LMS update, same coefficient the load wins, and updates from earli
 A snapshot and an LMS update               the snapshot holds the coefficients in use in the cycle
                                            after the strobe
 A load and a snapshot                      cannot happen: one command runs at a time
-``CONTROL`` write during traffic           the order is free: words and pilots within 8 cycles of
-                                           the new value reaching the tiles may use either value
+``CONTROL`` or ``SUBCARRIER_CONTROL``      the order is free: words and pilots within 8 cycles of
+write during traffic                       the new value reaching the tiles may use either value
 ========================================== ===========================================================
 
 Responses

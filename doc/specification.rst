@@ -91,6 +91,17 @@ output register was added to the plan's first allocation for the comparison
 of the eight streams' flags, which spans the die, and the bypass of the last
 subcarrier's SRAM takes one cycle out again, so the total stays at 10.
 
+Per-subcarrier hold and bypass
+------------------------------
+
+Release 1.1 adds the register ``SUBCARRIER_CONTROL``, which holds the
+adaptation of single tiles and bypasses single tiles while the others run.
+It is kept in the register core beside ``CONTROL``, and the top combines the
+two into each tile's ``cfg_adapt`` and ``cfg_bypass`` on the path that
+already carries ``CONTROL`` to the tiles, so a change of either register
+reaches every tile in the same cycle. The tile and its ports do not change,
+and the change is made as a functional ECO on the top's 1.0 database.
+
 Memories
 --------
 
