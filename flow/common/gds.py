@@ -69,7 +69,10 @@ def main():
     if allowed:
         print(f"placed without a layout: {', '.join(allowed)}")
 
-    layout.write(args.out, db.SaveLayoutOptions())
+    # without timestamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}: {args.top} with {len(list(top.each_child_cell()))} cells, "
           f"{layout.cells()} in the layout")
 
