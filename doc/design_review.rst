@@ -325,3 +325,126 @@ closure of the layouts fixed. Records named here are in ``runs/``.
        buffer of its own, and the register's output net is held.
      - the pass-through layer check of the routing stages (record
        ``top-closure.rst``)
+
+Release 1.0 hand-off
+--------------------
+
+A reading of the release 1.0 hand-off, and a clean ``make signoff`` of it,
+found the points below. Each is fixed in release 1.1 or stands with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 28
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - H1
+     - The README and the release record named a tag, which does not reach
+       the landed repository, and no record gave the digests of the
+       released layouts. The GDS carried write times, so its digest changed
+       from run to run.
+     - Each release is named by the subject of its commit. The GDS is written
+       without timestamps, and each release record gives the SHA-256 of the
+       final DEF and GDS of each level.
+     - ``release.rst``, ``release-1.1.rst``
+   * - H2
+     - The README's flat timing and the S-A1 slacks stood in no record, two
+       of the four flat timing sessions were recorded as bare PASS lines,
+       and the README's shift hold (+9.6 ps) came from an earlier layout.
+     - Each flat timing session prints its worst setup and hold slack on
+       one line, which the check must parse. The release records give all
+       four sessions, and every figure of the README names its record.
+     - ``make flat_timing``, ``flat_timing_bad`` (a session with no clock),
+       ``release.rst``, ``timing-paths.rst``
+   * - H3
+     - The integration notes gave one clock latency (348 ps, which is
+       ``s_axi_aclk``'s at SS), so a chip aligning its ``clk`` registers to it
+       would lose 14 ps of every port budget. The pass-through table left out
+       the repeater at each ``tx_in`` pin.
+     - The notes give the mean arrival of each clock at SS, TT and FF, and
+       which clock the port-register figures cover, and list the west-column
+       repeaters.
+     - ``doc/integration.rst`` (sign-off figures of S-A2 and S-T2)
+   * - H4
+     - The notes gave each rail a 50 um pitch, while the 25 um lattice puts
+       pads of one rail 35.4 um apart, twice the density of a 50 um grid.
+     - The pattern's spacing and density are stated. With each rail on its
+       own 50 um square grid the drop is 4.18% (VSS) or 4.41% (VDD),
+       depending on the phase, beyond the 2.5% share, so the notes require
+       the lattice.
+     - drop runs B1 and B2 (``bump-pattern.rst``)
+   * - H5
+     - The top's DRC deck ran on 167 of 833 windows, drawn toward the dense
+       ones, and the V1.S.3 fix was confirmed on those same windows.
+     - The 1.1 GDS is checked on three further draws, side by side, and the
+       union of the windows is recorded.
+     - ``make eco_drc_seeds`` (``release-1.1.rst``)
+   * - H6
+     - The reset simulation left ``tx_out_valid`` unchecked.
+     - It drives ``tx_in_valid`` and requires ``tx_out_valid`` known from the
+       third ``clk`` edge.
+     - ``make reset_sim``, ``reset_sim_pass_bad``
+   * - H7
+     - For stage channels 1 and 6 the flow's extraction read +204.7 ps on the
+       east segment and sign-off +160.8 ps, a gap as large as the lead of 1
+       and 6 over 1 and 5.
+     - Sign-off's extraction and the flow's agree to 1.2 ps on the released
+       layout. The drop came from hold buffers on the east segment, added
+       once the clock trunk was built. On sign-off's figures for the layouts
+       the choice was made on, 1 and 6 still lead 1 and 5 by 44.2 ps; no
+       1 and 5 layout with the trunk exists to compare.
+     - ``pass-through-parasitics.rst``
+   * - H8
+     - Records gave only the single worst path of each check.
+     - ``make timing_paths`` writes the three worst setup and hold paths of
+       every mode and corner that sign-off timed, from sign-off's own
+       netlist and parasitics, and fails unless its worst slacks equal
+       sign-off's.
+     - ``timing_paths_bad``, ``timing-paths.rst``
+   * - H9
+     - ``tools/README.rst`` gave four threads, while the tool layer pins
+       eight.
+     - Corrected, with the other statements of that file checked against
+       the make files.
+     - ``tools/README.rst``
+
+Release 1.1 ECO
+---------------
+
+The functional ECO of release 1.1 (``eco/README.rst``) met the faults
+below on its way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 28
+
+   * - id
+     - fault
+     - fix
+     - covered by
+   * - E1
+     - The patch first read the core reset at the output of its register,
+       which added a wire and a load at the root of the reset tree. A 1.0
+       path from that register to the coefficient store fell to -10.7 ps in
+       the flow's timing.
+     - Each input of the patch is read at the copy of its own polarity, in
+       the signal's buffer tree, whose driver lies nearest the register
+       core. The 1.0 paths then kept their slack (+42.7 ps worst in the
+       flow).
+     - the ECO's repair stage report, sign-off slack of the ECO
+   * - E2
+     - Repair moved a 1.0 cell by one site to make room for a buffer,
+       although the cell was held against resizing.
+     - The 1.0 cells are also locked in place while repair runs.
+     - sign-off's frozen placement check (no cell moved)
+   * - E3
+     - The 1.0 testbench's ``registers`` run probes 0x0014 as an unmapped
+       address and expects SLVERR, which release 1.1 maps, so that run
+       cannot pass unchanged on the 1.1 RTL.
+     - The 1.1 testbench probes another unmapped address there. The
+       unchanged 1.0 testbench was run once on the 1.1 RTL, and failed only
+       at that probe.
+     - ``eco1-bench.rst``
