@@ -118,6 +118,9 @@ eco_gds: $(ECO_DIR)/final.def
 eco_views: $(ECO_DIR)/final.def
 	$(ECO_TOP_MAKE) top_views
 
+eco_readback: eco_views eco_gds
+	$(ECO_TOP_MAKE) READBACK_LEVELS=adair_xtc readback
+
 eco_checks: eco_views
 	$(ECO_TOP_MAKE) $(ECO_CHECKS) -k scan_shift_top reset_sim slvt_share top_layout flat_timing
 
@@ -148,7 +151,7 @@ eco_drc_seed_%:
 	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only drc --seed $* -j $(ECO_DRC_CORES) \
 	  --out build/signoff/$(ECO_NAME)_drc_seed$*
 
-.PHONY: eco_route eco_repair eco_final eco_gds eco_views eco_checks eco_power_sources_check eco_drc_seeds drc_windows_bad
+.PHONY: eco_route eco_repair eco_final eco_gds eco_views eco_checks eco_power_sources_check eco_drc_seeds drc_windows_bad eco_readback
 eco_route: $(ECO_DIR)/1_route.odb
 eco_repair: $(ECO_DIR)/2_repair.odb
 eco_final: $(ECO_DIR)/final.def
