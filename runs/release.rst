@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit "Release 1.0: README with the recorded figures of both
-levels; integration notes refreshed", tagged ``v1.0``. It was signed off by
+Release 1.0 is the commit "Release 1.0: README with the recorded figures of
+both levels; integration notes refreshed". It was signed off by
 one ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of that
 commit with an empty build folder, at eight threads. The run synthesized and
 laid out both levels, wrote the hand-off views, ran the whole sign-off of
@@ -11,7 +11,21 @@ the top's bump list against its final DEF, wrote the pass-through site table
 from sign-off's timing, and ran every own check on the final layouts.
 
 The rebuilt final DEFs of both levels were byte-identical to those of the
-recorded runs S-T2 and S-A2 (runs/closure-signoff.rst).
+recorded runs S-T2 and S-A2 (runs/closure-signoff.rst). The digests of the
+released layouts, as that run wrote them:
+
+============ ========== ==================================================================
+level        file       SHA-256
+============ ========== ==================================================================
+xtc_tile     final.def  ``c24988d1f3b6ffbdbdeb61248d7dbc53f12b301bd12cdc4fbc18388e40fb5610``
+xtc_tile     final.gds  ``1da12a6f4273916f7726126f5a69cd278438f4a530fffe9f00cd6dbc2ba507d5``
+adair_xtc    final.def  ``fe583f572beac99fbe8c763207a10da57dd333b9f2a29782e12ccb9d96d4788e``
+adair_xtc    final.gds  ``bda52e3fbb34a80fdf4a4b3097930ff2f6356ea67ffd322aca5cb740d0d47977``
+============ ========== ==================================================================
+
+The GDS of release 1.0 carried the time at which it was written, so its
+digest belongs to that run alone. From release 1.1 on the GDS is written
+without timestamps (runs/release-1.1.rst gives the digests that repeat).
 
 ::
 
