@@ -48,6 +48,13 @@ both   release 1.0           make signoff,       +50.7 /    0           +10.2 / 
                              --release           +58.2                  +8.8
 top    B1 (bump pattern)     sign-off drop only  not read   not read    not read    - / -           not read
 top    B2 (bump pattern)     sign-off drop only  not read   not read    not read    - / -           not read
+eco    ECO flow (1.1)        extracted, before   +31.9 est  0 est       +13.6 est   - / 0 route     not read
+                             its repair
+eco    E1 (ECO)              sign-off timing,    +57.8      0           +8.7        0 / -           3,104
+                             recorded
+eco    E2 (ECO)              sign-off power,     not read   not read    not read    - / -           not read
+                             recorded
+eco    E3 (ECO)              sign-off frozen     not read   not read    not read    - / -           not read
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -80,6 +87,9 @@ record                          what it decided
 ``top-checks.rst``              own checks of the top's pins, layers, chains and bumps, its floorplan in CI
 ``tile-checks.rst``             scripted sites by the slice plan, flat timing's endpoints, placed tile proved
 ``bump-pattern.rst``            the top's drop on a 50 um square grid a rail, over the limit in both phases
+``eco1-bench.rst``              release 1.1's testbench and models: new run, coverage, mutants, faults
+``eco1-layout.rst``             release 1.1's ECO on the 1.0 top: patch, repair, frozen figures, slack
+``release-1.1.rst``             release 1.1: make signoff at the release bars, with three more DRC draws
 =============================== =============================================================================
 
 Pictures
