@@ -78,9 +78,13 @@ Sign-off on the ECO layout
 --------------------------
 
 Run E1 (``build/so_eco/record``, 2026-12-21) recorded the figures with
-``--record`` for bench, size, placement, routing, power and timing, and run
-E2 (``build/so_eco/record2``) the power again with the tile's own run found,
-which E1 had left out by running without ``levels``:
+``--record`` for bench, size, placement, routing, power and timing. Its power
+(102.2 mW) left out the eight tiles' own power, because a run without
+``levels`` does not find the tile's run. Run E2 (``build/so_eco/record3``)
+recorded bench, power and levels again, after a whole run of the tile on its
+GDS as now written without timestamps (SIGNOFF PASS, 28 checks), and gave
+156.2 mW (1.0: 156.2 mW). An attempt between the two, before the tile's run,
+failed ``levels`` for that reason and recorded nothing useful.
 
 ::
 

@@ -16,6 +16,23 @@ adair_xtc,setup_slack_ns,0.05818
 adair_xtc,synth_cells,9412
 adair_xtc,timed_endpoints,24747
 adair_xtc,wire_length_um,444599
+adair_xtc_eco1,bench_cycles,8528
+adair_xtc_eco1,bench_latency_cycles,10
+adair_xtc_eco1,bench_symbols_per_lane_cycle,8
+adair_xtc_eco1,bench_workload_from_ns,2827
+adair_xtc_eco1,bench_workload_to_ns,8006
+adair_xtc_eco1,cell_area_um2,3103.88
+adair_xtc_eco1,core_area_um2,80065.4
+adair_xtc_eco1,die_area_um2,81478.2
+adair_xtc_eco1,excepted_endpoints,0
+adair_xtc_eco1,exceptions,1
+adair_xtc_eco1,hold_slack_ns,0.008738
+adair_xtc_eco1,period_ns,0.941
+adair_xtc_eco1,power_mw,156.215
+adair_xtc_eco1,setup_slack_ns,0.05776
+adair_xtc_eco1,synth_cells,9685
+adair_xtc_eco1,timed_endpoints,24832
+adair_xtc_eco1,wire_length_um,452239
 xtc_tile,bench_cycles,8528
 xtc_tile,bench_latency_cycles,10
 xtc_tile,bench_symbols_per_lane_cycle,8

@@ -15,68 +15,100 @@ coefficient store, register port and ten SRAMs.
 
 The picture is the routed top of release 1.0: the eight tiles in a row, the
 pass-through on M6 over them, the deskew SRAMs in the south strip, and the
-register port, pilot table and coefficient store in the west column.
+register port, pilot table and coefficient store in the west column. The
+ECO of release 1.1 adds 247 cells to it (`runs/eco1-layout.rst`).
 
 ## Status
 
-**Release 1.0, signed off.** Both levels give SIGNOFF PASS with nothing open
-(`signoff/pending` is empty). The release is signed off by
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the tagged
-commit `v1.0`, which builds both levels, runs the whole sign-off of each at
-the release bars with the recorded figures compared, checks the bump list
-against the final DEF and runs every own check on the final layouts. The
-figures below are those of the recorded
-sign-off runs (`runs/signoff.csv`, record `runs/closure-signoff.rst`) on the
-layouts built from commit "Pass-through: a repeater in the west column at
-each input pin", which the release commit builds unchanged. The RTL is frozen
-at the commit "Register port: raw reset only closes the readies".
+**Release 1.1** is the commit "Release 1.1: per-subcarrier adaptation hold
+and bypass as a functional ECO on the signed-off 1.0 top". It is signed off
+by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
+commit with an empty build folder, which builds both levels of release 1.0,
+applies the ECO to the top's final 1.0 database, and runs the whole sign-off
+of `xtc_tile`, `adair_xtc` and `adair_xtc_eco1` at the release bars with the
+recorded figures compared, then every own check on the final layouts
+(record `runs/release-1.1.rst`). Release 1.0 is the commit "Release 1.0:
+README with the recorded figures of both levels; integration notes
+refreshed" (record `runs/release.rst`).
+
+**What changed from 1.0.** A register `SUBCARRIER_CONTROL` at 0x0014 holds
+the adaptation (bits 7:0) and forces the bypass (bits 15:8) of single
+tiles, so that firmware can retune or darken one subcarrier while the other
+seven keep cancelling. It reaches the tiles exactly as a `CONTROL` write
+does, and at its reset value the block behaves as release 1.0. The change
+is a functional ECO on the top's signed-off database (`eco/README.rst`):
+247 cells in free sites beside the register core, the port and the feeders'
+configuration registers, no 1.0 cell moved, resized or removed, and 448 nets
+routed. The tile, its layout and its sign-off are those of release 1.0. The
+RTL, testbench and models of 1.1 are those of 1.0 with
+`eco/adair_xtc_eco1.patch` applied in the build folder. The hand-off of 1.0
+was corrected at the same time (`doc/design_review.rst`, findings H1 to H9).
 
 ## Targets and results
 
-| target | required | measured | run |
-|---|---|---|---|
-| clock at SS, tile | 941 ps | setup +50.7 ps, hold +10.2 ps at FF | tile sign-off S-T2 |
-| clock at SS, top | 941 ps | setup +58.2 ps, hold +8.8 ps at FF | top sign-off S-A2 |
-| shift mode, scan_en timed | 4 ns | setup +2,287 ps, hold +8.8 ps at FF (top) | top sign-off S-A2 |
-| flat timing across the levels | met in both modes | func: setup +43.3 ps at SS, hold +10.5 ps at FF; shift: setup +2,277 ps at SS, hold +9.6 ps at FF | own check, final layouts |
-| throughput | 8.0 symbols per lane and cycle | 8.0 | bench `workload` |
-| latency, last subcarrier | at most 14 cycles | 10 | bench `workload` |
-| cells, tile | 18,000 planned, at most 36,000 | 17,646 synthesized | tile sign-off S-T2 |
-| cells, top | 9,500 planned, at most 19,000 | 9,412 synthesized | top sign-off S-A2 |
-| die area, tile | at most 5,300 um2 | 5,168 um2 (45.8 x 112.9 um) | tile sign-off S-T2 |
-| die area, top | at most 83,000 um2 | 81,478 um2 (489.9 x 166.3 um) | top sign-off S-A2 |
-| channels between tiles | at most 10 um | 9.936 um | own check, final layout |
-| IR drop, tile | at most 0.5% | 0.18% VDD, 0.19% VSS | tile sign-off S-T2 |
-| IR drop, top | at most 2.5% | 2.17% VDD, 2.39% VSS | top sign-off S-A2 |
-| SLVT share | at most 35% per level | 0% and 0% | own check, final layouts |
-| clock slew at TT | at most 60 ps | 35.2 ps tile, 35.5 ps top | sign-off S-T2, S-A2 |
-| registers at ports | within 30 ps of the mean arrival | 3.0 ps tile, 7.1 ps top (SS) | sign-off S-T2, S-A2 |
-| pass-through | two stages, 941 ps | segments +172.9, +295.5, +160.8 ps at SS; hold +12.7 ps at FF | top sign-off S-A2 |
-| DRC | no error beyond a stock block's | 0 at both levels (top: 167 of 833 windows) | sign-off S-T2, S-A2 |
-| power, workload at TT | estimate | 6.75 mW a tile, 156.2 mW the top | sign-off S-T2, S-A2 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
-| mutants | 85% and 70% | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off S-T2, S-A2 |
+Figures of the ECO's sign-off runs on the 1.1 layout, beside those of 1.0.
+The runs are listed in `runs/README.rst`, and each record named here holds
+its figures.
 
+| target | required | 1.0 | 1.1 | record |
+|---|---|---|---|---|
+| clock at SS, top | 941 ps | setup +58.2 ps, hold +8.8 ps at FF | setup +57.8 ps, hold +8.7 ps at FF | `eco1-layout.rst` |
+| clock at SS, tile | 941 ps | setup +50.7 ps, hold +10.2 ps at FF | unchanged | `closure-signoff.rst` |
+| shift mode | 4 ns | setup +2,287 ps, hold +8.8 ps at FF | setup +2,283 ps, hold +8.7 ps at FF | `eco1-layout.rst` |
+| flat timing across the levels | met in both modes | func +43.3 / +10.5 ps, shift +2,277 / +10.5 ps | see the record | `release.rst`, `release-1.1.rst` |
+| throughput | 8.0 symbols per lane and cycle | 8.0 | 8.0 | `eco1-bench.rst` |
+| latency, last subcarrier | at most 14 cycles | 10 | 10 | `eco1-bench.rst` |
+| cells, top | 9,500 planned, at most 19,000 | 9,412 synthesized | 9,685 synthesized (the patch adds 247 to the layout) | `eco1-layout.rst` |
+| die area, top | at most 83,000 um2 | 81,478 um2 | 81,478 um2 | `eco1-layout.rst` |
+| ECO: cells added | at most 280 (estimate) | | 247 | `eco1-layout.rst` |
+| ECO: cells moved, removed | 0 | | 0 and 0 | `eco1-layout.rst` |
+| ECO: nets routed | at most 500 (estimate) | | 448 | `eco1-layout.rst` |
+| IR drop, top | at most 2.5% | 2.17% VDD, 2.39% VSS | see the record | `release-1.1.rst` |
+| clock slew at TT | at most 60 ps | 35.5 ps | 38.1 ps | `eco1-layout.rst` |
+| `clk` port registers from the mean arrival | at most 30 ps | 7.1 ps at SS | 6.8 ps at SS | `eco1-layout.rst` |
+| power, workload at TT | estimate | 156.2 mW | 156.2 mW | `eco1-layout.rst` |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `eco1-bench.rst` |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20, and 4 of 4 planted in the new logic | `eco1-bench.rst` |
+
+The tile's own figures are those of release 1.0 (`runs/closure-signoff.rst`).
 Figures that rest on the SRAMs (their paths and power) are estimates, since
 the macros' Liberty views are typical only.
 
-## Known limits
+## Closed and open
 
-- A slip of a whole pilot interval (16 cycles) keeps the pilot flags in step
-  and is caught only at the next start-of-frame (review finding C4).
-- Hold at the fast corner has 8.8 ps of margin at the top and 10.2 ps in the
-  tile. Most of the top's 4,800 hold buffers pad port paths, whose budgets
-  count from the mean clock arrival; the clock trunk cut them by 8% only,
-  because the tile's own insertion bounds the top's (runs/top-clock-trunk.rst).
-- The top's timing views derate the tile's timing model, whose arcs already
+Closed in 1.1: the register and its tests, the ECO layout with its own
+sign-off, and the corrections of the 1.0 hand-off (release naming and
+digests, records for every figure, clock arrivals per clock and corner, the
+bump pattern, three further DRC draws, `tx_out_valid` in the reset check,
+the pass-through parasitics, the three worst paths, the tools' thread
+count). `signoff/pending` is empty.
+
+Open, with their reasons:
+
+- The two new bench scenarios run as one entry, `+test=subcarrier`,
+  because sign-off takes at most twelve runs. The exact cycle at which a
+  `HOLD` change takes effect, a coefficient load or snapshot on a held tile
+  and a core reset with the masks set are not tested (`runs/eco1-bench.rst`).
+- The 1.0 bench's `registers` run probes 0x0014 as unmapped, so it fails on
+  1.1 at that probe alone; the 1.1 bench probes 0x001C there.
+- The frozen check takes the 1.0 database as its final DEF, because
+  sign-off's reader does not take the router's newer database schema.
+- A sparser bump pattern than the 25 um lattice exceeds the top's drop share
+  (`runs/bump-pattern.rst`), so the chip must supply the lattice.
+- Most of the 597 hold buffers on the pass-through's east segment are
+  probably not needed (that segment keeps +69 ps of hold at FF); they stay,
+  since 1.0 is frozen (`runs/pass-through-parasitics.rst`).
+- Hold at the fast corner has 8.7 ps of margin at the top and 10.2 ps in the
+  tile. The top's timing views derate the tile's model, whose arcs already
   carry the 5%, so paths from the tiles read up to about 15 ps pessimistic.
 - At a release the tile's own bench does not count, and the tile's benches
-  then catch 28 of 30 mutants; the two survivors are caught by that bench.
-- The top's DRC deck runs on a sampled fifth of the die's windows; the cause
-  of the one rule it found before is removed at every rail crossing
-  (runs/top-closure.rst).
+  then catch 28 of 30 mutants.
+- The top's DRC deck runs on a sampled fifth of the die's windows in each
+  draw; four draws of the 1.1 GDS are in `runs/release-1.1.rst`.
 - The SRAM macros have no layout: the GDS holds them as empty named cells,
   and LVS takes them by their LEF pins.
+- A slip of a whole pilot interval (16 cycles) is caught only at the next
+  start-of-frame (review finding C4).
 
 ## Using the repository
 
@@ -88,22 +120,24 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off with coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
-| `make` | both levels to GDS and the hand-off views (`doc/integration.rst` lists them) |
-| `make signoff` | the whole sign-off of both levels, the top's bump list against its final DEF, and the project's own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing |
-| `make readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
+| `make ci` | the test command (`.ci/run` calls it): model tests of 1.0 and 1.1, the testbenches of 1.0 and 1.1 under sign-off, coverage and mutants of 1.0, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
+| `make` | both levels of 1.0 to GDS, the ECO of 1.1, and the hand-off views of each (`doc/integration.rst` lists them) |
+| `make signoff` | the whole sign-off of `xtc_tile`, `adair_xtc` and `adair_xtc_eco1`, the bump lists against the final DEFs, the worst paths of every signed session, and the project's own checks on both top layouts; `SIGNOFF_FLAGS=--release` for a release |
+| `make checks`, `make eco_checks` | the own checks on 1.0 and on the ECO layout: scan shift, four-state reset, SLVT share, top and tile layout, flat timing |
+| `make readback`, `make eco_readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
+| `make eco_drc_seeds` | the DRC deck on three further draws of the ECO's windows (`make -j 3`) |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog of both levels; `rtl/macros/` the SRAM models |
+| `rtl/` | SystemVerilog of both levels, release 1.0; `rtl/macros/` the SRAM models |
+| `eco/` | the patch of release 1.1 and the ECO's patch module |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench, release 1.0 |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stage scripts of both levels |
+| `flow/` | layout stage scripts of both levels and of the ECO |
 | `tools/` | everything that names the tools |
 | `checks/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
