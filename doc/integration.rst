@@ -18,8 +18,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final layouts
-into ``build/adair_xtc`` and ``build/xtc_tile``. The chip needs the top's
-views below. The tile has views of the same kinds, which are needed only
+into ``build/adair_xtc`` and ``build/xtc_tile``, and those of release 1.1,
+the top after its ECO, into ``build/adair_xtc_eco1/views``. The chip needs
+the top's views below, of the release it takes. Release 1.1 keeps the ports,
+pins, outline and grid of 1.0, so its LEF is byte-identical to 1.0's, and
+its tile views are those of 1.0. The tile has views of the same kinds, which are needed only
 where a gate-level simulation or a flat timing run goes inside the macro,
 because the top's netlist instantiates ``xtc_tile`` eight times.
 
@@ -142,7 +145,16 @@ mean arrival at the registers  SS         TT         FF         run
 ============================== ========== ========== ========== ==========
 
 The tile's figure counts from its own ``clk`` pin and matters only to a flat
-timing run inside the macro.
+timing run inside the macro. In release 1.1 the 17 new registers hang on
+leaves of the west column, and the means move by at most 1.3 ps:
+
+============================== ========== ========== ========== ==========
+mean arrival, release 1.1      SS         TT         FF         run
+============================== ========== ========== ========== ==========
+``clk``                        335.7 ps   250.2 ps   202.4 ps   ECO E1
+``s_axi_aclk``                 348.6 ps   256.9 ps   202.6 ps   ECO E1
+============================== ========== ========== ========== ==========
+
 
 Every register at a port is clocked close to the mean arrival of its clock,
 and the table gives the largest difference.
@@ -160,7 +172,10 @@ port registers, at most                   ``clk``    ``s_axi_aclk`` run
 ``shift`` at SS                           7.4 ps     0.6 ps         top S-A2
 ========================================= ========== ============== ==========
 
-The clock skew inside the top is 12.9 ps (top S-A2).
+The clock skew inside the top is 12.9 ps (top S-A2). In release 1.1 the
+``clk`` port registers stay within 6.8 ps at SS in ``func``, and in
+``shift`` the new mask registers, which stand on chain 64, reach 9.0 ps; the
+skew is 14.7 ps (ECO E1).
 
 Port budgets and pins
 ---------------------
