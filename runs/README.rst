@@ -97,4 +97,5 @@ Pictures
 
 ``images/`` holds the layout pictures named in the README and the records,
 drawn by the flows' picture stages (OpenROAD's ``save_image``) and reduced in
-size for the repository.
+size for the repository. ``adair_xtc_eco1_cells.png`` is drawn by ``make eco_picture`` from the
+ECO's final DEF, with the cells that the start database lacks highlighted.

@@ -130,6 +130,15 @@ eco_power_sources_check: $(ECO_DIR)/final.def flow/top/power_sources.py
 	$(PYTHON) flow/top/power_sources.py --def $(ECO_DIR)/final.def --pitch $(TOP_BUMP_PITCH) --size $(TOP_BUMP_SIZE) \
 	  --layer M9 --config signoff/$(ECO_NAME).toml --out $(ECO_DIR)/power_sources.toml
 
+# picture of the ECO's cells on the routed top
+$(ECO_DIR)/adair_xtc_eco1_cells.png: $(ECO_DIR)/final.def $(ECO_DIR)/new_cells.txt flow/eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_VTS='$(TOP_KIT_VTS)' KIT_CORNER=SS EXTRA_LEFS='$(TOP_EXTRA_LEFS)' \
+	  IN_DEF=$(ECO_DIR)/final.def NEW_CELLS=$(ECO_DIR)/new_cells.txt RESOLUTION=0.2 AREA='0 0 489.888 166.32' \
+	  PICTURE=$@ $(OPENROAD) -no_init -gui flow/eco/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/picture.log; exit 1; }
+
+eco_picture: $(ECO_DIR)/adair_xtc_eco1_cells.png
+
 # The top's DRC deck runs on a drawn fifth of the die's windows. The ECO's
 # GDS is checked on three further draws as well, side by side (make -j 3).
 ECO_DRC_SEEDS = 1 2 3
@@ -151,7 +160,7 @@ eco_drc_seed_%:
 	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only drc --seed $* -j $(ECO_DRC_CORES) \
 	  --out build/signoff/$(ECO_NAME)_drc_seed$*
 
-.PHONY: eco_route eco_repair eco_final eco_gds eco_views eco_checks eco_power_sources_check eco_drc_seeds drc_windows_bad eco_readback
+.PHONY: eco_route eco_repair eco_final eco_gds eco_views eco_checks eco_power_sources_check eco_drc_seeds drc_windows_bad eco_readback eco_picture
 eco_route: $(ECO_DIR)/1_route.odb
 eco_repair: $(ECO_DIR)/2_repair.odb
 eco_final: $(ECO_DIR)/final.def

@@ -15,8 +15,15 @@ coefficient store, register port and ten SRAMs.
 
 The picture is the routed top of release 1.0: the eight tiles in a row, the
 pass-through on M6 over them, the deskew SRAMs in the south strip, and the
-register port, pilot table and coefficient store in the west column. The
-ECO of release 1.1 adds 247 cells to it (`runs/eco1-layout.rst`).
+register port, pilot table and coefficient store in the west column.
+
+![Cells of the release 1.1 ECO](runs/images/adair_xtc_eco1_cells.png)
+
+The ECO of release 1.1 adds 247 cells to that layout, highlighted here over
+the placement (`make eco_picture`): the patch beside the register core and
+the port in the west column, the repeaters of the sixteen mask bits along
+the row under the tiles, and a gate beside each feeder's configuration
+registers (`runs/eco1-layout.rst`).
 
 ## Status
 
