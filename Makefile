@@ -23,7 +23,7 @@ views: tile_views top_views
 # the hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and
 # the pass-through register sites, of release 1.0 and of the top after the
 # ECO of release 1.1
-handoff: tile_gds tile_views top_gds top_views eco_gds eco_views
+handoff: tile_gds tile_views top_gds top_views eco_gds eco_views eco_reference
 
 # whole sign-off of both levels from the built layouts, with the top's supply
 # bumps checked against its final DEF, then the own checks on the final

@@ -17,8 +17,11 @@ $(ECO_SRC)/applied: $(ECO_SRC)/../stamps/src.sha
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/../patch.log
 	touch $@
 
-.PHONY: eco-src
+# What the ECO's sign-off reads beside its layout: the patched sources, and
+# synthesis of them as the reference of equivalence.
+.PHONY: eco-src eco_reference
 eco-src: $(ECO_SRC)/applied
+eco_reference: eco-src $(ECO_SYNTH_DIR)/synth.v
 
 # layout: the patch is placed into the top's final 1.0 database
 ECO_BASE_DIR = build/adair_xtc
