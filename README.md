@@ -27,8 +27,8 @@ registers (`runs/eco1-layout.rst`).
 
 ## Status
 
-**Release 1.1** is the commit "Release 1.1: per-subcarrier adaptation hold
-and bypass as a functional ECO on the signed-off 1.0 top". It is signed off
+**Release 1.1** is the commit "Release 1.1, signed off from this commit:
+the ECO's sources and reference netlist built by make". It is signed off
 by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
 commit with an empty build folder, which builds both levels of release 1.0,
 applies the ECO to the top's final 1.0 database, and runs the whole sign-off
