@@ -55,6 +55,12 @@ eco    E1 (ECO)              sign-off timing,    +57.8      0           +8.7    
 eco    E2 (ECO)              sign-off power,     not read   not read    not read    - / -           not read
                              recorded
 eco    E3 (ECO)              sign-off frozen     not read   not read    not read    - / -           not read
+eco    D1 to D3 (ECO)        sign-off DRC only,  not read   not read    not read    - / 0 deck      not read
+                             three more draws
+all    R-1.1a                make signoff,       +50.7 /    0           +10.2 /     0 / 0 deck      2,939 / 3,075 /
+                             --release; ECO      +58.2 /                +8.8 /                      3,104
+                             steps at the        +57.8                  +8.7
+                             release commit
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks

@@ -62,6 +62,27 @@ about 1 ps either way. Outputs read up to 16 ps (tile) and 22 ps (top)
 pessimistic in the view, which is the shared clock path the view cannot
 credit.
 
+Release 1.1
+-----------
+
+``make eco_readback`` read the views of the ECO's final database back in the
+build of run R-1.1a, at the release commit (2026-12-22): the LEF and both
+Liberty views have the netlist's 2,119 ports, the netlist with supplies the
+2,121 ports and 24,604 cells of the netlist, and the GDS the LEF's top cell,
+size and 2,121 pin labels. Every port group passed in func and shift at SS
+and FF. The view read at most 1.1 ps better than the layout
+(``s_axi_aresetn`` hold at SS) and at most 21.6 ps worse (``sym_out_data``
+setup at SS), as for 1.0. The LEF is byte-identical to 1.0's.
+
+::
+
+    read-back adair_xtc pins: PASS
+    read-back adair_xtc GDS: PASS
+    read-back adair_xtc func SS: PASS
+    read-back adair_xtc func FF: PASS
+    read-back adair_xtc shift SS: PASS
+    read-back adair_xtc shift FF: PASS
+
 Not read back
 -------------
 

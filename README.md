@@ -28,15 +28,22 @@ registers (`runs/eco1-layout.rst`).
 ## Status
 
 **Release 1.1** is the commit "Release 1.1, signed off from this commit:
-the ECO's sources and reference netlist built by make". It is signed off
-by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
-commit with an empty build folder, which builds both levels of release 1.0,
-applies the ECO to the top's final 1.0 database, and runs the whole sign-off
-of `xtc_tile`, `adair_xtc` and `adair_xtc_eco1` at the release bars with the
-recorded figures compared, then every own check on the final layouts
-(record `runs/release-1.1.rst`). Release 1.0 is the commit "Release 1.0:
-README with the recorded figures of both levels; integration notes
-refreshed" (record `runs/release.rst`).
+the ECO's sources and reference netlist built by make". Its sign-off is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+build folder, which builds both levels of release 1.0, applies the ECO to
+the top's final 1.0 database, runs the whole sign-off of `xtc_tile`,
+`adair_xtc` and `adair_xtc_eco1` at the release bars with the recorded
+figures compared, and then every own check on both top layouts
+(`runs/release-1.1.rst`). Run R-1.1a, from a clean checkout of the commit
+before, gave SIGNOFF PASS for `xtc_tile` (28 checks) and `adair_xtc` (30)
+and stopped at the ECO's sign-off, because `make signoff` did not yet build
+the patched sources that it reads. The release commit adds them; on the
+same build, at the release commit, the ECO's steps gave SIGNOFF PASS for
+`adair_xtc_eco1` (32 checks) and every own check passed. Run R-1.1b, one clean `make signoff SIGNOFF_FLAGS=--release` of the release
+commit itself, had passed `xtc_tile` and `adair_xtc` when this was written;
+its record is the last section of `runs/release-1.1.rst`.
+Release 1.0 is the commit "Release 1.0: README with the recorded figures
+of both levels; integration notes refreshed" (`runs/release.rst`).
 
 **What changed from 1.0.** A register `SUBCARRIER_CONTROL` at 0x0014 holds
 the adaptation (bits 7:0) and forces the bypass (bits 15:8) of single
@@ -53,31 +60,32 @@ was corrected at the same time (`doc/design_review.rst`, findings H1 to H9).
 
 ## Targets and results
 
-Figures of the ECO's sign-off runs on the 1.1 layout, beside those of 1.0.
-The runs are listed in `runs/README.rst`, and each record named here holds
-its figures.
+Figures of the sign-off of release 1.1 (run R-1.1a, `runs/release-1.1.rst`)
+beside those of 1.0 from the same run, which rebuilt 1.0's layouts
+byte-identical (`runs/release.rst` has 1.0's own release run). The tile's
+figures are release 1.0's (`runs/closure-signoff.rst`).
 
 | target | required | 1.0 | 1.1 | record |
 |---|---|---|---|---|
-| clock at SS, top | 941 ps | setup +58.2 ps, hold +8.8 ps at FF | setup +57.8 ps, hold +8.7 ps at FF | `eco1-layout.rst` |
+| clock at SS, top | 941 ps | setup +58.2 ps, hold +8.8 ps at FF | setup +57.8 ps, hold +8.7 ps at FF | `release-1.1.rst` |
 | clock at SS, tile | 941 ps | setup +50.7 ps, hold +10.2 ps at FF | unchanged | `closure-signoff.rst` |
-| shift mode | 4 ns | setup +2,287 ps, hold +8.8 ps at FF | setup +2,283 ps, hold +8.7 ps at FF | `eco1-layout.rst` |
-| flat timing across the levels | met in both modes | func +43.3 / +10.5 ps, shift +2,277 / +10.5 ps | see the record | `release.rst`, `release-1.1.rst` |
-| throughput | 8.0 symbols per lane and cycle | 8.0 | 8.0 | `eco1-bench.rst` |
-| latency, last subcarrier | at most 14 cycles | 10 | 10 | `eco1-bench.rst` |
-| cells, top | 9,500 planned, at most 19,000 | 9,412 synthesized | 9,685 synthesized (the patch adds 247 to the layout) | `eco1-layout.rst` |
-| die area, top | at most 83,000 um2 | 81,478 um2 | 81,478 um2 | `eco1-layout.rst` |
-| ECO: cells added | at most 280 (estimate) | | 247 | `eco1-layout.rst` |
-| ECO: cells moved, removed | 0 | | 0 and 0 | `eco1-layout.rst` |
-| ECO: nets routed | at most 500 (estimate) | | 448 | `eco1-layout.rst` |
-| IR drop, top | at most 2.5% | 2.17% VDD, 2.39% VSS | see the record | `release-1.1.rst` |
-| clock slew at TT | at most 60 ps | 35.5 ps | 38.1 ps | `eco1-layout.rst` |
+| shift mode | 4 ns | setup +2,287 ps, hold +8.8 ps at FF | setup +2,283 ps, hold +8.7 ps at FF | `release-1.1.rst` |
+| flat timing across the levels | met in both modes | func +43.3 / +10.5 ps, shift +2,277 / +10.5 ps | func +43.3 / +10.5 ps, shift +2,272 / +10.5 ps | `release-1.1.rst` |
+| throughput | 8.0 symbols per lane and cycle | 8.0 | 8.0 | `release-1.1.rst` |
+| latency, last subcarrier | at most 14 cycles | 10 | 10 | `release-1.1.rst` |
+| cells, top | 9,500 planned, at most 19,000 | 9,412 synthesized | 9,685 synthesized; the ECO adds 247 to the layout | `eco1-layout.rst` |
+| die area, top | at most 83,000 um2 | 81,478 um2 | 81,478 um2 | `release-1.1.rst` |
+| ECO: cells added | at most 280 (estimate) | | 247 | `release-1.1.rst` |
+| ECO: cells moved, removed | 0 | | 0 and 0 | `release-1.1.rst` |
+| ECO: nets rerouted | at most 500 (estimate) | | 448 | `release-1.1.rst` |
+| IR drop, top | at most 2.5% | 2.17% VDD, 2.39% VSS | 2.17% VDD, 2.39% VSS | `release-1.1.rst` |
+| clock slew at TT | at most 60 ps | 35.5 ps | 38.1 ps | `release-1.1.rst` |
 | `clk` port registers from the mean arrival | at most 30 ps | 7.1 ps at SS | 6.8 ps at SS | `eco1-layout.rst` |
-| power, workload at TT | estimate | 156.2 mW | 156.2 mW | `eco1-layout.rst` |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `eco1-bench.rst` |
-| mutants | 85% and 70% | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20, and 4 of 4 planted in the new logic | `eco1-bench.rst` |
+| DRC | no error beyond a stock block's | 0 (167 of 833 windows) | 0 in each of four draws (340 of 833 windows) | `release-1.1.rst` |
+| power, workload at TT | estimate | 156.2 mW | 156.2 mW | `release-1.1.rst` |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `release-1.1.rst` |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20, and 4 of 4 planted in the new logic | `release-1.1.rst` |
 
-The tile's own figures are those of release 1.0 (`runs/closure-signoff.rst`).
 Figures that rest on the SRAMs (their paths and power) are estimates, since
 the macros' Liberty views are typical only.
 
@@ -111,7 +119,8 @@ Open, with their reasons:
 - At a release the tile's own bench does not count, and the tile's benches
   then catch 28 of 30 mutants.
 - The top's DRC deck runs on a sampled fifth of the die's windows in each
-  draw; four draws of the 1.1 GDS are in `runs/release-1.1.rst`.
+  draw; four draws of the 1.1 GDS covered 340 of the 833 windows, and the
+  other 493 are unchecked (`runs/release-1.1.rst`).
 - The SRAM macros have no layout: the GDS holds them as empty named cells,
   and LVS takes them by their LEF pins.
 - A slip of a whole pilot interval (16 cycles) is caught only at the next
