@@ -65,7 +65,7 @@ foreach delay {max min} {
   }
 }
 
-# The constraints' helper leaves the macros' clock pins out of the mean
+# The constraints' arrival procedure leaves the macros' clock pins out of the mean
 # clock arrival only where it finds the layout database's block masters,
 # which sta has none of. Without them the port budgets move by up to 0.5 ps
 # at the top, so a stand-in answers its query with the block masters that

@@ -30,14 +30,14 @@ sign-off hold slack 3 ps above the timer's, which must fail on hold alone,
 and asks for more paths than the block has endpoints.
 
 The constraints take the port budgets from the mean clock arrival of the
-registers, and the helper that computes it leaves the macros' clock pins
+registers, and the procedure that computes it leaves the macros' clock pins
 out only where it finds the layout database, which the timer alone lacks.
 The first top sessions therefore failed, off by up to 0.5 ps::
 
     FAIL adair_xtc func at SS setup: worst slack 58.7 ps, sign-off 58.2 ps, third 70.8 ps
     FAIL adair_xtc func at FF hold: worst slack 8.6 ps, sign-off 8.8 ps, third 11.4 ps
 
-The script now gives the helper the block masters (the tile and the three
+The script now gives that procedure the block masters (the tile and the three
 SRAMs) from sign-off's layout export log, and every session agrees.
 
 Runs
