@@ -61,6 +61,9 @@ all    R-1.1a                make signoff,       +50.7 /    0           +10.2 / 
                              --release; ECO      +58.2 /                +8.8 /                      3,104
                              steps at the        +57.8                  +8.7
                              release commit
+all    R-1.1b                make signoff,       +50.7 /    0           +10.2 /     0 / 0 deck      2,939 / 3,075 /
+                             --release, clean    +58.2 /                +8.8 /                      3,104
+                                                 +57.8                  +8.7
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks

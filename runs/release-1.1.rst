@@ -190,11 +190,25 @@ insides (empty cells), and the points listed in ``runs/eco1-bench.rst``.
 R-1.1b
 ------
 
-At the time of writing R-1.1b had given, in a clean checkout of the
-release commit with an empty build folder::
+Run R-1.1b was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of the release commit with an empty build folder, at eight threads
+(2026-12-22, 00:08 to 02:40, 152 minutes). Every step passed and the target
+returned 0::
 
     SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     PASS power sources: signoff/adair_xtc.toml equals the list from build/adair_xtc/final.def, 57 VDD and 57 VSS pads, 456 and 456 points on M9
     SIGNOFF PASS adair_xtc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS power sources: signoff/adair_xtc_eco1.toml equals the list from build/adair_xtc_eco1/final.def, 57 VDD and 57 VSS pads, 456 and 456 points on M9
+    SIGNOFF PASS adair_xtc_eco1: 32 passed; not applicable: antenna, rebuilt
+    scan shift: PASS, 73 chains of adair_xtc
+    reset simulation: PASS, 9 outputs of adair_xtc known after reset
+    top layout: PASS, 7 items checked
+    flat timing of shift at FF, 8 instances of xtc_tile: PASS
 
-Its own checks of 1.0 and every step of the ECO were still running.
+All three passed ``record`` (19 of 19 figures within 2% of
+``runs/signoff.csv``), and nothing was open. The 18 timing path sessions of
+the three levels matched sign-off's worst slacks, and the own checks of
+both top layouts passed, the tile's too. Its six final DEF and GDS files
+have the digests above, byte for byte those of R-1.1a, and every figure in
+the tables above came out the same in R-1.1b: slack, power, drop, frozen
+figures, flat timing of both layouts.

@@ -39,9 +39,10 @@ before, gave SIGNOFF PASS for `xtc_tile` (28 checks) and `adair_xtc` (30)
 and stopped at the ECO's sign-off, because `make signoff` did not yet build
 the patched sources that it reads. The release commit adds them; on the
 same build, at the release commit, the ECO's steps gave SIGNOFF PASS for
-`adair_xtc_eco1` (32 checks) and every own check passed. Run R-1.1b, one clean `make signoff SIGNOFF_FLAGS=--release` of the release
-commit itself, had passed `xtc_tile` and `adair_xtc` when this was written;
-its record is the last section of `runs/release-1.1.rst`.
+`adair_xtc_eco1` (32 checks) and every own check passed. Run R-1.1b, one
+clean `make signoff SIGNOFF_FLAGS=--release` of the release commit itself,
+then gave SIGNOFF PASS for all three with nothing open and every own check
+passing, in 152 minutes, with layouts byte-identical to R-1.1a's.
 Release 1.0 is the commit "Release 1.0: README with the recorded figures
 of both levels; integration notes refreshed" (`runs/release.rst`).
 
@@ -60,7 +61,8 @@ was corrected at the same time (`doc/design_review.rst`, findings H1 to H9).
 
 ## Targets and results
 
-Figures of the sign-off of release 1.1 (run R-1.1a, `runs/release-1.1.rst`)
+Figures of the sign-off of release 1.1 (runs R-1.1a and R-1.1b, which agree,
+`runs/release-1.1.rst`)
 beside those of 1.0 from the same run, which rebuilt 1.0's layouts
 byte-identical (`runs/release.rst` has 1.0's own release run). The tile's
 figures are release 1.0's (`runs/closure-signoff.rst`).
