@@ -24,12 +24,12 @@ TOP_VT = RVT LVT
 
 # $(call synth_rules,TOP,SOURCES,VT,BLACKBOXES,RESETS)
 define synth_rules
-$(eval $(call content_stamp,build/$(1)/synth/inputs.sha,tools/synth.tcl tools/synth.mk constraints/margins.sdc constraints/$(1).func.sdc $(2)))
+$(eval $(call content_stamp,build/$(1)/synth/inputs.sha,tools/synth.tcl tools/synth.mk $(CONSTRAINT_BASE) constraints/$(1).func.sdc constraints/$(1).$(FLOW_MODE).sdc $(2)))
 
 build/$(1)/synth.v: build/$(1)/synth/inputs.sha
 	rm -rf build/$(1)/synth/stages
 	mkdir -p build/$(1)/synth
-	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_SDC=constraints/$(1).$(FLOW_MODE).sdc \
 	SYNTH_SOURCES="$(2)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(5)" \
 	SYNTH_LIBS="$(call kit_libs,$(3)) $(SRAM_LIBS)" SYNTH_LEFS="$(call kit_lefs,$(3)) $(SRAM_LEFS)" \
 	SYNTH_RC=$(KIT_DIR)/setRC.tcl THREADS=$(THREADS) \
