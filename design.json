@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=pilots",
       "+test=converge",
-      "+test=model"
+      "+test=model",
+      "+test=subcarrier"
     ]
   },
   "spec": "doc/interface.rst",

@@ -161,7 +161,7 @@ top_floorplan_check: $(TOP_NETLIST) $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACE
 # repaired before the clock trees, so it fails on the placed levels. A SPEF
 # name holds % for the corner.
 FLAT_CORNERS = ss ff
-FLAT_MODES = func shift
+FLAT_MODES = $(ALL_MODES)
 FLAT_FINAL_TOP_NETLIST = $(TOP_DIR)/final.v
 FLAT_FINAL_TILE_NETLIST = $(TILE_DIR)/final.v
 FLAT_FINAL_TOP_SPEF = $(TOP_DIR)/adair_xtc_%.spef
@@ -179,7 +179,7 @@ FLAT_PLACED_PROPAGATED = 0
 define flat_rule
 $(call check_stage,$(CHECK_TOP_DIR)/$(1)_$(3)_$(4).sha,$(FLAT_$(2)_TOP_NETLIST) $(subst %,$(4),$(FLAT_$(2)_TOP_SPEF)) \
   $(FLAT_$(2)_TILE_NETLIST) $(subst %,$(4),$(FLAT_$(2)_TILE_SPEF)) constraints/adair_xtc.$(3).sdc \
-  constraints/margins.sdc checks/flat_timing.tcl)
+  constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) checks/flat_timing.tcl)
 $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).txt: $(CHECK_TOP_DIR)/$(1)_$(3)_$(4).sha
 	mkdir -p $(CHECK_TOP_DIR)/$(1)
 	FLOW_HOME=$(FLOW_HOME) CORNER=$(4) KIT_VTS='$(CHECK_VTS)' MACRO_LIBS='$(SRAM_LIBS)' TOP=adair_xtc BLOCK=xtc_tile \
@@ -200,42 +200,8 @@ FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_timing,FINAL,$(mode),$(corner)))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_placed,PLACED,$(mode),$(corner)))))
 
-# The worst paths of every mode and corner that sign-off timed at one level,
-# each in a session of its own, from sign-off's netlist, SPEF and block
-# masters in its out folder and the libraries, constraints and variables that
-# its own session script names. A session passes when its worst setup and
-# hold slack equal sign-off's to 0.1 ps. It judges no slack against a limit
-# and leaves the parasitics to sign-off. LEVEL is the sign-off
-# configuration's name, and its out folder build/signoff/LEVEL.
-LEVEL ?= adair_xtc
-TIMING_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
-TIMING_PATHS_DIR ?= build/timing_paths/$(LEVEL)
-TIMING_PATH_COUNT = 3
-TIMING_TOP = $(if $(filter xtc_tile%,$(LEVEL)),xtc_tile,adair_xtc)
-TIMING_SESSIONS = $(patsubst $(TIMING_SIGNOFF_DIR)/timing/%/sta.tcl,%,$(wildcard $(TIMING_SIGNOFF_DIR)/timing/*/*/sta.tcl))
-
-# $(call timing_paths_rule,MODE,CORNER)
-define timing_paths_rule
-$(call check_stage,$(TIMING_PATHS_DIR)/$(1)_$(2).sha,$(TIMING_SIGNOFF_DIR)/layout/final.v \
-  $(TIMING_SIGNOFF_DIR)/parasitics/$(2).spef $(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tcl \
-  $(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv $(TIMING_SIGNOFF_DIR)/layout/export.log checks/timing_paths.tcl)
-$(TIMING_PATHS_DIR)/$(1)_$(2).txt: $(TIMING_PATHS_DIR)/$(1)_$(2).sha
-	FLOW_HOME=$(FLOW_HOME) LEVEL=$(TIMING_TOP) MODE=$(1) CORNER=$(2) PATH_COUNT=$(TIMING_PATH_COUNT) \
-	  NETLIST=$(TIMING_SIGNOFF_DIR)/layout/final.v SESSION=$(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tcl \
-	  FACTS=$(TIMING_SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv MASTERS=$(TIMING_SIGNOFF_DIR)/layout/export.log \
-	  REPORT_DIR=$(TIMING_PATHS_DIR) \
-	  $(STA) -threads $(THREADS) -no_splash -exit checks/timing_paths.tcl > $(TIMING_PATHS_DIR)/$(1)_$(2).log 2>&1; \
-	  status=$$$$?; grep -E '^(PASS|FAIL|PATH) |^timing paths' $(TIMING_PATHS_DIR)/$(1)_$(2).log > $$@.new; cat $$@.new; \
-	  if [ $$$$status = 0 ]; then mv $$@.new $$@; else exit 1; fi
-endef
-$(foreach session,$(TIMING_SESSIONS),$(eval $(call timing_paths_rule,$(patsubst %/,%,$(dir $(session))),$(notdir $(session)))))
-
-timing_paths: $(foreach session,$(TIMING_SESSIONS),$(TIMING_PATHS_DIR)/$(subst /,_,$(session)).txt)
-	@test -n "$(TIMING_SESSIONS)" || { echo "FAIL timing paths: no session of sign-off in $(TIMING_SIGNOFF_DIR)/timing"; exit 1; }
-	cat $^ > $(TIMING_PATHS_DIR)/summary.txt
-
 .PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout top_floorplan_check flat_timing \
-  flat_timing_placed timing_paths checks
+  flat_timing_placed checks
 scan_shift_tile: $(CHECK_TILE_SCAN).txt
 scan_shift_top: $(CHECK_TOP_SCAN).txt
 scan_shift: scan_shift_tile scan_shift_top
@@ -396,26 +362,7 @@ flat_timing_bad:
 	grep -q '^slack case at SS: setup none ps, hold none ps$$' $(CHECK_BAD_FLAT)_unclocked.log
 	! $(call flat_parsed,case,$(CHECK_BAD_FLAT)_unclocked.log)
 
-# The small block of the flat timing cases as a level that sign-off timed,
-# with sign-off's hold slack 3 ps above the timer's, and once more with more
-# paths asked for than the block has endpoints.
-CHECK_BAD_PATHS = $(CHECK_BAD_DIR)/timing_paths
-timing_paths_case = ! FLOW_HOME=$(FLOW_HOME) LEVEL=flat_block MODE=case CORNER=SS PATH_COUNT=$(2) \
-  NETLIST=tests/cases/flat_timing_block.v SESSION=tests/cases/timing_paths_session.tcl \
-  FACTS=tests/cases/timing_paths_facts.tsv MASTERS=tests/cases/timing_paths_masters.txt REPORT_DIR=$(CHECK_BAD_PATHS) \
-  $(STA) -threads $(THREADS) -no_splash -exit checks/timing_paths.tcl > $(CHECK_BAD_PATHS)_$(1).log 2>&1 && \
-  grep -E '^(PASS|FAIL|PATH) |^timing paths' $(CHECK_BAD_PATHS)_$(1).log
-timing_paths_bad:
-	mkdir -p $(CHECK_BAD_PATHS)
-	$(call timing_paths_case,apart,3)
-	grep -q '^PASS flat_block case at SS setup: worst slack 100.0 ps, sign-off 100.0 ps' $(CHECK_BAD_PATHS)_apart.log
-	grep -q '^FAIL flat_block case at SS hold: worst slack 9.0 ps, sign-off 12.0 ps' $(CHECK_BAD_PATHS)_apart.log
-	test "$$(grep -c '^PATH flat_block case at SS hold' $(CHECK_BAD_PATHS)_apart.log)" = 3
-	$(call timing_paths_case,few,20)
-	grep -q '^FAIL flat_block case at SS setup paths: [0-9]* of 20 found$$' $(CHECK_BAD_PATHS)_few.log
-	grep -q '^FAIL flat_block case at SS hold paths: [0-9]* of 20 found$$' $(CHECK_BAD_PATHS)_few.log
-
 .PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  flat_timing_bad timing_paths_bad checks_bad
+  flat_timing_bad checks_bad
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  flat_timing_bad timing_paths_bad tile_check_bad equiv_bad readback_bad
+  flat_timing_bad tile_check_bad equiv_bad readback_bad

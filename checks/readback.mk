@@ -2,7 +2,7 @@
 # own. It runs outside the hand-off and CI, and writes one text of results.
 READBACK_DIR = $(CHECK_TOP_DIR)/readback
 READBACK_LEVELS = xtc_tile adair_xtc
-READBACK_MODES = func shift
+READBACK_MODES = $(ALL_MODES)
 READBACK_CORNERS = SS FF
 READBACK_TECH = $(KIT_DIR)/KLayout/asap7.lyt
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -66,7 +66,7 @@ endef
 define readback_timing
 $(call check_stage,$(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_block.sha,$(READBACK_$(1)_NETLIST) \
   $(READBACK_$(1)_VIEWS)_$(call lc,$(3)).spef $(subst %,$(call lc,$(3)),$(READBACK_$(1)_MACRO_LIBS)) \
-  constraints/$(1).$(2).sdc constraints/margins.sdc checks/readback_timing.tcl)
+  constraints/$(1).$(2).sdc constraints/$(1).func.sdc $(CONSTRAINT_BASE) checks/readback_timing.tcl)
 $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_block.txt: $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_block.sha
 	mkdir -p $(READBACK_DIR)
 	LIBS='$(call corner_libs,$(3),$(READBACK_$(1)_VTS)) $(subst %,$(call lc,$(3)),$(READBACK_$(1)_MACRO_LIBS))' \

@@ -1,6 +1,8 @@
+source [file join [file dirname [info script]] grades.sdc]
+
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
-create_clock -name s_axi_aclk -period 1882 [get_ports s_axi_aclk]
+create_clock -name clk -period $grade_figure(clk_period) [get_ports clk]
+create_clock -name s_axi_aclk -period $grade_figure(axi_period) [get_ports s_axi_aclk]
 
 source [file join [file dirname [info script]] margins.sdc]
 
@@ -14,6 +16,12 @@ set_clock_uncertainty -hold 33 -from s_axi_aclk -to clk
 # SRAM views are typical only, so their arcs carry 10% instead of 5%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
+
+# The tile's timing views are written with the 5% derate of margins.sdc on
+# its cells and wires, in its delay and its check arcs alike, so the top
+# leaves them as they are and the derate counts once on paths through a tile.
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */xtc_tile]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */xtc_tile]
 
 # Scan shift is off in functional mode, so scan_en is held at 0. The layout
 # flows set scan_en_free and leave it switching at this period with its port
@@ -36,23 +44,23 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival s_axi_aclk]
 
 # symbol streams and core reset
-set_input_delay {*}$core -max 376 [get_ports {rst_n sym_in_*}]
+set_input_delay {*}$core -max $grade_figure(input) [get_ports {rst_n sym_in_*}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n sym_in_*}]
-set_output_delay {*}$core -max 423 [get_ports sym_out_*]
+set_output_delay {*}$core -max $grade_figure(output) [get_ports sym_out_*]
 set_output_delay {*}$core -min 0 [get_ports sym_out_*]
 
 # transmit pass-through
-set_input_delay {*}$core -max 470 [get_ports tx_in_*]
+set_input_delay {*}$core -max $grade_figure(tx) [get_ports tx_in_*]
 set_input_delay {*}$core -min 0 [get_ports tx_in_*]
-set_output_delay {*}$core -max 470 [get_ports tx_out_*]
+set_output_delay {*}$core -max $grade_figure(tx) [get_ports tx_out_*]
 set_output_delay {*}$core -min 0 [get_ports tx_out_*]
 
 # register port
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr s_axi_awvalid s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_bready s_axi_araddr s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp s_axi_bvalid s_axi_arready s_axi_rdata s_axi_rresp s_axi_rvalid}]
-set_input_delay {*}$axi -max 847 $axi_inputs
+set_input_delay {*}$axi -max $grade_figure(axi) $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 847 $axi_outputs
+set_output_delay {*}$axi -max $grade_figure(axi) $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan, chains 0 to 71 on clk and chain 72 on s_axi_aclk
@@ -63,11 +71,11 @@ for {set chain 0} {$chain < $axi_chain} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 376 $core_scan_in
+set_input_delay {*}$core -max $grade_figure(input) $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 423 $core_scan_out
+set_output_delay {*}$core -max $grade_figure(output) $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 376 [get_ports "scan_in\[$axi_chain\]"]
+set_input_delay {*}$axi -max $grade_figure(input) [get_ports "scan_in\[$axi_chain\]"]
 set_input_delay {*}$axi -min 0 [get_ports "scan_in\[$axi_chain\]"]
-set_output_delay {*}$axi -max 423 [get_ports "scan_out\[$axi_chain\]"]
+set_output_delay {*}$axi -max $grade_figure(output) [get_ports "scan_out\[$axi_chain\]"]
 set_output_delay {*}$axi -min 0 [get_ports "scan_out\[$axi_chain\]"]

@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] grades.sdc]
+
 # clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $grade_figure(clk_period) [get_ports clk]
 
 source [file join [file dirname [info script]] margins.sdc]
 
@@ -23,34 +25,36 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Port budgets come from the top. A path between a top register and a tile
-# register has 911 ps (941 less 30 of uncertainty), and each delay below is
-# the share that the top spends on its side of the tile pin.
+# register has the period less 30 ps of uncertainty (911 ps at the
+# 1.0625 GHz grade), and each delay below is the share that the top spends
+# on its side of the tile pin; the figures of both grades are in grades.sdc.
 
 # The feeders stand in the south strip and drive the own tile and both
-# neighbors up to about 60 um away: 470 ps outside, 441 ps inside.
+# neighbors up to about 60 um away: 470 ps outside and 441 ps inside at the
+# 1.0625 GHz grade.
 set feeder_inputs [get_ports {own_* lo_data hi_data}]
-set_input_delay {*}$core -max 470 $feeder_inputs
+set_input_delay {*}$core -max $grade_figure(tile_feeder_input) $feeder_inputs
 set_input_delay {*}$core -min 0 $feeder_inputs
 
 # The reset, pilot, configuration and coefficient column registers stand
-# right under the tile: 376 ps outside either way.
+# right under the tile: the top's input budget outside either way.
 set column_inputs [get_ports {rst_n pilot_ref cfg_* coef_in_* coef_snap}]
-set_input_delay {*}$core -max 376 $column_inputs
+set_input_delay {*}$core -max $grade_figure(tile_column) $column_inputs
 set_input_delay {*}$core -min 0 $column_inputs
-set_output_delay {*}$core -max 376 [get_ports coef_out_*]
+set_output_delay {*}$core -max $grade_figure(tile_column) [get_ports coef_out_*]
 set_output_delay {*}$core -min 0 [get_ports coef_out_*]
 
 # out_ reaches the top's sym_out pins within about 10 um. Of the 488 ps that
-# the top's 423 ps output budget leaves, the top keeps 112 ps for that wire
-# and its port buffer: 535 ps outside.
-set_output_delay {*}$core -max 535 [get_ports out_*]
+# the top's 423 ps output budget leaves at the 1.0625 GHz grade, the top
+# keeps 112 ps for that wire and its port buffer: 535 ps outside.
+set_output_delay {*}$core -max $grade_figure(tile_out) [get_ports out_*]
 set_output_delay {*}$core -min 0 [get_ports out_*]
 
 # The scan ports join the top's scan pins in the middle of the south edge, up
 # to 250 um and about 180 ps of buffered wire away: 376 + 180 ps in and
-# 423 + 180 ps out.
+# 423 + 180 ps out at the 1.0625 GHz grade.
 set scan_inputs [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -max 556 $scan_inputs
+set_input_delay {*}$core -max $grade_figure(tile_scan_input) $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 603 [get_ports scan_out]
+set_output_delay {*}$core -max $grade_figure(tile_scan_output) [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=pilots",
       "+test=converge",
-      "+test=model"
+      "+test=model",
+      "+test=subcarrier"
     ]
   },
   "spec": "doc/interface.rst",

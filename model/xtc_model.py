@@ -18,12 +18,14 @@ DUAL_PILOT_LIMIT = 0xFFFF
 ID_VALUE = 0x58544301
 CONTROL_RESET = 0x00001040
 CONTROL_MASK = 0x00003F73
+SUBCARRIER_CONTROL_MASK = 0x0000FFFF
 
 ADDRESS_ID = 0x0000
 ADDRESS_CONTROL = 0x0004
 ADDRESS_STATUS = 0x0008
 ADDRESS_COMMAND = 0x000C
 ADDRESS_DUAL_PILOT_COUNT = 0x0010
+ADDRESS_SUBCARRIER_CONTROL = 0x0014
 PILOT_WINDOW = 0x1000
 STORE_WINDOW = 0x2000
 
@@ -147,6 +149,11 @@ class Config(NamedTuple):
                    bypass=(value >> 1) & 1,
                    step=(value >> 4) & 0x7,
                    pilot_amp=(value >> 8) & 0x3F)
+
+    def for_tile(self, subcarrier_control, tile):
+        hold = (subcarrier_control >> tile) & 1
+        bypass = (subcarrier_control >> (8 + tile)) & 1
+        return self._replace(adapt=self.adapt & (1 - hold), bypass=self.bypass | bypass)
 
 
 class CoefficientRequest(NamedTuple):
@@ -458,6 +465,7 @@ class Block:
         self.deskew.clear()
         self.sequencer.clear()
         self.control = CONTROL_RESET
+        self.subcarrier_control = 0
         self.overflow = 0
         self.misalign = 0
         self.dual_pilot_count = 0
@@ -482,7 +490,8 @@ class Block:
             lo_data = self.feeders[index - 1].data if index > 0 else 0
             hi_data = self.feeders[index + 1].data if index < SUBCARRIERS - 1 else 0
             pilot_ref = (reference >> (4 * index)) & 0xF
-            outputs.append(tile.step(self.feeders[index], lo_data, hi_data, pilot_ref, config,
+            tile_config = config.for_tile(self.subcarrier_control, index)
+            outputs.append(tile.step(self.feeders[index], lo_data, hi_data, pilot_ref, tile_config,
                                      rst_n=self.reset_stage))
 
         # feeders, deskew and input registers
@@ -526,6 +535,10 @@ class Block:
         if address == ADDRESS_DUAL_PILOT_COUNT:
             self.dual_pilot_count = 0
             return OKAY
+        if address == ADDRESS_SUBCARRIER_CONTROL:
+            value = (self.subcarrier_control & ~mask) | (data & mask)
+            self.subcarrier_control = value & SUBCARRIER_CONTROL_MASK
+            return OKAY
         if strobe != 0xF:
             return SLVERR
         if PILOT_WINDOW <= address < PILOT_WINDOW + 4 * PILOT_ENTRIES:
@@ -554,6 +567,8 @@ class Block:
             return 0, OKAY
         if address == ADDRESS_DUAL_PILOT_COUNT:
             return self.dual_pilot_count, OKAY
+        if address == ADDRESS_SUBCARRIER_CONTROL:
+            return self.subcarrier_control, OKAY
         if PILOT_WINDOW <= address < PILOT_WINDOW + 4 * PILOT_ENTRIES:
             return self.pilot_table[(address - PILOT_WINDOW) >> 2], OKAY
         if STORE_WINDOW <= address < STORE_WINDOW + 16 * STORE_WORDS:

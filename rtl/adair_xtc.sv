@@ -88,6 +88,8 @@ module adair_xtc #(
   logic cfg_adapt;
   logic [5:0] cfg_pilot_amp;
   logic cfg_bypass;
+  logic [SUBCARRIERS-1:0] cfg_hold;
+  logic [SUBCARRIERS-1:0] cfg_bypass_mask;
   logic [SUBCARRIERS-1:0] coef_in_valid;
   logic [SUBCARRIERS-1:0] coef_in_read;
   logic [SUBCARRIERS-1:0][2:0] coef_in_index;
@@ -141,9 +143,9 @@ module adair_xtc #(
       .in_data(aligned_data[s]),
       .pilot_ref(pilot_ref[4*s +: 4]),
       .cfg_step(cfg_step),
-      .cfg_adapt(cfg_adapt),
+      .cfg_adapt(cfg_adapt & ~cfg_hold[s]),
       .cfg_pilot_amp(cfg_pilot_amp),
-      .cfg_bypass(cfg_bypass),
+      .cfg_bypass(cfg_bypass | cfg_bypass_mask[s]),
       .own_valid(own_valid[s]),
       .own_sof(own_sof[s]),
       .own_pilot(own_pilot[s]),
@@ -272,6 +274,8 @@ module adair_xtc #(
     .cfg_adapt(cfg_adapt),
     .cfg_pilot_amp(cfg_pilot_amp),
     .cfg_bypass(cfg_bypass),
+    .cfg_hold(cfg_hold),
+    .cfg_bypass_mask(cfg_bypass_mask),
     .coef_in_valid(coef_in_valid),
     .coef_in_read(coef_in_read),
     .coef_in_index(coef_in_index),

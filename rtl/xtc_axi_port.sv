@@ -36,6 +36,7 @@ module xtc_axi_port
   output logic request_status,
   output logic request_command,
   output logic request_count,
+  output logic request_subcarrier,
   output logic request_table,
   output logic request_store,
   output logic [31:0] request_wdata,
@@ -67,6 +68,7 @@ module xtc_axi_port
   logic request_status_q;
   logic request_command_q;
   logic request_count_q;
+  logic request_subcarrier_q;
   logic request_table_q;
   logic request_store_q;
   logic [31:0] request_wdata_q;
@@ -84,6 +86,9 @@ module xtc_axi_port
   logic core_answer;
   logic core_blocked;
   logic [11:0] accept_index;
+
+  // SUBCARRIER_CONTROL, added in release 1.1
+  localparam logic [13:0] ADDR_SUBCARRIER_CONTROL = 14'h0014;
 
   // a core reset closes the port from the edge that samples rst_n low, and then through the flag until the
   // port has taken it, so that no transfer is accepted after the logic behind it has been reset; the raw
@@ -121,6 +126,7 @@ module xtc_axi_port
       request_status_q <= 1'b0;
       request_command_q <= 1'b0;
       request_count_q <= 1'b0;
+      request_subcarrier_q <= 1'b0;
       request_table_q <= 1'b0;
       request_store_q <= 1'b0;
     end else if (read_accept || write_accept) begin
@@ -131,6 +137,7 @@ module xtc_axi_port
       request_status_q <= accept_index == ADDR_STATUS[13:2];
       request_command_q <= accept_index == ADDR_COMMAND[13:2];
       request_count_q <= accept_index == ADDR_DUAL_PILOT_COUNT[13:2];
+      request_subcarrier_q <= accept_index == ADDR_SUBCARRIER_CONTROL[13:2];
       request_table_q <= accept_index[11:8] == PILOT_WINDOW_BASE[13:10];
       request_store_q <= accept_index[11:10] == COEF_WINDOW_BASE[13:12];
     end
@@ -220,6 +227,7 @@ module xtc_axi_port
   assign request_status = request_status_q;
   assign request_command = request_command_q;
   assign request_count = request_count_q;
+  assign request_subcarrier = request_subcarrier_q;
   assign request_table = request_table_q;
   assign request_store = request_store_q;
   assign request_wdata = request_wdata_q;

@@ -38,6 +38,8 @@ module xtc_control #(
   output logic cfg_adapt,
   output logic [5:0] cfg_pilot_amp,
   output logic cfg_bypass,
+  output logic [7:0] cfg_hold,
+  output logic [7:0] cfg_bypass_mask,
   output logic [7:0] coef_in_valid,
   output logic [7:0] coef_in_read,
   output logic [7:0][2:0] coef_in_index,
@@ -59,6 +61,7 @@ module xtc_control #(
   logic request_status;
   logic request_command;
   logic request_count;
+  logic request_subcarrier;
   logic request_table;
   logic request_store;
   logic [31:0] request_wdata;
@@ -117,6 +120,7 @@ module xtc_control #(
     .request_status(request_status),
     .request_command(request_command),
     .request_count(request_count),
+    .request_subcarrier(request_subcarrier),
     .request_table(request_table),
     .request_store(request_store),
     .request_wdata(request_wdata),
@@ -140,6 +144,7 @@ module xtc_control #(
     .request_status(request_status),
     .request_command(request_command),
     .request_count(request_count),
+    .request_subcarrier(request_subcarrier),
     .request_table(request_table),
     .request_store(request_store),
     .request_wdata(request_wdata),
@@ -155,6 +160,8 @@ module xtc_control #(
     .cfg_adapt(cfg_adapt),
     .cfg_pilot_amp(cfg_pilot_amp),
     .cfg_bypass(cfg_bypass),
+    .cfg_hold(cfg_hold),
+    .cfg_bypass_mask(cfg_bypass_mask),
     .table_request(table_request),
     .table_grant(table_grant),
     .table_rdata(table_rdata),

@@ -12,6 +12,7 @@ module xtc_register_core (
   input  logic request_status,
   input  logic request_command,
   input  logic request_count,
+  input  logic request_subcarrier,
   input  logic request_table,
   input  logic request_store,
   // verilator lint_off UNUSEDSIGNAL
@@ -29,6 +30,8 @@ module xtc_register_core (
   output logic cfg_adapt,
   output logic [5:0] cfg_pilot_amp,
   output logic cfg_bypass,
+  output logic [7:0] cfg_hold,
+  output logic [7:0] cfg_bypass_mask,
   output logic table_request,
   input  logic table_grant,
   input  logic [31:0] table_rdata,
@@ -59,6 +62,8 @@ module xtc_register_core (
   logic count_clear_q;
   logic dual_pilot_q;
   logic [15:0] count_q;
+  logic [7:0] hold_q;
+  logic [7:0] bypass_mask_q;
 
   logic register_known;
   logic window_access;
@@ -86,7 +91,8 @@ module xtc_register_core (
   assign core_flag = core_flag_q;
 
   // address decode
-  assign register_known = request_id || request_control || request_status || request_command || request_count;
+  assign register_known = request_id || request_control || request_status || request_command || request_count ||
+                          request_subcarrier;
   assign window_access = (request_table || request_store) && (!request_write || (&request_wstrb));
 
   // access sequence: registers answer at the take, windows once their SRAM has been accessed
@@ -142,6 +148,9 @@ module xtc_register_core (
     if (request_count) begin
       register_rdata = {16'd0, count_q};
     end
+    if (request_subcarrier) begin
+      register_rdata = {16'd0, bypass_mask_q, hold_q};
+    end
   end
 
   assign window_rdata = request_table ? table_rdata : store_rdata;
@@ -180,6 +189,24 @@ module xtc_register_core (
   assign cfg_bypass = bypass_q;
   assign cfg_step = step_q;
   assign cfg_pilot_amp = amplitude_q;
+
+  // SUBCARRIER_CONTROL: adaptation hold and bypass of each tile, written like CONTROL
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hold_q <= '0;
+      bypass_mask_q <= '0;
+    end else if (register_write && request_subcarrier) begin
+      if (request_wstrb[0]) begin
+        hold_q <= request_wdata[7:0];
+      end
+      if (request_wstrb[1]) begin
+        bypass_mask_q <= request_wdata[15:8];
+      end
+    end
+  end
+
+  assign cfg_hold = hold_q;
+  assign cfg_bypass_mask = bypass_mask_q;
 
   // status; an event in the cycle of a clearing write stays set
   always_ff @(posedge clk) begin

@@ -519,6 +519,10 @@ module adair_xtc_tb;
     return {18'b0, 6'(pilot_amp), 1'b0, 3'(step_k - 4), 2'b0, bypass, adapt};
   endfunction
 
+  function automatic bit [31:0] subcarrier_value(bit [7:0] hold, bit [7:0] bypass);
+    return {16'b0, bypass, hold};
+  endfunction
+
   task automatic status(output bit [31:0] value);
     read_reg(ADDR_STATUS, value);
   endtask
@@ -567,6 +571,15 @@ module adair_xtc_tb;
     was_driving = driving;
     if (was_driving) pause_traffic(24);
     write_reg(ADDR_CONTROL, value);
+    wait_cycles(12);
+    if (was_driving) resume_traffic();
+  endtask
+
+  task automatic set_subcarrier(bit [31:0] value, bit [3:0] strobe = 4'hF);
+    bit was_driving;
+    was_driving = driving;
+    if (was_driving) pause_traffic(24);
+    write_reg(ADDR_SUBCARRIER, value, strobe);
     wait_cycles(12);
     if (was_driving) resume_traffic();
   endtask
@@ -1137,6 +1150,31 @@ module adair_xtc_tb;
     read_reg(ADDR_CONTROL, value);
     check(value == 32'h0000_2A51, "CONTROL strobe patterns");
 
+    // SUBCARRIER_CONTROL fields and strobes
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == 0, "SUBCARRIER_CONTROL reset value");
+    write_reg(ADDR_SUBCARRIER, 32'hFFFF_FFFF);
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == SUBCARRIER_MASK, "SUBCARRIER_CONTROL writable bits");
+    write_reg(ADDR_SUBCARRIER + 2, 32'h0000_0000, 4'b1100);
+    read_reg(ADDR_SUBCARRIER + 1, value);
+    check(value == 32'h0000_FFFF, "SUBCARRIER_CONTROL changed by strobes of bits 31:16");
+    write_reg(ADDR_SUBCARRIER, 32'h0000_5AC3, 4'b0001);
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == 32'h0000_FFC3, "SUBCARRIER_CONTROL byte 0 strobe");
+    write_reg(ADDR_SUBCARRIER + 3, 32'h0000_3C96, 4'b0010);
+    read_reg(ADDR_SUBCARRIER + 2, value);
+    check(value == 32'h0000_3CC3, "SUBCARRIER_CONTROL byte 1 strobe");
+    write_reg(ADDR_SUBCARRIER, 32'h0000_0000, 4'b0000);
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == 32'h0000_3CC3, "SUBCARRIER_CONTROL written with no strobe");
+    read_reg(ADDR_CONTROL, value);
+    check(value == 32'h0000_2A51, "CONTROL changed by SUBCARRIER_CONTROL writes");
+    write_reg(ADDR_CONTROL, 32'h0000_0000);
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == 32'h0000_3CC3, "SUBCARRIER_CONTROL changed by a CONTROL write");
+    write_reg(ADDR_CONTROL, 32'h0000_2A51);
+
     // read-only and write-only
     write_reg(ADDR_ID, 32'h1234_5678);
     read_reg(ADDR_ID, value);
@@ -1149,7 +1187,7 @@ module adair_xtc_tb;
     check(value == 0, "STATUS after writing ones while clear");
 
     // unmapped addresses
-    unmapped = '{14'h0014, 14'h0018, 14'h0100, 14'h0FFC, 14'h1400, 14'h1800, 14'h1FFC, 14'h3000, 14'h3A50, 14'h3FFC};
+    unmapped = '{14'h001C, 14'h0018, 14'h0100, 14'h0FFC, 14'h1400, 14'h1800, 14'h1FFC, 14'h3000, 14'h3A50, 14'h3FFC};
     foreach (unmapped[i]) begin
       read_reg(unmapped[i], value, SLVERR);
       check(value == 0, $sformatf("unmapped read %h data %h", unmapped[i], value));
@@ -1191,12 +1229,15 @@ module adair_xtc_tb;
     for (int b = 0; b <= 8; b++)
       for (int part = 0; part < 4; part++) read_reg(COEF_BASE + 14'(16 * ((b == 8) ? 0 : (1 << b)) + 4 * part), value);
 
-    // holding register across resets
+    // holding register and SUBCARRIER_CONTROL across resets
     write_reg(COEF_BASE + 14'(16 * 3 + 8), 32'h8888_8888);
+    write_reg(ADDR_SUBCARRIER, 32'h0000_A55A);
     axi_reset(2);
     write_reg(COEF_BASE + 14'(16 * 11 + 12), 32'h9999_9999);
     read_reg(COEF_BASE + 14'(16 * 11 + 8), value);
     check(value == 32'h8888_8888, "holding register lost by the AXI reset");
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == 32'h0000_A55A, "SUBCARRIER_CONTROL changed by the AXI reset");
     core_reset(4);
     wait_cycles(4);
     write_reg(COEF_BASE + 14'(16 * 12 + 12), 32'hAAAA_AAAA);
@@ -1206,6 +1247,8 @@ module adair_xtc_tb;
     end
     read_reg(ADDR_CONTROL, value);
     check(value == CONTROL_RESET, "CONTROL not reset by rst_n");
+    read_reg(ADDR_SUBCARRIER, value);
+    check(value == 0, "SUBCARRIER_CONTROL not reset by rst_n");
 
     // channel order
     axi_slot();
@@ -1506,6 +1549,214 @@ module adair_xtc_tb;
     check(worst <= 4, "converge: snapshot coefficients far from the channel's leakage");
   endtask
 
+  // per-subcarrier hold and bypass
+
+  task automatic snapshot_set(int set, output bit [95:0] coefs [8]);
+    bit [31:0] value;
+    run_command(2, set);
+    for (int t = 0; t < 8; t++)
+      for (int b = 0; b < 3; b++) begin
+        read_reg(COEF_BASE + 14'(16 * (8 * set + t) + 4 * b), value);
+        coefs[t][32*b +: 32] = value;
+      end
+  endtask
+
+  // largest distance in LSB between a tile's coefficients and the channel's leakage
+  function automatic int leak_distance(bit [95:0] coefs, int tile);
+    int worst;
+    worst = 0;
+    for (int j = 0; j < 8; j++) begin
+      int miss_re;
+      int miss_im;
+      miss_re = coef_re(coefs[12*j +: 12]) - leak[tile][2*j];
+      miss_im = coef_im(coefs[12*j +: 12]) - leak[tile][2*j+1];
+      if (miss_re < 0) miss_re = -miss_re;
+      if (miss_im < 0) miss_im = -miss_im;
+      if (miss_re > worst) worst = miss_re;
+      if (miss_im > worst) worst = miss_im;
+    end
+    return worst;
+  endfunction
+
+  // The bypass of every listed tile must switch exactly at tile input step at: words that tell the two
+  // values apart use the old one before it and the new one from it on, and some do on both sides.
+  task automatic check_switch(bit [7:0] tiles, longint at, string text);
+    longint last_old;
+    longint first_new;
+    last_old = NEVER;
+    first_new = FAR;
+    for (int t = 0; t < 8; t++) begin
+      if (!tiles[t]) continue;
+      check(model.bypass_last_old[t] < at && model.bypass_first_new[t] >= at,
+            $sformatf("%s: tile %0d switched bypass after the word at %0d and before the one at %0d, expected at %0d",
+                      text, t, model.bypass_last_old[t], model.bypass_first_new[t], at));
+      if (model.bypass_last_old[t] > last_old) last_old = model.bypass_last_old[t];
+      if (model.bypass_first_new[t] < first_new) first_new = model.bypass_first_new[t];
+    end
+    check(last_old == at - 1 && first_new == at,
+          $sformatf("%s: no words tell the bypass values apart around step %0d (%0d, %0d)", text, at, last_old, first_new));
+  endtask
+
+  // one tile held and bypassed while the other seven adapt
+  task automatic run_subcarrier_hold();
+    localparam int HELD = 3;
+    localparam int LATER = 5;
+    bit [95:0] seeds [8];
+    bit [95:0] first [8];
+    bit [95:0] second [8];
+    bit [95:0] third [8];
+    longint updates [8];
+    longint bypassed [8];
+    longint switch_step;
+
+    watchdog_edges = 16000;
+    start_bench();
+    data_mode = DATA_CHANNEL;
+    pattern_normal(256, 4);
+    pattern_entries();
+    write_pilot_table(0, 64);
+    for (int t = 0; t < 8; t++) begin
+      seeds[t] = leak_word(t, -2);
+      write_store_word(40 + t, seeds[t]);
+    end
+    run_command(1, 5);
+    set_control(control_value(1, 0, 5, amplitude));
+    write_reg(ADDR_SUBCARRIER, subcarrier_value(8'h01 << HELD, 8'h01 << HELD));
+    stream_reset();
+    for (int s = 0; s < 8; s++) position[s] = -20 - ((s * 9) % 23);
+    start_traffic();
+    wait_aligned(800);
+
+    // the seven others converge, the held tile keeps its seeds and passes its symbols through
+    wait_cycles(1200);
+    snapshot_set(6, first);
+    wait_cycles(1200);
+    snapshot_set(7, second);
+    for (int t = 0; t < 8; t++) begin
+      updates[t] = model.tile_updates[t];
+      bypassed[t] = model.bypass_words[t];
+      $display("subcarrier_hold: tile %0d, %0d updates, %0d words bypassed, %0d LSB from the leakage", t,
+               updates[t], bypassed[t], leak_distance(second[t], t));
+      if (t == HELD) begin
+        check(first[t] == seeds[t] && second[t] == seeds[t],
+              $sformatf("hold: held tile %0d coefficients %h and %h, expected the seeds %h", t, first[t], second[t],
+                        seeds[t]));
+        check(updates[t] == 0 && bypassed[t] > 2000, "hold: the held tile adapted or was not bypassed");
+      end else begin
+        check(second[t] != seeds[t] && leak_distance(second[t], t) <= 4,
+              $sformatf("hold: tile %0d did not converge beside the held tile", t));
+        check(updates[t] > 400 && bypassed[t] == 0, $sformatf("hold: tile %0d did not adapt, or was bypassed", t));
+      end
+    end
+    check(leak_distance(second[HELD], HELD) > 4, "hold: the seeds of the held tile are already near the leakage");
+
+    // bypass moves from the held tile to another in one byte write while symbols flow
+    write_reg(ADDR_SUBCARRIER + 1, subcarrier_value(8'h00, 8'h01 << LATER), 4'b0010);
+    wait_cycles(40);
+    switch_step = model.bypass_first_new[HELD];
+    if (model.bypass_first_new[LATER] < switch_step) switch_step = model.bypass_first_new[LATER];
+    check_switch((8'h01 << HELD) | (8'h01 << LATER), switch_step, "hold, one byte write");
+    wait_cycles(600);
+    check(model.tile_updates[HELD] == updates[HELD], "hold: the held tile adapted without its bypass");
+    check(model.tile_updates[LATER] > updates[LATER], "hold: a bypassed tile stopped adapting");
+
+    // release: the held tile adapts from its seeds, and the bypassed one shows its coefficients again
+    set_subcarrier(0);
+    wait_cycles(1200);
+    snapshot_set(8, third);
+    check(third[HELD] != seeds[HELD] && leak_distance(third[HELD], HELD) < leak_distance(seeds[HELD], HELD),
+          "hold: the released tile did not adapt");
+    check(leak_distance(third[LATER], LATER) <= 4, "hold: the tile that was bypassed lost its convergence");
+    check(model.tile_updates[HELD] > updates[HELD], "hold: no updates after the release");
+  endtask
+
+  // HOLD and BYPASS changed while symbols flow, each switch at the cycle of a CONTROL.BYPASS change
+  task automatic run_subcarrier_live();
+    bit [31:0] value;
+    bit [15:0] masks;
+    bit control_bypass;
+    longint offset;
+    longint held_updates [8];
+    bit [31:0] data [10];
+    bit [3:0] strobe [10];
+    bit [1:0] target [10];
+
+    watchdog_edges = 12000;
+    start_bench();
+    data_mode = DATA_RANDOM;
+    pattern_normal(512, 64);
+    pattern_entries();
+    write_pilot_table(0, 8);
+    for (int t = 0; t < 8; t++) write_store_word(t, leak_word(t, -2));
+    load_set(0);
+    set_control(control_value(1, 0, 4, amplitude));
+    stream_reset();
+    for (int s = 0; s < 8; s++) position[s] = -20 - ((s * 5) % 13);
+    start_traffic();
+    wait_aligned(700);
+    wait_cycles(100);
+
+    // target 0 writes SUBCARRIER_CONTROL at address offset i % 4, 1 and 2 set and clear CONTROL.BYPASS
+    data = '{32'h0000_2400, 32'h0000_0081, 32'h5A3C_5A3C, 32'hFFFF_0000, 32'h0, 32'h0000_C300, 32'h0,
+             32'h0000_0000, 32'h0000_00FF, 32'h0000_0000};
+    strobe = '{4'b0010, 4'b0001, 4'b0011, 4'b1100, 4'h0, 4'b0010, 4'h0, 4'b1111, 4'b0001, 4'b0001};
+    target = '{0, 0, 0, 0, 1, 0, 2, 0, 0, 0};
+    masks = 0;
+    control_bypass = 0;
+    offset = NEVER;
+    for (int i = -2; i < 10; i++) begin
+      bit [15:0] next_masks;
+      bit next_bypass;
+      longint hs;
+      int kind;
+      kind = (i < 0) ? 3 + i : target[i];
+      next_masks = masks;
+      next_bypass = control_bypass;
+      if (kind == 0) next_masks = (masks & ~strobe_mask(strobe[i])) | (data[i] & strobe_mask(strobe[i]));
+      else next_bypass = kind == 1;
+
+      // between two pilots, so that a change of HOLD meets none
+      @(negedge clk);
+      while (model.last_pilot_entry_edge != now() - 16) @(negedge clk);
+      if (kind == 0) write_reg(ADDR_SUBCARRIER + 14'(i % 4), data[i], strobe[i]);
+      else write_reg(ADDR_CONTROL, control_value(1, next_bypass, 4, amplitude));
+      hs = model.last_hs_edge;
+      for (int t = 0; t < 8; t++) held_updates[t] = model.tile_updates[t];
+      wait_cycles(40);
+
+      // the calibration step gives the offset that every later switch must keep
+      if (offset == NEVER) begin
+        offset = FAR;
+        for (int t = 0; t < 8; t++)
+          if (model.bypass_first_new[t] - hs < offset) offset = model.bypass_first_new[t] - hs;
+        $display("subcarrier_live: CONTROL.BYPASS written at edge %0d, first word with the new value at the outputs after edge %0d",
+                 hs, hs + offset + 5);
+        check(offset + 5 >= 3 && offset + 5 <= 11,
+              $sformatf("live: the bypass switched %0d edges after the handshake, outside the window", offset + 5));
+      end
+      begin
+        bit [7:0] changed;
+        for (int t = 0; t < 8; t++) begin
+          changed[t] = (control_bypass | masks[8 + t]) != (next_bypass | next_masks[8 + t]);
+          check((model.bypass_change_edge[t] == hs) == changed[t],
+                $sformatf("live step %0d: tile %0d bypass change %0d, expected %0d", i, t,
+                          model.bypass_change_edge[t] == hs, changed[t]));
+        end
+        if (changed != 0) check_switch(changed, hs + offset, $sformatf("live step %0d", i));
+      end
+      masks = next_masks;
+      control_bypass = next_bypass;
+      read_reg(ADDR_SUBCARRIER + 14'((i + 2) % 4), value);
+      check(value == {16'b0, masks}, $sformatf("live step %0d: SUBCARRIER_CONTROL %h, expected %h", i, value, masks));
+
+      // two pilots under the new masks
+      wait_cycles(100);
+      for (int t = 0; t < 8; t++)
+        check((model.tile_updates[t] > held_updates[t]) == !masks[t],
+              $sformatf("live step %0d: tile %0d adapted with HOLD %0d", i, t, masks[t]));
+    end
+  endtask
+
   // reference model vectors
   task automatic run_model();
     string folder;
@@ -1598,6 +1849,14 @@ module adair_xtc_tb;
       "pilots": run_pilots();
       "converge": run_converge();
       "model": run_model();
+      "subcarrier_hold": run_subcarrier_hold();
+      "subcarrier_live": run_subcarrier_live();
+      "subcarrier": begin
+        run_subcarrier_hold();
+        driving = 0;
+        wait_cycles(40);
+        run_subcarrier_live();
+      end
       default: finish_fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);

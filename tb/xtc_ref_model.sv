@@ -40,6 +40,7 @@ module xtc_ref_model
   localparam int HISTORY = 64;
   localparam int FIFO_WORDS = 63;
   localparam longint NEVER = -1000;
+  localparam longint FAR = 64'd1 << 40;
 
   longint edge_count = 0;
   int axi_edge_parity = -1;
@@ -65,6 +66,8 @@ module xtc_ref_model
   longint load_hs_edge = NEVER;
   longint loads_in_traffic = 0;
   longint last_pilot_entry_edge = NEVER;
+  longint tile_updates [8];
+  longint bypass_words [8];
 
   // input register and deskew
   word_t fifo [8][$];
@@ -85,7 +88,7 @@ module xtc_ref_model
   bit rec_sof [RING];
   bit [1:0] rec_pilot [RING];
   longint rec_step [RING];
-  bit rec_bypass [RING];
+  bit [7:0] rec_bypass [RING];
   bit [47:0] rec_own [RING][8];
   bit [47:0] rec_lo [RING][8];
   bit [47:0] rec_hi [RING][8];
@@ -102,6 +105,7 @@ module xtc_ref_model
   bit store_known [256];
   bit [95:0] holding = '0;
   bit [31:0] control = CONTROL_RESET;
+  bit [31:0] subcarrier = 0;
   bit overflow_flag = 0;
   bit misalign_flag = 0;
   int dual_count = 0;
@@ -111,11 +115,20 @@ module xtc_ref_model
   // configuration at the tiles
   bit [31:0] cfg = CONTROL_RESET;
   bit [31:0] cfg_next = CONTROL_RESET;
+  bit [31:0] sub_cfg = 0;
+  bit [31:0] sub_next = 0;
   bit cfg_open = 0;
   longint cfg_from = NEVER;
   longint cfg_to = NEVER;
-  longint bypass_loose_from = NEVER;
-  longint bypass_loose_to = NEVER;
+
+  // Inside a tile's loose window either bypass value is accepted, and the steps of the first word
+  // with the new value and the last with the old one are kept for the runs to judge.
+  longint bypass_loose_from [8];
+  longint bypass_loose_to [8];
+  longint bypass_change_edge [8];
+  bit bypass_target [8];
+  longint bypass_first_new [8];
+  longint bypass_last_old [8];
 
   // store command, BUSY after edge e for busy_from <= e < busy_to
   bit command_open = 0;
@@ -159,7 +172,9 @@ module xtc_ref_model
   bit both_valid_prev = 0;
 
   bit trace_axi = 0;
+  bit trace_bypass = 0;
   initial trace_axi = $test$plusargs("trace_axi");
+  initial trace_bypass = $test$plusargs("trace_bypass");
 
   // pass-through history
   bit [512:0] tx_history [3];
@@ -183,6 +198,10 @@ module xtc_ref_model
     bit [767:0] value;
     for (int t = 0; t < 8; t++) value[96*t +: 96] = coefs_in_use(t);
     return value;
+  endfunction
+
+  function automatic bit tile_bypass(bit [31:0] control_value, bit [31:0] sub_value, int tile);
+    return control_value[1] | sub_value[8 + tile];
   endfunction
 
   function automatic bit busy_at(longint when);
@@ -212,7 +231,12 @@ module xtc_ref_model
     control = CONTROL_RESET;
     cfg = CONTROL_RESET;
     cfg_next = CONTROL_RESET;
+    subcarrier = 0;
+    sub_cfg = 0;
+    sub_next = 0;
     cfg_open = 0;
+    for (int t = 0; t < 8; t++)
+      if (bypass_loose_to[t] > edge_count + 8) bypass_loose_to[t] = edge_count + 8;
     overflow_flag = 0;
     misalign_flag = 0;
     holding = '0;
@@ -318,7 +342,7 @@ module xtc_ref_model
     slot = int'(step % RING);
     rec_step[slot] = step;
     rec_valid[slot] = feeder_word[0].valid;
-    rec_bypass[slot] = cfg[1];
+    for (int t = 0; t < 8; t++) rec_bypass[slot][t] = tile_bypass(cfg, sub_cfg, t);
     if (!feeder_word[0].valid) return;
 
     rec_sof[slot] = feeder_word[0].sof;
@@ -351,9 +375,10 @@ module xtc_ref_model
     if (feeder_word[0].pilot == 2'b11 && dual_count < 65535) dual_count++;
     if (step >= pilot_busy_from[entry] - 2 && step <= pilot_busy_to[entry] + 2)
       error($sformatf("bench: pilot entry %0d used while an AXI write to it is in flight", entry));
-    if (cfg_open && ((cfg ^ cfg_next) & 32'h0000_3F71) != 0 && step >= cfg_from - 10)
-      error("bench: pilot reached the tiles inside a CONTROL write window");
-    if (!cfg[0]) return;
+    if (cfg_open && (((cfg ^ cfg_next) & 32'h0000_3F71) != 0 || ((sub_cfg ^ sub_next) & 32'h0000_00FF) != 0) &&
+        step >= cfg_from - 10)
+      error("bench: pilot reached the tiles inside a configuration write window");
+    if (!cfg[0] || sub_cfg[7:0] == 8'hFF) return;
     if (!pilot_known[entry]) begin
       error($sformatf("bench: pilot entry %0d used for adaptation before it was written", entry));
       return;
@@ -373,6 +398,8 @@ module xtc_ref_model
         int delta [16];
         lms_delta(rec_y[slot][t][24*lane +: 24], rec_lo[slot][t][24*lane +: 24], rec_hi[slot][t][24*lane +: 24],
                   pilot_table[entry][4*t +: 4], amplitude, step_k, delta);
+        if (sub_cfg[t]) delta = '{default: 0};
+        else tile_updates[t]++;
         for (int i = 0; i < 16; i++) pending_delta[landing][t][i] = delta[i];
       end
       pilot_updates++;
@@ -483,16 +510,32 @@ module xtc_ref_model
     if (sym_out_pilot !== {8{rec_pilot[slot]}})
       error($sformatf("sym_out_pilot %b, expected %b", sym_out_pilot, {8{rec_pilot[slot]}}));
     for (int t = 0; t < 8; t++) begin
+      bit [47:0] out_word;
       bit [47:0] expect_word;
       bit [47:0] other_word;
       bit loose;
-      expect_word = rec_bypass[slot] ? rec_own[slot][t] : rec_y[slot][t];
-      other_word = rec_bypass[slot] ? rec_y[slot][t] : rec_own[slot][t];
-      loose = edge_count >= bypass_loose_from && edge_count <= bypass_loose_to;
-      if (sym_out_data[48*t +: 48] !== expect_word && !(loose && sym_out_data[48*t +: 48] === other_word))
+      out_word = sym_out_data[48*t +: 48];
+      expect_word = rec_bypass[slot][t] ? rec_own[slot][t] : rec_y[slot][t];
+      other_word = rec_bypass[slot][t] ? rec_y[slot][t] : rec_own[slot][t];
+      loose = edge_count >= bypass_loose_from[t] && edge_count <= bypass_loose_to[t];
+      if (out_word !== expect_word && !(loose && out_word === other_word))
         error($sformatf("tile %0d data %h, expected %h (own %h lo %h hi %h coefs %h bypass %0d)",
-                        t, sym_out_data[48*t +: 48], expect_word, rec_own[slot][t], rec_lo[slot][t],
-                        rec_hi[slot][t], rec_coefs[slot][t], rec_bypass[slot]));
+                        t, out_word, expect_word, rec_own[slot][t], rec_lo[slot][t],
+                        rec_hi[slot][t], rec_coefs[slot][t], rec_bypass[slot][t]));
+      if (rec_bypass[slot][t] && out_word === rec_own[slot][t]) bypass_words[t]++;
+      if (trace_bypass && loose)
+        $display("bypass %0d: tile %0d step %0d recorded %b target %b own %h y %h out %h", edge_count, t, step,
+                 rec_bypass[slot][t], bypass_target[t], rec_own[slot][t], rec_y[slot][t], out_word);
+
+      // bypass switch, from words that tell the two values apart
+      if (loose && rec_own[slot][t] != rec_y[slot][t]) begin
+        bit uses_new;
+        uses_new = out_word === (bypass_target[t] ? rec_own[slot][t] : rec_y[slot][t]);
+        if (uses_new && step < bypass_first_new[t]) bypass_first_new[t] = step;
+        if (!uses_new && step > bypass_last_old[t]) bypass_last_old[t] = step;
+        if (!uses_new && step > bypass_first_new[t])
+          error($sformatf("tile %0d went back to its old bypass value at tile input step %0d", t, step));
+      end
     end
   endfunction
 
@@ -573,6 +616,8 @@ module xtc_ref_model
               if (data != ID_VALUE) error($sformatf("ID read %h", data));
             ADDR_CONTROL:
               if (data != control) error($sformatf("CONTROL read %h, expected %h", data, control));
+            ADDR_SUBCARRIER:
+              if (data != subcarrier) error($sformatf("SUBCARRIER_CONTROL read %h, expected %h", data, subcarrier));
             ADDR_COMMAND:
               if (data != 0) error($sformatf("COMMAND read %h, expected 0", data));
             ADDR_STATUS: begin
@@ -617,6 +662,14 @@ module xtc_ref_model
           ADDR_CONTROL: begin
             control = ((control & ~strobe_mask(access_strb)) | (access_wdata & strobe_mask(access_strb))) & CONTROL_MASK;
             cfg_next = control;
+            sub_next = subcarrier;
+            cfg_to = edge_count + 4;
+          end
+          ADDR_SUBCARRIER: begin
+            subcarrier = ((subcarrier & ~strobe_mask(access_strb)) | (access_wdata & strobe_mask(access_strb))) &
+                         SUBCARRIER_MASK;
+            cfg_next = control;
+            sub_next = subcarrier;
             cfg_to = edge_count + 4;
           end
           ADDR_STATUS: begin
@@ -670,17 +723,29 @@ module xtc_ref_model
     if (!is_write || flag_f) return;
 
     // windows opened by the write
-    if (address == ADDR_CONTROL) begin
+    if (address == ADDR_CONTROL || address == ADDR_SUBCARRIER) begin
       cfg_open = 1;
       cfg_from = edge_count;
       cfg_to = edge_count + 1000000;
-      cfg_next = ((control & ~strobe_mask(s_axi_wstrb)) | (s_axi_wdata & strobe_mask(s_axi_wstrb))) & CONTROL_MASK;
-      if (cfg_next[1] != cfg[1]) begin
-        bypass_loose_from = edge_count;
-        bypass_loose_to = edge_count + 1000000;
+      cfg_next = control;
+      sub_next = subcarrier;
+      if (address == ADDR_CONTROL)
+        cfg_next = ((control & ~strobe_mask(s_axi_wstrb)) | (s_axi_wdata & strobe_mask(s_axi_wstrb))) & CONTROL_MASK;
+      else
+        sub_next = ((subcarrier & ~strobe_mask(s_axi_wstrb)) | (s_axi_wdata & strobe_mask(s_axi_wstrb))) &
+                   SUBCARRIER_MASK;
+      for (int t = 0; t < 8; t++) begin
+        if (tile_bypass(cfg_next, sub_next, t) == tile_bypass(cfg, sub_cfg, t)) continue;
+        bypass_loose_from[t] = edge_count;
+        bypass_loose_to[t] = edge_count + 1000000;
+        bypass_change_edge[t] = edge_count;
+        bypass_target[t] = tile_bypass(cfg_next, sub_next, t);
+        bypass_first_new[t] = FAR;
+        bypass_last_old[t] = NEVER;
       end
-      if (((cfg_next ^ cfg) & 32'h0000_3F71) != 0 && last_pilot_entry_edge >= edge_count - 10)
-        error("bench: CONTROL write accepted right after a pilot reached the tiles");
+      if ((((cfg_next ^ cfg) & 32'h0000_3F71) != 0 || ((sub_next ^ sub_cfg) & 32'h0000_00FF) != 0) &&
+          last_pilot_entry_edge >= edge_count - 10)
+        error("bench: configuration write accepted right after a pilot reached the tiles");
     end
     if (region_of(address) == REGION_PILOT && s_axi_wstrb == 4'hF) begin
       int entry;
@@ -839,8 +904,10 @@ module xtc_ref_model
       snap_taken = 1;
     end
     if (cfg_open && edge_count >= cfg_to) begin
-      if (bypass_loose_to > edge_count + 8) bypass_loose_to = edge_count + 8;
+      for (int t = 0; t < 8; t++)
+        if (bypass_loose_to[t] > edge_count + 8) bypass_loose_to[t] = edge_count + 8;
       cfg = cfg_next;
+      sub_cfg = sub_next;
       cfg_open = 0;
     end
 
@@ -887,6 +954,14 @@ module xtc_ref_model
     for (int t = 0; t < 8; t++) begin
       for (int i = 0; i < 16; i++) acc[t][i] = 0;
       for (int j = 0; j < 8; j++) drop_until[t][j] = NEVER;
+      tile_updates[t] = 0;
+      bypass_words[t] = 0;
+      bypass_loose_from[t] = NEVER;
+      bypass_loose_to[t] = NEVER;
+      bypass_change_edge[t] = NEVER;
+      bypass_target[t] = 0;
+      bypass_first_new[t] = FAR;
+      bypass_last_old[t] = NEVER;
     end
     reset_top();
   end

@@ -7,12 +7,14 @@ package xtc_tb_pkg;
   localparam bit [31:0] ID_VALUE = 32'h5854_4301;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_1040;
   localparam bit [31:0] CONTROL_MASK = 32'h0000_3F73;
+  localparam bit [31:0] SUBCARRIER_MASK = 32'h0000_FFFF;
 
   localparam bit [13:0] ADDR_ID = 14'h0000;
   localparam bit [13:0] ADDR_CONTROL = 14'h0004;
   localparam bit [13:0] ADDR_STATUS = 14'h0008;
   localparam bit [13:0] ADDR_COMMAND = 14'h000C;
   localparam bit [13:0] ADDR_DUAL = 14'h0010;
+  localparam bit [13:0] ADDR_SUBCARRIER = 14'h0014;
   localparam bit [13:0] PILOT_BASE = 14'h1000;
   localparam bit [13:0] COEF_BASE = 14'h2000;
 
@@ -182,7 +184,7 @@ package xtc_tb_pkg;
     if (address >= PILOT_BASE && address < PILOT_BASE + 14'h0400) return REGION_PILOT;
     if (address >= COEF_BASE && address < COEF_BASE + 14'h1000) return REGION_COEF;
     case ({address[13:2], 2'b00})
-      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_COMMAND, ADDR_DUAL: return REGION_REGISTER;
+      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_COMMAND, ADDR_DUAL, ADDR_SUBCARRIER: return REGION_REGISTER;
       default: return REGION_NONE;
     endcase
   endfunction

@@ -9,3 +9,11 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Both levels are laid out for the 1.2 GHz grade, and the modes of both
+# grades are timed on that one layout. Each grade's functional constraints
+# take their periods and port budgets from constraints/grades.sdc; the
+# 1.2 GHz files source the 1.0625 GHz grade's file with that grade's figures.
+FLOW_MODE = func_1200
+ALL_MODES = func func_1200 shift
+CONSTRAINT_BASE = constraints/margins.sdc constraints/grades.sdc

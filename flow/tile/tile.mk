@@ -1,8 +1,8 @@
 TILE_DIR = build/xtc_tile
 TILE_NETLIST = $(TILE_DIR)/synth.v
-TILE_SDC = constraints/xtc_tile.func.sdc
+TILE_SDC = constraints/xtc_tile.$(FLOW_MODE).sdc
 TILE_VIEW_SDC = constraints/xtc_tile.views.sdc
-TILE_SDC_FILES = $(TILE_SDC) $(TILE_VIEW_SDC) constraints/margins.sdc
+TILE_SDC_FILES = $(TILE_SDC) $(TILE_VIEW_SDC) constraints/xtc_tile.func.sdc $(CONSTRAINT_BASE)
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -245,11 +245,11 @@ $(TILE_VIEWS) &: $(TILE_DIR)/stamps/views.sha
 
 # Constraints of each mode at each corner, with every object a port or a
 # clock, to be read beside the LEF and that corner's Liberty
-TILE_MODES = func shift
+TILE_MODES = $(ALL_MODES)
 TILE_PORT_SDCS = $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_VIEW_CORNERS), \
   $(TILE_DIR)/xtc_tile_$(mode)_$(call lc,$(corner)).sdc))
 $(eval $(call tile_stage,port_sdc,$(TILE_FINAL_DB) $(TILE_SPEFS) flow/common/port_sdc.tcl flow/common/kit.tcl \
-  $(foreach mode,$(TILE_MODES),constraints/xtc_tile.$(mode).sdc) constraints/margins.sdc,TILE_KIT_VTS))
+  $(foreach mode,$(TILE_MODES),constraints/xtc_tile.$(mode).sdc) $(CONSTRAINT_BASE),TILE_KIT_VTS))
 $(TILE_PORT_SDCS) &: $(TILE_DIR)/stamps/port_sdc.sha
 	$(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_run,port_sdc_$(mode)_$(call lc,$(corner)), \
 	  flow/common/port_sdc.tcl,KIT_CORNER=$(corner) IN_DB=$(TILE_FINAL_DB) IN_SPEF=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef \

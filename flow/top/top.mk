@@ -1,6 +1,6 @@
 TOP_DIR = build/adair_xtc
 TOP_NETLIST = $(TOP_DIR)/synth.v
-TOP_SDC = constraints/adair_xtc.func.sdc
+TOP_SDC = constraints/adair_xtc.$(FLOW_MODE).sdc
 TOP_TILE_LEF ?= $(TILE_DIR)/xtc_tile.lef
 TOP_TILE_LIB ?= $(TILE_DIR)/xtc_tile_ss.lib
 TOP_TILE_FAST_LIB ?= $(TILE_DIR)/xtc_tile_ff.lib
@@ -90,7 +90,7 @@ $(TOP_DIR)/3_pass_through.odb $(TOP_DIR)/pass_through_sites.txt &: $(TOP_DIR)/st
 	$(call top_run,pass_through,flow/top/pass_through.tcl,IN_DB=$(TOP_DIR)/2_scan_swap.odb \
 	  OUT_DB=$(TOP_DIR)/3_pass_through.odb SITE_FILE=$(TOP_DIR)/pass_through_sites.txt)
 
-$(eval $(call top_stage,global_place,$(TOP_DIR)/3_pass_through.odb $(TOP_SDC) constraints/margins.sdc \
+$(eval $(call top_stage,global_place,$(TOP_DIR)/3_pass_through.odb $(TOP_SDC) constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) \
   flow/top/global_place.tcl $(TOP_COMMON), \
   $(TOP_KIT) $(TOP_LAYERS) TOP_DONT_USE_CELLS TOP_PLACE_DENSITY))
 $(TOP_DIR)/4_global_place.odb: $(TOP_DIR)/stamps/global_place.sha
@@ -104,7 +104,7 @@ $(TOP_DIR)/5_scan_stitch.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/stamps/sca
 	$(call top_run,scan_stitch,flow/top/scan_stitch.tcl,IN_DB=$(TOP_DIR)/4_global_place.odb \
 	  OUT_DB=$(TOP_DIR)/5_scan_stitch.odb CHAIN_FILE=$(TOP_DIR)/scan_chains.txt)
 
-$(eval $(call top_stage,detail_place,$(TOP_DIR)/5_scan_stitch.odb $(TOP_SDC) constraints/margins.sdc \
+$(eval $(call top_stage,detail_place,$(TOP_DIR)/5_scan_stitch.odb $(TOP_SDC) constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) \
   flow/top/detail_place.tcl flow/top/report_place.tcl $(TOP_COMMON),$(TOP_KIT) TOP_DONT_USE_CELLS))
 $(TOP_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.def &: $(TOP_DIR)/stamps/detail_place.sha
 	$(call top_run,detail_place,flow/top/detail_place.tcl,IN_DB=$(TOP_DIR)/5_scan_stitch.odb \
@@ -176,7 +176,7 @@ TOP_BUMP_SIZE = 16
 TOP_ROUTE_KIT = TOP_KIT_VTS TOP_KIT_CORNERS TOP_SRAMS TOP_SRAM_LIBS TOP_TILE_LIB_SS TOP_TILE_LIB_FF \
   TOP_DONT_USE_CELLS TOP_THREADS
 TOP_ROUTE_COMMON = flow/top/session.tcl flow/top/report_clocks.tcl flow/common/stage_checks.tcl \
-  $(TOP_SDC) constraints/margins.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
+  $(TOP_SDC) constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
 TOP_CTS_SCRIPT ?= flow/top/cts.tcl
 $(eval $(call top_stage,cts,$(TOP_DIR)/6_detail_place.odb $(TOP_CTS_SCRIPT) flow/top/clock_trunk.tcl \
@@ -253,7 +253,7 @@ TOP_VIEW_SDC = constraints/adair_xtc.views.sdc
 TOP_VIEW_TILE_LIBS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE_LIB_$(corner)))
 $(eval $(call top_stage,views,$(TOP_FINAL_DB) $(TOP_FINAL_DEF) flow/top/views.tcl flow/top/session.tcl \
   flow/top/lef_supply.py flow/top/power_sources.py flow/common/stage_checks.tcl $(TOP_VIEW_SDC) $(TOP_SDC) \
-  constraints/margins.sdc $(TOP_VIEW_TILE_LIBS), \
+  constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) $(TOP_VIEW_TILE_LIBS), \
   TOP_KIT_VTS TOP_SRAMS TOP_SRAM_LIBS $(foreach corner,$(TOP_VIEW_CORNERS),TOP_TILE_LIB_$(corner)) TOP_DONT_USE_CELLS \
   TOP_THREADS TOP_VIEW_CORNERS TOP_PHYSICAL_CELLS))
 $(TOP_VIEWS) &: $(TOP_DIR)/stamps/views.sha
@@ -267,14 +267,14 @@ $(TOP_VIEWS) &: $(TOP_DIR)/stamps/views.sha
 # Constraints of each mode at each corner, with every object a port or a
 # clock, to be read beside the LEF and that corner's Liberty. The functional
 # sessions also time the pass-through segments.
-TOP_MODES = func shift
+TOP_MODES = $(ALL_MODES)
 TOP_PORT_SDCS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_VIEW_CORNERS), \
   $(TOP_DIR)/adair_xtc_$(mode)_$(call top_lc,$(corner)).sdc))
 TOP_PASS_OUTPUTS = tx_out_*
 TOP_PASS_SLACKS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/reports/pass_through_$(call top_lc,$(corner)).txt)
 $(eval $(call top_stage,port_sdc,$(TOP_FINAL_DB) $(TOP_SPEFS) $(TOP_VIEW_TILE_LIBS) flow/common/port_sdc.tcl \
   flow/common/kit.tcl flow/top/route_checks.tcl $(foreach mode,$(TOP_MODES),constraints/adair_xtc.$(mode).sdc) \
-  constraints/margins.sdc,TOP_KIT_VTS TOP_SRAM_LIBS TOP_THREADS TOP_PASS_OUTPUTS))
+  $(CONSTRAINT_BASE),TOP_KIT_VTS TOP_SRAM_LIBS TOP_THREADS TOP_PASS_OUTPUTS))
 $(TOP_PORT_SDCS) $(TOP_PASS_SLACKS) &: $(TOP_DIR)/stamps/port_sdc.sha
 	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_run,port_sdc,flow/common/port_sdc.tcl, \
 	  KIT_CORNER=$(corner) EXTRA_LIBS='$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_$(corner))' IN_DB=$(TOP_FINAL_DB) \
@@ -310,7 +310,7 @@ $(TOP_DIR)/adair_xtc_final.png: $(TOP_DIR)/stamps/final_picture.sha
 # top_power_sources_check while the committed list differs.
 TOP_POWER_DEF ?= $(TOP_DIR)/final.def
 top_bump_list = $(PYTHON) flow/top/power_sources.py --def $(TOP_POWER_DEF) --pitch $(TOP_BUMP_PITCH) \
-  --size $(TOP_BUMP_SIZE) --layer M9 --config signoff/adair_xtc.toml
+  --size $(TOP_BUMP_SIZE) --layer M9 --config signoff/adair_xtc.sources.toml
 top_power_sources: $(TOP_POWER_DEF) flow/top/power_sources.py
 	$(top_bump_list) --update
 

@@ -7,8 +7,9 @@ def test_identity_and_reset_values():
     assert block.read(xtc.ADDRESS_CONTROL) == (0x1040, xtc.OKAY)
     assert block.read(xtc.ADDRESS_STATUS) == (0, xtc.OKAY)
     assert block.read(xtc.ADDRESS_COMMAND) == (0, xtc.OKAY)
-    assert block.read(0x0014) == (0, xtc.SLVERR)
-    assert block.write(0x0014, 1) == xtc.SLVERR
+    assert block.read(xtc.ADDRESS_SUBCARRIER_CONTROL) == (0, xtc.OKAY)
+    assert block.read(0x001C) == (0, xtc.SLVERR)
+    assert block.write(0x001C, 1) == xtc.SLVERR
 
 
 def test_control_fields_and_byte_strobes():

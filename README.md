@@ -1,15 +1,20 @@
 # Adair-XTC
 
 Adair-XTC is the subcarrier crosstalk canceller of an 800G coherent receiver
-DSP, delivered as a hard macro in ASAP7 at 1.0625 GHz (941 ps) at the slow
-corner. It aligns the eight dual-polarization subcarrier streams of one
-receiver slice in SRAM FIFOs, subtracts from each subcarrier the leakage of
-its two neighbors in one of eight canceller tiles, adapts the tiles'
-coefficients by LMS on QPSK pilots, and carries the transmit path's 512-bit
-bus across its footprint in two register stages. It is configured over
-AXI4-Lite. The tile (`xtc_tile`) is hardened once and placed eight times in
-the top (`adair_xtc`), which also holds the deskew, feeders, pilot sequencer,
-coefficient store, register port and ten SRAMs.
+DSP, delivered as a hard macro in ASAP7. It aligns the eight
+dual-polarization subcarrier streams of one receiver slice in SRAM FIFOs,
+subtracts from each subcarrier the leakage of its two neighbors in one of
+eight canceller tiles, adapts the tiles' coefficients by LMS on QPSK pilots,
+and carries the transmit path's 512-bit bus across its footprint in two
+register stages. It is configured over AXI4-Lite. The tile (`xtc_tile`) is
+hardened once and placed eight times in the top (`adair_xtc`), which also
+holds the deskew, feeders, pilot sequencer, coefficient store, register
+port and ten SRAMs.
+
+The block comes in two speed grades on one footprint: 1.0625 GHz (941 ps at
+the slow corner), the grade of releases 1.0 and 1.1, and 1.2 GHz (833 ps).
+Release 2.0 is one new layout of each level, built for the faster grade and
+signed off at both.
 
 ![Routed top level](runs/images/adair_xtc_routed.png)
 
@@ -17,51 +22,39 @@ The picture is the routed top of release 1.0: the eight tiles in a row, the
 pass-through on M6 over them, the deskew SRAMs in the south strip, and the
 register port, pilot table and coefficient store in the west column.
 
-![Cells of the release 1.1 ECO](runs/images/adair_xtc_eco1_cells.png)
-
-The ECO of release 1.1 adds 247 cells to that layout, highlighted here over
-the placement (`make eco_picture`): the patch beside the register core and
-the port in the west column, the repeaters of the sixteen mask bits along
-the row under the tiles, and a gate beside each feeder's configuration
-registers (`runs/eco1-layout.rst`).
-
 ## Status
 
-**Release 1.1** is the commit "Release 1.1, signed off from this commit:
-the ECO's sources and reference netlist built by make". Its sign-off is
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
-build folder, which builds both levels of release 1.0, applies the ECO to
-the top's final 1.0 database, runs the whole sign-off of `xtc_tile`,
-`adair_xtc` and `adair_xtc_eco1` at the release bars with the recorded
-figures compared, and then every own check on both top layouts
-(`runs/release-1.1.rst`). Run R-1.1a, from a clean checkout of the commit
-before, gave SIGNOFF PASS for `xtc_tile` (28 checks) and `adair_xtc` (30)
-and stopped at the ECO's sign-off, because `make signoff` did not yet build
-the patched sources that it reads. The release commit adds them; on the
-same build, at the release commit, the ECO's steps gave SIGNOFF PASS for
-`adair_xtc_eco1` (32 checks) and every own check passed. Run R-1.1b, one
-clean `make signoff SIGNOFF_FLAGS=--release` of the release commit itself,
-then gave SIGNOFF PASS for all three with nothing open and every own check
-passing, in 152 minutes, with layouts byte-identical to R-1.1a's.
-Release 1.0 is the commit "Release 1.0: README with the recorded figures
-of both levels; integration notes refreshed" (`runs/release.rst`).
+**Signed off: release 1.1**, the commit "Release 1.1, signed off from this
+commit: the ECO's sources and reference netlist built by make", at the
+1.0625 GHz grade (`runs/release-1.1.rst`). Release 1.0 is the commit
+"Release 1.0: README with the recorded figures of both levels; integration
+notes refreshed" (`runs/release.rst`).
 
-**What changed from 1.0.** A register `SUBCARRIER_CONTROL` at 0x0014 holds
-the adaptation (bits 7:0) and forces the bypass (bits 15:8) of single
-tiles, so that firmware can retune or darken one subcarrier while the other
-seven keep cancelling. It reaches the tiles exactly as a `CONTROL` write
-does, and at its reset value the block behaves as release 1.0. The change
-is a functional ECO on the top's signed-off database (`eco/README.rst`):
-247 cells in free sites beside the register core, the port and the feeders'
-configuration registers, no 1.0 cell moved, resized or removed, and 448 nets
-routed. The tile, its layout and its sign-off are those of release 1.0. The
-RTL, testbench and models of 1.1 are those of 1.0 with
-`eco/adair_xtc_eco1.patch` applied in the build folder. The hand-off of 1.0
-was corrected at the same time (`doc/design_review.rst`, findings H1 to H9).
+**Release 2.0 is in development and not signed off.** The sources on main
+are release 1.1's: the 1.1 change (`SUBCARRIER_CONTROL` at 0x0014) is part
+of `rtl/`, `tb/`, `model/` and `tests/`, and the testbench equals the locked
+1.1 testbench. The layouts that `make` builds on main are 2.0 layouts for
+the 1.2 GHz grade, and none of them is signed off yet. The constraints
+stand by level, mode and grade (`constraints/grades.sdc` holds the figures
+of both grades), and `signoff/` has the configurations of both grades:
+`xtc_tile` and `adair_xtc` at 1.0625 GHz, `xtc_tile_1200` and
+`adair_xtc_1200` at 1.2 GHz.
+
+**Rebuilding releases 1.0 and 1.1.** Each release builds from its release
+commit alone, with an empty build folder:
+
+    git worktree add ../adair-xtc-1.1 8921331   # release 1.1 (1.0: cbff7e3)
+    cd ../adair-xtc-1.1 && make && make signoff SIGNOFF_FLAGS=--release
+
+At release 1.1's commit, `make` builds both levels of 1.0 and then the ECO
+of 1.1 on the top's final 1.0 database; its ECO scripts are not on main,
+because main has no 1.0 database to apply them to.
 
 ## Targets and results
 
-Figures of the sign-off of release 1.1 (runs R-1.1a and R-1.1b, which agree,
+These are the figures of the signed-off release 1.1 at the 1.0625 GHz grade.
+Figures of the 2.0 layouts will join them once those are signed off.
+They come from the sign-off of release 1.1 (runs R-1.1a and R-1.1b, which agree,
 `runs/release-1.1.rst`)
 beside those of 1.0 from the same run, which rebuilt 1.0's layouts
 byte-identical (`runs/release.rst` has 1.0's own release run). The tile's
@@ -93,12 +86,9 @@ the macros' Liberty views are typical only.
 
 ## Closed and open
 
-Closed in 1.1: the register and its tests, the ECO layout with its own
-sign-off, and the corrections of the 1.0 hand-off (release naming and
-digests, records for every figure, clock arrivals per clock and corner, the
-bump pattern, three further DRC draws, `tx_out_valid` in the reset check,
-the pass-through parasitics, the three worst paths, the tools' thread
-count). `signoff/pending` is empty.
+Release 2.0 is open: its layouts at the 1.2 GHz grade are not built to
+sign-off yet, and `signoff/pending` is empty. The list below is that of
+release 1.1.
 
 Open, with their reasons:
 
@@ -138,24 +128,22 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests of 1.0 and 1.1, the testbenches of 1.0 and 1.1 under sign-off, coverage and mutants of 1.0, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
-| `make` | both levels of 1.0 to GDS, the ECO of 1.1, and the hand-off views of each (`doc/integration.rst` lists them) |
-| `make signoff` | the whole sign-off of `xtc_tile`, `adair_xtc` and `adair_xtc_eco1`, the bump lists against the final DEFs, the worst paths of every signed session, and the project's own checks on both top layouts; `SIGNOFF_FLAGS=--release` for a release |
-| `make checks`, `make eco_checks` | the own checks on 1.0 and on the ECO layout: scan shift, four-state reset, SLVT share, top and tile layout, flat timing |
-| `make readback`, `make eco_readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
-| `make eco_drc_seeds` | the DRC deck on three further draws of the ECO's windows (`make -j 3`) |
+| `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off at both grades, coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
+| `make` | both levels to GDS for the 1.2 GHz grade, and the hand-off views of each (`doc/integration.rst` lists them) |
+| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200` on those layouts, the bump list against the final DEF, and the project's own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing in the modes of both grades |
+| `make readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog of both levels, release 1.0; `rtl/macros/` the SRAM models |
-| `eco/` | the patch of release 1.1 and the ECO's patch module |
+| `rtl/` | SystemVerilog of both levels, release 1.1; `rtl/macros/` the SRAM models |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking testbench, release 1.0 |
-| `constraints/` | SDC by level and mode |
-| `flow/` | layout stage scripts of both levels and of the ECO |
+| `tb/` | self-checking testbench, release 1.1 |
+| `constraints/` | SDC by level, mode and grade |
+| `flow/` | layout stage scripts of both levels |
 | `tools/` | everything that names the tools |
 | `checks/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
