@@ -22,14 +22,14 @@ TOP_RTL = rtl/xtc_pkg.sv $(filter-out rtl/xtc_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TILE_VT = RVT LVT
 TOP_VT = RVT LVT
 
-# $(call synth_rules,TOP,SOURCES,VT,BLACKBOXES,RESETS)
+# $(call synth_rules,TOP,SOURCES,VT,BLACKBOXES,RESETS[,MODE])
 define synth_rules
-$(eval $(call content_stamp,build/$(1)/synth/inputs.sha,tools/synth.tcl tools/synth.mk $(CONSTRAINT_BASE) constraints/$(1).func.sdc constraints/$(1).$(FLOW_MODE).sdc $(2)))
+$(eval $(call content_stamp,build/$(1)/synth/inputs.sha,tools/synth.tcl tools/synth.mk $(CONSTRAINT_BASE) constraints/$(1).func.sdc constraints/$(1).$(or $(6),$(FLOW_MODE)).sdc $(2)))
 
 build/$(1)/synth.v: build/$(1)/synth/inputs.sha
 	rm -rf build/$(1)/synth/stages
 	mkdir -p build/$(1)/synth
-	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_SDC=constraints/$(1).$(FLOW_MODE).sdc \
+	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_SDC=constraints/$(1).$(or $(6),$(FLOW_MODE)).sdc \
 	SYNTH_SOURCES="$(2)" SYNTH_BLACKBOXES="$(4)" SYNTH_RESETS="$(5)" \
 	SYNTH_LIBS="$(call kit_libs,$(3)) $(SRAM_LIBS)" SYNTH_LEFS="$(call kit_lefs,$(3)) $(SRAM_LEFS)" \
 	SYNTH_RC=$(KIT_DIR)/setRC.tcl THREADS=$(THREADS) \
@@ -38,7 +38,12 @@ build/$(1)/synth.v: build/$(1)/synth/inputs.sha
 	cat build/$(1)/synth/counts.txt
 endef
 
-$(eval $(call synth_rules,xtc_tile,$(TILE_RTL),$(TILE_VT),,rst_n))
+# The tile is synthesized at the 1.0625 GHz grade. At the 1.2 GHz grade's
+# constraints synthesis gives 4% more cell area, and the tile then needs a die
+# 117.2 um tall, off the 1.0 outline and over its area goal. The layout closes
+# the faster grade with SLVT on the critical cones instead.
+TILE_SYNTH_MODE = func
+$(eval $(call synth_rules,xtc_tile,$(TILE_RTL),$(TILE_VT),,rst_n,$(TILE_SYNTH_MODE)))
 $(eval $(call synth_rules,adair_xtc,$(TOP_RTL),$(TOP_VT),xtc_tile,rst_n s_axi_aresetn))
 
 .PHONY: synth synth-tile synth-top
