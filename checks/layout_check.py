@@ -221,6 +221,7 @@ def main():
     parser.add_argument("--tap-distance", type=float, required=True)
     parser.add_argument("--utilization-margin", type=float, default=3.0)
     parser.add_argument("--aspect-margin", type=float, default=0.1)
+    parser.add_argument("--spares", default="", help="instance names of spare flops, kept off the chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -241,12 +242,21 @@ def main():
     core_height = core[3] - core[1]
 
     # size
+    # Spare cells are a reserve for metal-only changes, set into free sites
+    # after the core was sized, so the target holds the design's own cells.
     cell_area = sum(sizes[master][0] * sizes[master][1]
                     for master, _ in components.values() if not PHYSICAL.match(master))
-    utilization = 100 * cell_area / (core_width * core_height)
+    spare_cells = [master for name, (master, _) in components.items()
+                   if args.spares and fnmatch.fnmatchcase(name, args.spares) and not PHYSICAL.match(master)]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spare_cells)
+    core_area = core_width * core_height
+    utilization = 100 * (cell_area - spare_area) / core_area
     target = float(settings["CORE_UTILIZATION"])
-    report.item("utilization", abs(utilization - target) <= args.utilization_margin,
-                f"{utilization:.1f}% of the core, target {target:g}%")
+    detail = f"{utilization:.1f}% of the core, target {target:g}%"
+    if spare_cells:
+        detail += (f", besides {len(spare_cells)} spare cells of {spare_area:.1f} um2 "
+                   f"({100 * cell_area / core_area:.1f}% with them)")
+    report.item("utilization", abs(utilization - target) <= args.utilization_margin, detail)
     aspect = core_height / core_width
     target = float(settings["CORE_ASPECT_RATIO"])
     report.item("aspect", abs(aspect - target) <= args.aspect_margin * target,
@@ -369,14 +379,17 @@ def main():
             faults.append(f"{port} holds {length} flops")
         if len(domains) > 1 or None in domains or (domains and args.clock not in domains):
             faults.append(f"{port} spans clocks {sorted(map(str, domains))}")
-    off_chain = sorted(flops - on_chain)
+    spares = {name for name in flops if args.spares and fnmatch.fnmatchcase(name, args.spares)}
+    off_chain = sorted(flops - on_chain - spares)
+    if spares & on_chain:
+        faults.append(f"{len(spares & on_chain)} spare flops on a chain, such as {sorted(spares & on_chain)[0]}")
     if plain:
         faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if off_chain:
         faults.append(f"{len(off_chain)} flops on no chain, such as {off_chain[0]}")
     ok = not faults
-    detail = (f"{len(flops)} scan flops on {chain_count} chains of {min(lengths)} to {max(lengths)}, "
-              f"at most {longest}, all on {args.clock}") if ok else "; ".join(faults[:5])
+    detail = (f"{len(flops) - len(spares)} scan flops on {chain_count} chains of {min(lengths)} to {max(lengths)}, "
+              f"at most {longest}, all on {args.clock}, and {len(spares)} spare flops off them") if ok else "; ".join(faults[:5])
     report.item("scan", ok, detail)
 
     # Scripted registers against the plan's slots. The core is the floorplan's,

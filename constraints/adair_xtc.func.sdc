@@ -17,16 +17,10 @@ set_clock_uncertainty -hold 33 -from s_axi_aclk -to clk
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 
-# The tile's timing views are written with the 5% derate of margins.sdc on
-# its cells and wires, in its delay and its check arcs alike, so the top
-# leaves them as they are and the derate counts once on paths through a tile.
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */xtc_tile]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */xtc_tile]
-
 # Scan shift is off in functional mode, so scan_en is held at 0. The layout
-# flows set scan_en_free and leave it switching at this period with its port
-# budget, so that its buffer tree is built, repaired and timed to a tighter
-# bound than shift mode's.
+# flows set scan_en_free and leave it switching, so that the scan data pins
+# get hold repair; its input delay is then 0 (below), since only shift mode
+# times scan_en at sign-off.
 if {![info exists ::scan_en_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -75,6 +69,12 @@ set_input_delay {*}$core -max $grade_figure(input) $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $grade_figure(output) $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# In the layout flows scan_en is timed from the clock edge, so that its tree
+# is built to the period and not to a port budget that shift mode relaxes.
+if {[info exists ::scan_en_free]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
 set_input_delay {*}$axi -max $grade_figure(input) [get_ports "scan_in\[$axi_chain\]"]
 set_input_delay {*}$axi -min 0 [get_ports "scan_in\[$axi_chain\]"]
 set_output_delay {*}$axi -max $grade_figure(output) [get_ports "scan_out\[$axi_chain\]"]

@@ -15,10 +15,6 @@ set_clock_uncertainty -hold 33 -from s_axi_aclk -to clk
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x128}]
 
-# The tile's views carry the derate already (see adair_xtc.func.sdc).
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */xtc_tile]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */xtc_tile]
-
 # scan_en is left free, so its tree to the scan flops, the clock gates' test
 # enables and the SRAM write blocking are timed from its port budget, along
 # with the shift paths through the scan data pins.

@@ -6,9 +6,9 @@ create_clock -name clk -period $grade_figure(clk_period) [get_ports clk]
 source [file join [file dirname [info script]] margins.sdc]
 
 # Scan shift is off in functional mode, so scan_en is held at 0. The layout
-# flows set scan_en_free and leave it switching at this period with its port
-# budget, so that its buffer tree is built, repaired and timed to a tighter
-# bound than shift mode's.
+# flows set scan_en_free and leave it switching, so that the scan data pins
+# get hold repair; its input delay is then 0 (below), since only shift mode
+# times scan_en at sign-off.
 if {![info exists ::scan_en_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -58,3 +58,9 @@ set_input_delay {*}$core -max $grade_figure(tile_scan_input) $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $grade_figure(tile_scan_output) [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# In the layout flows scan_en is timed from the clock edge, so that its tree
+# is built to the period and not to a port budget that shift mode relaxes.
+if {[info exists ::scan_en_free]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+}

@@ -22,9 +22,10 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 detailed_placement
 estimate_parasitics -placement
 
-# clock tree
+# The leaves drive half the default cluster, because at 833 ps the worst
+# static drop sat at leaf buffers half-way between two straps.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again once the tree stands.
@@ -32,6 +33,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# SLVT on the critical cones
+source flow/tile/slvt_swap.tcl
+swap_critical_cells $::env(SLVT_SLACK) $::env(SLVT_CAP)
+report_worst_slack -max
 
 # timing repair
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
@@ -42,6 +48,7 @@ check_supplies
 
 estimate_parasitics -placement
 report_design_area
+check_slvt_share $::env(SLVT_CAP)
 report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min

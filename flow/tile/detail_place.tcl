@@ -6,7 +6,14 @@ read_db $::env(IN_DB)
 read_constraints $::env(SDC_FILE)
 source $kit_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# SLVT is kept for the repair behind the clock tree, where the paths are known
+set_dont_use $::env(PLACE_DONT_USE_CELLS)
 check_constraints
+
+# spare cells
+source flow/tile/spares.tcl
+add_spare_cells $::env(SPARE_REGISTERS) $::env(SPARE_CELLS) $::env(SPARE_TIE) $::env(SPARE_TIE_FANOUT)
 
 # the scan enable and other wide nets get their buffer trees here
 estimate_parasitics -placement

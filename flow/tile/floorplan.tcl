@@ -76,6 +76,13 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 # spacing with the rail's.
 add_pdn_stripe -grid tile -layer M4 -width 0.024 -spacing 0.246 -pitch 4.32 -offset 2.28 -snap_to_grid
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+
+# The rails run 2.6 um west and 2.9 um east of the outermost straps, fed from
+# one side only, and at 833 ps a clock leaf buffer at the west end saw 0.38%.
+# A pair of straps at each end of the core feeds them from both sides, clear
+# of every pin's track.
+set edge_pitch [expr {$die_width - 2 * $margin - 2 * 0.1 - (0.12 + 0.072 + 0.12)}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $edge_pitch -offset 0.1
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M4 M5}

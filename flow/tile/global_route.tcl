@@ -35,6 +35,8 @@ global_connect
 
 estimate_parasitics -global_routing
 report_design_area
+source flow/tile/slvt_swap.tcl
+check_slvt_share $::env(SLVT_CAP)
 report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min

@@ -7,8 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# kit
-TILE_KIT_VTS = $(or $(TILE_VT),RVT LVT)
+# kit: synthesis maps to RVT and LVT, with RVT flops, and the layout adds
+# SLVT for the critical cones
+TILE_KIT_VTS = $(or $(TILE_VT),RVT LVT) SLVT
 TILE_KIT_CORNER = SS
 TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -28,6 +29,21 @@ TILE_MAX_ROUTING_LAYER = M5
 
 # placement
 TILE_PLACE_DENSITY = 0.64
+
+# Global placement weights nets by timing but sizes and buffers nothing. At
+# 833 ps its repair left the placed cells at 61.1% of the core, over the
+# floorplan check's band, and the repair behind the clock tree, with SLVT on
+# the critical cones, needs less area for the same slack.
+TILE_PLACE_KEEP_RESIZE = 0
+TILE_PLACE_DONT_USE_CELLS = *_ASAP7_75t_SL
+
+# spare cells, about 1% of the tile's cells in one group for each
+# configuration register
+TILE_SPARE_REGISTERS = cfg_step_q cfg_adapt_q cfg_pilot_amp_q cfg_bypass_q
+TILE_SPARE_CELLS = SDFHx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 10 BUFx2_ASAP7_75t_R 8 NAND2x1_ASAP7_75t_R 6 \
+  NOR2x1_ASAP7_75t_R 6 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 4
+TILE_SPARE_TIE = TIELOx1_ASAP7_75t_R
+TILE_SPARE_TIE_FANOUT = 16
 
 # scan
 TILE_SCAN_CHAINS = 8
@@ -77,7 +93,7 @@ $(TILE_DIR)/3_slices.odb $(TILE_DIR)/slice_sites.txt &: $(TILE_DIR)/stamps/slice
 
 $(eval $(call tile_stage,global_place,$(TILE_DIR)/3_slices.odb $(TILE_SDC_FILES) flow/tile/global_place.tcl \
   flow/common/kit.tcl flow/common/stage_checks.tcl, \
-  $(TILE_KIT) $(TILE_LAYERS) TILE_DONT_USE_CELLS TILE_PLACE_DENSITY))
+  $(TILE_KIT) $(TILE_LAYERS) TILE_DONT_USE_CELLS TILE_PLACE_DONT_USE_CELLS TILE_PLACE_DENSITY TILE_PLACE_KEEP_RESIZE))
 $(TILE_DIR)/4_global_place.odb: $(TILE_DIR)/stamps/global_place.sha
 	$(call tile_run,global_place,flow/tile/global_place.tcl,IN_DB=$(TILE_DIR)/3_slices.odb \
 	  SDC_FILE=$(TILE_SDC) OUT_DB=$@)
@@ -89,7 +105,8 @@ $(TILE_DIR)/5_scan_stitch.odb $(TILE_DIR)/scan_chains.txt &: $(TILE_DIR)/stamps/
 	  OUT_DB=$(TILE_DIR)/5_scan_stitch.odb CHAIN_FILE=$(TILE_DIR)/scan_chains.txt)
 
 $(eval $(call tile_stage,detail_place,$(TILE_DIR)/5_scan_stitch.odb $(TILE_SDC_FILES) flow/tile/detail_place.tcl \
-  flow/common/kit.tcl flow/common/stage_checks.tcl,$(TILE_KIT) TILE_DONT_USE_CELLS))
+  flow/common/kit.tcl flow/common/stage_checks.tcl flow/tile/spares.tcl,$(TILE_KIT) TILE_DONT_USE_CELLS TILE_PLACE_DONT_USE_CELLS \
+  TILE_SPARE_REGISTERS TILE_SPARE_CELLS TILE_SPARE_TIE TILE_SPARE_TIE_FANOUT))
 $(TILE_DIR)/6_detail_place.odb $(TILE_DIR)/6_detail_place.def &: $(TILE_DIR)/stamps/detail_place.sha
 	$(call tile_run,detail_place,flow/tile/detail_place.tcl,IN_DB=$(TILE_DIR)/5_scan_stitch.odb \
 	  SDC_FILE=$(TILE_SDC) OUT_DB=$(TILE_DIR)/6_detail_place.odb OUT_DEF=$(TILE_DIR)/6_detail_place.def \
@@ -98,7 +115,7 @@ $(TILE_DIR)/6_detail_place.odb $(TILE_DIR)/6_detail_place.def &: $(TILE_DIR)/sta
 # Placed-level abstract, for a top that starts before the tile is routed:
 # LEF and each corner's timing view in a session of its own
 TILE_PLACED_DIR = $(TILE_DIR)/placed
-$(eval $(call tile_stage,views_placed,$(TILE_DIR)/6_detail_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl \
+$(eval $(call tile_stage,views_placed,$(TILE_DIR)/6_detail_place.odb $(TILE_SDC_FILES) flow/tile/abstract.tcl flow/common/lib_merge.py \
   flow/common/kit.tcl flow/common/stage_checks.tcl,TILE_KIT_VTS))
 $(TILE_PLACED_DIR)/xtc_tile.lef $(TILE_PLACED_DIR)/xtc_tile_ss.lib $(TILE_PLACED_DIR)/xtc_tile_tt.lib \
   $(TILE_PLACED_DIR)/xtc_tile_ff.lib &: $(TILE_DIR)/stamps/views_placed.sha
@@ -123,7 +140,7 @@ $(TILE_DIR)/xtc_tile_placed.png $(TILE_DIR)/xtc_tile_slices.png &: $(TILE_DIR)/s
 # Floorplan and scan targets of the placed tile. The check computes each
 # scripted register's slot from the slice plan's rule, so the plan reruns it.
 TILE_CHECK = $(PYTHON) checks/layout_check.py --limits signoff/xtc_tile.limits.toml \
-  --side 'out_*:north' '*:south' --clock clk --tap-distance 25 \
+  --side 'out_*:north' '*:south' --clock clk --tap-distance 25 --spares 'spare_*' \
   --lef $(foreach vt,$(TILE_KIT_VTS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
 $(eval $(call tile_stage,check,$(TILE_DIR)/6_detail_place.def flow/tile/slice_plan.tcl \
   checks/layout_check.py $(TILE_DIR)/stamps/floorplan.env $(TILE_DIR)/stamps/scan_stitch.env,TILE_KIT_VTS))
@@ -136,7 +153,8 @@ $(TILE_DIR)/reports/layout_check.txt: $(TILE_DIR)/stamps/check.sha
 
 # The check must be seen to fail. The short tile of the bad case has one
 # output pin on the south edge and lo_q[36] 10 sites west of its slot, where a
-# tap would push it, and those must be the only items that fail.
+# tap would push it, and those must be the only items that fail. Taken for a
+# spare, lo_q[36] must fail the scan item, since it lies on a chain.
 tile_check_bad:
 	@mkdir -p $(CHECK_BAD_DIR)
 	! $(TILE_CHECK) --def tests/cases/tile_layout_bad.def --settings tests/cases/tile_layout_bad.env \
@@ -146,6 +164,13 @@ tile_check_bad:
 	grep -q '^FAIL scripted sites: 1 of 288 registers off their slots: lo_q\[36\]\$$_DFF_P_ at (24.678, 11.610), slot (25.218, 11.610)$$' \
 	  $(CHECK_BAD_DIR)/tile_layout.txt
 	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/tile_layout.txt)" = 2
+	! $(subst spare_,lo_q*36,$(TILE_CHECK)) --def tests/cases/tile_layout_bad.def --settings tests/cases/tile_layout_bad.env \
+	  > $(CHECK_BAD_DIR)/tile_layout_spare.txt
+	grep -q '^FAIL scan: 1 spare flops on a chain, such as lo_q\\\[36\\\]\$$_DFF_P_$$' $(CHECK_BAD_DIR)/tile_layout_spare.txt
+	! $(subst spare_,lo_q*36,$(TILE_CHECK)) --def tests/cases/tile_layout_bad.def --settings tests/cases/tile_layout_util_bad.env \
+	  > $(CHECK_BAD_DIR)/tile_layout_utilization.txt
+	grep -q '^FAIL utilization: 7.4% of the core, target 11%, besides 1 spare cells of 0.4 um2 (7.4% with them)$$' \
+	  $(CHECK_BAD_DIR)/tile_layout_utilization.txt
 
 .PHONY: tile_floorplan tile_global_place tile_place tile_views_placed tile_image tile_check tile_check_bad
 tile_floorplan: $(TILE_DIR)/1_floorplan.odb
@@ -164,8 +189,11 @@ TILE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TILE_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 TILE_CTS_MAX_SKEW = 20
 TILE_CTS_MAX_SLEW = 50
+TILE_CTS_CLUSTER_SIZE = 32
 TILE_SETUP_MARGIN = 10
 TILE_HOLD_MARGIN = 10
+TILE_SLVT_SLACK = 0
+TILE_SLVT_CAP = 20
 TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
@@ -187,15 +215,15 @@ TILE_CELL_GDS = $(foreach vt,$(TILE_KIT_VTS),$(TILE_KIT_DIR)/gds/asap7sc7p5t_28_
 TILE_CORNER_KIT = TILE_KIT_VTS TILE_CORNERS TILE_DONT_USE_CELLS TILE_HOLD_CELLS
 TILE_ROUTE_COMMON = flow/tile/corners.tcl flow/common/stage_checks.tcl $(TILE_SDC_FILES)
 
-$(eval $(call tile_stage,cts,$(TILE_DIR)/6_detail_place.odb flow/tile/cts.tcl $(TILE_ROUTE_COMMON), \
+$(eval $(call tile_stage,cts,$(TILE_DIR)/6_detail_place.odb flow/tile/cts.tcl flow/tile/slvt_swap.tcl $(TILE_ROUTE_COMMON), \
   $(TILE_CORNER_KIT) TILE_PORT_BUFFER TILE_CLOCK_WIRE_LAYER TILE_CTS_BUFFERS TILE_CTS_ROOT_BUFFER TILE_CTS_MAX_SKEW \
-  TILE_CTS_MAX_SLEW TILE_SETUP_MARGIN TILE_HOLD_MARGIN))
+  TILE_CTS_MAX_SLEW TILE_CTS_CLUSTER_SIZE TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_SLVT_SLACK TILE_SLVT_CAP))
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/stamps/cts.sha
 	$(call tile_run,cts,flow/tile/cts.tcl,KIT_CORNERS='$(TILE_CORNERS)' IN_DB=$(TILE_DIR)/6_detail_place.odb \
 	  SDC_FILE=$(TILE_SDC) OUT_DB=$@ REPORT_DIR=$(TILE_DIR)/reports)
 
-$(eval $(call tile_stage,global_route,$(TILE_DIR)/7_cts.odb flow/tile/global_route.tcl $(TILE_ROUTE_COMMON), \
-  $(TILE_CORNER_KIT) $(TILE_LAYERS) TILE_CLOCK_WIRE_LAYER TILE_LAYER_ADJUSTMENTS TILE_SETUP_MARGIN TILE_HOLD_MARGIN))
+$(eval $(call tile_stage,global_route,$(TILE_DIR)/7_cts.odb flow/tile/global_route.tcl flow/tile/slvt_swap.tcl $(TILE_ROUTE_COMMON), \
+  $(TILE_CORNER_KIT) $(TILE_LAYERS) TILE_CLOCK_WIRE_LAYER TILE_LAYER_ADJUSTMENTS TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_SLVT_CAP))
 $(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/stamps/global_route.sha
 	$(call tile_run,global_route,flow/tile/global_route.tcl,KIT_CORNERS='$(TILE_CORNERS)' \
 	  IN_DB=$(TILE_DIR)/7_cts.odb SDC_FILE=$(TILE_SDC) OUT_DB=$@ REPORT_DIR=$(TILE_DIR)/reports)
@@ -233,7 +261,7 @@ lc = $(shell echo $(1) | tr A-Z a-z)
 TILE_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib)
 TILE_SPEFS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef)
 TILE_VIEWS = $(TILE_DIR)/xtc_tile.lef $(TILE_DIR)/xtc_tile.v $(TILE_DIR)/xtc_tile_pg.v $(TILE_LIBS) $(TILE_SPEFS)
-$(eval $(call tile_stage,views,$(TILE_FINAL_DB) flow/tile/views.tcl flow/tile/corners.tcl \
+$(eval $(call tile_stage,views,$(TILE_FINAL_DB) flow/tile/views.tcl flow/common/lib_merge.py flow/tile/corners.tcl \
   flow/common/stage_checks.tcl $(TILE_SDC_FILES),TILE_KIT_VTS TILE_VIEW_CORNERS TILE_PHYSICAL_CELLS))
 $(TILE_VIEWS) &: $(TILE_DIR)/stamps/views.sha
 	$(call tile_run,views_ss,flow/tile/views.tcl,KIT_CORNERS=SS IN_DB=$(TILE_FINAL_DB) SDC_FILE=$(TILE_VIEW_SDC) \
@@ -242,6 +270,12 @@ $(TILE_VIEWS) &: $(TILE_DIR)/stamps/views.sha
 	$(foreach corner,$(filter-out SS,$(TILE_VIEW_CORNERS)),$(call tile_run,views_$(call lc,$(corner)),flow/tile/views.tcl, \
 	  KIT_CORNERS=$(corner) IN_DB=$(TILE_FINAL_DB) SDC_FILE=$(TILE_VIEW_SDC) \
 	  OUT_SPEF=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).spef OUT_LIB=$(TILE_DIR)/xtc_tile_$(call lc,$(corner)).lib,views) &&) true
+
+# spare cells by instance and site, for a later change in metal alone
+TILE_SPARES = $(TILE_DIR)/xtc_tile_spares.txt
+$(eval $(call tile_stage,spares,$(TILE_FINAL_DB) flow/tile/spare_list.tcl,))
+$(TILE_SPARES): $(TILE_DIR)/stamps/spares.sha
+	$(call tile_run,spares,flow/tile/spare_list.tcl,IN_DB=$(TILE_FINAL_DB) OUT_FILE=$@)
 
 # Constraints of each mode at each corner, with every object a port or a
 # clock, to be read beside the LEF and that corner's Liberty
@@ -279,6 +313,6 @@ tile_global_route: $(TILE_DIR)/8_global_route.odb
 tile_route: $(TILE_DIR)/9_detail_route.odb
 tile_final: $(TILE_DIR)/final.def
 tile_gds: $(TILE_DIR)/final.gds
-tile_views: $(TILE_VIEWS) $(TILE_PORT_SDCS)
+tile_views: $(TILE_VIEWS) $(TILE_PORT_SDCS) $(TILE_SPARES)
 tile_final_image: $(TILE_DIR)/xtc_tile_final.png
 tile_final_check: $(TILE_DIR)/reports/final_check.txt

@@ -15,8 +15,15 @@ read_spef $::env(OUT_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
-# timing view of this corner
-write_timing_model -library_name xtc_tile_[string tolower $kit_corners] -cell_name xtc_tile $::env(OUT_LIB)
+# Timing view of this corner. The top derates the view's delay arcs, so
+# those are written without the derate; the check arcs, which the top takes
+# as they are, keep the derate of the tile's own cells and wires.
+set library xtc_tile_[string tolower $kit_corners]
+write_timing_model -library_name $library -cell_name xtc_tile $::env(OUT_LIB).checks
+unset_timing_derate
+write_timing_model -library_name $library -cell_name xtc_tile $::env(OUT_LIB).delays
+exec python3 flow/common/lib_merge.py --delays $::env(OUT_LIB).delays --checks $::env(OUT_LIB).checks \
+  -o $::env(OUT_LIB) >@ stdout
 
 # abstract and netlists, written with the slow corner
 if {[info exists ::env(OUT_LEF)]} {

@@ -1,0 +1,283 @@
+Tile layout of release 2.0
+==========================
+
+The 2.0 tile is a new layout of ``xtc_tile`` on the 1.0 outline
+(45.792 x 112.860 um, every signal pin on its 1.0 site), built for the
+1.2 GHz grade and timed on that one layout at 833 ps (``xtc_tile_1200``) and
+941 ps (``xtc_tile``). All runs were made on 2026-12-22 with ``THREADS=5`` or
+``6`` (detailed routing on its pinned 8 threads), one sign-off run at a time.
+The flow from floorplan to views takes under two minutes.
+
+Synthesis
+---------
+
+The tile is synthesized at the 1.0625 GHz grade's constraints
+(``TILE_SYNTH_MODE = func`` in the synthesis include), which gives the 1.0
+netlist byte for byte: 17,646 cells, 2,561 um2. At the 1.2 GHz grade's
+constraints synthesis gave 18,561 cells and 2,669 um2::
+
+    Note: [FLOW-040] 18561 cells, 3148 of them registers, area 2669.3; the clock of 833 ps is met with 4 ps to spare
+    tile size: die 45.792 x 117.180 um, core 43.632 x 115.020 um, aspect 1:2.64, utilization 57.8%
+
+That die (5,366 um2) is over the 5,300 um2 goal and off the 1.0 outline, and
+in the 1.0 outline the same netlist ended fuller than the 1.0 netlist (run
+G3b). The faster grade is therefore reached in the layout.
+
+SLVT plan
+---------
+
+SLVT is given to the cells of the late paths behind the clock tree and to
+nothing else:
+
+1. Placement may not use SLVT (``TILE_PLACE_DONT_USE_CELLS``), and global
+   placement weights nets by timing but sizes and buffers nothing
+   (``TILE_PLACE_KEEP_RESIZE = 0``). The placed tile is RVT and LVT.
+2. Once the tree stands and the port budgets follow it, every setup path at
+   SS with a slack under ``TILE_SLVT_SLACK`` (0 ps) is taken worst first, and
+   each combinational cell on it that is not dont_touch moves to its SLVT twin
+   (``flow/tile/slvt_swap.tcl``), until the share reaches ``TILE_SLVT_CAP``
+   (20%). A twin has the same footprint, so the swap costs no area in the
+   bit-sliced columns. Flops and clock gates keep their flavour, because a
+   faster clock-to-output shortens the scan path to the next flop: with flops
+   swapped as well (run G5), hold repair at the tree added 862 buffers
+   instead of 197.
+3. The repair that follows sizes and buffers what the swap left, may use
+   SLVT, and moves cells back to RVT or LVT where they have slack to spare.
+   The share is counted after the repairs of the tree and global-route
+   stages, and a share over the cap stops the flow.
+
+The swap of the final run, from the tree stage's log (the smaller cones left
+out)::
+
+    slvt swap: 1032 cells on paths into lanes.u_lane.product_q
+    slvt swap: 241 cells on paths into lanes.u_lane.sum_q
+    slvt swap: 868 cells on paths into u_lms.delta_8_q
+    slvt swap: 570 cells on paths into u_lms.accumulator_q
+    slvt swap: 549 cells on paths into u_lms.partial_6_q
+    slvt swap: 320 cells on paths into u_lms.product_7_q
+    slvt swap: 82 cells on paths into snapshot_q
+    slvt swap: 3672 cells on 997 paths under 0 ps, 3672 SLVT of 18654 cells (19.7%)
+    slvt share: 2466 of 19133 cells, 12.9%, cap 20%      (after the tree's repair)
+    slvt share: 2501 of 19463 cells, 12.9%, cap 20%      (after global route)
+
+The multiply array (``product_q``, ``sum_q``) and the LMS engine's products,
+deltas and accumulators take almost every swapped cell. These are the cones
+that the 1.0 sign-off put at about -57 ps (multiply array) and -55 ps (LMS
+partial products) at 833 ps. The project's own count on the routed DEF
+(``make build/xtc_tile/checks/slvt_share.txt CHECK_STAGE=final``)::
+
+    PASS SLVT share of xtc_tile: 12.9% of 19463 cells, at most 35%
+
+Flops stay RVT (``TILE_VT``, first named) and the clock tree stays LVT
+(``TILE_CTS_BUFFERS``). With every flop LVT (run G8) global route gained
+6 ps, but hold repair at the tree added 575 buffers and the area rose.
+
+Spare cells
+-----------
+
+Four groups of spare cells stand beside the configuration registers
+(``cfg_step_q``, ``cfg_adapt_q``, ``cfg_pilot_amp_q``, ``cfg_bypass_q``), each
+of 4 ``SDFHx1``, 10 ``INVx2``, 8 ``BUFx2``, 6 ``NAND2x1``, 6 ``NOR2x1``, 4
+``AND2x2`` and 4 ``OR2x2``, with their inputs on ``TIELOx1`` cells (16 inputs
+to a tie) and their outputs open: 168 cells and 16 ties, 0.9% of the tile's
+cells. They are added after the chains are stitched, so the spare flops stay
+off them, and gates and ties are dont_touch. The flops take ``clk`` and are
+left free, since the tree builder stops on a dont_touch sink, and no repair
+has a path to time through them. ``make tile_views`` lists them by instance,
+cell, site and orientation in ``build/xtc_tile/xtc_tile_spares.txt``. The
+floorplan check counts them apart and fails a spare flop that lies on a
+chain (``make tile_check_bad``).
+
+Power grid
+----------
+
+The first routed tile failed the 833 ps drop limit at one clock leaf buffer
+at the west end of the core, where the rails run 2.6 um past the outermost
+strap and are fed from one side only (run S1)::
+
+    fail drop/VDD: 0.37929 % (at most 0.25), 2.65 mV at clkbuf_leaf_32_clk (1.782, 65.61)
+    fail drop/VSS: 0.36357 % (at most 0.25), 2.54 mV at clkbuf_leaf_32_clk (1.782, 65.88)
+
+A pair of M5 straps now stands at each end of the core, clear of every pin's
+track, and the signal pins of the final DEF are those of 1.0 to the
+coordinate. The tile has 10 straps of each supply instead of 8. With them
+the worst points moved to clock leaf buffers half-way between two straps, at
+0.245% (S2) and 0.246% (S3). The tree's leaf clusters were then halved to 32
+sinks (``TILE_CTS_CLUSTER_SIZE``), which spreads the clock current over 197
+buffers instead of 149 and also cut the latency from 213 to 189 ps and the
+area at global route by 10 um2 (S4).
+
+Runs
+----
+
+Layout runs are ``make tile_global_route TILE_DIR=build/h_tile_NAME`` with the
+settings named, from the flow as it then stood. Figures are the global-route
+stage's own after its repair: worst setup slack at SS and hold slack at FF on
+global routes, and the design area with the taps.
+
+====== ========== ======================================== ========= ======== ===================
+run    folder     change                                   WNS ps    hold ps  design area um2
+====== ========== ======================================== ========= ======== ===================
+G0     base       flow as it stood, 833 ps netlist         est +20.9 est 10.2 3,119 (die 117.2 um)
+G1     e1         1.0 netlist, RVT and LVT                 est +18.7 est 10.2 3,059
+G2     e2         SLVT at every stage                      est +18.6 est 10.9 3,018
+G3     e3         as G2, 833 ps netlist                    est +20.3 est 10.1 3,065 (die 117.2 um)
+G3b    c          as G3 in the 1.0 outline                 est +21.5 est 10.0 3,088
+G4     b          SLVT barred in placement                 est +21.2 est 10.8 3,003
+G5     d          swap under +10 ps, flops too             est +23.0 est 10.0 3,034
+G6     d3         swap under 0 ps, flops kept              est +18.4 est 10.3 3,000
+G7     f          G6 with spare cells                      est +20.1 est 10.2 3,015
+G8     m          G7, every flop LVT in the netlist        est +26.1 est 10.0 3,027
+G9     r1         G7, no sizing in global placement        est +20.6 est 10.4 3,007
+G10    s1         G9 with edge straps, leaf clusters of 32 est +20.1 est 10.3 2,997
+====== ========== ======================================== ========= ======== ===================
+
+G0 and G1 show that the flow's own repair closes 833 ps with RVT and LVT on
+either netlist, by sizing and buffering alone. In G1 the repair at the tree
+started from these paths::
+
+    0 |  ... |  -89.459 |   -75727.8 |   2105 | u_lms.gates\[6\].u_gate.u_cell/SE
+
+The first row names a clock gate's test enable, because the flow leaves
+``scan_en`` switching at the functional period; the multiply array and the
+LMS partial products follow it. In G7 the swap took the worst slack at the
+tree from that level to -27.6 ps before any sizing. In the final run, whose
+placement sizes nothing, the swap reached its cap and left 352 of the
+endpoints late, against 2,105 in G1::
+
+    0 |  ... | -111.058 |   -13954.4 |    352 | lanes\[1\].u_lane.product_q\[0\]\[2\]\[10\]$_DFF_P_/D
+
+Those are the multiply array's inputs, where one input register feeds an
+``AO22x2`` of fanout 29 in the partial-product select. Such a net needs a
+buffer and larger cells, not a faster flavour, and the repair supplies them.
+
+The area is what the faster grade costs. Every variant that met 833 ps ended
+between 2,997 and 3,034 um2 at global route, whatever moved the SLVT and the
+repair. These trials changed little and were dropped: a setup margin of 5 or
+0 ps (runs a, h, j: 2,986 to 3,010 um2, with the slack falling to +10.0 ps),
+no buffering in the tree stage's repair (p1 to p3: 3,012 to 3,018), slack
+spent for area or an area price (q1 to q3: 3,014 to 3,026), and power
+recovery after the repair (e4, e5: 3,015 and 3,044). G9 was kept because its
+placed tile passes the floorplan check (59.1% against 61.1% for G7).
+
+Sign-off runs on the routed tile in ``build/xtc_tile``, each ``signoff run
+signoff/NAME.toml --only GROUP -j 6 --out build/h_tile_so/RUN``:
+
+===== ============================ ================ ====================================================
+run   layout                       command          result
+===== ============================ ================ ====================================================
+S1    G7 recipe, routed            1200, layout     drop 0.379% VDD, 0.364% VSS: fail (``r2_1200``)
+S1t   G7 recipe, routed            1200 and 1062,   +33.4 / +10.1 ps and +116.2 / +10.1 ps, pass
+                                   timing           (``r1_1200``, ``r1_1062``)
+S2    G7 with edge straps          1200, layout     drop 0.245%, pass (``r3_1200_layout``)
+S3    G9 with edge straps          1200, layout     drop 0.246%, pass (``r4_1200_layout``)
+S4    G10                          1200, layout     drop 0.151% VDD, 0.143% VSS, pass (``r5_1200_layout``)
+S4t   G10                          1200, timing     +35.4 / +9.6 ps, pass (``r5_1200_timing``)
+S4l   G10                          1200, logic      size, structure, equiv, crossings, rtl: pass
+                                                    (``r5_1200_logic``)
+S4g   G10                          1062, timing     +135.8 / +9.6 ps, drop 0.134%, pass (``r5_1062``)
+                                   and layout
+S5    G10 with ``scan_en`` timed   1200, timing     +30.1 / +10.0 ps, drop 0.187%, pass (``r6_1200``)
+      from the clock edge; the     and layout
+      layout in the tree
+S5g   the same                     1062, timing     +136.1 / +10.0 ps, pass (``r6_1062``)
+===== ============================ ================ ====================================================
+
+Result
+------
+
+While this work ran, the layout flows' constraints changed: ``scan_en`` is
+now timed from the clock edge there, so that its tree is built to the
+period. The tile was built again from the tree with the recipe of G10 (S5),
+and that is the layout in ``build/xtc_tile``, made by ``make tile_gds
+tile_views THREADS=6``. Detailed routing ended with no violation and global
+routing with no overflow (M3 the fullest at 30%). The tree stage reported::
+
+    [INFO CTS-0018]     Created 181 clock buffers.
+    [INFO CTS-0901]  Latency 194.8 - 204.6 ps, skew 9.8 ps, largest slew at a register 49.1 ps, wire 5074 um
+
+Sign-off's summary lines of S5 at 833 ps (timing and layout) and at 941 ps
+(timing)::
+
+    figures: die_area_um2=5168.1 core_area_um2=4830.1 cell_area_um2=2950.7 wire_length_um=1.0661e+05 power_mw=7.7587 period_ns=0.833 setup_slack_ns=0.030065 hold_slack_ns=0.009985 ...
+    figures: period_ns=0.941 setup_slack_ns=0.13612 hold_slack_ns=0.009985 timed_endpoints=15910 exceptions=1 excepted_endpoints=0
+
+Every check of the timing and layout groups passed at 833 ps: slack,
+corners, parasitics, electrical, clocks, constrained, sdc and exceptions;
+placement, grid, routing, power and drop. At 941 ps every timing check
+passed. The logic group (size, structure, equiv, crossings, rtl) passed on
+the layout of S4, with the same spare cells and no entry in the
+configuration, and was not run again on S5.
+The worst paths, from sign-off's reports:
+
+====== ====== ===== ======== ================================== ======================================
+grade  corner check slack ps from                               to
+====== ====== ===== ======== ================================== ======================================
+833 ps SS     setup +30.1    lanes[0].u_lane.product_q[3][3][1] lanes[0].u_lane.sum_q[1][1][13]/D
+              setup +32.8    lanes[0].u_lane.product_q[3][3][1] lanes[0].u_lane.sum_q[1][1][9]/D
+              setup +35.7    lanes[0].u_lane.product_q[2][0][0] lanes[0].u_lane.sum_q[1][0][10]/D
+833 ps FF     hold  +10.0    out_data_q[16]                     out_data_q[17]/SI
+              hold  +10.1    out_data_q[4]                      out_data_q[5]/SI
+941 ps SS     setup +136.1   coef_in_data_q[11]                 scan_out[4]
+              setup +138.1   lanes[0].u_lane.product_q[3][3][1] lanes[0].u_lane.sum_q[1][1][13]/D
+941 ps FF     hold  +10.0    out_data_q[16]                     out_data_q[17]/SI
+====== ====== ===== ======== ================================== ======================================
+
+Shift mode passed at both grades (setup +2,268 ps at SS, hold +10.0 ps at FF). The drop's
+worst points at 833 ps::
+
+    drop/VDD: 0.14729 % (at most 0.25), 1.03 mV at clkbuf_leaf_93_clk (34.371, 71.55)
+    drop/VSS: 0.18729 % (at most 0.25), 1.31 mV at clkbuf_3_6__f_clk (23.085, 29.16)
+
+At 941 ps the drop was measured on S4 only, 0.134% against 0.5%, and the
+power of S5 at 941 ps is lower than at 833 ps.
+
+The scan shift of every chain on the routed netlist passed (``make
+scan_shift_tile CHECK_STAGE=final``: 8 chains of 393 and 394 flops), and the
+placed tile's equivalence with the RTL (``make equiv-tile``) and the early
+sign-off of the placed DEF passed.
+
+The timing views are written one corner a session, with no input drivers,
+so that the fast view holds the fast corner's figures.
+
+Before and after
+----------------
+
+================================ ======================== ========================
+figure                           1.0 tile (release)       2.0 tile
+================================ ======================== ========================
+die                              45.792 x 112.860 um      45.792 x 112.860 um
+supply straps on M5, each net    8                        10
+setup at 941 ps, SS              +50.7 ps                 +136.1 ps
+setup at 833 ps, SS              about -57 ps             +30.1 ps
+hold at FF                       +10.2 ps                 +10.0 ps
+cell area (sign-off)             2,938.6 um2              2,950.7 um2
+utilization (floorplan check)    60.8%                    61.1%
+SLVT share                       0%                       12.9%
+static drop at 941 ps            0.18% VDD, 0.19% VSS     0.134% VDD, 0.127% VSS (S4)
+static drop at 833 ps            about 0.215% (scaled)    0.147% VDD, 0.187% VSS
+power on the workload            6.75 mW at 941 ps        7.76 mW at 833 ps
+================================ ======================== ========================
+
+The 1.0 utilization is its sign-off cell area over the 4,830.1 um2 core.
+
+Open
+----
+
+* The floorplan check on the routed tile fails on utilization (``make
+  tile_final_check``), while the placed tile passes at 59.1%::
+
+      FAIL utilization: 61.1% of the core, target 58%
+
+  The 1.0 outline is kept, so the cells of the faster grade and the spare
+  cells (0.9% of the cells) have no room to spread. Either the band is
+  widened for 2.0, which the specification's "about 58%" leaves to the
+  plan, or the die grows by three row pairs (114.48 um, 5,242 um2), which
+  moves every north pin up by 1.62 um. Neither was done here.
+* The whole sign-off was not run on this layout, only the groups named
+  above. DRC, LVS, the benches on the final netlist, coverage and mutants
+  were not run, the logic group ran on S4 and not on S5, and the drop at
+  941 ps was measured on S4 alone.
+* Hold at FF is +10.0 ps in the tile alone. Flat timing across the levels
+  was not run with this tile, and the top sees hold inside a tile 4 to 6 ps
+  worse than the tile alone.
