@@ -25,21 +25,30 @@ handoff: tile_gds tile_views top_gds top_views
 
 # whole sign-off of both levels at both grades from the built layouts, with
 # the top's supply bumps checked against its final DEF, then the own checks
-# on the final databases; every step runs, and any failure fails the target.
+# on the final databases and three further draws of the top's DRC windows;
+# every step runs, and any failure fails the target.
 # The pass-through site table is written again with sign-off's slacks. A
 # release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE = xtc_tile xtc_tile_1200
 SIGNOFF_TOP = adair_xtc adair_xtc_1200
+SIGNOFF_CORES = 6
 signoff: handoff
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/signoff.failed
-	$(foreach name,$(SIGNOFF_TILE),$(SIGNOFF) run signoff/$(name).toml -j 8 $(SIGNOFF_FLAGS) || touch $(CI_DIR)/signoff.failed;)
+	$(MAKE) --no-print-directory -j 2 $(foreach name,$(SIGNOFF_TILE),signoff_run_$(name)) || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory top_power_sources_check || touch $(CI_DIR)/signoff.failed
-	$(foreach name,$(SIGNOFF_TOP),$(SIGNOFF) run signoff/$(name).toml -j 8 $(SIGNOFF_FLAGS) || touch $(CI_DIR)/signoff.failed;)
+	$(MAKE) --no-print-directory -j 2 $(foreach name,$(SIGNOFF_TOP),signoff_run_$(name)) || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory top_views || touch $(CI_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -j 3 top_drc_draws || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || touch $(CI_DIR)/signoff.failed
 	@test ! -e $(CI_DIR)/signoff.failed
+
+# the two grades of a level run side by side, each with its own log
+signoff_run_%:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(CI_DIR)/signoff_$*.log 2>&1; \
+	  status=$$?; cat $(CI_DIR)/signoff_$*.log; exit $$status
 
 # reference model
 model-test:
@@ -56,7 +65,8 @@ mutants:
 function-tile:
 	$(SIGNOFF) run signoff/xtc_tile.toml --only lock,design,bench --out $(CI_DIR)/function_tile
 
-# the same at the 1.2 GHz grade's clock periods
+# the same at the 1.2 GHz grade's clock periods; CI runs the top's, and the
+# tile's runs in make signoff
 .PHONY: function-1200 function-tile-1200
 function-1200:
 	$(SIGNOFF) run signoff/adair_xtc_1200.toml --only lock,design,bench --out $(CI_DIR)/function_top_1200
@@ -74,7 +84,7 @@ early-top: $(TOP_NETLIST) tile_views_placed
 early: early-tile early-top
 
 # what every landing must pass, each step counted
-CI_STEPS = model-test function function-tile function-1200 function-tile-1200 mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
+CI_STEPS = model-test function function-tile function-1200 mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
   top_floorplan_check
 
 ci:

@@ -200,8 +200,27 @@ FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_timing,FINAL,$(mode),$(corner)))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_placed,PLACED,$(mode),$(corner)))))
 
+# Sign-off's DRC deck runs on a drawn fifth of the top's windows. Three more
+# draws with other seeds run on the same GDS, each in a folder of its own,
+# and the table gives every draw's markers and the union of the windows,
+# against the digest of the GDS that each run must have read.
+TOP_DRC_NAME = adair_xtc_1200
+TOP_DRC_SEEDS = 1 2 3
+TOP_DRC_CORES = 3
+TOP_DRC_RUNS = build/signoff/$(TOP_DRC_NAME) $(foreach seed,$(TOP_DRC_SEEDS),build/signoff/$(TOP_DRC_NAME)_drc_seed$(seed))
+top_drc_draws: $(foreach seed,$(TOP_DRC_SEEDS),top_drc_draw_$(seed))
+	mkdir -p $(CHECK_TOP_DIR)
+	$(TOP_GDS_PYTHON) checks/drc_windows.py --die $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds $(TOP_DRC_RUNS) \
+	  > $(CHECK_TOP_DIR)/drc_draws.txt.new || { cat $(CHECK_TOP_DIR)/drc_draws.txt.new; exit 1; }
+	mv $(CHECK_TOP_DIR)/drc_draws.txt.new $(CHECK_TOP_DIR)/drc_draws.txt
+	cat $(CHECK_TOP_DIR)/drc_draws.txt
+
+top_drc_draw_%:
+	$(SIGNOFF) run signoff/$(TOP_DRC_NAME).toml --only drc --seed $* -j $(TOP_DRC_CORES) \
+	  --out build/signoff/$(TOP_DRC_NAME)_drc_seed$*
+
 .PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout top_floorplan_check flat_timing \
-  flat_timing_placed checks
+  flat_timing_placed checks top_drc_draws
 scan_shift_tile: $(CHECK_TILE_SCAN).txt
 scan_shift_top: $(CHECK_TOP_SCAN).txt
 scan_shift: scan_shift_tile scan_shift_top
@@ -362,7 +381,36 @@ flat_timing_bad:
 	grep -q '^slack case at SS: setup none ps, hold none ps$$' $(CHECK_BAD_FLAT)_unclocked.log
 	! $(call flat_parsed,case,$(CHECK_BAD_FLAT)_unclocked.log)
 
+# a run that read another GDS than the one given
+drc_windows_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(TOP_GDS_PYTHON) checks/drc_windows.py --die tests/cases/power_sources_bad.def \
+	  --gds tests/cases/power_sources_bad.def tests/cases/drc_windows_run > $(CHECK_BAD_DIR)/drc_windows.txt 2>&1
+	cat $(CHECK_BAD_DIR)/drc_windows.txt
+	grep -q '^FAIL drc windows: tests/cases/drc_windows_run read tests/cases/power_sources_bad.def with sha256 0000' \
+	  $(CHECK_BAD_DIR)/drc_windows.txt
+
+# a derated view that has lost one of the plain view's check arcs
+lib_merge_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(PYTHON) flow/common/lib_merge.py --delays tests/cases/lib_merge_delays.lib \
+	  --checks tests/cases/lib_merge_checks_bad.lib -o $(CHECK_BAD_DIR)/lib_merge.lib > $(CHECK_BAD_DIR)/lib_merge.txt
+	cat $(CHECK_BAD_DIR)/lib_merge.txt
+	grep -q '^FAIL timing view merge: 1 check arcs in one view only, such as data_in clk hold_rising 1$$' \
+	  $(CHECK_BAD_DIR)/lib_merge.txt
+
 .PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  flat_timing_bad checks_bad
+  flat_timing_bad drc_windows_bad lib_merge_bad checks_bad
+# One spare flop is on a chain and one spare gate is only placed, so the
+# spare list must fail on both.
+spare_cells_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(PYTHON) flow/top/spare_list.py --def tests/cases/spares_bad.def --chains tests/cases/spares_bad.chains \
+	  -o $(CHECK_BAD_DIR)/spares.txt > $(CHECK_BAD_DIR)/spare_cells.txt
+	cat $(CHECK_BAD_DIR)/spare_cells.txt
+	grep -q '^FAIL spare cells: 1 spare cells on a scan chain, such as spare_west_sdfhx1_0; 1 spare cells not fixed in place, such as spare_west_invx2_0$$' \
+	  $(CHECK_BAD_DIR)/spare_cells.txt
+
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  flat_timing_bad tile_check_bad equiv_bad readback_bad
+  spare_cells_bad \
+  flat_timing_bad drc_windows_bad lib_merge_bad tile_check_bad equiv_bad readback_bad

@@ -24,6 +24,8 @@ name = "xtc_tile"
 lef = "$tile_views/xtc_tile.lef"
 gds = "build/xtc_tile/final.gds"
 lib = { slow = "$tile_views/xtc_tile_ss.lib", typical = "$tile_views/xtc_tile_tt.lib", fast = "$tile_views/xtc_tile_ff.lib" }
+# the tile's own run at this grade, whose power each copy counts
+report = "build/signoff/xtc_tile/report.json"
 
 [[macro]]
 name = "fakeregfile_64x64"
