@@ -35,10 +35,13 @@ proc drives_nothing {inst} {
 # The scan chains took the scan_out ports over from the tied buffers that
 # synthesis put there. Those buffers now drive nets that keep the ports'
 # names, which a written netlist shows as second drivers of the ports, so
-# cells that drive nothing are taken out with their nets.
+# cells that drive nothing are taken out with their nets. Spare cells drive
+# nothing by design and stay.
 set removed 0
 while 1 {
-  set dead [lmap inst [$block getInsts] { expr {![$inst isBlock] && [drives_nothing $inst] ? $inst : [continue]} }]
+  set dead [lmap inst [$block getInsts] {
+    expr {![$inst isBlock] && ![string match spare_* [$inst getName]] && [drives_nothing $inst] ? $inst : [continue]}
+  }]
   if {![llength $dead]} {
     break
   }

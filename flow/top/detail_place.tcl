@@ -18,6 +18,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# spare cells, added after repair so that it never sizes them
+source flow/top/spare_cells.tcl
+add_spare_cells $::env(SPARE_CELLS) $::env(SPARE_TIE) $::env(SPARE_TIE_FANOUT)
+
 # The channels are closed to the logic while it is legalized, because their
 # soft blockages only steer the global placement, and opened again after.
 set block [ord::get_db_block]
@@ -30,6 +34,7 @@ detailed_placement
 foreach blockage $closed {
   odb::dbBlockage_destroy $blockage
 }
+hold_spare_cells
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -50,6 +50,80 @@ foreach inst [$block getInsts] {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+
+# The delay chain at the s_axi_aclk port was set at the tree stage on
+# estimated wires, on which the long clk trunk comes out about 30 ps later
+# than extracted while the short AXI tree hardly moves. On the extracted
+# wires the chain is shortened by the number of its buffers that brings the
+# two mean arrivals closest at the slow and the fast corner together.
+proc output_arrival {inst scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 2 [get_pins [$inst getName]/Y]
+  }
+  regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+
+set chain {}
+set net [[$block findBTerm s_axi_aclk] getNet]
+while 1 {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match axi_clock_delay* [[$iterm getInst] getName]]} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+set lags {}
+set steps {}
+foreach scene {ss ff} {
+  lappend lags [expr {[mean_clock_arrival s_axi_aclk $scene] - [mean_clock_arrival clk $scene]}]
+  if {[llength $chain] > 1} {
+    lappend steps [expr {([output_arrival [lindex $chain end] $scene] - [output_arrival [lindex $chain 0] $scene]) \
+      / ([llength $chain] - 1)}]
+  }
+}
+set removed 0
+set best Inf
+for {set count 0} {$count < [llength $chain] && [llength $steps] == 2} {incr count} {
+  set worst 0
+  foreach lag $lags step $steps {
+    set worst [expr {max($worst, abs($lag - $count * $step))}]
+  }
+  if {$worst < $best} {
+    set best $worst
+    set removed $count
+  }
+}
+if {$removed > 0} {
+  remove_buffers [lmap inst [lrange $chain 0 [expr {$removed - 1}]] { $inst getName }]
+}
+puts [format "s_axi_aclk after clk by %.1f ps at SS and %.1f ps at FF, %d of %d delay buffers removed" \
+  [expr {[mean_clock_arrival s_axi_aclk ss] - [mean_clock_arrival clk ss]}] \
+  [expr {[mean_clock_arrival s_axi_aclk ff] - [mean_clock_arrival clk ff]}] $removed [llength $chain]]
+
+# The hold buffers on the pass-through segments were sized at the earlier
+# stages on estimated wires, which put the segments tens of ps nearer their
+# hold bound than the extracted layout does. They are taken out, and the
+# repair below puts back those that the extracted wires call for.
+set pass_hold {}
+dict for {segment chains} [pass_segment_buffers] {
+  foreach inst [concat {*}$chains] {
+    if {[string match hold* [$inst getName]]} {
+      lappend pass_hold [$inst getName]
+    }
+  }
+}
+if {[llength $pass_hold]} {
+  remove_buffers $pass_hold
+}
+puts "[llength $pass_hold] hold buffers taken off the pass-through segments"
+
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 

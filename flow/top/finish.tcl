@@ -6,3 +6,4 @@ write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_NETLIST)
 write_pass_sites $::env(SITE_FILE)
+report_pass_buffers

@@ -14,6 +14,11 @@ set pass_nets [pass_through_nets]
 puts "[llength $pass_nets] pass-through nets on $::env(PASS_BOTTOM_LAYER) to $::env(PASS_TOP_LAYER)"
 route_nets_on_layers $pass_nets $::env(PASS_BOTTOM_LAYER) $::env(PASS_TOP_LAYER)
 
+# clock trunk, both halves on the same layers
+set trunk_nets [get_nets clk_trunk*]
+puts "[llength $trunk_nets] clock trunk nets on [join $::env(CLOCK_TRUNK_LAYERS) { to }]"
+route_nets_on_layers $trunk_nets {*}$::env(CLOCK_TRUNK_LAYERS)
+
 # global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

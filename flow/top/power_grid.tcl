@@ -32,10 +32,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -macro -cells xtc_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
-# memories through M5 straps
+# Memories through M5 straps. The worst drop of the 1.0 layout lay on the
+# deskew SRAMs, about 7 mV above the cells around them, so their straps are
+# at half the core's pitch. That doubles the M4 to M5 cuts on each SRAM pin
+# and the stacks up to M8.
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_256x32 fakeram_256x128} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 

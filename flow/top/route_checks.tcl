@@ -215,3 +215,52 @@ proc check_pass_layers {layers {reach 3.0}} {
     error "[llength $faults] pass-through wire shapes off [join $layers { and }] beyond $reach um of a pin"
   }
 }
+
+# Buffers on each pass-through segment, found back from the stage
+# registers' inputs and the east pins: a dict of segment to the list of
+# its bits' buffer chains.
+proc pass_segment_buffers {} {
+  set block [ord::get_db_block]
+  set starts {west {} middle {} east {}}
+  foreach inst [$block getInsts] {
+    if {[regexp {stage([12])_q\\?\[\d+\\?\]\$_DFF_P_$} [$inst getName] -> stage]} {
+      dict lappend starts [expr {$stage == 1 ? "west" : "middle"}] [[$inst findITerm D] getNet]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match tx_out* [$bterm getName]]} {
+      dict lappend starts east [$bterm getNet]
+    }
+  }
+  set segments {}
+  dict for {segment nets} $starts {
+    set chains {}
+    foreach net $nets {
+      set chain {}
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+          break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      lappend chains $chain
+    }
+    dict set segments $segment $chains
+  }
+  return $segments
+}
+
+proc report_pass_buffers {} {
+  dict for {segment chains} [pass_segment_buffers] {
+    set cells [llength [concat {*}$chains]]
+    set hold [llength [lsearch -all -glob [lmap inst [concat {*}$chains] { $inst getName }] hold*]]
+    puts "pass-through $segment segment: [llength $chains] bits, $cells buffers, $hold of them hold buffers"
+  }
+}

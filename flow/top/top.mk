@@ -39,6 +39,12 @@ TOP_PASS_REPEATER = BUFx4_ASAP7_75t_R
 # placement
 TOP_PLACE_DENSITY = 0.60
 
+# spare cells, about 1% of the top's cells in nine groups
+TOP_SPARE_CELLS = SDFHx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 5 \
+  NOR2x1_ASAP7_75t_R 5 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+TOP_SPARE_TIE = TIELOx1_ASAP7_75t_R
+TOP_SPARE_TIE_FANOUT = 16
+
 # scan
 TOP_CORE_CHAINS = 64 65 66 67 68 69 70 71
 TOP_AXI_CHAINS = 72
@@ -105,7 +111,8 @@ $(TOP_DIR)/5_scan_stitch.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/stamps/sca
 	  OUT_DB=$(TOP_DIR)/5_scan_stitch.odb CHAIN_FILE=$(TOP_DIR)/scan_chains.txt)
 
 $(eval $(call top_stage,detail_place,$(TOP_DIR)/5_scan_stitch.odb $(TOP_SDC) constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) \
-  flow/top/detail_place.tcl flow/top/report_place.tcl $(TOP_COMMON),$(TOP_KIT) TOP_DONT_USE_CELLS))
+  flow/top/detail_place.tcl flow/top/spare_cells.tcl flow/top/report_place.tcl $(TOP_COMMON),$(TOP_KIT) TOP_DONT_USE_CELLS \
+  TOP_SPARE_CELLS TOP_SPARE_TIE TOP_SPARE_TIE_FANOUT))
 $(TOP_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.def &: $(TOP_DIR)/stamps/detail_place.sha
 	$(call top_run,detail_place,flow/top/detail_place.tcl,IN_DB=$(TOP_DIR)/5_scan_stitch.odb \
 	  SDC_FILE=$(TOP_SDC) OUT_DB=$(TOP_DIR)/6_detail_place.odb OUT_DEF=$(TOP_DIR)/6_detail_place.def \
@@ -143,6 +150,9 @@ TOP_AXI_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_TRUNK_OFFSET = 3
 TOP_CLOCK_TAP_COLUMNS = 2
+# The trunk's nets are routed on these layers alone, so that both halves
+# of the trunk find the same wire and the tile pins stay balanced.
+TOP_CLOCK_TRUNK_LAYERS = M6 M7
 TOP_COLUMN_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 TOP_COLUMN_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 TOP_COLUMN_DELAY_LIMIT = 24
@@ -190,7 +200,7 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts.sha
 	  OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
 
 $(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_HOOKS) \
-  $(TOP_ROUTE_COMMON),$(TOP_ROUTE_KIT) $(TOP_LAYERS) TOP_CLOCK_WIRE_LAYER TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
+  $(TOP_ROUTE_COMMON),$(TOP_ROUTE_KIT) $(TOP_LAYERS) TOP_CLOCK_WIRE_LAYER TOP_CLOCK_TRUNK_LAYERS TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
   TOP_PASS_TOP_LAYER TOP_LAYER_ADJUSTMENTS TOP_SETUP_MARGIN TOP_HOLD_MARGIN))
 $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/stamps/global_route.sha
 	$(call top_run,global_route,flow/top/global_route.tcl,IN_DB=$(TOP_DIR)/7_cts.odb SDC_FILE=$(TOP_SDC) \
@@ -288,13 +298,28 @@ $(TOP_PORT_SDCS) $(TOP_PASS_SLACKS) &: $(TOP_DIR)/stamps/port_sdc.sha
 # and hold at FF. The slack is sign-off's when its last report is of this
 # layout and these constraints.
 TOP_PASS_SITES = $(TOP_DIR)/adair_xtc_pass_sites.txt
-TOP_SIGNOFF_DIR ?= build/signoff/adair_xtc
+TOP_SIGNOFF_DIR ?= build/signoff/adair_xtc_1200
 $(TOP_PASS_SITES): $(TOP_DIR)/reports/pass_through_ss.txt $(TOP_DIR)/reports/pass_through_ff.txt flow/top/pass_sites.py \
   $(TOP_FINAL_DEF) $(TOP_SDC) $(wildcard $(TOP_SIGNOFF_DIR)/report.json)
 	$(PYTHON) flow/top/pass_sites.py --setup $(TOP_DIR)/reports/pass_through_ss.txt \
 	  --hold $(TOP_DIR)/reports/pass_through_ff.txt --signoff $(TOP_SIGNOFF_DIR) --def $(TOP_FINAL_DEF) \
 	  --sdc $(TOP_SDC) -o $@.new
 	mv $@.new $@
+
+# spare cells by instance and site, none of them on a chain
+TOP_SPARES = $(TOP_DIR)/adair_xtc_spares.txt
+$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_DIR)/scan_chains.txt flow/top/spare_list.py
+	$(PYTHON) flow/top/spare_list.py --def $(TOP_FINAL_DEF) --chains $(TOP_DIR)/scan_chains.txt -o $@.new
+	mv $@.new $@
+
+# worst slack of each path class, read from the endpoint slacks of a
+# sign-off out folder
+TOP_CLASS_SIGNOFF ?= $(TOP_SIGNOFF_DIR)
+.PHONY: top_path_classes
+top_path_classes: flow/top/path_classes.py
+	mkdir -p $(TOP_DIR)/reports
+	$(PYTHON) flow/top/path_classes.py --signoff $(TOP_CLASS_SIGNOFF) \
+	  -o $(TOP_DIR)/reports/path_classes_$(notdir $(TOP_CLASS_SIGNOFF)).txt
 
 # picture of the routed layout, drawn by the open tool from the DEF
 $(eval $(call top_stage,final_picture,$(TOP_DIR)/final.def flow/top/picture.tcl flow/common/kit.tcl, \
@@ -325,5 +350,5 @@ top_route: $(TOP_DIR)/9_detail_route.odb
 top_eco: $(TOP_DIR)/10_eco.odb
 top_final: $(TOP_DIR)/final.def
 top_gds: $(TOP_DIR)/final.gds
-top_views: $(TOP_VIEWS) $(TOP_PORT_SDCS) $(TOP_PASS_SITES)
+top_views: $(TOP_VIEWS) $(TOP_PORT_SDCS) $(TOP_PASS_SITES) $(TOP_SPARES)
 top_final_picture: $(TOP_DIR)/adair_xtc_final.png
