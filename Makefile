@@ -7,6 +7,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include checks/checks.mk
 include checks/readback.mk
+include checks/baseline.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
