@@ -43,6 +43,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory top_views || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -j 3 top_drc_draws || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || touch $(CI_DIR)/signoff.failed
+	$(MAKE) --no-print-directory release_tables || touch $(CI_DIR)/signoff.failed
 	@test ! -e $(CI_DIR)/signoff.failed
 
 # the two grades of a level run side by side, each with its own log

@@ -159,3 +159,21 @@ baseline_bad:
 	! $(PYTHON) checks/path_classes.py report --period 833 --flat tests/cases/path_classes_flat > $(BASELINE_BAD)/flat.txt
 	grep -q '^FAIL path classes: flat timing: worst path -60.0 ps' $(BASELINE_BAD)/flat.txt
 	cat $(BASELINE_BAD)/*.txt
+
+# Pins of this tree's hand-off LEFs against release 1.1's, for the
+# integration notes. It fails only on a LEF that it cannot read.
+pin_changes: baseline_layouts
+	mkdir -p $(CHECK_TOP_DIR)
+	$(foreach level,xtc_tile adair_xtc,$(PYTHON) checks/lef_pins.py --before $(BASELINE_BUILD)/$(level)/$(level).lef \
+	  --after build/$(level)/$(level).lef > $(CHECK_TOP_DIR)/pin_changes_$(level).txt && ) true
+	tail -n 1 $(CHECK_TOP_DIR)/pin_changes_*.txt
+
+# a LEF with no macro in it
+pin_changes_bad:
+	mkdir -p $(BASELINE_BAD)
+	! $(PYTHON) checks/lef_pins.py --before tests/cases/lef_pins_empty.lef --after tests/cases/lef_pins_empty.lef \
+	  > $(BASELINE_BAD)/pin_changes.txt
+	grep -q '^FAIL pin changes: no MACRO in tests/cases/lef_pins_empty.lef$$' $(BASELINE_BAD)/pin_changes.txt
+
+checks_bad: pin_changes_bad
+.PHONY: pin_changes pin_changes_bad

@@ -219,8 +219,16 @@ top_drc_draw_%:
 	$(SIGNOFF) run signoff/$(TOP_DRC_NAME).toml --only drc --seed $* -j $(TOP_DRC_CORES) \
 	  --out build/signoff/$(TOP_DRC_NAME)_drc_seed$*
 
+# The tables of the release record, from sign-off's own reports of the four
+# configurations.
+release_tables:
+	$(PYTHON) checks/release_tables.py $(foreach name,$(SIGNOFF_TILE) $(SIGNOFF_TOP),build/signoff/$(name)) \
+	  > build/signoff/release_tables.txt.new || { cat build/signoff/release_tables.txt.new; exit 1; }
+	mv build/signoff/release_tables.txt.new build/signoff/release_tables.txt
+	cat build/signoff/release_tables.txt
+
 .PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout top_floorplan_check flat_timing \
-  flat_timing_placed checks top_drc_draws
+  flat_timing_placed checks top_drc_draws release_tables
 scan_shift_tile: $(CHECK_TILE_SCAN).txt
 scan_shift_top: $(CHECK_TOP_SCAN).txt
 scan_shift: scan_shift_tile scan_shift_top
@@ -399,8 +407,14 @@ lib_merge_bad:
 	grep -q '^FAIL timing view merge: 1 check arcs in one view only, such as data_in clk hold_rising 1$$' \
 	  $(CHECK_BAD_DIR)/lib_merge.txt
 
+# a report without figures
+release_tables_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	! $(PYTHON) checks/release_tables.py tests/cases/drc_windows_run > $(CHECK_BAD_DIR)/release_tables.txt
+	grep -q '^FAIL release tables: tests/cases/drc_windows_run/report.json has no figures$$' $(CHECK_BAD_DIR)/release_tables.txt
+
 .PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  flat_timing_bad drc_windows_bad lib_merge_bad checks_bad
+  flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad checks_bad
 # One spare flop is on a chain and one spare gate is only placed, so the
 # spare list must fail on both.
 spare_cells_bad:
@@ -413,4 +427,4 @@ spare_cells_bad:
 
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
   spare_cells_bad \
-  flat_timing_bad drc_windows_bad lib_merge_bad tile_check_bad equiv_bad readback_bad
+  flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_check_bad equiv_bad readback_bad

@@ -1,13 +1,7 @@
-# The figures of the two speed grades, in ps, from the specification's
-# table of grades. Every constraint file of both levels takes its periods
-# and port budgets from here; the file that sources this one sets ::grade to
-# 1200 for the 1.2 GHz grade, and the 1.0625 GHz grade is the default.
-#
-# The tile's budgets are the top's share outside each tile pin. They keep
-# their fraction of the period at the faster grade and are rounded up, so
-# that the tile's own window is never larger than the scaled one.
-
+# periods and port budgets in ps, by speed grade; tile_* are the top's
+# share outside each tile pin
 array unset grade_figure
+# the 1.0625 GHz grade unless the sourcing file sets ::grade to 1200
 if {![info exists ::grade]} {
     set ::grade 1062
 }
@@ -21,6 +15,9 @@ switch -- $::grade {
         }
     }
     1200 {
+        # The tile's budgets keep their fraction of the period and are
+        # rounded up, so that the tile's window is never larger than the
+        # scaled one.
         array set grade_figure {
             clk_period 833  axi_period 1666
             input 333  output 375  tx 417  axi 750

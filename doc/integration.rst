@@ -3,28 +3,44 @@ Adair-XTC integration notes
 
 Adair-XTC is a hard macro in ASAP7 that cancels the crosstalk between the
 eight subcarriers of one receiver slice and carries the transmit bus across
-its footprint in two register stages. It measures 489.888 by 166.320 um and
-closes at 941 ps at the slow corner (SS, 0.63 V, 100 C). The DSP places it six
-times. Inside, eight canceller tiles (``xtc_tile``) stand in one row over the
-deskew SRAMs, and a west column holds the register port, the pilot table and
-the coefficient store.
+its footprint in two register stages. It measures 489.888 by 166.320 um. The
+DSP places it six times. Inside, eight canceller tiles (``xtc_tile``) stand
+in one row over the deskew SRAMs, and a west column holds the register port,
+the pilot table and the coefficient store.
+
+Release 2.0 is a new layout of both levels, built for the 1.2 GHz grade
+(833 ps at the slow corner, SS, 0.63 V, 100 C). The same layout is signed off
+at the 1.0625 GHz grade of releases 1.0 and 1.1 (941 ps), so both grades
+share one footprint and one set of views.
 
 Ports, registers, arithmetic and reset behaviour are defined in the Adair-XTC
 interface document, and the implementation with its budgets in the Adair-XTC
 implementation specification. These notes give what the chip needs to place,
 time, power and test the macro.
 
+The figures below are those of the sign-off of the 2.0 layouts, run on the
+layouts in ``build/xtc_tile`` and ``build/adair_xtc`` on 2026-12-22. The
+release run follows and is not quoted here.
+
+========= ============================ ===============================
+run       configuration                out folder
+========= ============================ ===============================
+S-T1200   ``signoff/xtc_tile_1200``    ``build/signoff/xtc_tile_1200``
+S-T1062   ``signoff/xtc_tile``         ``build/signoff/xtc_tile``
+S-A1200   ``signoff/adair_xtc_1200``   ``build/signoff/adair_xtc_1200``
+S-A1062   ``signoff/adair_xtc``        ``build/signoff/adair_xtc``
+========= ============================ ===============================
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final layouts
-into ``build/adair_xtc`` and ``build/xtc_tile``, and those of release 1.1,
-the top after its ECO, into ``build/adair_xtc_eco1/views``. The chip needs
-the top's views below, of the release it takes. Release 1.1 keeps the ports,
-pins, outline and grid of 1.0, so its LEF is byte-identical to 1.0's, and
-its tile views are those of 1.0. The tile has views of the same kinds, which are needed only
+into ``build/adair_xtc`` and ``build/xtc_tile``. The chip needs the top's
+views below. The tile has views of the same kinds, which are needed only
 where a gate-level simulation or a flat timing run goes inside the macro,
-because the top's netlist instantiates ``xtc_tile`` eight times.
+because the top's netlist instantiates ``xtc_tile`` eight times. The views of
+release 1.1, written from the 1.0 top after its ECO into
+``build/adair_xtc_eco1/views``, are replaced by these.
 
 .. list-table::
    :header-rows: 1
@@ -62,33 +78,62 @@ because the top's netlist instantiates ``xtc_tile`` eight times.
      - ``adair_xtc_ss.spef``, ``adair_xtc_tt.spef``, ``adair_xtc_ff.spef``
      - one per extraction corner
      - parasitics of the top's own nets (the tiles' are in the tile's SPEF)
-   * - SDC
-     - ``adair_xtc_func_ss.sdc`` to ``adair_xtc_shift_ff.sdc``
-     - each mode (``func``, ``shift``) at each corner
-     - clocks, uncertainty and port budgets, naming only ports and
-       clocks
+   * - SDC, 1.0625 GHz
+     - ``adair_xtc_func_ss.sdc``, ``adair_xtc_func_tt.sdc``,
+       ``adair_xtc_func_ff.sdc``
+     - SS, TT, FF
+     - clocks, uncertainty and port budgets of ``func`` at 941 ps, naming
+       only ports and clocks
+   * - SDC, 1.2 GHz
+     - ``adair_xtc_func_1200_ss.sdc``, ``adair_xtc_func_1200_tt.sdc``,
+       ``adair_xtc_func_1200_ff.sdc``
+     - SS, TT, FF
+     - the same for ``func`` at 833 ps
+   * - SDC, scan shift
+     - ``adair_xtc_shift_ss.sdc``, ``adair_xtc_shift_tt.sdc``,
+       ``adair_xtc_shift_ff.sdc``
+     - SS, TT, FF
+     - the same for ``shift``, which is one mode at both grades
    * - pass-through register sites
      - ``adair_xtc_pass_sites.txt``
      - setup at SS, hold at FF
      - the routed site of each stage register and the slack of the segments
        into and out of it
+   * - spare cells
+     - ``adair_xtc_spares.txt``
+     - none
+     - each spare cell by instance, cell, group and site (Spare cells)
 
-The Liberty views are extracted from the routed layout with the ``func``
-constraints and hold arcs at the ports only. They cannot show a path between
-two internal registers. The kit has a single set of RC rules, so the three
-SPEF files carry the same parasitics and differ only in name.
+The tile's files carry the same names with ``xtc_tile`` in place of
+``adair_xtc``, and the tile's spare cells are listed in
+``xtc_tile_spares.txt``.
+
+The Liberty views are extracted from the routed layout with the functional
+constraints of the 1.2 GHz grade and hold arcs at the ports only. Their arcs
+do not depend on the period, so the same files serve both grades. They cannot
+show a path between two internal registers. The kit has a single set of RC
+rules, so the three SPEF files carry the same parasitics and differ only in
+name. The tile's Liberty views carry the 5% derate in their check arcs only.
+Their delay arcs are plain, because the top's constraints derate them like
+any other cell, so that the derate is applied once.
 
 Each SDC file is the mode's constraint file read at that corner behind the
 built clock tree. Its port delays are moved from the mean clock arrival at
 the block's registers to the clock pins by that corner's arrival, and a
 comment at its head gives the arrival used for each clock. It is read
-together with the LEF and the Liberty view of the same corner.
+together with the LEF and the Liberty view of the same corner. The ``func``
+files of the grade in use are taken, and the ``shift`` files at either
+grade.
 
-The Liberty views are written without input drivers, so the chip's
-drivers and wires enter its timing in the ordinary way. The port budgets
-still assume the drivers and loads that the constraints
-(``constraints/adair_xtc.func.sdc``, ``constraints/adair_xtc.shift.sdc``)
-and the locked limits (``signoff/adair_xtc.limits.toml``) set on all ports:
+The source constraints are ``constraints/adair_xtc.func.sdc`` (1.0625 GHz),
+``constraints/adair_xtc.func_1200.sdc`` (1.2 GHz) and
+``constraints/adair_xtc.shift.sdc``. The periods and port budgets of both
+grades stand in ``constraints/grades.sdc``, from which both functional files
+take them. The Liberty views are written without input drivers, so the
+chip's drivers and wires enter its timing in the ordinary way. The port
+budgets still assume the drivers and loads that the constraints and the
+locked limits of both grades (``signoff/adair_xtc.limits.toml``,
+``signoff/adair_xtc_1200.limits.toml``) set on all ports:
 
 ============== ================================
 item           assumed at each port
@@ -103,79 +148,70 @@ macro, and the chip's own paths must make it up.
 Clocks
 ------
 
-=============== ====================== =============================================== ===========================
-clock           pin                    ``func``                                        ``shift``
-=============== ====================== =============================================== ===========================
-``clk``         south, middle, M5      941 ps                                          4 ns
-``s_axi_aclk``  west, M4               1,882 ps, rising with every other ``clk``       4 ns, in phase with ``clk``
-                                       rising edge
-=============== ====================== =============================================== ===========================
+=============== ====================== ===================== ===================== ===========================
+clock           pin                    ``func``, 1.0625 GHz  ``func``, 1.2 GHz     ``shift``
+=============== ====================== ===================== ===================== ===========================
+``clk``         south, middle, M5      941 ps                833 ps                4 ns
+``s_axi_aclk``  west, M4               1,882 ps              1,666 ps              4 ns, in phase with ``clk``
+=============== ====================== ===================== ===================== ===========================
 
-``s_axi_aclk`` is ``clk`` divided by two outside the macro. The two clocks
-are synchronous, each path between them is a single-cycle path at the
-``clk`` period, and nothing inside the macro synchronizes them.
+``s_axi_aclk`` is ``clk`` divided by two outside the macro, and in ``func``
+it rises with every other ``clk`` rising edge. The two clocks are
+synchronous, each path between them is a single-cycle path at the ``clk``
+period, and nothing inside the macro synchronizes them.
 
 The skew between the ``clk`` and ``s_axi_aclk`` pins of the macro must stay
-within 25 ps in either direction, for setup and hold, at every corner. The
-constraints add the 25 ps to the uncertainty of every path between the two
-clocks (55 ps for setup and 33 ps for hold), so the block's timing holds only
-within that limit. The Liberty views cannot show a violation of it, because
-they have no paths between internal registers, so the chip's clock design
-must check it at the macro's pins.
+within 25 ps in either direction, for setup and hold, at every corner and at
+both grades. The constraints add the 25 ps to the uncertainty of every path
+between the two clocks (55 ps for setup and 33 ps for hold), so the block's
+timing holds only within that limit. The Liberty views cannot show a
+violation of it, because they have no paths between internal registers, so
+the chip's clock design must check it at the macro's pins.
 
-Each clock otherwise carries 30 ps of setup and 8 ps of hold uncertainty,
-with 5% on-chip variation on cells and wires (``constraints/margins.sdc``).
-The chip's jitter and variation must fit within them.
+Each clock otherwise carries 30 ps of setup and 8 ps of hold uncertainty at
+both grades, with 5% on-chip variation on cells and wires
+(``constraints/margins.sdc``). The chip's jitter and variation must fit
+within them.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which differs between the two clocks and between corners. A chip register
 that exchanges data with the macro should be clocked at the arrival of its
 own clock at the corner being timed, or the difference comes out of its
-budget. Note that at SS ``clk`` arrives 14 ps before ``s_axi_aclk``, so a
-single latency for both clocks would cost the ``clk`` ports that much. The
-arrivals are those of sign-off's clock check on the released layouts, and
-are the same in both modes:
+budget. In release 2.0 ``s_axi_aclk`` reaches its registers 9.7 ps before
+``clk`` at SS and 13.0 ps before at FF, where in 1.x it came 14 ps after
+``clk`` at SS (1.0 sign-off S-A2). The arrivals are those of sign-off's clock check. They are the
+same in both modes and at both grades, because one layout serves both:
 
-============================== ========== ========== ========== ==========
+============================== ========== ========== ========== ====================
 mean arrival at the registers  SS         TT         FF         run
-============================== ========== ========== ========== ==========
-``clk``                        334.4 ps   249.3 ps   201.7 ps   top S-A2
-``s_axi_aclk``                 348.4 ps   256.7 ps   202.4 ps   top S-A2
-``clk`` inside a tile          193.2 ps   140.2 ps   110.6 ps   tile S-T2
-============================== ========== ========== ========== ==========
+============================== ========== ========== ========== ====================
+``clk``                        322.2 ps   240.0 ps   194.2 ps   S-A1200, S-A1062
+``s_axi_aclk``                 312.6 ps   230.0 ps   181.2 ps   S-A1200, S-A1062
+``clk`` inside a tile          183.0 ps   131.7 ps   103.1 ps   S-T1200, S-T1062
+============================== ========== ========== ========== ====================
 
 The tile's figure counts from its own ``clk`` pin and matters only to a flat
-timing run inside the macro. In release 1.1 the 17 new registers hang on
-leaves of the west column, and the means move by at most 1.3 ps:
-
-============================== ========== ========== ========== ==========
-mean arrival, release 1.1      SS         TT         FF         run
-============================== ========== ========== ========== ==========
-``clk``                        335.7 ps   250.2 ps   202.4 ps   ECO E1
-``s_axi_aclk``                 348.6 ps   256.9 ps   202.6 ps   ECO E1
-============================== ========== ========== ========== ==========
-
+timing run inside the macro.
 
 Every register at a port is clocked close to the mean arrival of its clock,
-and the table gives the largest difference.
-The ``clk`` port registers spread the most, and give the figure that the
-project's README quotes (7.1 ps, ``func`` at SS). In ``shift`` the flops of
-the top's scan chains count as port registers too (3,584 on ``clk``, against
-1,457 in ``func``), which gives the larger figure of 7.4 ps.
+and the table gives the largest difference. In ``func`` the top has 1,455
+port registers on ``clk`` and 97 on ``s_axi_aclk``. In ``shift`` the flops of
+the top's scan chains count as port registers too (3,600 on ``clk`` and 98
+on ``s_axi_aclk``). The figures are the same at both grades.
 
-========================================= ========== ============== ==========
-port registers, at most                   ``clk``    ``s_axi_aclk`` run
-========================================= ========== ============== ==========
-``func`` at SS                            7.1 ps     0.6 ps         top S-A2
-``func`` at TT                            5.4 ps     0.6 ps         top S-A2
-``func`` at FF                            4.2 ps     0.6 ps         top S-A2
-``shift`` at SS                           7.4 ps     0.6 ps         top S-A2
-========================================= ========== ============== ==========
+========================================= ========== ============== ============ ================
+port registers, at most                   ``clk``    ``s_axi_aclk`` tile ``clk`` run
+========================================= ========== ============== ============ ================
+``func`` at SS                            5.9 ps     2.0 ps         5.5 ps       S-A1200, S-T1200
+``func`` at TT                            5.0 ps     1.6 ps         3.5 ps       S-A1200, S-T1200
+``func`` at FF                            5.0 ps     1.3 ps         3.8 ps       S-A1200, S-T1200
+``shift`` at SS                           6.1 ps     2.0 ps         8.7 ps       S-A1200, S-T1200
+``shift`` at TT                           5.0 ps     1.6 ps         6.2 ps       S-A1200, S-T1200
+``shift`` at FF                           5.0 ps     1.3 ps         5.2 ps       S-A1200, S-T1200
+========================================= ========== ============== ============ ================
 
-The clock skew inside the top is 12.9 ps (top S-A2). In release 1.1 the
-``clk`` port registers stay within 6.8 ps at SS in ``func``, and in
-``shift`` the new mask registers, which stand on chain 64, reach 9.0 ps; the
-skew is 14.7 ps (ECO E1).
+The clock skew is 11.1 ps inside the top and 14.9 ps inside the tile at both
+grades (S-A1200, S-A1062, S-T1200, S-T1062).
 
 Port budgets and pins
 ---------------------
@@ -183,60 +219,68 @@ Port budgets and pins
 An input budget is the time taken outside the macro from the launching clock
 edge to the pin. An output budget is the time that the chip's capture path
 needs after the pin. Both count from the mean clock arrival at the block's
-registers, and the hold-side bound is 0 ns at all ports. The budgets are
-those of ``constraints/adair_xtc.func.sdc`` and
-``constraints/adair_xtc.shift.sdc``:
+registers, and the hold-side bound is 0 ns at all ports. The budgets keep
+their fraction of the period at the faster grade:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 14 20 10
+   :widths: 16 34 12 14 14 10
 
    * - interface
      - ports
      - clock
-     - ``func``
+     - ``func``, 941 ps
+     - ``func``, 833 ps
      - ``shift``
    * - symbol inputs
      - ``sym_in_valid``, ``sym_in_sof``, ``sym_in_pilot``, ``sym_in_data``,
        ``rst_n``
      - ``clk``
      - 376 ps
+     - 333 ps
      - 1.0 ns
    * - symbol outputs
      - ``sym_out_valid``, ``sym_out_sof``, ``sym_out_pilot``,
        ``sym_out_data``
      - ``clk``
      - 423 ps
+     - 375 ps
      - 1.0 ns
    * - transmit input
      - ``tx_in_valid``, ``tx_in_data``
      - ``clk``
      - 470 ps
+     - 417 ps
      - 1.0 ns
    * - transmit output
      - ``tx_out_valid``, ``tx_out_data``
      - ``clk``
      - 470 ps
+     - 417 ps
      - 1.0 ns
    * - register port
      - ``s_axi_aresetn`` and the AXI4-Lite channels, inputs and outputs
      - ``s_axi_aclk``
      - 847 ps
+     - 750 ps
      - 1.0 ns
    * - scan enable
      - ``scan_en``
      - ``clk``
+     - held at 0
      - held at 0
      - 1.0 ns
    * - scan chains 0 to 71
      - ``scan_in``, ``scan_out``
      - ``clk``
      - 376 ps in, 423 ps out
+     - 333 ps in, 375 ps out
      - 1.0 ns
    * - scan chain 72
      - ``scan_in[72]``, ``scan_out[72]``
      - ``s_axi_aclk``
      - 376 ps in, 423 ps out
+     - 333 ps in, 375 ps out
      - 1.0 ns
 
 The register port has no ``AWPROT`` or ``ARPROT``, and the interconnect leaves
@@ -281,6 +325,41 @@ supply. The LEF gives the position of each pin.
      - ``sym_out_*`` of subcarrier ``s``
      - above tile ``s``
 
+Pin changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline and the map above are those of 1.x, but 504 of the 2,119 signal
+pins have moved, so the chip must take the 2.0 LEF and route to its pin
+positions. ``make pin_changes`` compares the hand-off LEFs with release 1.1's
+and writes ``pin_changes_adair_xtc.txt`` and ``pin_changes_xtc_tile.txt``
+into ``build/adair_xtc/checks``. Every moved pin stays on its edge and
+layer, and moves only along the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - edge, layer
+     - moved pins
+     - count
+   * - south, M5
+     - ``sym_in_data`` (376), ``sym_in_pilot`` (16), ``sym_in_sof`` (8),
+       ``sym_in_valid`` (8), ``rst_n``, ``scan_en``, ``scan_in[64]``, and
+       ``scan_out`` 7, 23 and 64 to 72
+     - 422
+   * - west, M4
+     - ``s_axi_rdata`` (32), ``s_axi_wdata`` (17), ``s_axi_araddr`` (11),
+       ``s_axi_awaddr`` (11), ``s_axi_bresp`` (2), ``s_axi_aresetn``,
+       ``s_axi_arready``, ``s_axi_arvalid``, ``s_axi_awready``,
+       ``s_axi_awvalid``, ``s_axi_bready``, ``s_axi_bvalid``,
+       ``s_axi_rready`` and ``s_axi_rvalid``
+     - 82
+
+``clk``, ``s_axi_aclk``, the transmit pins, the ``sym_out_*`` pins, the
+other scan pins and the supply straps have not moved. In the tile only
+``VDD`` and ``VSS`` changed (2 of 267 pins): each has 10 M5 straps instead
+of 8, and its 265 signal pins are those of 1.x.
+
 Power
 -----
 
@@ -291,12 +370,13 @@ centre, which leaves 9 um between their edges, and every neighbour is of the
 other rail. Pads of the same rail are 35.4 um apart on the diagonals and
 50 um apart along the rows and columns. Each rail has one pad per 1,250 um2
 (800 per mm2), which is twice the density of a 50 um square grid for each
-rail.
+rail. The pattern is that of 1.x.
 
 Sign-off takes each pad as the points of the M9 straps under it. The list is
 written from the final DEF by ``flow/top/power_sources.py`` into
-``[power.sources]`` of ``signoff/adair_xtc.toml``, and ``make signoff`` fails
-when the committed list differs from the layout.
+``signoff/adair_xtc.sources.toml``, which the configurations of both grades
+include, and ``make signoff`` fails when the committed list differs from the
+layout.
 
 ============================== ===================================
 bump pattern                   value
@@ -312,32 +392,59 @@ pad centres                    x 20.58 to 470.58 um, y 20.66 to
 feed points on M9              456 on each rail
 ============================== ===================================
 
-The static IR-drop limit of 3% per rail is divided between the levels, because
-the drop inside a tile adds to the drop of the top's grid that feeds it. The
-tile has 0.5% and the top 2.5%. The power comes from the testbench's
-workload and rests partly on the SRAM estimates below. The supply current is
-the power divided by the 0.70 V supply of the drop analysis, of which the
-top's 16.76 mV is 2.39%. The figures are those of the closure's recorded
-sign-off runs S-T2 and S-A2.
+Inside the macro the M5 straps over the SRAMs stand at 1.35 um in 2.0,
+against 2.7 um in 1.x, which lowers the drop at the deskew SRAMs where the
+worst point lies. The tile has 10 M5 straps of each supply instead of 8.
 
-================================== ======== ===================================== ==============
-figure                             limit    value                                 run
-================================== ======== ===================================== ==============
-power of the macro                          156.18 mW, 136.77 mW of it in the     top S-A2
+The static IR-drop limit of 3% per rail is divided between the levels,
+because the drop inside a tile adds to the drop of the top's grid that feeds
+it. The power comes from the testbench's workload at TT and rests partly on
+the SRAM estimates, which scale with the clock:
+
+=================================== ================ ================
+item                                1.0625 GHz       1.2 GHz
+=================================== ================ ================
+drop share, tile                    0.5%             0.25%
+drop share, top                     2.5%             2.75%
+register file (``64x64``), each     3.0 mW           3.4 mW
+pilot table (``256x32``)            2.0 mW           2.3 mW
+coefficient store (``256x128``)     4.0 mW           4.6 mW
+=================================== ================ ================
+
+The supply current is the power divided by the 0.70 V supply of the drop
+analysis. The worst point of both rails lies on a deskew SRAM at both grades
+(VDD on SRAM 4, VSS on SRAM 7).
+
+================================== ======== ===================================== ========
+figure, 1.0625 GHz                 limit    value                                 run
+================================== ======== ===================================== ========
+power of the macro                          156.98 mW, 137.76 mW of it in the     S-A1062
                                             tiles and SRAMs
-supply current on each rail                 223 mA                                top S-A2
-power of one tile                           6.75 mW at TT                         tile S-T2
-drop inside the tile, VDD and VSS  0.5%     0.18% and 0.19%                       tile S-T2
-drop at the top, VDD and VSS       2.5%     2.17% and 2.39% (16.76 mV)            top S-A2
-================================== ======== ===================================== ==============
+supply current on each rail                 224 mA                                S-A1062
+power of one tile                           6.87 mW                               S-T1062
+drop inside the tile, VDD and VSS  0.5%     0.130% and 0.166%                     S-T1062
+drop at the top, VDD and VSS       2.5%     1.731% and 1.989% (13.9 mV)           S-A1062
+================================== ======== ===================================== ========
+
+================================== ======== ===================================== ========
+figure, 1.2 GHz                    limit    value                                 run
+================================== ======== ===================================== ========
+power of the macro                          177.35 mW, 155.64 mW of it in the     S-A1200
+                                            tiles and SRAMs
+supply current on each rail                 253 mA                                S-A1200
+power of one tile                           7.76 mW                               S-T1200
+drop inside the tile, VDD and VSS  0.25%    0.147% and 0.187%                     S-T1200
+drop at the top, VDD and VSS       2.75%    1.955% and 2.246% (15.7 mV)           S-A1200
+================================== ======== ===================================== ========
 
 The chip must supply the bump pattern above over the macro, in the position
-given, because the drop figures hold for it alone. A sparser pattern exceeds
-the top's share. With each rail on its own 50 um square grid, offset by 25 um
-in x and y from the other, one rail has no pad in the row nearest the deskew
-SRAMs along the south edge, and its drop rises well beyond 2.5% in either
-phase of the two grids. A chip bump map that differs from the pattern above
-must be checked again.
+given, because the drop figures hold for it alone. On the 1.0 layout at
+941 ps a sparser pattern exceeded the top's share. With each rail on its own
+50 um square grid, offset by 25 um in x and y from the other, one rail has no
+pad in the row nearest the deskew SRAMs along the south edge, and its drop
+rose well beyond 2.5% in either phase of the two grids (runs B1 and B2,
+below). This was not repeated on the 2.0 layout, so a chip bump map that
+differs from the pattern above must be checked again.
 
 =========================== ================= ======== ============================ ========
 50 um grid on each rail     pads, VDD and VSS limit    drop, VDD and VSS            run
@@ -358,21 +465,21 @@ stops and starts is given in the interface document (Resets).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 10 60
+   :widths: 16 14 14 56
 
    * - reset
      - clock
-     - budget
+     - budget, 941 and 833 ps
      - clears
    * - ``rst_n``
      - ``clk``
-     - 376 ps
+     - 376 and 333 ps
      - the deskew and alignment, feeders, tiles (coefficients to zero),
        pilot sequencer, store engine and its holding register, and the
        configuration and status registers, through two register stages
    * - ``s_axi_aresetn``
      - ``s_axi_aclk``
-     - 847 ps
+     - 847 and 750 ps
      - the AXI4-Lite protocol logic only
 
 At power-up both clocks must run while both resets are low. A reset that is
@@ -405,8 +512,10 @@ and shows ``tx_out_valid`` known from the third edge.
 Scan
 ----
 
-Every flip-flop is a scan flop on one of 73 chains, and no chain mixes the two
-clocks. The top joins each of the tiles' chains to a pair of its ports.
+Every flip-flop of the design is a scan flop on one of 73 chains, and no
+chain mixes the two clocks. The spare flops are the exception and stand on
+no chain (Spare cells). The top joins each of the tiles' chains to a pair of
+its ports.
 
 .. list-table::
    :header-rows: 1
@@ -429,20 +538,24 @@ clocks. The top joins each of the tiles' chains to a pair of its ports.
      - the top's ``s_axi_aclk`` registers
      - south edge, middle
 
-================================ ===================== ===================
-chain length                     flops                 run
-================================ ===================== ===================
-tile chains (0 to 63)            393 and 394           tile S-T2
-top ``clk`` chains (64 to 71)    448                   top S-A2
-top ``s_axi_aclk`` chain (72)    97                    top S-A2
-================================ ===================== ===================
-
 The layout writes the exact order, from ``scan_in`` to ``scan_out``, into
-``scan_chains.txt`` in the build folder of each level. ASAP7's scan flops
-have an inverted output only, so each stage inverts, and a chain of ``n``
-flops returns a sent bit inverted when ``n`` is odd.
+``scan_chains.txt`` in the build folder of each level, from which the
+lengths below are counted. The top's chains are longer than in 1.0 by the 17
+registers that release 1.1 added.
 
-``scan_en`` is a synchronous input on ``clk``. Shift runs as follows:
+================================ ===================== =========================================
+chain length                     flops                 file
+================================ ===================== =========================================
+tile chains (0 to 63)            393 and 394           ``build/xtc_tile/scan_chains.txt``
+top ``clk`` chains (64 to 71)    450                   ``build/adair_xtc/scan_chains.txt``
+top ``s_axi_aclk`` chain (72)    98                    ``build/adair_xtc/scan_chains.txt``
+================================ ===================== =========================================
+
+ASAP7's scan flops have an inverted output only, so each stage inverts, and
+a chain of ``n`` flops returns a sent bit inverted when ``n`` is odd.
+
+``scan_en`` is a synchronous input on ``clk``. Shift runs as follows at
+either grade:
 
 #. Drive ``clk`` and ``s_axi_aclk`` in phase at 4 ns.
 #. Raise ``scan_en`` within 1.0 ns after a ``clk`` edge, and apply each
@@ -454,10 +567,45 @@ flops returns a sent bit inverted when ``n`` is odd.
 
 Shift mode times the whole ``scan_en`` tree from its 1.0 ns budget at each
 corner, including the ``SE`` pins, the test enables of the tiles' clock gates
-and the blocking of the SRAMs. The layout builds that tree to the tighter
-functional bound (376 ps at 941 ps). While ``scan_en`` is high the SRAMs'
-writes and chip enables are blocked, so shifting leaves their content alone,
-but a capture cycle can write them. The SRAMs are not on the chains.
+and the blocking of the SRAMs. The layout times ``scan_en`` from the clock
+edge, so that its tree is built to the ``clk`` period. While ``scan_en`` is
+high the SRAMs' writes and chip enables are blocked, so shifting leaves their
+content alone, but a capture cycle can write them. The SRAMs are not on the
+chains.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells in both levels, so that a later change can
+be made in the metal layers alone. Each group stands beside the logic that it
+serves. The inputs of its gates and flops are tied low through ``TIELOx1``
+cells and its outputs are open. The spare flops take ``clk``, so that they
+are not unclocked endpoints, and stand on no scan chain. The spare gates and
+ties are dont_touch, so the flow's repair leaves them in place.
+
+=============== ====================================================== ===============================================
+level           groups                                                 each group
+=============== ====================================================== ===============================================
+top             9: ``west`` beside the register core in the west       4 ``SDFHx1``, 4 ``INVx2``, 4 ``BUFx2``,
+                column, and ``column0`` to ``column7`` at each feeder  5 ``NAND2x1``, 5 ``NOR2x1``, 1 ``AND2x2``,
+                column                                                 1 ``OR2x2``, 3 ``TIELOx1`` (27 cells)
+tile            4: beside the configuration registers ``cfg_step_q``,  4 ``SDFHx1``, 10 ``INVx2``, 8 ``BUFx2``,
+                ``cfg_adapt_q``, ``cfg_pilot_amp_q``,                  6 ``NAND2x1``, 6 ``NOR2x1``, 4 ``AND2x2``,
+                ``cfg_bypass_q``                                       4 ``OR2x2`` (42 cells), and 5 ``TIELOx1``
+=============== ====================================================== ===============================================
+
+The top has 243 spare cells, ties included. They are fixed in its DEF, and
+``make top_views`` fails when a spare lies on a chain or is not fixed.
+``adair_xtc_spares.txt`` is tab-separated with a header line and gives
+instance, cell, group, x and y in um and orientation for every one of them.
+
+Each tile has 168 spare gates and flops and 20 ties, 188 cells (the layout's
+detail placement log). ``xtc_tile_spares.txt``, written by ``make
+tile_views``, lists the 168 gates and flops but not the ties, one to a line
+without a header, as instance, cell, x and y in um and orientation. The
+group is the configuration register in the instance name
+(``spare_cfg_step_q_INVx2_0``). The tile's spares stay where they were
+legalized, and the tile's layout is fixed inside the macro.
 
 Pass-through
 ------------
@@ -480,33 +628,42 @@ channels 2 to 5           a repeater in each
 channel 6                 the stage 2 register, with the buffers after it
 ========================= ====================================================
 
-The repeater at the pin puts the 89 um wire to channel 0 behind a cell. The
-``tx_in`` pins then load only that repeater, and the Liberty view's timing
-at them reads within 1.2 ps of the layout's (top S-A2).
+The repeater at the pin puts the 89 um wire to channel 0 behind a cell, so
+the ``tx_in`` pins load only that repeater. The repair adds hold buffers
+only where the extraction of the routed layout calls for them. In the 2.0
+layout the finish stage of ``make handoff`` counts 241 on the west segment
+and none between the stages or on the east segment (``logs/finish.log`` in
+``build/adair_xtc``).
 
 The M6 tracks over the tile row, the channel rows that hold the stage
 registers and repeaters, and the pins at their heights belong to the
 pass-through. The abstract blocks all layers over the macro, so the chip
-routes nothing across it, and the chip's transmit wires must meet each
-pin at its height on M6 within the 470 ps budget on each side. The segment
-budgets inside are derived in the implementation specification
-(Pass-through budget).
+routes nothing across it, and the chip's transmit wires must meet each pin at
+its height on M6 within the ``tx`` budget on each side (470 ps at
+1.0625 GHz, 417 ps at 1.2 GHz). The segment budgets inside are derived in
+the implementation specification (Pass-through budget).
 
 ``adair_xtc_pass_sites.txt`` lists, for each of the 1,026 stage registers,
 its instance, bus bit, stage, position in um and orientation as routed, with
 the setup slack at SS and the hold slack at FF of the segment into it and
-out of it. Its head gives the worst slack of each segment. The top's layout
-check holds each stage register within one row of its site. The least slack
-of each segment in the released layout, from sign-off's timing (run S-A2),
-is:
+out of it. Its head gives the worst slack of each segment and the timing
+they come from. The top's layout check holds each stage register within one
+row of its site. In the file written by ``make top_views`` for the 2.0
+layout the slacks are the flow's own timing of the final layout with the
+``func`` constraints of the 1.0625 GHz grade, not sign-off's, and the least
+slack of each segment is:
 
 ===================== ============ ============ ============
-slack                 west pin to  stage 1 to   stage 2 to
+slack, 941 ps         west pin to  stage 1 to   stage 2 to
                       stage 1      stage 2      east pin
 ===================== ============ ============ ============
-setup at SS           +172.9 ps    +295.5 ps    +160.8 ps
-hold at FF            +12.7 ps     +128.8 ps    +69.0 ps
+setup at SS           +188.0 ps    +318.0 ps    +164.1 ps
+hold at FF            +28.7 ps     +130.9 ps    +43.4 ps
 ===================== ============ ============ ============
+
+The segments' slack at 833 ps is not given in the file. Sign-off covers
+them in the worst slack of S-A1200 (setup +101.8 ps at SS, hold +14.4 ps at
+FF), which counts every path of the macro.
 
 Estimates
 ---------
@@ -518,16 +675,15 @@ part of the macro:
   with a 10% derate in place of the 5% used elsewhere, so each path through
   an SRAM is an estimate.
 * The SRAMs' power is their Liberty figure plus the locked milliwatts of each
-  macro in ``signoff/adair_xtc.limits.toml`` (3 mW for each register file,
-  2 mW for the pilot table and 4 mW for the coefficient store). The macro's
-  power, its supply current and its IR drop are therefore estimates.
+  macro in the limits of each grade (Power). The macro's power, its supply
+  current and its IR drop are therefore estimates.
 * The SRAMs have no layout. The GDS holds them as empty cells named after the
   macros (``fakeregfile_64x64``, ``fakeram7_256x32``, ``fakeram_256x128``),
   which the chip must fill, and LVS took them by their LEF pins.
 * ASAP7 has no device-level LVS deck, so LVS traced the metal and vias to the
   cells' pins.
 * Sign-off's DRC samples the die, and on the top it ran on 167 of 833
-  windows.
+  windows (S-A1200, S-A1062).
 
 Framing of the six instances
 ----------------------------

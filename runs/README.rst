@@ -64,6 +64,28 @@ all    R-1.1a                make signoff,       +50.7 /    0           +10.2 / 
 all    R-1.1b                make signoff,       +50.7 /    0           +10.2 /     0 / 0 deck      2,939 / 3,075 /
                              --release, clean    +58.2 /                +8.8 /                      3,104
                                                  +57.8                  +8.7
+top    A1 (top 2.0)          sign-off timing,    +17.7      0           +13.2       - / 0 router    not read
+                             833 ps
+top    B1 (top 2.0)          sign-off timing,    +31.8      0           +7.1        - / 0 router    not read
+                             833 ps
+top    C1 (top 2.0)          sign-off timing,    +50.6      0           +10.4       - / 0 router    not read
+                             power and drop,
+                             833 ps
+top    D1 (top 2.0)          sign-off timing,    +24.5 /    0           +12.7 /     - / 0 router    not read
+                             power and drop,     +89.5                  +12.7
+                             833 and 941 ps
+both   B-1200a, B-1200b      sign-off timing     -57.3 /    -5,893 /    +10.2 /     - / -           not read
+       (1.0 layouts at       tile / top, flat    -47.5 /    -211 /      +8.8 /
+       1.2 GHz)              timing, 833 ps      -64.7      -63,751     +10.5
+tile   S1 (tile 2.0)         sign-off timing     +33.4      0           +10.1       0 / 0 router    2,985
+                             and drop, 833 ps;
+                             drop failed
+tile   S4 (tile 2.0)         sign-off timing,    +35.4 /    0           +9.6 /      0 / 0 router    2,967
+                             logic and drop,     +135.8                 +9.6
+                             833 and 941 ps
+tile   S5 (tile 2.0)         sign-off timing     +30.1 /    0           +10.0 /     0 / 0 router    2,951
+                             and drop, 833 ps;   +136.1                 +10.0
+                             timing, 941 ps
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -99,6 +121,9 @@ record                          what it decided
 ``eco1-bench.rst``              release 1.1's testbench and models: new run, coverage, mutants, faults
 ``eco1-layout.rst``             release 1.1's ECO on the 1.0 top: patch, repair, frozen figures, slack
 ``release-1.1.rst``             release 1.1: make signoff at the release bars, with three more DRC draws
+``top-2.0.rst``                 the 2.0 top at 833 ps: AXI clock match, spare cells, pass-through hold, trunk layers
+``baseline-1200.rst``           the 1.0 layouts at the 1.2 GHz grade: deficits by path class and session
+``tile-2.0.rst``                the 2.0 tile at 833 ps: SLVT plan, spare cells, edge straps, leaf clusters
 =============================== =============================================================================
 
 Pictures

@@ -1,7 +1,4 @@
-# Cells on setup paths below a slack threshold at the slow corner move to
-# SLVT, worst paths first, until the share of the tile's cells reaches the
-# cap. A swap keeps the footprint, so it costs no area, where sizing and
-# buffering would crowd the bit-sliced columns.
+# SLVT twin of a cell, with the same footprint
 proc slvt_cell {master} {
   # Flops keep their flavour, since a faster clock-to-output on a flop
   # shortens its scan path to the next flop and costs hold buffers.
@@ -31,6 +28,9 @@ proc slvt_count {} {
   return [list $logic $slvt]
 }
 
+# Cells on setup paths below the threshold at the slow corner move to SLVT,
+# worst paths first, up to the cap. The swap costs no area, where sizing and
+# buffering would crowd the bit-sliced columns.
 proc swap_critical_cells {threshold cap_percent} {
   lassign [slvt_count] logic slvt
   set room [expr {int($logic * $cap_percent / 100.0) - $slvt}]

@@ -1,9 +1,6 @@
-# Spare cells for a later change in metal alone, one group beside each
-# configuration register. Their inputs are tied low, their outputs are left
-# open, and the stitched chains are already in place, so the spare flops stay
-# off them. Gates and ties are dont_touch to keep repair away. The flops are
-# left free, because the tree builder stops on a dont_touch sink, and take
-# the clock so that a change can use them as they are.
+# Inputs are tied low and outputs left open. Gates and ties are dont_touch.
+# The flops are left free, because the tree builder stops on a dont_touch
+# sink, and take the clock so that a change can use them as they are.
 proc add_spare_cells {registers cells tie_master tie_fanout} {
   set block [ord::get_db_block]
   set db [ord::get_db]

@@ -1,11 +1,4 @@
-# Spare cells for a later change in metal alone: one group beside the
-# register core in the west column and one at each feeder column. Inputs are
-# tied low and outputs left open. The chains are stitched already, so the
-# spare flops stay off them. The flops take clk, because a flop with a tied
-# clock is an unclocked endpoint to the timer.
-#
-# Gates and ties are dont_touch to keep repair away, while their tie nets are
-# left free: the routing stages read every held net as a pass-through net.
+# centre of the cells whose names match a pattern
 proc group_centre {pattern} {
   set block [ord::get_db_block]
   set x 0.0
@@ -25,6 +18,10 @@ proc group_centre {pattern} {
   return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
 }
 
+# Inputs are tied low and outputs left open. The flops take clk, because a
+# flop with a tied clock is an unclocked endpoint to the timer. Gates and
+# ties are dont_touch, while their tie nets are left free, because the
+# routing stages read every held net as a pass-through net.
 proc add_spare_group {group centre cells tie_master tie_fanout} {
   set block [ord::get_db_block]
   set db [ord::get_db]

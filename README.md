@@ -30,25 +30,35 @@ commit: the ECO's sources and reference netlist built by make", at the
 "Release 1.0: README with the recorded figures of both levels; integration
 notes refreshed" (`runs/release.rst`).
 
-**Release 2.0 is in development and not signed off.** The sources on main
-are release 1.1's: the 1.1 change (`SUBCARRIER_CONTROL` at 0x0014) is part
-of `rtl/`, `tb/`, `model/` and `tests/`, and the testbench equals the locked
-1.1 testbench. The layouts that `make` builds on main are 2.0 layouts for
-the 1.2 GHz grade, and none of them is signed off yet. The constraints
-stand by level, mode and grade (`constraints/grades.sdc` holds the figures
-of both grades), and `signoff/` has the configurations of both grades:
-`xtc_tile` and `adair_xtc` at 1.0625 GHz, `xtc_tile_1200` and
-`adair_xtc_1200` at 1.2 GHz.
+**Release 2.0 is not signed off yet.** The sources on main are release
+1.1's (the testbench equals the locked 1.1 testbench), and `make` builds the
+2.0 layouts of both levels for the 1.2 GHz grade (`runs/tile-2.0.rst`,
+`runs/top-2.0.rst`). The whole sign-off of those layouts in a working build
+of this tree gave SIGNOFF PASS for `xtc_tile`, `xtc_tile_1200`, `adair_xtc`
+and `adair_xtc_1200`, and their figures are recorded in `runs/signoff.csv`
+(tile +136.1 / +30.1 ps setup at 941 / 833 ps, hold +10.0 ps; top +101.8 ps
+setup at 833 ps, hold +14.4 ps; drop at 833 ps 0.187% in the tile and
+2.246% at the top). The clean release run at the release bars, the own
+checks on the final layouts (flat timing at both grades, scan shift, reset
+simulation, SLVT share, layout checks), the three further DRC draws and
+the read-back of the views have not been run on these layouts. The
+constraints stand by level, mode and grade (`constraints/grades.sdc`), and
+`signoff/` has the configurations of both grades.
 
 **Rebuilding releases 1.0 and 1.1.** Each release builds from its release
 commit alone, with an empty build folder:
 
     git worktree add ../adair-xtc-1.1 8921331   # release 1.1 (1.0: cbff7e3)
-    cd ../adair-xtc-1.1 && make && make signoff SIGNOFF_FLAGS=--release
+    cd ../adair-xtc-1.1 && make
 
 At release 1.1's commit, `make` builds both levels of 1.0 and then the ECO
-of 1.1 on the top's final 1.0 database; its ECO scripts are not on main,
-because main has no 1.0 database to apply them to.
+of 1.1 on the top's final 1.0 database; the ECO's scripts are not on main,
+because main has no 1.0 database to apply them to. `make signoff` at those
+commits compares the project with the locked files of today, whose
+testbench is release 1.1's, so its lock check fails there; the layouts and
+their figures are unchanged. `make baseline_1200` on main exports release
+1.1's commit into `build/baseline`, builds its layouts there and checks
+their digests against the release's (`runs/baseline-1200.rst`).
 
 ## Targets and results
 
@@ -106,8 +116,7 @@ Open, with their reasons:
   probably not needed (that segment keeps +69 ps of hold at FF); they stay,
   since 1.0 is frozen (`runs/pass-through-parasitics.rst`).
 - Hold at the fast corner has 8.7 ps of margin at the top and 10.2 ps in the
-  tile. The top's timing views derate the tile's model, whose arcs already
-  carry the 5%, so paths from the tiles read up to about 15 ps pessimistic.
+  tile.
 - At a release the tile's own bench does not count, and the tile's benches
   then catch 28 of 30 mutants.
 - The top's DRC deck runs on a sampled fifth of the die's windows in each
