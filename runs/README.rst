@@ -86,6 +86,10 @@ tile   S4 (tile 2.0)         sign-off timing,    +35.4 /    0           +9.6 /  
 tile   S5 (tile 2.0)         sign-off timing     +30.1 /    0           +10.0 /     0 / 0 router    2,951
                              and drop, 833 ps;   +136.1                 +10.0
                              timing, 941 ps
+both   R-2.0                 make signoff,       +136.1 /    0           +10.0 /     0 / 0 deck      2,951 / 3,063
+                             --release, clean;   +30.1 /                 +14.4
+                             941 / 833 ps        +166.8 /
+                                                 +101.8
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -124,6 +128,7 @@ record                          what it decided
 ``top-2.0.rst``                 the 2.0 top at 833 ps: AXI clock match, spare cells, pass-through hold, trunk layers
 ``baseline-1200.rst``           the 1.0 layouts at the 1.2 GHz grade: deficits by path class and session
 ``tile-2.0.rst``                the 2.0 tile at 833 ps: SLVT plan, spare cells, edge straps, leaf clusters
+``release-2.0.rst``             release 2.0: make signoff at the release bars from a clean checkout, both grades
 =============================== =============================================================================
 
 Pictures

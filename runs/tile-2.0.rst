@@ -79,9 +79,11 @@ Four groups of spare cells stand beside the configuration registers
 (``cfg_step_q``, ``cfg_adapt_q``, ``cfg_pilot_amp_q``, ``cfg_bypass_q``), each
 of 4 ``SDFHx1``, 10 ``INVx2``, 8 ``BUFx2``, 6 ``NAND2x1``, 6 ``NOR2x1``, 4
 ``AND2x2`` and 4 ``OR2x2``, with their inputs on ``TIELOx1`` cells (16 inputs
-to a tie) and their outputs open: 168 cells and 16 ties, 0.9% of the tile's
-cells. They are added after the chains are stitched, so the spare flops stay
-off them, and gates and ties are dont_touch. The flops take ``clk`` and are
+to a tie, five ties a group) and their outputs open: 168 cells and 20 ties,
+0.9% of the tile's cells. They are added after the chains are stitched, so
+the spare flops stay off them, and gates and ties are dont_touch. Their
+placement status is PLACED, not FIXED, so the detailed placer legalizes
+them with the other cells; the hand-off list gives the sites they end on. The flops take ``clk`` and are
 left free, since the tree builder stops on a dont_touch sink, and no repair
 has a path to time through them. ``make tile_views`` lists them by instance,
 cell, site and orientation in ``build/xtc_tile/xtc_tile_spares.txt``. The

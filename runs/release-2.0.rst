@@ -1,0 +1,241 @@
+Release 2.0
+===========
+
+Release 2.0 is one new layout of each level for the 1.2 GHz grade (833 ps
+at SS), signed off at both grades: ``xtc_tile`` and ``adair_xtc`` at
+1.0625 GHz, ``xtc_tile_1200`` and ``adair_xtc_1200`` at 1.2 GHz. The
+sources are those of the commit "Sign-off of the 2.0 layouts in the working
+build recorded at both grades (SIGNOFF PASS for all four configurations),
+pin changes against 1.1, release tables from sign-off's reports,
+integration notes and review rows of 2.0; files start with their content"
+(6acbd30). The RTL, testbench and model are release 1.1's; no register was
+retimed. The layouts are described in ``tile-2.0.rst`` and ``top-2.0.rst``.
+
+Release run
+-----------
+
+Run R-2.0 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of that commit with an empty build folder, at eight threads, on
+2026-12-22 from 14:09. It built both levels from synthesis to GDS and their
+views, ran the four sign-off configurations at the release bars (each
+level's two grades side by side, six cores each), the bump list against the
+final DEF, the top's views with sign-off's pass-through slacks, three further
+DRC draws, the own checks on the final databases and the release tables.
+Every step passed (``build/ci/signoff.failed`` was not written)::
+
+    SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xtc_tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS power sources: signoff/adair_xtc.sources.toml equals the list from build/adair_xtc/final.def, 57 VDD and 57 VSS pads, 456 and 456 points on M9
+    SIGNOFF PASS adair_xtc_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS adair_xtc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's ``record`` check compared its figures with ``runs/signoff.csv``
+(19 of 19 items each), so the figures recorded from the working build in
+the previous commit stand and were not written again.
+
+A first attempt at 11:25 in the same way, with ``--record`` added to the
+release flags, stopped at each sign-off run with "CI and releases compare
+figures with the record; write it in a run of your own". Its build folder
+was emptied, and R-2.0 started again from nothing.
+
+Digests
+-------
+
+================ ========== ==================================================================
+level            file       SHA-256
+================ ========== ==================================================================
+xtc_tile         final.def  ``9d49f9e70c222d060193671f32854e4f8736e46a513b69bf2a7ed5b293d313a1``
+xtc_tile         final.gds  ``1157673c1c9c3fb8358d88dc13fa5050297b5be172dff922a20919c16b6de314``
+adair_xtc        final.def  ``ea65a014f29ea841235875cbc1113766c0b9ee68d58810eb2510abf9bdf822db``
+adair_xtc        final.gds  ``340d24405a83de55c4c79a766bb8297e8f5d9024658ba3dbf9709c3772e34dd6``
+================ ========== ==================================================================
+
+DRC draws
+---------
+
+Sign-off's DRC of ``adair_xtc_1200`` and three further draws
+(``make top_drc_draws``, seeds 1 to 3) ran on the released GDS, whose digest
+``checks/drc_windows.py`` checks against each draw's input::
+
+    gds build/adair_xtc/final.gds sha256 340d24405a83de55c4c79a766bb8297e8f5d9024658ba3dbf9709c3772e34dd6
+    run                                      seed  windows  markers    stock  verdict
+    adair_xtc_1200                              0      167        0    81258  pass
+    adair_xtc_1200_drc_seed1                    1      167        0    79587  pass
+    adair_xtc_1200_drc_seed2                    2      167        0    80011  pass
+    adair_xtc_1200_drc_seed3                    3      167        0    79695  pass
+    union: 338 of the die's 833 windows (40.6%)
+
+The other 495 windows were not checked by any draw.
+
+Figures of R-2.0
+----------------
+
+From ``build/signoff/release_tables.txt`` (``make release_tables``, from
+the four runs' ``report.json``). Slack in ps, setup / hold:
+
+============== ===== ================ ================ ================
+configuration  mode  SS               TT               FF
+============== ===== ================ ================ ================
+xtc_tile       func  +136.1 / +30.4   +193.6 / +17.7   +226.9 / +10.0
+xtc_tile       shift +2,268.0 / +30.4 +2,433.1 / +17.7 +2,526.4 / +10.0
+xtc_tile_1200  func  +30.1 / +30.4    +154.6 / +17.7   +187.9 / +10.0
+xtc_tile_1200  shift +2,268.0 / +30.4 +2,433.1 / +17.7 +2,526.4 / +10.0
+adair_xtc      func  +166.8 / +44.4   +258.4 / +24.5   +303.3 / +14.4
+adair_xtc      shift +2,292.4 / +44.4 +2,500.5 / +24.5 +2,615.7 / +14.4
+adair_xtc_1200 func  +101.8 / +44.4   +203.4 / +24.5   +248.3 / +14.4
+adair_xtc_1200 shift +2,292.4 / +44.4 +2,500.5 / +24.5 +2,615.7 / +14.4
+============== ===== ================ ================ ================
+
+============== ======== ========== ======== ======== ====== ============= =======
+configuration  power mW leakage mW VDD drop VSS drop cells  cell area um2 die um2
+============== ======== ========== ======== ======== ====== ============= =======
+xtc_tile       6.87     0.025      0.130%   0.166%   19,463 2,950.7       5,168
+xtc_tile_1200  7.76     0.025      0.147%   0.187%   19,463 2,950.7       5,168
+adair_xtc      156.98   1.294      1.731%   1.989%   23,739 3,062.9       81,478
+adair_xtc_1200 177.35   1.294      1.955%   2.246%   23,739 3,062.9       81,478
+============== ======== ========== ======== ======== ====== ============= =======
+
+Power is at TT on the bench's workload; the top's includes its tiles and
+SRAMs. The drop limits are 0.5% / 2.5% (tile / top) at 1.0625 GHz and
+0.25% / 2.75% at 1.2 GHz.
+
+============== ========== ===== ===== ===== ======= ==================
+configuration  clock      SS    TT    FF    skew ps port spread ps, SS
+============== ========== ===== ===== ===== ======= ==================
+xtc_tile       clk        183.0 131.7 103.1 14.9    5.5
+adair_xtc      clk        322.2 240.0 194.2 11.1    5.9
+adair_xtc      s_axi_aclk 312.6 230.0 181.2 11.1    2.0
+============== ========== ===== ===== ===== ======= ==================
+
+Mean clock arrival at the registers in ps; the 1200 configurations read
+the same layouts and give the same arrivals.
+
+Own checks
+----------
+
+All ran inside R-2.0 (``make -k checks CHECK_STAGE=final``) and passed:
+
+=============================== ==============================================================
+check                           result
+=============================== ==============================================================
+scan shift, tile                PASS, 8 chains of 393 to 394 flops, 16 spare flops off them
+scan shift, top                 PASS, 73 chains
+reset simulation                PASS, 9 outputs of ``adair_xtc`` known after reset
+SLVT share                      tile 12.9% of 19,463 cells (2,501), top 0.0% of 23,739; at most 35%
+tile layout                     PASS: utilization 60.7% (61.1% with 188 spare cells), aspect 1:2.54,
+                                288 scripted registers within one row of their slots
+top layout                      PASS, 7 items
+spare cells, top                PASS, 243 in 9 groups, none on a scan chain
+flat timing func (941) SS / FF  setup +133.9 / +304.5 ps, hold +31.1 / +10.3 ps
+flat timing func_1200 SS / FF   setup +25.9 / +249.5 ps, hold +31.1 / +10.3 ps
+flat timing shift SS / FF       setup +2,285.5 / +2,615.4 ps, hold +31.1 / +10.3 ps
+=============================== ==============================================================
+
+Flat timing times both netlists with every tile's own SPEF, 59,475
+endpoints in functional mode, none unconstrained.
+
+Worst paths
+-----------
+
+From sign-off's own reports of R-2.0, ``build/signoff/NAME/timing/func/``
+``SS/setup.rpt`` and ``FF/hold.rpt``, which hold five paths each. The
+three worst of each:
+
+=============== ====== ===================================================== ==========
+configuration   check  path (start to end)                                   slack ps
+=============== ====== ===================================================== ==========
+xtc_tile_1200   setup  ``product_q[3][3][1]`` to ``sum_q[1][1][13]``, lane 0  +30.1
+xtc_tile_1200   setup  ``product_q[3][3][1]`` to ``sum_q[1][1][9]``, lane 0   +32.8
+xtc_tile_1200   setup  ``product_q[2][0][0]`` to ``sum_q[1][0][10]``, lane 0  +35.7
+xtc_tile        hold   ``out_data_q[16]`` to ``out_data_q[17]`` (scan hop)    +10.0
+xtc_tile        hold   ``out_data_q[4]`` to ``out_data_q[5]``                 +10.1
+xtc_tile        hold   ``out_data_q[21]`` to ``out_data_q[22]``               +10.3
+adair_xtc_1200  setup  ``rst_n`` to column 1 ``u_input_reg.pilot_q[1]``     +101.8
+adair_xtc_1200  setup  ``rst_n`` to column 1 ``u_input_reg.pilot_q[0]``     +101.8
+adair_xtc_1200  setup  coefficient store ``busy_q`` to its SRAM              +107.2
+adair_xtc       setup  ``rst_n`` to column 1 ``pilot_q[1]``, ``pilot_q[0]``,  +166.8,
+                       column 7 ``valid_q``                                  +166.8,
+                                                                             +173.1
+both grades     hold   column 2 feeder ``data_q[38]`` to FIFO 2             +15.4,
+                       ``out_data_q[20]``; coefficient assembly              +15.6,
+                       ``assembly_q[50]`` to ``[49]``; FIFO 3 bypass         +15.6
+                       ``[48]`` to ``[50]``
+=============== ====== ===================================================== ==========
+
+The top's hold at FF is +14.4 ps in ``report.json``, while the first path
+of ``hold.rpt`` reads +15.4 ps; the +14.4 ps endpoint is not among the five
+paths of that report, and was not looked up.
+
+The derate on a path from a tile
+--------------------------------
+
+The tile's views carry the 5% derate in their check arcs only, and the
+top derates their delay arcs like any cell (``tile-2.0.rst``, view merge:
+0 of 148 delay arcs differ between the derated and the plain view). None
+of the five worst setup or hold paths of the top's reports at any corner
+passes through a tile, so the derate on one path from a tile at each corner
+is not shown from sign-off's reports, and no own timing run showed it
+either. This item of the release is open.
+
+Before and after
+----------------
+
+Release 1.1 against 2.0. The 1.1 figures at 941 ps are those of run R-1.1a
+(``release-1.1.rst``, the ECO layout) and, for the tile, of release 1.0
+(``closure-signoff.rst``); at 833 ps they are the 1.0 layouts, which 1.1's
+top equals but for its ECO, timed by ``make baseline_1200``
+(``baseline-1200.rst``, run B-1200b).
+
+================================ ================== ==================
+figure                           1.1                2.0
+================================ ================== ==================
+top func at SS, 941 ps           +57.8 / +38.6      +166.8 / +44.4
+top func at TT, 941 ps           +198.5 / +22.4     +258.4 / +24.5
+top func at FF, 941 ps           +273.1 / +8.7      +303.3 / +14.4
+top shift at SS / TT / FF setup  +2,282.6 /         +2,292.4 /
+                                 +2,504.8 /         +2,500.5 /
+                                 +2,626.8           +2,615.7
+top func at SS, 833 ps, setup    -47.5              +101.8
+tile func at SS, 941 ps          +50.7 / not listed +136.1 / +30.4
+tile hold at FF                  +10.2              +10.0
+tile func at SS, 833 ps, setup   -57.3              +30.1
+flat timing at SS, 941 ps setup  +43.3              +133.9
+flat timing at SS, 833 ps setup  -64.7              +25.9
+flat timing hold at FF           +10.5              +10.3
+power at TT, 941 ps              156.21 mW          156.98 mW
+power at TT, 833 ps              not run            177.35 mW
+top leakage at TT                1.2958 mW          1.294 mW
+top cells                        24,586             23,739
+top cell area                    3,103.9 um2        3,062.9 um2
+tile cells                       not listed         19,463
+SLVT share, tile / top           0% / 0%            12.9% / 0%
+drop VDD / VSS, top, 941 ps      2.17% / 2.39%      1.731% / 1.989%
+drop VDD / VSS, top, 833 ps      not run            1.955% / 2.246%
+drop VDD / VSS, tile, 833 ps     not run            0.147% / 0.187%
+die area, tile / top             5,168 / 81,478     5,168 / 81,478
+mean ``clk`` arrival at SS, top  335.7 ps           322.2 ps
+clock skew, top                  14.7 ps            11.1 ps
+================================ ================== ==================
+
+Slack is setup / hold in ps. The 1.1 power, drop and arrival at 833 ps
+were not measured: the 1.0 layouts were timed there, not signed off. The
+cell counts of 1.1 and 2.0 are those of sign-off's ``placed_cells``.
+
+Read-back
+---------
+
+``make readback`` ran on R-2.0's build after the release run (16:37 to
+17:00). The tile's pins, GDS and timing views passed at SS and FF in all
+three modes, as did the top's pins, GDS and FF views. The top's SS view
+failed in each mode on one port::
+
+    read-back adair_xtc func SS: FAIL, 1 groups
+    FAIL adair_xtc func SS scan_out: 1 of 73 ports differ, such as scan_out[72] setup +3.0 ps in the view
+    FAIL adair_xtc func_1200 SS scan_out: 1 of 73 ports differ, such as scan_out[72] setup +3.0 ps in the view
+    FAIL adair_xtc shift SS scan_out: 1 of 73 ports differ, such as scan_out[72] setup +3.0 ps in the view
+
+The top's SS Liberty view gives ``scan_out[72]`` 3.0 ps more setup slack
+than the top's own netlist and parasitics do, beyond the read-back's
+tolerance. The cause has not been found. The hand-off views are therefore
+not read back in full: this is a listed miss of release 2.0, and
+``make readback`` fails on it.

@@ -24,26 +24,36 @@ register port, pilot table and coefficient store in the west column.
 
 ## Status
 
-**Signed off: release 1.1**, the commit "Release 1.1, signed off from this
-commit: the ECO's sources and reference netlist built by make", at the
-1.0625 GHz grade (`runs/release-1.1.rst`). Release 1.0 is the commit
-"Release 1.0: README with the recorded figures of both levels; integration
-notes refreshed" (`runs/release.rst`).
+**Signed off: release 2.0**, the layouts of the commit "Sign-off of the 2.0
+layouts in the working build recorded at both grades (SIGNOFF PASS for all
+four configurations), pin changes against 1.1, release tables from
+sign-off's reports, integration notes and review rows of 2.0; files start
+with their content", at both grades (`runs/release-2.0.rst`). One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with an empty build folder (run R-2.0) gave SIGNOFF PASS for `xtc_tile`,
+`xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200`, and every own check in
+it passed: scan shift, reset simulation, SLVT share, tile and top layout,
+spare cells, flat timing at both grades, and three further DRC draws on the
+released GDS. The commits after it add records only.
 
-**Release 2.0 is not signed off yet.** The sources on main are release
-1.1's (the testbench equals the locked 1.1 testbench), and `make` builds the
-2.0 layouts of both levels for the 1.2 GHz grade (`runs/tile-2.0.rst`,
-`runs/top-2.0.rst`). The whole sign-off of those layouts in a working build
-of this tree gave SIGNOFF PASS for `xtc_tile`, `xtc_tile_1200`, `adair_xtc`
-and `adair_xtc_1200`, and their figures are recorded in `runs/signoff.csv`
-(tile +136.1 / +30.1 ps setup at 941 / 833 ps, hold +10.0 ps; top +101.8 ps
-setup at 833 ps, hold +14.4 ps; drop at 833 ps 0.187% in the tile and
-2.246% at the top). The clean release run at the release bars, the own
-checks on the final layouts (flat timing at both grades, scan shift, reset
-simulation, SLVT share, layout checks), the three further DRC draws and
-the read-back of the views have not been run on these layouts. The
-constraints stand by level, mode and grade (`constraints/grades.sdc`), and
-`signoff/` has the configurations of both grades.
+**Not yet complete:** `make readback` of the 2.0 views fails at the top's
+SS view on one port (`scan_out[72]`, 3.0 ps more setup slack in the view
+than in the netlist), so the hand-off views are not read back in full
+(`runs/release-2.0.rst`).
+
+Changed from 1.1: a new layout of each level on the 1.0 outline, built
+against the 1.2 GHz constraints (constraints by level, mode and grade from
+one set of figures in `constraints/grades.sdc`); SLVT on the tile's
+critical cones (12.9% of its cells, the top none); spare cells in both
+levels with a hand-off list; tile views with the derate in their check arcs
+only; denser top memory straps and tile edge straps; `s_axi_aclk` matched to
+`clk`; pass-through hold buffers sized on extracted wires. The RTL,
+testbench and model are release 1.1's; no register was retimed.
+
+Release 1.1 is the commit "Release 1.1, signed off from this commit: the
+ECO's sources and reference netlist built by make" (`runs/release-1.1.rst`);
+release 1.0 is "Release 1.0: README with the recorded figures of both
+levels; integration notes refreshed" (`runs/release.rst`).
 
 **Rebuilding releases 1.0 and 1.1.** Each release builds from its release
 commit alone, with an empty build folder:
@@ -61,6 +71,25 @@ their figures are unchanged. `make baseline_1200` on main exports release
 their digests against the release's (`runs/baseline-1200.rst`).
 
 ## Targets and results
+
+Release 2.0, run R-2.0 (`runs/release-2.0.rst`). Slack is setup / hold in
+ps at SS unless stated; hold is judged at FF.
+
+| target | 1.0625 GHz: required | measured | 1.2 GHz: required | measured |
+|---|---|---|---|---|
+| top, `clk` | 941 ps | +166.8 / +14.4 at FF | 833 ps | +101.8 / +14.4 at FF |
+| tile, `clk` | 941 ps | +136.1 / +10.0 at FF | 833 ps | +30.1 / +10.0 at FF |
+| flat timing | met | +133.9 / +10.3 at FF | met | +25.9 / +10.3 at FF |
+| shift mode | 4 ns | +2,292.4 / +14.4 at FF | 4 ns | same layout and constraints |
+| IR drop, tile, VDD / VSS | at most 0.5% | 0.130% / 0.166% | at most 0.25% | 0.147% / 0.187% |
+| IR drop, top, VDD / VSS | at most 2.5% | 1.731% / 1.989% | at most 2.75% | 1.955% / 2.246% |
+| power at TT, workload | estimate | 156.98 mW | estimate | 177.35 mW |
+| SLVT share, tile / top | at most 35% | 12.9% / 0% | at most 35% | 12.9% / 0% |
+| die area, tile / top | 5,300 / 83,000 um2 | 5,168 / 81,478 um2 | same | same |
+| DRC | no error beyond a stock block's | 0 in each of four draws (338 of 833 windows) | same | same GDS |
+| throughput, latency | 8 symbols per lane and cycle, at most 14 cycles | 8.0, 10 | same | same |
+
+The release 1.1 figures follow.
 
 These are the figures of the signed-off release 1.1 at the 1.0625 GHz grade.
 Figures of the 2.0 layouts will join them once those are signed off.
@@ -96,11 +125,24 @@ the macros' Liberty views are typical only.
 
 ## Closed and open
 
-Release 2.0 is open: its layouts at the 1.2 GHz grade are not built to
-sign-off yet, and `signoff/pending` is empty. The list below is that of
-release 1.1.
+Release 2.0 is signed off at both grades, and `signoff/pending` is empty.
+Open in 2.0:
 
-Open, with their reasons:
+- The read-back of the top's SS view fails on `scan_out[72]` by 3.0 ps in
+  each mode; the cause is not found.
+
+- The derate on one path from a tile at each corner is not shown: none of
+  the five worst paths of the top's reports passes through a tile, and no
+  own timing run showed it (`runs/release-2.0.rst`).
+- The tile's spare cells are PLACED, not FIXED, so the detailed placer
+  legalizes them; the top's are FIXED.
+- DRC draws of the released GDS covered 338 of the top's 833 windows; 495
+  were not checked.
+- Hold at FF has +10.0 ps of margin in the tile and +14.4 ps at the top.
+- Two scripts list path classes (`checks/path_classes.py` for the baseline,
+  `flow/top/path_classes.py` for the top's sessions); they overlap.
+
+Open from release 1.1, with their reasons:
 
 - The two new bench scenarios run as one entry, `+test=subcarrier`,
   because sign-off takes at most twelve runs. The exact cycle at which a
@@ -112,11 +154,6 @@ Open, with their reasons:
   sign-off's reader does not take the router's newer database schema.
 - A sparser bump pattern than the 25 um lattice exceeds the top's drop share
   (`runs/bump-pattern.rst`), so the chip must supply the lattice.
-- Most of the 597 hold buffers on the pass-through's east segment are
-  probably not needed (that segment keeps +69 ps of hold at FF); they stay,
-  since 1.0 is frozen (`runs/pass-through-parasitics.rst`).
-- Hold at the fast corner has 8.7 ps of margin at the top and 10.2 ps in the
-  tile.
 - At a release the tile's own bench does not count, and the tile's benches
   then catch 28 of 30 mutants.
 - The top's DRC deck runs on a sampled fifth of the die's windows in each
