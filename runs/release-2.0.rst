@@ -139,28 +139,28 @@ Worst paths
 
 From sign-off's own reports of R-2.0, ``build/signoff/NAME/timing/func/``
 ``SS/setup.rpt`` and ``FF/hold.rpt``, which hold five paths each. The
-three worst of each:
+three worst of each::
 
-=============== ====== ===================================================== ==========
-configuration   check  path (start to end)                                   slack ps
-=============== ====== ===================================================== ==========
-xtc_tile_1200   setup  ``product_q[3][3][1]`` to ``sum_q[1][1][13]``, lane 0  +30.1
-xtc_tile_1200   setup  ``product_q[3][3][1]`` to ``sum_q[1][1][9]``, lane 0   +32.8
-xtc_tile_1200   setup  ``product_q[2][0][0]`` to ``sum_q[1][0][10]``, lane 0  +35.7
-xtc_tile        hold   ``out_data_q[16]`` to ``out_data_q[17]`` (scan hop)    +10.0
-xtc_tile        hold   ``out_data_q[4]`` to ``out_data_q[5]``                 +10.1
-xtc_tile        hold   ``out_data_q[21]`` to ``out_data_q[22]``               +10.3
-adair_xtc_1200  setup  ``rst_n`` to column 1 ``u_input_reg.pilot_q[1]``     +101.8
-adair_xtc_1200  setup  ``rst_n`` to column 1 ``u_input_reg.pilot_q[0]``     +101.8
-adair_xtc_1200  setup  coefficient store ``busy_q`` to its SRAM              +107.2
-adair_xtc       setup  ``rst_n`` to column 1 ``pilot_q[1]``, ``pilot_q[0]``,  +166.8,
-                       column 7 ``valid_q``                                  +166.8,
-                                                                             +173.1
-both grades     hold   column 2 feeder ``data_q[38]`` to FIFO 2             +15.4,
-                       ``out_data_q[20]``; coefficient assembly              +15.6,
-                       ``assembly_q[50]`` to ``[49]``; FIFO 3 bypass         +15.6
-                       ``[48]`` to ``[50]``
-=============== ====== ===================================================== ==========
+    =============== ====== ===================================================== ==========
+    configuration   check  path (start to end)                                   slack ps
+    =============== ====== ===================================================== ==========
+    xtc_tile_1200   setup  ``product_q[3][3][1]`` to ``sum_q[1][1][13]``, lane 0  +30.1
+    xtc_tile_1200   setup  ``product_q[3][3][1]`` to ``sum_q[1][1][9]``, lane 0   +32.8
+    xtc_tile_1200   setup  ``product_q[2][0][0]`` to ``sum_q[1][0][10]``, lane 0  +35.7
+    xtc_tile        hold   ``out_data_q[16]`` to ``out_data_q[17]`` (scan hop)    +10.0
+    xtc_tile        hold   ``out_data_q[4]`` to ``out_data_q[5]``                 +10.1
+    xtc_tile        hold   ``out_data_q[21]`` to ``out_data_q[22]``               +10.3
+    adair_xtc_1200  setup  ``rst_n`` to column 1 ``u_input_reg.pilot_q[1]``     +101.8
+    adair_xtc_1200  setup  ``rst_n`` to column 1 ``u_input_reg.pilot_q[0]``     +101.8
+    adair_xtc_1200  setup  coefficient store ``busy_q`` to its SRAM              +107.2
+    adair_xtc       setup  ``rst_n`` to column 1 ``pilot_q[1]``, ``pilot_q[0]``,  +166.8,
+                           column 7 ``valid_q``                                  +166.8,
+                                                                                 +173.1
+    both grades     hold   column 2 feeder ``data_q[38]`` to FIFO 2             +15.4,
+                           ``out_data_q[20]``; coefficient assembly              +15.6,
+                           ``assembly_q[50]`` to ``[49]``; FIFO 3 bypass         +15.6
+                           ``[48]`` to ``[50]``
+    =============== ====== ===================================================== ==========
 
 The top's hold at FF is +14.4 ps in ``report.json``, while the first path
 of ``hold.rpt`` reads +15.4 ps; the +14.4 ps endpoint is not among the five
