@@ -26,8 +26,9 @@ handoff: tile_gds tile_views top_gds top_views
 
 # whole sign-off of both levels at both grades from the built layouts, with
 # the top's supply bumps checked against its final DEF, then the own checks
-# on the final databases and three further draws of the top's DRC windows;
-# every step runs, and any failure fails the target.
+# on the final databases, three further draws of the top's DRC windows and
+# the read-back of both levels' hand-off views; every step runs, and any
+# failure fails the target.
 # The pass-through site table is written again with sign-off's slacks. A
 # release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
@@ -43,6 +44,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory top_views || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -j 3 top_drc_draws || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || touch $(CI_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k -j 2 readback || touch $(CI_DIR)/signoff.failed
 	$(MAKE) --no-print-directory release_tables || touch $(CI_DIR)/signoff.failed
 	@test ! -e $(CI_DIR)/signoff.failed
 

@@ -200,6 +200,33 @@ FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_timing,FINAL,$(mode),$(corner)))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,flat_placed,PLACED,$(mode),$(corner)))))
 
+# The derate on paths out of and into the tiles at the top: the top's
+# netlist and parasitics of a corner with the tile's timing views, as
+# sign-off reads them, one session a mode and corner. Out of a tile, the
+# tile's arc must be derated once by the margin's 5%; into a tile, the view's
+# check arcs, which hold the tile's own derate, must not be derated again.
+DERATE_MODES = func func_1200
+DERATE_CORNERS = SS TT FF
+DERATE_LATE = 1.05
+DERATE_EARLY = 0.95
+DERATE_RUNS = $(foreach mode,$(DERATE_MODES),$(foreach corner,$(DERATE_CORNERS),$(mode)_$(call lc,$(corner))))
+# $(call derate_rule,MODE,CORNER)
+define derate_rule
+$(call check_stage,$(CHECK_TOP_DIR)/tile_derate_$(1)_$(call lc,$(2)).sha,$(TOP_DIR)/final.v \
+  $(TOP_DIR)/adair_xtc_$(call lc,$(2)).spef $(TILE_DIR)/xtc_tile_$(call lc,$(2)).lib constraints/adair_xtc.$(1).sdc \
+  constraints/adair_xtc.func.sdc $(CONSTRAINT_BASE) checks/tile_derate.tcl)
+$(CHECK_TOP_DIR)/tile_derate_$(1)_$(call lc,$(2)).txt: $(CHECK_TOP_DIR)/tile_derate_$(1)_$(call lc,$(2)).sha
+	mkdir -p $(CHECK_TOP_DIR)
+	LIBS='$$(call corner_libs,$(2),$(CHECK_VTS)) $(SRAM_LIBS) $(TILE_DIR)/xtc_tile_$(call lc,$(2)).lib' \
+	  NETLISTS=$(TOP_DIR)/final.v SPEFS=$(TOP_DIR)/adair_xtc_$(call lc,$(2)).spef TOP=adair_xtc BLOCK=xtc_tile \
+	  SDC_FILE=constraints/adair_xtc.$(1).sdc LABEL='$(1) at $(2)' LATE=$(DERATE_LATE) EARLY=$(DERATE_EARLY) \
+	  OUT_REPORT=$(CHECK_TOP_DIR)/tile_derate_$(1)_$(call lc,$(2)).rpt \
+	  $(STA) -threads $(THREADS) -no_splash -exit checks/tile_derate.tcl > $(CHECK_TOP_DIR)/tile_derate_$(1)_$(call lc,$(2)).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) |^derate ' $(CHECK_TOP_DIR)/tile_derate_$(1)_$(call lc,$(2)).log > $$@.new; cat $$@.new; \
+	  if [ $$$$status = 0 ] && grep -q '^derate $(1) at $(2): PASS$$$$' $$@.new; then mv $$@.new $$@; else exit 1; fi
+endef
+$(foreach mode,$(DERATE_MODES),$(foreach corner,$(DERATE_CORNERS),$(eval $(call derate_rule,$(mode),$(corner)))))
+
 # Sign-off's DRC deck runs on a drawn fifth of the top's windows. Three more
 # draws with other seeds run on the same GDS, each in a folder of its own,
 # and the table gives every draw's markers and the union of the windows,
@@ -228,7 +255,7 @@ release_tables:
 	cat build/signoff/release_tables.txt
 
 .PHONY: scan_shift scan_shift_tile scan_shift_top reset_sim slvt_share top_layout top_floorplan_check flat_timing \
-  flat_timing_placed checks top_drc_draws release_tables
+  flat_timing_placed tile_derate checks top_drc_draws release_tables
 scan_shift_tile: $(CHECK_TILE_SCAN).txt
 scan_shift_top: $(CHECK_TOP_SCAN).txt
 scan_shift: scan_shift_tile scan_shift_top
@@ -236,10 +263,11 @@ reset_sim: $(CHECK_RESET).txt
 slvt_share: $(CHECK_TILE_DIR)/slvt_share.txt $(CHECK_TOP_DIR)/slvt_share.txt
 top_layout: $(CHECK_TOP_DIR)/top_layout.txt
 flat_timing: $(foreach run,$(FLAT_RUNS),$(CHECK_TOP_DIR)/flat_timing_$(run).txt)
+tile_derate: $(foreach run,$(DERATE_RUNS),$(CHECK_TOP_DIR)/tile_derate_$(run).txt)
 flat_timing_placed: $(foreach run,$(FLAT_RUNS),$(CHECK_TOP_DIR)/flat_placed_$(run).txt)
 # the tile's floorplan, scan and scripted-register check on the stage's DEF
 CHECK_TILE_LAYOUT = $(if $(filter final,$(CHECK_STAGE)),tile_final_check,tile_check)
-checks: scan_shift reset_sim slvt_share top_layout flat_timing $(CHECK_TILE_LAYOUT)
+checks: scan_shift reset_sim slvt_share top_layout flat_timing tile_derate $(CHECK_TILE_LAYOUT)
 
 # Each check must be seen to fail on its bad case, on the item that the case
 # breaks and on no other.
@@ -389,6 +417,29 @@ flat_timing_bad:
 	grep -q '^slack case at SS: setup none ps, hold none ps$$' $(CHECK_BAD_FLAT)_unclocked.log
 	! $(call flat_parsed,case,$(CHECK_BAD_FLAT)_unclocked.log)
 
+# The small block's view under a parent, with the 5% derate as the design
+# has it (passes), with the block's delay arcs held at 1.0 (fails on the two
+# paths out of it), and with the check arcs derated again (fails on the two
+# paths into it).
+DERATE_CASE_LIBS = $(call corner_libs,SS,RVT) tests/cases/readback_setup_short.lib
+derate_case = LIBS='$(DERATE_CASE_LIBS)' NETLISTS=tests/cases/derate_case.v SPEFS= TOP=derate_case BLOCK=readback_block \
+  SDC_FILE=tests/cases/$(1).sdc LABEL=case LATE=$(DERATE_LATE) EARLY=$(DERATE_EARLY) OUT_REPORT=$(CHECK_BAD_DIR)/$(1).rpt \
+  $(STA) -threads $(THREADS) -no_splash -exit checks/tile_derate.tcl > $(CHECK_BAD_DIR)/$(1).log 2>&1
+tile_derate_bad:
+	mkdir -p $(CHECK_BAD_DIR)
+	$(call derate_case,derate_case)
+	grep -q '^derate case: PASS$$' $(CHECK_BAD_DIR)/derate_case.log
+	! $(call derate_case,derate_case_undone)
+	grep -E '^(PASS|FAIL) ' $(CHECK_BAD_DIR)/derate_case_undone.log
+	grep -q '^FAIL derate case setup out of readback_block .* ratio 1.0000 for 1.05$$' $(CHECK_BAD_DIR)/derate_case_undone.log
+	grep -q '^FAIL derate case hold out of readback_block .* ratio 1.0000 for 0.95$$' $(CHECK_BAD_DIR)/derate_case_undone.log
+	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/derate_case_undone.log)" = 2
+	! $(call derate_case,derate_case_checks)
+	grep -E '^(PASS|FAIL) ' $(CHECK_BAD_DIR)/derate_case_checks.log
+	grep -q '^FAIL derate case setup into readback_block ' $(CHECK_BAD_DIR)/derate_case_checks.log
+	grep -q '^FAIL derate case hold into readback_block ' $(CHECK_BAD_DIR)/derate_case_checks.log
+	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/derate_case_checks.log)" = 2
+
 # a run that read another GDS than the one given
 drc_windows_bad:
 	mkdir -p $(CHECK_BAD_DIR)
@@ -414,7 +465,7 @@ release_tables_bad:
 	grep -q '^FAIL release tables: tests/cases/drc_windows_run/report.json has no figures$$' $(CHECK_BAD_DIR)/release_tables.txt
 
 .PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad checks_bad
+  flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad checks_bad
 # One spare flop is on a chain and one spare gate is only placed, so the
 # spare list must fail on both.
 spare_cells_bad:
@@ -427,4 +478,4 @@ spare_cells_bad:
 
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
   spare_cells_bad \
-  flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_check_bad equiv_bad readback_bad
+  flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad tile_check_bad equiv_bad readback_bad

@@ -1,5 +1,6 @@
 # Read-back of the hand-off views of both levels, each in a session of its
-# own. It runs outside the hand-off and CI, and writes one text of results.
+# own. It runs in make signoff, after the views are written, and outside CI,
+# and writes one text of results.
 READBACK_DIR = $(CHECK_TOP_DIR)/readback
 READBACK_LEVELS = xtc_tile adair_xtc
 READBACK_MODES = $(ALL_MODES)
@@ -8,10 +9,11 @@ READBACK_TECH = $(KIT_DIR)/KLayout/asap7.lyt
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The view may show up to 2 ps more slack than the level's own timing, for
-# the interpolation of its tables. It may show up to 45 ps less, because at
-# an output it cannot credit the clock path that the port's register shares
-# with the register that the budgets count from. That credit is at most the
-# early to late spread of the clock at that register, 42 ps for the top at SS.
+# the interpolation of its tables. It may show up to 45 ps less at an
+# output: its SDC captures there at the early clock arrival of the register
+# that the budgets count from for setup, and at the late one for hold, while
+# the level's own timing takes the other. That is the early to late spread
+# of the clock at that register, 43.2 ps for the top's clk at SS.
 READBACK_OPTIMISM = 2
 READBACK_PESSIMISM = 45
 
@@ -33,7 +35,8 @@ corner_libs = $(foreach vt,$(2),$(foreach group,AO_211120.lib.gz INVBUF_220122.l
   SIMPLE_211120.lib.gz SEQ_220123.lib,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)_$(1)_nldm_,$(group))))
 
 # A result is kept whether it passes or fails, as long as its script ran to
-# its summary line; the readback target judges them all.
+# its summary line; the readback target judges them all. The pins' result is
+# named in full, since the rule that writes it has the parent netlist too.
 # $(call readback_result,COMMAND) runs a comparison into the target
 readback_result = $(1) > $$@.new; grep -q '^read-back ' $$@.new || { cat $$@.new; exit 1; }; mv $$@.new $$@
 
@@ -49,10 +52,12 @@ $(call check_stage,$(READBACK_DIR)/$(1)_parent.sha,$(READBACK_$(1)_NETLIST) $(RE
   $(foreach corner,$(READBACK_CORNERS),$(READBACK_$(1)_VIEWS)_$(call lc,$(corner)).lib) checks/readback_parent.py checks/netlist.py)
 $(READBACK_DIR)/$(1)_parent.v $(READBACK_DIR)/$(1)_pins.txt &: $(READBACK_DIR)/$(1)_parent.sha
 	mkdir -p $(READBACK_DIR)
-	$(call readback_result,$(PYTHON) checks/readback_parent.py --netlist $(READBACK_$(1)_NETLIST) \
+	$(PYTHON) checks/readback_parent.py --netlist $(READBACK_$(1)_NETLIST) \
 	  --pg-netlist $(READBACK_$(1)_PG_NETLIST) --block $(1) \
 	  --lef $(READBACK_$(1)_VIEWS).lef --liberty $(foreach corner,$(READBACK_CORNERS),$(READBACK_$(1)_VIEWS)_$(call lc,$(corner)).lib) \
-	  -o $(READBACK_DIR)/$(1)_parent.v)
+	  -o $(READBACK_DIR)/$(1)_parent.v > $(READBACK_DIR)/$(1)_pins.txt.new; \
+	  grep -q '^read-back ' $(READBACK_DIR)/$(1)_pins.txt.new || { cat $(READBACK_DIR)/$(1)_pins.txt.new; exit 1; }
+	mv $(READBACK_DIR)/$(1)_pins.txt.new $(READBACK_DIR)/$(1)_pins.txt
 endef
 
 # Timing: the worst setup and hold slack of the paths from every input and

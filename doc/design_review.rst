@@ -551,7 +551,10 @@ A reading of the release 1.1 hand-off found the points below, which release
      - The views are written twice a corner and merged, so that the delay
        arcs are plain and the check arcs derated whatever the writer does,
        and the top derates the tile's cell as any other.
-     - ``flow/common/lib_merge.py``, ``lib_merge_bad``, ``release-2.0.rst``
+     - ``flow/common/lib_merge.py``, ``lib_merge_bad``, ``make tile_derate``
+       (the tile's arc derated once on the worst setup and hold path out of
+       a tile at SS, TT and FF, and the check arcs not derated again),
+       ``tile_derate_bad``, ``release-2.0.rst``
    * - K7
      - The spare cells that release 2.0 adds (0.9% of the tile's cells) put
        the routed tile at 61.1% of its core, beyond the floorplan check's
@@ -560,3 +563,15 @@ A reading of the release 1.1 hand-off found the points below, which release
        own and reports both figures (60.7% and 61.1% on the 2.0 tile). The
        placed tile is at 59.1%.
      - ``make tile_final_check``, ``tile_check_bad``
+   * - K8
+     - Each level's hand-off SDC held its timing view's cell delays at 1.0,
+       on the grounds that the view carries the block's derates; but its
+       delay arcs are plain, so a view read with its SDC was not derated on
+       its delay arcs at all. The read-back of the top's SS view showed it
+       at ``scan_out[72]``, whose 882 ps arc from ``s_axi_aclk`` came out
+       41.6 ps short, 3.0 ps more slack than the top's own timing.
+     - The SDC keeps the 5% cell-delay derate for the view and holds nothing
+       at 1.0, so the view's delay arcs are derated once and its check arcs
+       not at all.
+     - ``make readback`` (every view at SS and FF in all three modes),
+       ``make tile_derate``, ``release-2.0.rst``

@@ -113,14 +113,25 @@ constraints of the 1.2 GHz grade and hold arcs at the ports only. Their arcs
 do not depend on the period, so the same files serve both grades. They cannot
 show a path between two internal registers. The kit has a single set of RC
 rules, so the three SPEF files carry the same parasitics and differ only in
-name. The tile's Liberty views carry the 5% derate in their check arcs only.
-Their delay arcs are plain, because the top's constraints derate them like
-any other cell, so that the derate is applied once.
+name. The Liberty views of both levels carry the 5% derate in their check
+arcs only. Their delay arcs are plain, because the parent's constraints
+derate them like any other cell, so that the derate is applied once: the
+top's constraints do so for the tile, and each hand-off SDC file keeps the
+5% cell-delay derate for its own view. ``make tile_derate`` shows this on
+the worst setup and hold path out of a tile and into a tile at SS, TT and
+FF: the tile's arc on a path out of it is 1.05 (setup) or 0.95 (hold) times
+its plain value, and the slack of a path into it does not move when every
+check derate is held at 1.0.
 
 Each SDC file is the mode's constraint file read at that corner behind the
 built clock tree. Its port delays are moved from the mean clock arrival at
 the block's registers to the clock pins by that corner's arrival, and a
-comment at its head gives the arrival used for each clock. It is read
+comment at its head gives the arrival used for each clock. An input takes
+the late arrival for setup and the early one for hold; an output is
+captured at the early arrival for setup and the late one for hold. At an
+output the view is therefore pessimistic against the block's own timing by
+the early to late spread of that register's clock: up to 43.2 ps for the
+top's ``clk`` at SS (``make readback``). It is read
 together with the LEF and the Liberty view of the same corner. The ``func``
 files of the grade in use are taken, and the ``shift`` files at either
 grade.

@@ -77,9 +77,11 @@ dict for {pin times} $arrivals {
   puts $file "# Port delays take in the clock arrival at $pin, [join $times { to }] ps."
 }
 puts $file [join $kept \n]
-puts $file "# The timing model carries the derates of the block's own paths, so it is not derated again."
-puts $file "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells */$block\]"
-puts $file "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells */$block\]"
+# The model's delay arcs are written without the derate and its check arcs
+# with it, so the cell-delay derate kept above applies to the delay arcs once
+# and leaves the checks as they are.
+puts $file "# The timing model's delay arcs are plain and its check arcs carry the block's derates:"
+puts $file "# the cell-delay derate above applies to the delay arcs alone, once."
 close $file
 file delete $raw
 puts "[llength $kept] lines kept, $dropped on inner objects dropped"

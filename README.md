@@ -176,8 +176,9 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off at both grades, coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
 | `make` | both levels to GDS for the 1.2 GHz grade, and the hand-off views of each (`doc/integration.rst` lists them) |
-| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200` on those layouts, the bump list against the final DEF, and the project's own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing in the modes of both grades |
+| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200` on those layouts, the bump list against the final DEF, the project's own checks, three further DRC draws and the read-back of the views; `SIGNOFF_FLAGS=--release` for a release |
+| `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing in the modes of both grades, the derate on paths out of and into the tiles |
+| `make tile_derate` | the top with the tile's views at SS, TT and FF in both functional modes: the tile's arc derated once on the worst setup and hold path out of a tile, and its check arcs not derated again |
 | `make readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
 
 ## Layout of the repository
