@@ -90,6 +90,10 @@ both   R-2.0                 make signoff,       +136.1 /    0           +10.0 /
                              --release, clean;   +30.1 /                 +14.4
                              941 / 833 ps        +166.8 /
                                                  +101.8
+both   R-2.0b                make signoff,       +136.1 /    0           +10.0 /     0 / 0 deck      2,951 / 3,063
+                             --release, clean,   +30.1 /                 +14.4
+                             with read-back;     +166.8 /
+                             941 / 833 ps        +101.8
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks

@@ -4,24 +4,30 @@ Release 2.0
 Release 2.0 is one new layout of each level for the 1.2 GHz grade (833 ps
 at SS), signed off at both grades: ``xtc_tile`` and ``adair_xtc`` at
 1.0625 GHz, ``xtc_tile_1200`` and ``adair_xtc_1200`` at 1.2 GHz. The
-sources are those of the commit "Sign-off of the 2.0 layouts in the working
-build recorded at both grades (SIGNOFF PASS for all four configurations),
-pin changes against 1.1, release tables from sign-off's reports,
-integration notes and review rows of 2.0; files start with their content"
-(6acbd30). The RTL, testbench and model are release 1.1's; no register was
-retimed. The layouts are described in ``tile-2.0.rst`` and ``top-2.0.rst``.
+sources are those of the commit "Views' SDC derates the timing model's
+plain delay arcs once instead of holding them at 1.0, which made the top's
+SS view 3.0 ps optimistic at scan_out[72]: make readback now passes all 16
+level, mode and corner results; make tile_derate shows the tile's arc
+derated once (1.05 late, 0.95 early) on the worst path out of a tile and
+the check arcs not derated again at SS, TT and FF, with bad cases; make
+signoff runs the read-back; the pins read-back no longer overwrites the
+parent netlist when run alone" (0f663a3). The RTL, testbench and model are
+release 1.1's; no register was retimed. The layouts are described in
+``tile-2.0.rst`` and ``top-2.0.rst``.
 
 Release run
 -----------
 
-Run R-2.0 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
-of that commit with an empty build folder, at eight threads, on
-2026-12-22 from 14:09. It built both levels from synthesis to GDS and their
-views, ran the four sign-off configurations at the release bars (each
+Run R-2.0b was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of that commit with an empty build folder, at eight threads, on
+2026-12-22 from 18:40 to 21:24. It built both levels from synthesis to GDS and
+their views, ran the four sign-off configurations at the release bars (each
 level's two grades side by side, six cores each), the bump list against the
 final DEF, the top's views with sign-off's pass-through slacks, three further
-DRC draws, the own checks on the final databases and the release tables.
-Every step passed (``build/ci/signoff.failed`` was not written)::
+DRC draws, the own checks on the final databases (the derate on paths
+through the tiles among them), the read-back of both levels' views and the
+release tables. Every step passed (``build/ci/signoff.failed`` was not
+written)::
 
     SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS xtc_tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -30,8 +36,17 @@ Every step passed (``build/ci/signoff.failed`` was not written)::
     SIGNOFF PASS adair_xtc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Each run's ``record`` check compared its figures with ``runs/signoff.csv``
-(19 of 19 items each), so the figures recorded from the working build in
-the previous commit stand and were not written again.
+(19 of 19 items each), so the figures recorded from the working build
+stand and were not written again.
+
+Run R-2.0, the same command in a clean clone of the earlier commit 6acbd30
+from 14:09, gave the same four SIGNOFF PASS results, the same results in
+the own checks that it ran (the derate check was not among them) and
+layouts of the same digests, but did not run the read-back, which
+failed when run after it on the top's SS view (Read-back, below). The
+commit of R-2.0b corrects the views' SDC, adds the derate check and the
+read-back to ``make signoff``, and changes neither the layouts nor any file
+that sign-off reads.
 
 A first attempt at 11:25 in the same way, with ``--record`` added to the
 release flags, stopped at each sign-off run with "CI and releases compare
@@ -40,6 +55,8 @@ was emptied, and R-2.0 started again from nothing.
 
 Digests
 -------
+
+R-2.0b wrote these files; R-2.0 wrote the same four.
 
 ================ ========== ==================================================================
 level            file       SHA-256
@@ -67,8 +84,8 @@ Sign-off's DRC of ``adair_xtc_1200`` and three further draws
 
 The other 495 windows were not checked by any draw.
 
-Figures of R-2.0
-----------------
+Figures of R-2.0b
+-----------------
 
 From ``build/signoff/release_tables.txt`` (``make release_tables``, from
 the four runs' ``report.json``). Slack in ps, setup / hold:
@@ -113,7 +130,7 @@ the same layouts and give the same arrivals.
 Own checks
 ----------
 
-All ran inside R-2.0 (``make -k checks CHECK_STAGE=final``) and passed:
+All ran inside R-2.0b (``make -k checks CHECK_STAGE=final``) and passed:
 
 =============================== ==============================================================
 check                           result
@@ -129,6 +146,8 @@ spare cells, top                PASS, 243 in 9 groups, none on a scan chain
 flat timing func (941) SS / FF  setup +133.9 / +304.5 ps, hold +31.1 / +10.3 ps
 flat timing func_1200 SS / FF   setup +25.9 / +249.5 ps, hold +31.1 / +10.3 ps
 flat timing shift SS / FF       setup +2,285.5 / +2,615.4 ps, hold +31.1 / +10.3 ps
+derate through the tiles        PASS at SS, TT and FF in func and func_1200: 1.0500 / 0.9500
+                                on the tile's arc out, checks not derated again (below)
 =============================== ==============================================================
 
 Flat timing times both netlists with every tile's own SPEF, 59,475
@@ -137,7 +156,7 @@ endpoints in functional mode, none unconstrained.
 Worst paths
 -----------
 
-From sign-off's own reports of R-2.0, ``build/signoff/NAME/timing/func/``
+From sign-off's own reports of R-2.0b, ``build/signoff/NAME/timing/func/``
 ``SS/setup.rpt`` and ``FF/hold.rpt``, which hold five paths each. The
 three worst of each::
 
@@ -173,9 +192,31 @@ The tile's views carry the 5% derate in their check arcs only, and the
 top derates their delay arcs like any cell (``tile-2.0.rst``, view merge:
 0 of 148 delay arcs differ between the derated and the plain view). None
 of the five worst setup or hold paths of the top's reports at any corner
-passes through a tile, so the derate on one path from a tile at each corner
-is not shown from sign-off's reports, and no own timing run showed it
-either. This item of the release is open.
+passes through a tile, so ``make tile_derate`` (``checks/tile_derate.tcl``,
+in R-2.0b's own checks) times the top's netlist and parasitics with the
+tile's views of each corner under the top's functional constraints. On the
+worst setup and hold path out of a tile it measures the tile's arc from its
+``clk`` pin to the output, then again with the tile's cell delays held at
+1.0; on the worst paths into a tile it holds every check derate at 1.0 and
+compares the slack. At 941 ps, in ps::
+
+    corner check  path out of a tile                                    derated  plain   ratio
+    SS     setup  gen_tile[0] clk to scan_out[4], to port scan_out[4]   359.90   342.76  1.0500
+    SS     hold   gen_tile[7] clk to coef_out_data[1], to the coefficient
+                  chain's chain_back_data_q[7][1]                       287.33   302.45  0.9500
+    TT     setup  gen_tile[0] clk to scan_out[4]                        251.73   239.75  1.0500
+    TT     hold   gen_tile[7] clk to coef_out_data[1]                   201.24   211.83  0.9500
+    FF     setup  gen_tile[0] clk to out_valid, to sym_out_valid[0]     211.18   201.13  1.0500
+    FF     hold   gen_tile[7] clk to coef_out_data[1]                   151.51   159.49  0.9500
+
+The paths into a tile (a feeder's ``pilot_ref_q[2]`` to tile 4 at SS,
+``scan_in`` ports at TT and FF, and ``scan_in[5]`` to tile 0 for hold) kept
+their slack to 0.01 ps with every check derate at 1.0, so the view's check
+arcs, which hold the tile's own derate, are not derated again. The
+func_1200 sessions give the same arcs and ratios. The bad cases
+(``tile_derate_bad``) fail with the block's delays held at 1.0 (ratio
+1.0000 on both paths out) and with the checks derated again (both paths
+into), and pass with the design's derates.
 
 Before and after
 ----------------
@@ -224,18 +265,36 @@ cell counts of 1.1 and 2.0 are those of sign-off's ``placed_cells``.
 Read-back
 ---------
 
-``make readback`` ran on R-2.0's build after the release run (16:37 to
-17:00). The tile's pins, GDS and timing views passed at SS and FF in all
-three modes, as did the top's pins, GDS and FF views. The top's SS view
-failed in each mode on one port::
+``make readback`` ran inside R-2.0b on the released views. Each level's
+pins, GDS and timing views at SS and FF in all three modes passed, 16
+results and 376 port groups::
 
-    read-back adair_xtc func SS: FAIL, 1 groups
-    FAIL adair_xtc func SS scan_out: 1 of 73 ports differ, such as scan_out[72] setup +3.0 ps in the view
-    FAIL adair_xtc func_1200 SS scan_out: 1 of 73 ports differ, such as scan_out[72] setup +3.0 ps in the view
-    FAIL adair_xtc shift SS scan_out: 1 of 73 ports differ, such as scan_out[72] setup +3.0 ps in the view
+    read-back xtc_tile pins: PASS
+    read-back xtc_tile GDS: PASS
+    read-back xtc_tile func SS: PASS        (largest differences -31.5 to +1.3 ps)
+    read-back xtc_tile func FF: PASS        (-16.2 to -0.8 ps)
+    read-back xtc_tile func_1200 SS / FF: PASS
+    read-back xtc_tile shift SS / FF: PASS
+    read-back adair_xtc pins: PASS
+    read-back adair_xtc GDS: PASS
+    read-back adair_xtc func SS: PASS       (-44.8 to 0.0 ps)
+    read-back adair_xtc func FF: PASS       (-26.9 to 0.0 ps)
+    read-back adair_xtc func_1200 SS / FF: PASS
+    read-back adair_xtc shift SS / FF: PASS
 
-The top's SS Liberty view gives ``scan_out[72]`` 3.0 ps more setup slack
-than the top's own netlist and parasitics do, beyond the read-back's
-tolerance. The cause has not been found. The hand-off views are therefore
-not read back in full: this is a listed miss of release 2.0, and
-``make readback`` fails on it.
+A difference is the view's slack less the level's own at a port; the view
+may be at most 2 ps optimistic and 45 ps pessimistic. The pessimism is at
+outputs, where the view's SDC captures at the early arrival of the
+reference register's clock for setup (the late one for hold) and the
+level's own timing at the other: 43.2 ps of spread for the top's ``clk``
+at SS.
+
+After R-2.0 the same read-back failed at the top's SS view in each mode:
+``scan_out[72]`` had 3.0 ps more setup slack in the view than in the
+top's own timing. Its path runs 882 ps from ``s_axi_aclk`` through the
+register port's tree and a chain of buffers; the view's arc was 41.6 ps
+shorter, which is 5% of it. The views' delay arcs are plain, but each
+level's hand-off SDC held the view's cell delays at 1.0, so a view read
+with its SDC was not derated at all; at other outputs the 39 to 43 ps of
+capture pessimism hid it. The SDC now keeps the 5% cell-delay derate for
+the view (``doc/design_review.rst``, K8).

@@ -24,22 +24,22 @@ register port, pilot table and coefficient store in the west column.
 
 ## Status
 
-**Signed off: release 2.0**, the layouts of the commit "Sign-off of the 2.0
-layouts in the working build recorded at both grades (SIGNOFF PASS for all
-four configurations), pin changes against 1.1, release tables from
-sign-off's reports, integration notes and review rows of 2.0; files start
-with their content", at both grades (`runs/release-2.0.rst`). One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
-with an empty build folder (run R-2.0) gave SIGNOFF PASS for `xtc_tile`,
-`xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200`, and every own check in
-it passed: scan shift, reset simulation, SLVT share, tile and top layout,
-spare cells, flat timing at both grades, and three further DRC draws on the
-released GDS. The commits after it add records only.
-
-**Not yet complete:** `make readback` of the 2.0 views fails at the top's
-SS view on one port (`scan_out[72]`, 3.0 ps more setup slack in the view
-than in the netlist), so the hand-off views are not read back in full
-(`runs/release-2.0.rst`).
+**Signed off: release 2.0**, the commit "Views' SDC derates the timing
+model's plain delay arcs once instead of holding them at 1.0, which made
+the top's SS view 3.0 ps optimistic at scan_out[72]: make readback now
+passes all 16 level, mode and corner results; make tile_derate shows the
+tile's arc derated once (1.05 late, 0.95 early) on the worst path out of a
+tile and the check arcs not derated again at SS, TT and FF, with bad cases;
+make signoff runs the read-back; the pins read-back no longer overwrites
+the parent netlist when run alone", at both grades
+(`runs/release-2.0.rst`). One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit with an empty build folder (run R-2.0b) gave
+SIGNOFF PASS for `xtc_tile`, `xtc_tile_1200`, `adair_xtc` and
+`adair_xtc_1200`, and every own check in it passed: scan shift, reset
+simulation, SLVT share, tile and top layout, spare cells, flat timing at
+both grades, the derate on paths through the tiles, three further DRC draws
+on the released GDS, and the read-back of both levels' hand-off views. The
+commits after it add records only.
 
 Changed from 1.1: a new layout of each level on the 1.0 outline, built
 against the 1.2 GHz constraints (constraints by level, mode and grade from
@@ -72,7 +72,7 @@ their digests against the release's (`runs/baseline-1200.rst`).
 
 ## Targets and results
 
-Release 2.0, run R-2.0 (`runs/release-2.0.rst`). Slack is setup / hold in
+Release 2.0, run R-2.0b (`runs/release-2.0.rst`). Slack is setup / hold in
 ps at SS unless stated; hold is judged at FF.
 
 | target | 1.0625 GHz: required | measured | 1.2 GHz: required | measured |
@@ -92,7 +92,6 @@ ps at SS unless stated; hold is judged at FF.
 The release 1.1 figures follow.
 
 These are the figures of the signed-off release 1.1 at the 1.0625 GHz grade.
-Figures of the 2.0 layouts will join them once those are signed off.
 They come from the sign-off of release 1.1 (runs R-1.1a and R-1.1b, which agree,
 `runs/release-1.1.rst`)
 beside those of 1.0 from the same run, which rebuilt 1.0's layouts
@@ -125,15 +124,15 @@ the macros' Liberty views are typical only.
 
 ## Closed and open
 
-Release 2.0 is signed off at both grades, and `signoff/pending` is empty.
-Open in 2.0:
+Release 2.0 is signed off at both grades, its views are read back, and
+`signoff/pending` is empty. Open in 2.0:
 
-- The read-back of the top's SS view fails on `scan_out[72]` by 3.0 ps in
-  each mode; the cause is not found.
-
-- The derate on one path from a tile at each corner is not shown: none of
-  the five worst paths of the top's reports passes through a tile, and no
-  own timing run showed it (`runs/release-2.0.rst`).
+- The views are pessimistic at outputs against each level's own timing by
+  up to the early to late spread of the clock at the register that the port
+  budgets count from (44.8 ps at the top's `sym_out_*` at SS), because
+  their SDC captures at the early arrival for setup and the late one for
+  hold (`doc/integration.rst`). The read-back allows 45 ps there, so it has
+  0.2 ps to spare.
 - The tile's spare cells are PLACED, not FIXED, so the detailed placer
   legalizes them; the top's are FIXED.
 - DRC draws of the released GDS covered 338 of the top's 833 windows; 495
