@@ -38,10 +38,10 @@ build/$(1)/synth.v: build/$(1)/synth/inputs.sha
 	cat build/$(1)/synth/counts.txt
 endef
 
-# The tile is synthesized at the 1.0625 GHz grade. At the 1.2 GHz grade's
-# constraints synthesis gives 4% more cell area, and the tile then needs a die
-# 117.2 um tall, off the 1.0 outline and over its area goal. The layout closes
-# the faster grade with SLVT on the critical cones instead.
+# The tile is synthesized at the 1.0625 GHz grade, which gives the 1.0
+# netlist. The netlist of the 1.2 GHz grade places in the 1.0 outline too,
+# but ends 2.3% larger at global route for about 3 ps of slack, so the
+# layout closes the faster grade from the 1.0 netlist with SLVT instead.
 TILE_SYNTH_MODE = func
 $(eval $(call synth_rules,xtc_tile,$(TILE_RTL),$(TILE_VT),,rst_n,$(TILE_SYNTH_MODE)))
 $(eval $(call synth_rules,adair_xtc,$(TOP_RTL),$(TOP_VT),xtc_tile,rst_n s_axi_aresetn))
