@@ -237,7 +237,7 @@ TOP_DRC_CORES = 3
 TOP_DRC_RUNS = build/signoff/$(TOP_DRC_NAME) $(foreach seed,$(TOP_DRC_SEEDS),build/signoff/$(TOP_DRC_NAME)_drc_seed$(seed))
 top_drc_draws: $(foreach seed,$(TOP_DRC_SEEDS),top_drc_draw_$(seed))
 	mkdir -p $(CHECK_TOP_DIR)
-	$(TOP_GDS_PYTHON) checks/drc_windows.py --die $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds $(TOP_DRC_RUNS) \
+	$(TOP_GDS_PYTHON) checks/drc_windows.py --die $(TOP_FINAL_DEF) --gds $(TOP_DIR)/final.gds $(TOP_DRC_RUNS) \
 	  > $(CHECK_TOP_DIR)/drc_draws.txt.new || { cat $(CHECK_TOP_DIR)/drc_draws.txt.new; exit 1; }
 	mv $(CHECK_TOP_DIR)/drc_draws.txt.new $(CHECK_TOP_DIR)/drc_draws.txt
 	cat $(CHECK_TOP_DIR)/drc_draws.txt
@@ -246,10 +246,16 @@ top_drc_draw_%:
 	$(SIGNOFF) run signoff/$(TOP_DRC_NAME).toml --only drc --seed $* -j $(TOP_DRC_CORES) \
 	  --out build/signoff/$(TOP_DRC_NAME)_drc_seed$*
 
-# The tables of the release record, from sign-off's own reports of the four
+# The tables of the release record, from sign-off's own reports of the six
 # configurations.
+# The ECO's flop is listed beside the registers of its chain and of its set
+# and clear terms.
+RELEASE_SINKS = spare_west_sdfhx1_0 'u_control.u_register_core.response_rdata_q[4]$$_DFFE_PP_' \
+  'u_control.u_coef_store.assembly_q[5]$$_DFFE_PP_' 'u_control.u_register_core.response_error_q$$_DFFE_PP_' \
+  'u_control.u_register_core.overflow_q$$_SDFF_PP0_'
 release_tables:
-	$(PYTHON) checks/release_tables.py $(foreach name,$(SIGNOFF_TILE) $(SIGNOFF_TOP),build/signoff/$(name)) \
+	$(PYTHON) checks/release_tables.py $(foreach name,$(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_ECO),build/signoff/$(name)) \
+	  --sinks $(RELEASE_SINKS) \
 	  > build/signoff/release_tables.txt.new || { cat build/signoff/release_tables.txt.new; exit 1; }
 	mv build/signoff/release_tables.txt.new build/signoff/release_tables.txt
 	cat build/signoff/release_tables.txt
@@ -464,18 +470,29 @@ release_tables_bad:
 	! $(PYTHON) checks/release_tables.py tests/cases/drc_windows_run > $(CHECK_BAD_DIR)/release_tables.txt
 	grep -q '^FAIL release tables: tests/cases/drc_windows_run/report.json has no figures$$' $(CHECK_BAD_DIR)/release_tables.txt
 
+# The top's classes: the good case first, then a folder without its FF table
+# and a table with a short slack row.
+CHECK_BAD_CLASSES = $(CHECK_BAD_DIR)/path_classes_top
+path_classes_top_bad:
+	mkdir -p $(CHECK_BAD_CLASSES)
+	$(PYTHON) checks/path_classes.py top --signoff tests/cases/path_classes_top -o $(CHECK_BAD_CLASSES)/good.tsv \
+	  > $(CHECK_BAD_CLASSES)/good.txt
+	grep -qP '^setup SS\tpass-through, west pin to stage 1\t-12\.0\ttx_in_data\[0\]\t' $(CHECK_BAD_CLASSES)/good.tsv
+	grep -qP '^hold FF\tpass-through, stage 1 to stage 2\t4\.0\t' $(CHECK_BAD_CLASSES)/good.tsv
+	! $(PYTHON) checks/path_classes.py top --signoff tests/cases/path_classes_good -o $(CHECK_BAD_CLASSES)/no_ff.tsv \
+	  > $(CHECK_BAD_CLASSES)/no_ff.txt
+	grep -q '^FAIL path classes: tests/cases/path_classes_good/timing/func/FF/sta.tsv is missing$$' \
+	  $(CHECK_BAD_CLASSES)/no_ff.txt
+	! $(PYTHON) checks/path_classes.py top --signoff tests/cases/path_classes_unparsed \
+	  -o $(CHECK_BAD_CLASSES)/unparsed.tsv > $(CHECK_BAD_CLASSES)/unparsed.txt
+	grep -q '^FAIL path classes: .*SS/sta.tsv:7: a slack row has 6 fields' $(CHECK_BAD_CLASSES)/unparsed.txt
+	cat $(CHECK_BAD_CLASSES)/no_ff.txt $(CHECK_BAD_CLASSES)/unparsed.txt
+
+.PHONY: path_classes_top_bad
+checks_bad: path_classes_top_bad
+
 .PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
   flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad checks_bad
-# One spare flop is on a chain and one spare gate is only placed, so the
-# spare list must fail on both.
-spare_cells_bad:
-	mkdir -p $(CHECK_BAD_DIR)
-	! $(PYTHON) flow/top/spare_list.py --def tests/cases/spares_bad.def --chains tests/cases/spares_bad.chains \
-	  -o $(CHECK_BAD_DIR)/spares.txt > $(CHECK_BAD_DIR)/spare_cells.txt
-	cat $(CHECK_BAD_DIR)/spare_cells.txt
-	grep -q '^FAIL spare cells: 1 spare cells on a scan chain, such as spare_west_sdfhx1_0; 1 spare cells not fixed in place, such as spare_west_invx2_0$$' \
-	  $(CHECK_BAD_DIR)/spare_cells.txt
-
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  spare_cells_bad \
+  spare_check_bad pass_sites_bad tile_budget_bad \
   flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad tile_check_bad equiv_bad readback_bad

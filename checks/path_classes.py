@@ -2,6 +2,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 import tomllib
@@ -89,6 +90,67 @@ def classify(start, end):
     raise ReportError(f"no class for a path from {start[1]} ({start[2]}) to {end[1]} ({end[2]})")
 
 
+# the top's finer classes, by port group, pass-through stage and tile
+
+TOP_CLASSES = [
+    "clk register to register",
+    "deskew alignment",
+    "into the tiles",
+    "out of the tiles",
+    "symbol inputs",
+    "core reset",
+    "symbol outputs",
+    "pass-through, west pin to stage 1",
+    "pass-through, stage 1 to stage 2",
+    "pass-through, stage 2 to east pin",
+    "register port inputs",
+    "register port outputs",
+    "s_axi_aclk register to register",
+    "between the clocks",
+    "scan ports",
+]
+FIFO = re.compile(r"u_deskew\.gen_fifo\[(\d+)\]")
+
+
+def top_class(start, end, register_clock):
+    start_port = "/" not in start
+    end_port = "/" not in end
+    if start_port and start.startswith("scan_") or end_port and end.startswith("scan_"):
+        return "scan ports"
+    if start_port and start == "rst_n":
+        return "core reset"
+    if start_port and start.startswith("sym_in_"):
+        return "symbol inputs"
+    if end_port and end.startswith("sym_out_"):
+        return "symbol outputs"
+    if start_port and start.startswith("tx_in_"):
+        return "pass-through, west pin to stage 1"
+    if end_port and end.startswith("tx_out_"):
+        return "pass-through, stage 2 to east pin"
+    if "stage1_q" in start and "stage2_q" in end:
+        return "pass-through, stage 1 to stage 2"
+    if start_port and start.startswith("s_axi_"):
+        return "register port inputs"
+    if end_port and end.startswith("s_axi_"):
+        return "register port outputs"
+    # tiles and SRAMs have no sinks in the table and run on clk
+    start_clock = register_clock.get(start.rsplit("/", 1)[0], CORE_CLOCK)
+    end_clock = register_clock.get(end.rsplit("/", 1)[0], CORE_CLOCK)
+    if start_clock != end_clock:
+        return "between the clocks"
+    if start_clock == AXI_CLOCK:
+        return "s_axi_aclk register to register"
+    if end.startswith("gen_tile["):
+        return "into the tiles"
+    if start.startswith("gen_tile["):
+        return "out of the tiles"
+    start_fifo = FIFO.match(start)
+    end_fifo = FIFO.match(end)
+    if start_fifo and end_fifo and start_fifo.group(1) != end_fifo.group(1):
+        return "deskew alignment"
+    return "clk register to register"
+
+
 def number(text, where):
     try:
         value = float(text)
@@ -102,7 +164,7 @@ def number(text, where):
 # sign-off's timing tables: one row per endpoint with its worst path, the
 # clock of every register, and the constraints as read, in ns
 
-def read_table(path):
+def parse_table(path, side="max"):
     clocks = {}
     register_clock = {}
     port_clock = {}
@@ -127,14 +189,19 @@ def read_table(path):
                             port_clock[port] = clock[0]
         elif kind == "worst" and len(fields) >= 3 and fields[1] == "min":
             clocks["hold"] = number(fields[2], where) * 1000
-        elif kind == "slack" and len(fields) >= 2 and fields[1] == "max":
+        elif kind == "slack" and len(fields) >= 2 and fields[1] == side:
             if len(fields) != 7:
                 raise ReportError(f"{where}: a slack row has {len(fields)} fields, not 7")
             rows.append((number(fields[4], where) * 1000, fields[5], fields[6], fields[2]))
     if not rows:
-        raise ReportError(f"{path}: no setup slack rows")
+        raise ReportError(f"{path}: no {'setup' if side == 'max' else 'hold'} slack rows")
     if CORE_CLOCK not in clocks:
         raise ReportError(f"{path}: no clock {CORE_CLOCK}")
+    return clocks, register_clock, port_clock, macro_instances, rows
+
+
+def read_table(path):
+    clocks, register_clock, port_clock, macro_instances, rows = parse_table(path)
 
     def point(pin):
         if pin in port_clock:
@@ -332,6 +399,34 @@ def report(arguments):
     print(f"PASS path classes: sessions read: {len(sessions)}")
 
 
+# the top's worst path of each class, setup at SS and hold at FF
+
+def top_worst(arguments):
+    folder = Path(arguments.signoff)
+    rows = []
+    for corner, side, label in (("SS", "max", "setup SS"), ("FF", "min", "hold FF")):
+        table = folder / "timing" / arguments.mode / corner / "sta.tsv"
+        if not table.is_file():
+            raise ReportError(f"{table} is missing")
+        _, register_clock, _, _, paths = parse_table(table, side)
+        worst = {}
+        for slack, end, start, _ in paths:
+            name = top_class(start, end, register_clock)
+            if name not in worst or slack < worst[name][0]:
+                worst[name] = (slack, start, end)
+        for name in TOP_CLASSES:
+            if name in worst:
+                slack, start, end = worst[name]
+                rows.append(f"{label}\t{name}\t{slack:.1f}\t{start}\t{end}")
+            else:
+                rows.append(f"{label}\t{name}\tnone\t\t")
+    with open(arguments.out, "w") as handle:
+        handle.write(f"# {os.path.abspath(folder)}, mode {arguments.mode}, slack in ps\n")
+        handle.write("check\tclass\tslack\tstart\tend\n")
+        handle.write("\n".join(rows) + "\n")
+    print("\n".join(rows))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -344,12 +439,19 @@ def main():
     listing.add_argument("--flat", action="append", default=[])
     listing.add_argument("--require", action="append", default=[])
     listing.add_argument("--watch", action="append", default=[])
+    top = commands.add_parser("top")
+    top.add_argument("--signoff", required=True)
+    top.add_argument("--mode", default="func")
+    top.add_argument("-o", "--out", required=True)
     arguments = parser.parse_args()
 
     if arguments.command == "files":
         return 1 if check_files(arguments.root, arguments.tomls) else 0
     try:
-        report(arguments)
+        if arguments.command == "top":
+            top_worst(arguments)
+        else:
+            report(arguments)
     except ReportError as error:
         print(f"FAIL path classes: {error}")
         return 1

@@ -1,6 +1,4 @@
-# Read-back of the hand-off views of both levels, each in a session of its
-# own. It runs in make signoff, after the views are written, and outside CI,
-# and writes one text of results.
+# read-back of the hand-off views
 READBACK_DIR = $(CHECK_TOP_DIR)/readback
 READBACK_LEVELS = xtc_tile adair_xtc
 READBACK_MODES = $(ALL_MODES)
@@ -12,8 +10,8 @@ READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # the interpolation of its tables. It may show up to 45 ps less at an
 # output: its SDC captures there at the early clock arrival of the register
 # that the budgets count from for setup, and at the late one for hold, while
-# the level's own timing takes the other. That is the early to late spread
-# of the clock at that register, 43.2 ps for the top's clk at SS.
+# the level's own timing takes the other. That spread is 43.2 ps for the
+# top's clk at SS, and the 2.0 views came out up to 44.8 ps less there.
 READBACK_OPTIMISM = 2
 READBACK_PESSIMISM = 45
 

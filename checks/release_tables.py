@@ -49,6 +49,7 @@ def ps(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="sign-off out folders")
+    parser.add_argument("--sinks", nargs="+", default=[], help="registers whose clock arrival is listed")
     args = parser.parse_args()
     reports = [load(folder) for folder in args.folders]
 
@@ -99,6 +100,28 @@ def main():
             rows.append([report["name"], clock, *arrivals, f"{1000 * figure(report, 'clock_skew_ns'):.1f}",
                          f"{1000 * float(spread.group(1)):.1f}"])
     print(table(rows))
+
+    if args.sinks:
+        print("\nclock arrival at chosen registers in ps, func mode")
+        rows = [["configuration", "register", "SS", "TT", "FF"]]
+        for report, folder in zip(reports, args.folders):
+            arrivals = {}
+            for corner in ("SS", "TT", "FF"):
+                path = Path(folder) / "timing" / "func" / corner / "sta.tsv"
+                if not path.is_file():
+                    fail(f"{path} is missing")
+                for line in path.read_text().splitlines():
+                    fields = line.split("\t")
+                    if fields[0] == "sink" and len(fields) == 4:
+                        arrivals[(fields[2].rsplit("/", 1)[0], corner)] = float(fields[3])
+            for sink in args.sinks:
+                if (sink, "SS") not in arrivals:
+                    continue
+                rows.append([report["name"], sink] + [f"{1000 * arrivals[(sink, corner)]:.1f}"
+                                                      for corner in ("SS", "TT", "FF")])
+        if len(rows) == 1:
+            fail("none of the registers is a clock sink")
+        print(table(rows))
     return 0
 
 

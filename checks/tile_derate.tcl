@@ -1,12 +1,4 @@
-# The derate on paths through a block's timing view at its parent. The view's
-# delay arcs are plain and its check arcs carry the block's own derate, so
-# the parent's constraints must derate the delay arcs once, by the margin's
-# factor, and leave the check arcs as they are. On the worst setup and hold
-# path out of a block instance, the block's arc from its clock pin to the
-# output pin is timed under the constraints and again with the block's cell
-# delays held at 1.0: the ratio must be the margin's late or early factor. On
-# the worst setup and hold path into a block instance, the slack must not
-# move when every check derate is held at 1.0.
+# settings from make
 foreach name {LIBS NETLISTS SPEFS TOP BLOCK SDC_FILE LABEL LATE EARLY OUT_REPORT} {
   if {![info exists ::env($name)]} {
     puts "FAIL derate: $name is not set"

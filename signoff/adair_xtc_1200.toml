@@ -1,4 +1,3 @@
-# The top at the 1.2 GHz grade, on the same layout as adair_xtc.
 include = ["signoff/adair_xtc_1200.limits.toml", "signoff/adair_xtc.sources.toml"]
 design = "designs/adair_xtc_1200.json"
 patience = 3

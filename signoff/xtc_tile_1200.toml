@@ -1,4 +1,3 @@
-# The tile at the 1.2 GHz grade, on the same layout as xtc_tile.
 include = "signoff/xtc_tile_1200.limits.toml"
 design = "designs/xtc_tile_1200.json"
 patience = 2

@@ -72,7 +72,6 @@ if {![dict size $arrivals]} {
 
 set block [[ord::get_db_block] getName]
 set file [open $::env(OUT_SDC) w]
-puts $file "# [file tail $::env(SDC_FILE)] at $::env(KIT_CORNER), for $block as its timing model at that corner."
 dict for {pin times} $arrivals {
   puts $file "# Port delays take in the clock arrival at $pin, [join $times { to }] ps."
 }

@@ -19,3 +19,20 @@ set out [open $::env(OUT_FILE) w]
 puts $out [join [lsort $lines] \n]
 close $out
 puts "spare list: [llength $lines] cells"
+
+# dont_touch and placement status of every spare cell and net, ties included,
+# for the spare check, which can't see them in a DEF
+if {[info exists ::env(HELD_FILE)]} {
+  set out [open $::env(HELD_FILE) w]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      puts $out "instance [$inst getName] [$inst isDoNotTouch] [$inst getPlacementStatus]"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+      puts $out "net [$net getName] [$net isDoNotTouch] -"
+    }
+  }
+  close $out
+}

@@ -294,31 +294,35 @@ $(TOP_PORT_SDCS) $(TOP_PASS_SLACKS) &: $(TOP_DIR)/stamps/port_sdc.sha
 	  PASS_OUTPUTS='$(TOP_PASS_OUTPUTS)') \
 	  ,port_sdc_$(mode)_$(call top_lc,$(corner))) &&)) true
 
-# Pass-through register sites as routed, with setup of each segment at SS
-# and hold at FF. The slack is sign-off's when its last report is of this
-# layout and these constraints.
-TOP_PASS_SITES = $(TOP_DIR)/adair_xtc_pass_sites.txt
+# Tables written once sign-off has judged the layout at both grades: the
+# pass-through register sites as routed, with each segment's setup at SS and
+# hold at FF from sign-off's reports, and the spare cells by instance, site,
+# clock net and clock arrival. A change names the spares that it used, which
+# leave the list.
 TOP_SIGNOFF_DIR ?= build/signoff/adair_xtc_1200
-$(TOP_PASS_SITES): $(TOP_DIR)/reports/pass_through_ss.txt $(TOP_DIR)/reports/pass_through_ff.txt flow/top/pass_sites.py \
-  $(TOP_FINAL_DEF) $(TOP_SDC) $(wildcard $(TOP_SIGNOFF_DIR)/report.json)
-	$(PYTHON) flow/top/pass_sites.py --setup $(TOP_DIR)/reports/pass_through_ss.txt \
-	  --hold $(TOP_DIR)/reports/pass_through_ff.txt --signoff $(TOP_SIGNOFF_DIR) --def $(TOP_FINAL_DEF) \
-	  --sdc $(TOP_SDC) -o $@.new
+TOP_PASS_SIGNOFF ?= build/signoff/adair_xtc $(TOP_SIGNOFF_DIR)
+TOP_PASS_SITES = $(TOP_DIR)/adair_xtc_pass_sites.txt
+$(TOP_PASS_SITES): $(TOP_FINAL_DEF) flow/top/pass_sites.py $(addsuffix /report.json,$(TOP_PASS_SIGNOFF))
+	$(PYTHON) flow/top/pass_sites.py --def $(TOP_FINAL_DEF) $(addprefix --signoff ,$(TOP_PASS_SIGNOFF)) -o $@.new
 	mv $@.new $@
 
-# spare cells by instance and site, none of them on a chain
 TOP_SPARES = $(TOP_DIR)/adair_xtc_spares.txt
-$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_DIR)/scan_chains.txt flow/top/spare_list.py
-	$(PYTHON) flow/top/spare_list.py --def $(TOP_FINAL_DEF) --chains $(TOP_DIR)/scan_chains.txt -o $@.new
+TOP_CHAIN_LIST ?= $(TOP_DIR)/scan_chains.txt
+TOP_SPARES_USED ?=
+$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_CHAIN_LIST) $(TOP_SPARES_USED) checks/spare_cells.py $(TOP_SIGNOFF_DIR)/report.json
+	mkdir -p $(TOP_DIR)/reports
+	$(SPARE_CHECK) --level top $(SPARE_TOP_ANCHORS) --def $(TOP_FINAL_DEF) --chains $(TOP_CHAIN_LIST) \
+	  $(if $(TOP_SPARES_USED),--used $(TOP_SPARES_USED)) --arrivals $(TOP_SIGNOFF_DIR) -o $@.new \
+	  > $(TOP_DIR)/reports/spare_list.txt || { cat $(TOP_DIR)/reports/spare_list.txt; exit 1; }
 	mv $@.new $@
 
 # worst slack of each path class, read from the endpoint slacks of a
 # sign-off out folder
 TOP_CLASS_SIGNOFF ?= $(TOP_SIGNOFF_DIR)
 .PHONY: top_path_classes
-top_path_classes: flow/top/path_classes.py
+top_path_classes: checks/path_classes.py
 	mkdir -p $(TOP_DIR)/reports
-	$(PYTHON) flow/top/path_classes.py --signoff $(TOP_CLASS_SIGNOFF) \
+	$(PYTHON) checks/path_classes.py top --signoff $(TOP_CLASS_SIGNOFF) \
 	  -o $(TOP_DIR)/reports/path_classes_$(notdir $(TOP_CLASS_SIGNOFF)).txt
 
 # picture of the routed layout, drawn by the open tool from the DEF
@@ -342,7 +346,8 @@ top_power_sources: $(TOP_POWER_DEF) flow/top/power_sources.py
 top_power_sources_check: $(TOP_POWER_DEF) flow/top/power_sources.py
 	$(top_bump_list) --out $(dir $(TOP_POWER_DEF))power_sources.toml
 
-.PHONY: top_cts top_global_route top_route top_eco top_final top_gds top_views top_final_picture top_power_sources \
+.PHONY: top_cts top_global_route top_route top_eco top_final top_gds top_views top_signoff_tables top_final_picture \
+  top_power_sources \
   top_power_sources_check
 top_cts: $(TOP_DIR)/7_cts.odb
 top_global_route: $(TOP_DIR)/8_global_route.odb
@@ -350,5 +355,6 @@ top_route: $(TOP_DIR)/9_detail_route.odb
 top_eco: $(TOP_DIR)/10_eco.odb
 top_final: $(TOP_DIR)/final.def
 top_gds: $(TOP_DIR)/final.gds
-top_views: $(TOP_VIEWS) $(TOP_PORT_SDCS) $(TOP_PASS_SITES) $(TOP_SPARES)
+top_views: $(TOP_VIEWS) $(TOP_PORT_SDCS)
+top_signoff_tables: $(TOP_PASS_SITES) $(TOP_SPARES)
 top_final_picture: $(TOP_DIR)/adair_xtc_final.png
