@@ -31,10 +31,10 @@ handoff: tile_gds tile_views top_gds top_views eco
 # Whole sign-off of both levels of 2.0 and of the 2.1 top at both grades,
 # from the built layouts, with the top's supply bumps checked against each
 # final DEF. Then the tables that take sign-off's figures (pass-through sites
-# and spare cells), three further draws of each top's DRC windows, the own
-# checks on the final databases and the read-back of the hand-off views.
-# Every step runs, and any failure fails the target. A release runs it with
-# SIGNOFF_FLAGS=--release.
+# and spare cells), and side by side three further draws of each top's DRC
+# windows, the own checks on the final databases and the read-back of the
+# hand-off views. Every step runs, and any failure fails the target. A
+# release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE = xtc_tile xtc_tile_1200
 SIGNOFF_TOP = adair_xtc adair_xtc_1200
@@ -48,9 +48,8 @@ signoff: handoff
 	$(call signoff_step,-k top_power_sources_check eco_power_sources_check)
 	$(call signoff_step,-j 4 SIGNOFF_CORES=4 $(foreach name,$(SIGNOFF_TOP) $(SIGNOFF_ECO),signoff_run_$(name)))
 	$(call signoff_step,-k top_signoff_tables eco_signoff_tables)
-	$(call signoff_step,-k -j 2 TOP_DRC_CORES=2 top_drc_draws eco_drc_draws)
-	$(call signoff_step,-k -j 2 checks spare_check eco_checks CHECK_STAGE=final)
-	$(call signoff_step,-k -j 3 readback eco_readback)
+	$(call signoff_step,-k -j 8 TOP_DRC_CORES=2 CHECK_STAGE=final top_drc_draws eco_drc_draws checks spare_check \
+	  eco_checks readback eco_readback)
 	$(call signoff_step,release_tables)
 	@test ! -e $(CI_DIR)/signoff.failed
 

@@ -33,23 +33,40 @@ adair_xtc_1200,setup_slack_ns,0.101791
 adair_xtc_1200,synth_cells,9645
 adair_xtc_1200,timed_endpoints,24832
 adair_xtc_1200,wire_length_um,453497
-adair_xtc_eco1,bench_cycles,8528
-adair_xtc_eco1,bench_latency_cycles,10
-adair_xtc_eco1,bench_symbols_per_lane_cycle,8
-adair_xtc_eco1,bench_workload_from_ns,2827
-adair_xtc_eco1,bench_workload_to_ns,8006
-adair_xtc_eco1,cell_area_um2,3103.88
-adair_xtc_eco1,core_area_um2,80065.4
-adair_xtc_eco1,die_area_um2,81478.2
-adair_xtc_eco1,excepted_endpoints,0
-adair_xtc_eco1,exceptions,1
-adair_xtc_eco1,hold_slack_ns,0.008738
-adair_xtc_eco1,period_ns,0.941
-adair_xtc_eco1,power_mw,156.215
-adair_xtc_eco1,setup_slack_ns,0.05776
-adair_xtc_eco1,synth_cells,9685
-adair_xtc_eco1,timed_endpoints,24832
-adair_xtc_eco1,wire_length_um,452239
+adair_xtc_eco2,bench_cycles,8528
+adair_xtc_eco2,bench_latency_cycles,10
+adair_xtc_eco2,bench_symbols_per_lane_cycle,8
+adair_xtc_eco2,bench_workload_from_ns,2827
+adair_xtc_eco2,bench_workload_to_ns,8006
+adair_xtc_eco2,cell_area_um2,3062.91
+adair_xtc_eco2,core_area_um2,80065.4
+adair_xtc_eco2,die_area_um2,81478.2
+adair_xtc_eco2,excepted_endpoints,0
+adair_xtc_eco2,exceptions,1
+adair_xtc_eco2,hold_slack_ns,0.014402
+adair_xtc_eco2,period_ns,0.941
+adair_xtc_eco2,power_mw,156.979
+adair_xtc_eco2,setup_slack_ns,0.166045
+adair_xtc_eco2,synth_cells,9687
+adair_xtc_eco2,timed_endpoints,24837
+adair_xtc_eco2,wire_length_um,453632
+adair_xtc_eco2_1200,bench_cycles,8528
+adair_xtc_eco2_1200,bench_latency_cycles,10
+adair_xtc_eco2_1200,bench_symbols_per_lane_cycle,8
+adair_xtc_eco2_1200,bench_workload_from_ns,2502
+adair_xtc_eco2_1200,bench_workload_to_ns,7087
+adair_xtc_eco2_1200,cell_area_um2,3062.91
+adair_xtc_eco2_1200,core_area_um2,80065.4
+adair_xtc_eco2_1200,die_area_um2,81478.2
+adair_xtc_eco2_1200,excepted_endpoints,0
+adair_xtc_eco2_1200,exceptions,1
+adair_xtc_eco2_1200,hold_slack_ns,0.014402
+adair_xtc_eco2_1200,period_ns,0.833
+adair_xtc_eco2_1200,power_mw,177.347
+adair_xtc_eco2_1200,setup_slack_ns,0.071029
+adair_xtc_eco2_1200,synth_cells,9687
+adair_xtc_eco2_1200,timed_endpoints,24837
+adair_xtc_eco2_1200,wire_length_um,453632
 xtc_tile,bench_cycles,8528
 xtc_tile,bench_latency_cycles,10
 xtc_tile,bench_symbols_per_lane_cycle,8

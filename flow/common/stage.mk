@@ -1,10 +1,11 @@
-# content stamps: a stage reruns when the content of its inputs changes, not their dates
+# content stamps: a stage reruns when the content of its inputs changes, not their dates;
+# each make writes its own temporary file, so that makes side by side share stamps
 # $(call content_stamp,STAMP,FILES) defines STAMP, rewritten only when the hash of FILES changes
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm -f $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 endef
 
 .PHONY: FORCE

@@ -52,8 +52,8 @@ ECO_ROUTE_COMMON = flow/top/session.tcl flow/top/route_checks.tcl flow/common/st
 define eco_stage
 $(ECO_DIR)/stamps/$(1).env: FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(foreach name,$(3),"export $(name:ECO_%=%)='$($(name))'") > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@printf '%s\n' $(foreach name,$(3),"export $(name:ECO_%=%)='$($(name))'") > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm -f $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 $(call content_stamp,$(ECO_DIR)/stamps/$(1).sha,$(2) $(ECO_DIR)/stamps/$(1).env)
 $(ECO_DIR)/stamps/$(1).sha: $(2) $(ECO_DIR)/stamps/$(1).env
 endef
@@ -128,7 +128,7 @@ eco_power_sources_check: $(ECO_DIR)/eco.def flow/top/power_sources.py
 
 # three further draws of the DRC windows on the ECO's GDS
 eco_drc_draws: eco_gds
-	$(MAKE) --no-print-directory -j 3 TOP_DIR=$(ECO_VIEWS_DIR) TOP_FINAL_DEF=$(ECO_DIR)/eco.def \
+	$(MAKE) --no-print-directory TOP_DIR=$(ECO_VIEWS_DIR) TOP_FINAL_DEF=$(ECO_DIR)/eco.def \
 	  TOP_DRC_NAME=adair_xtc_eco2_1200 top_drc_draws
 
 # picture of the ECO's layout with the spare groups and the used cells marked

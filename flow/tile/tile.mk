@@ -54,8 +54,8 @@ TILE_SCAN_CHAIN_MAX_LENGTH = 600
 define tile_settings
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(foreach name,$(2),"export $(name:TILE_%=%)='$($(name))'") > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@printf '%s\n' $(foreach name,$(2),"export $(name:TILE_%=%)='$($(name))'") > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm -f $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 endef
 
 # $(call tile_stage,STAGE,INPUTS,SETTINGS) stamps a stage's inputs and settings

@@ -57,8 +57,8 @@ TOP_SCAN_TAP_DISTANCE = 10
 define top_settings
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(foreach name,$(2),"export $(name:TOP_%=%)='$($(name))'") > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@printf '%s\n' $(foreach name,$(2),"export $(name:TOP_%=%)='$($(name))'") > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm -f $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 endef
 
 # $(call top_stage,STAGE,INPUTS,SETTINGS) stamps a stage's inputs and settings
