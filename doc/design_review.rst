@@ -522,9 +522,13 @@ A reading of the release 1.1 hand-off found the points below, which release
    * - K2
      - Several figures of the 1.1 records came from hand-run work in scratch
        folders that no make target rebuilds.
-     - Every figure of a 2.0 record comes from a make target or from
-       sign-off's own output, and the records name neither.
-     - ``make baseline_1200``, ``make signoff``, ``make top_path_classes``
+     - Every release figure of 2.0 comes from a make target or from
+       sign-off's own output in release run R-2.0b. The 2.0 records still
+       rest on scratch folders (``build/h_tile_*``, ``build/h_top_tile``,
+       ``build/h_top_so``) for their development runs, which are marked as
+       such and give no release figure (finding L5).
+     - ``make baseline_1200``, ``make signoff``, ``make top_path_classes``,
+       ``release-2.0.rst``, ``top-2.0.rst``, ``tile-2.0.rst``
    * - K3
      - The three further DRC draws of 1.1 ran on a GDS written before the
        timestamps were dropped, and were not compared with the released GDS.
@@ -575,3 +579,236 @@ A reading of the release 1.1 hand-off found the points below, which release
        not at all.
      - ``make readback`` (every view at SS and FF in all three modes),
        ``make tile_derate``, ``release-2.0.rst``
+
+Release 2.0 records
+-------------------
+
+A reading of the landed records of release 2.0, against the output of
+release run R-2.0b, found the faults below. No flow was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 28
+
+   * - id
+     - fault
+     - fix
+     - covered by
+   * - L1
+     - The released top had no record. ``top-2.0.rst`` ended at run D1, built
+       on the 1.0 tile's views copied by hand and judged without the tiles'
+       power, and called it the current layout, while the released top
+       differs on every figure (23,739 cells against 24,166, +101.8 ps of
+       setup at 833 ps against +24.5 ps, 241 west hold buffers against 5).
+     - The record opens with the released top from R-2.0b's sign-off output,
+       flow logs and make targets: cells, slack of every mode and corner at
+       both grades, slack by path class, clock arrivals, pass-through hold
+       buffers, power and drop. Its development runs are marked as such and
+       renamed TA1 to TE0.
+     - ``top-2.0.rst``, ``make top_path_classes``, ``make signoff``
+   * - L2
+     - The README and the release record said that both layouts were built
+       against the 1.2 GHz constraints. The tile's netlist is 1.0's byte for
+       byte, synthesized at the 1.0625 GHz grade, and reaches 1.2 GHz in
+       layout with 12.9% SLVT. The synthesis include gives as its reason that
+       the 833 ps netlist needs a taller die, while run G3b placed it in the
+       1.0 outline.
+     - The README and the records state the decision and its reason: in the
+       1.0 outline the 833 ps netlist ended 2.3% larger at global route for
+       2.9 ps of estimated slack. The tile's leakage (0.025 mW) is given.
+       The comment of the synthesis include says the same, in a commit of
+       the tool layer; its netlists are unchanged by it. The 1.0 tile's
+       leakage was never recorded and cannot be compared.
+     - ``synth_cells`` of both tile configurations (17,646), ``make
+       checks`` (SLVT share), ``tile-2.0.rst``
+   * - L3
+     - The release record called the top's +14.4 ps hold endpoint not
+       looked up, and listed the three worst hold paths of the ``clk`` group
+       only.
+     - The endpoint is quoted from ``sta.tsv`` of both top configurations
+       (``s_axi_wdata[14]`` into the register port, the first path of the
+       ``s_axi_aclk`` group of ``hold.rpt``), and the three worst hold paths
+       are corrected.
+     - ``release-2.0.rst``, ``top-2.0.rst``
+   * - L4
+     - The view's output pessimism read 44.8 ps in the README and the
+       release record and 43.2 ps in the integration notes and the
+       read-back's make file.
+     - Both are right and are now named everywhere: 43.2 ps is the early to
+       late spread of ``clk`` at the reference register at SS, from the head
+       of the top's SS view SDC, and 44.8 ps is the largest difference that
+       the read-back measured (``sym_out_data`` at SS).
+     - ``make readback``
+   * - L5
+     - Finding K2 said that no 2.0 record rests on a scratch folder, while
+       ``tile-2.0.rst`` and ``top-2.0.rst`` rest on ``build/h_tile_*``,
+       ``build/h_top_tile`` and ``build/h_top_so``.
+     - Those runs are marked as development runs, every release figure is
+       given from R-2.0b, and K2 is corrected.
+     - ``tile-2.0.rst``, ``top-2.0.rst``, ``runs/README.rst``
+   * - L6
+     - Commit d1fcbb3, titled for the tool layer, also deleted 18 files
+       outside it: the 1.1 ECO's scripts, sources and configuration, and the
+       re-timing of sign-off's paths with its test cases.
+     - None: the history cannot be changed. It stands here as a fault of
+       that commit.
+     - ``git show --stat d1fcbb3``
+   * - L7
+     - ``tile-2.0.rst`` quoted the tools' own messages (the synthesis
+       summary, the tree builder's and the repair's lines).
+     - The lines stand in ``tools/logs/``, with the ECO stage's repair lines
+       that ``top-2.0.rst`` uses, and the records quote their figures only.
+     - ``tools/README.rst``
+   * - L8
+     - The README called ``s_axi_aclk`` matched to ``clk``, while it leads by
+       9.7 ps at SS and 13.0 ps at FF (it lagged by 0.8 ps at FF in 1.x),
+       with no reason given.
+     - The README, the records and the integration notes give the lead and
+       its cause: the ECO stage sizes the delay chain in whole buffers on the
+       flow's extraction, which read the clocks 0.3 ps (SS) and 5.9 ps (FF)
+       apart.
+     - sign-off's clock check, ``build/adair_xtc/logs/eco.log``
+   * - L9
+     - ``checks/tile_derate.tcl``, ``checks/readback.mk``, the 1.2 GHz
+       constraint files and sign-off configurations and the hand-off SDC's
+       head opened with summaries.
+     - The two check files and the two configurations now open with their
+       content, and the hand-off SDC files no longer open with a line about
+       themselves. The constraint files are inputs of the layout stages by
+       content, so they stay as they are until the next base layout.
+     - the files themselves
+   * - L10
+     - The top's leakage seemed to cover the tiles, and the integration
+       notes put 137.76 mW in the tiles and SRAMs without the split.
+     - The records and notes say what each figure covers. The leakage
+       (1.294 mW) is the SRAMs' and the top's own cells', and leaves out the
+       tiles, which count with the total power of their own runs. Of
+       156.98 mW at 941 ps, 19.22 mW is the top's own cells, 54.97 mW the
+       tiles and 82.79 mW the SRAMs (52.79 mW from Liberty and 30.00 mW
+       added by the limits).
+     - sign-off's power check and ``power/instances.tsv``
+   * - L11
+     - Run name B1 named both a bump pattern run and a 2.0 top run, and D1
+       both a 1.1 ECO draw and a 2.0 top run.
+     - The 2.0 top's development runs are renamed TA1 to TE0.
+     - ``runs/README.rst``, ``top-2.0.rst``
+   * - L12
+     - The west pass-through segment of the released top holds 241 hold
+       buffers and +28.7 ps of hold at FF, which no bound asks for.
+     - None. The ECO stage's repair put them in as padding of endpoints that
+       met hold narrowly, which it does unless its hold margin is set just
+       under zero. They cost no slack that matters. A run without the
+       padding was not made.
+     - ``top-2.0.rst``, ``build/adair_xtc/logs/finish.log``
+   * - L13
+     - The spare lists of both levels were trusted unchecked. Nothing
+       checked on the final layout that each spare input is on a tie net,
+       each output open and each group beside its anchor registers.
+     - ``checks/spare_cells.py`` checks the final DEF of each level with its
+       chain list: inputs on nets that a tie cell drives, outputs open, no
+       spare on a chain, every cell within 10 um of the centre of its anchor
+       registers. Both 2.0 levels pass. Its findings that only a new base
+       layout can mend are listed, not failed: the tile's 188 spares are
+       PLACED, not FIXED, its 16 spare flops and the top's 36 are not
+       dont_touch, and neither are the top's 27 tie nets.
+     - ``make spare_check``, ``make spare_check_bad``
+   * - L14
+     - The tile's 1.2 GHz port budgets scale the top's wire delay with the
+       period, so ``xtc_tile_1200`` is 13 to 21 ps kinder than its own
+       derivation (scan inputs 493 against 513 ps, scan outputs 534 against
+       555 ps, ``out_*`` 474 against 487 ps).
+     - The base is frozen, so the 2.0 tile is timed by sign-off at the
+       budgets as derived. It keeps +103.1 ps (scan inputs), +76.1 ps (scan
+       outputs) and +120.8 ps (``out_*``) of setup at SS. The budgets of
+       ``constraints/grades.sdc`` and of ``xtc_tile_1200``'s configuration
+       are to be corrected with the next base layout, whose stages hash
+       that file.
+     - ``make tile_budget_derived``
+   * - L15
+     - The pass-through site table gave the flow's slacks at the 1.0625 GHz
+       grade, while ``make signoff`` was said to write sign-off's.
+     - The table takes each segment's setup at SS and hold at FF from
+       sign-off's reports of both grades, checks that they are of the DEF
+       it reads, and is written after the top's runs in ``make signoff``.
+       The Makefile's comment says so.
+     - ``make top_signoff_tables``, ``make pass_sites_bad``
+   * - L16
+     - Two scripts listed path classes and overlapped, and rows of release
+       1.1's ECO configuration stayed in ``runs/signoff.csv``.
+     - One script remains, and the old rows are gone.
+     - ``make path_classes_bad``, ``runs/signoff.csv``
+   * - L17
+     - No picture of 2.0 had been committed, and the README showed the 1.0
+       top.
+     - Pictures of the 2.0 tile with its SLVT cells and spare groups, and of
+       the 2.1 top with its spare groups and the cells that the ECO used,
+       stand in ``runs/images``, and the README shows the 2.1 top.
+     - ``make tile_picture_marked``, ``make top_picture_marked``
+
+Release 2.1 plan
+----------------
+
+The plan of the refused-command flag as a metal-only change of the 2.0 top
+was reviewed before any layout edit. Each finding below has the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 28
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - M1
+     - Counted from the RTL, the flag needs 9 to 12 two-input gates and 2 to
+       4 inverters if the refusal, write and response decodes exist as
+       nets, and more if synthesis folded the refusal into the cone of
+       ``response_error_q``. The group ``west`` holds 12 gates and 4
+       inverters, and every flop output is inverted.
+     - The patch is written as the smallest exact change on nets of the 2.0
+       final netlist. The refusal is folded into ``response_error_q``'s cone,
+       but its three factors are nets there, so the set term takes one NAND2
+       and one NOR2. The whole change takes 11 cells of ``west`` (1
+       ``SDFHx1``, 2 ``NAND2x1``, 5 ``NOR2x1``, 1 ``INVx2``, 1 ``AND2x2``,
+       1 ``OR2x2``) and no other group.
+     - the cell-by-cell map ``eco/refused.map`` and its table in
+       ``release-2.1.rst``; sign-off's equivalence of the ECO's netlist with
+       the patched RTL resynthesized; the frozen check's figures
+   * - M2
+     - The spare flops were taken to hang on the ``clk`` port net ahead of
+       the tree. They are sinks of the west column's tree already, so moving
+       the used one would change two clock nets.
+     - The used flop keeps its clock net, ``clock_tree`` is in the frozen
+       keep list, and the spare list gives each spare flop's clock net and
+       arrival.
+     - the frozen check with ``clock_tree`` kept; the new flop's arrival
+       against its neighbours' in ``release-2.1.rst``
+   * - M3
+     - A posted ``COMMAND`` write and a read of ``STATUS`` that wait together
+       are taken read first, so the read answers ``REFUSED`` = 0 although
+       the command is then refused.
+     - ``STATUS`` reflects only the ``COMMAND`` writes whose address
+       handshake came first, and the integration notes require a posting
+       bridge to hold a read until every earlier write to the block has
+       completed its address and data handshakes.
+     - the patched testbench's ``refused`` test, with a read and a refused
+       ``COMMAND`` write waiting together, against the model's order
+   * - M4
+     - The used flop joins a 450-flop chain, which then returns each bit
+       inverted and one shift later, so 2.0's patterns and chain list no
+       longer describe the layout.
+     - Compatibility is claimed in functional mode only. The ECO writes its
+       own chain list, and the integration notes give chain 64's new length
+       of 451 and its inversion.
+     - the scan shift simulation of every chain of the ECO's layout from
+       the ECO's chain list (``make eco_checks``)
+   * - M5
+     - The used flop keeps its name, so a spare check would fail the ECO for
+       a spare on a chain, and a list that passed it over would offer the
+       used gates as free.
+     - ``eco/spares_used.txt`` names the used spares. The ECO's spare list
+       leaves them out, and its check accepts exactly those, the flop on its
+       chain.
+     - ``make eco_spare_check``, and the bad case of an unlisted spare on a
+       chain in ``make spare_check_bad``

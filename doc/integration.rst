@@ -13,29 +13,44 @@ Release 2.0 is a new layout of both levels, built for the 1.2 GHz grade
 at the 1.0625 GHz grade of releases 1.0 and 1.1 (941 ps), so both grades
 share one footprint and one set of views.
 
+Release 2.1 adds the sticky flag ``STATUS.REFUSED`` (Register port) as a
+change in the metal layers of the 2.0 top. Eleven spare cells of the group
+``west`` beside the register core are joined to it, and no cell is added,
+moved, removed or resized. Pins, outline, grid and clock tree are 2.0's. The
+tile and its views are release 2.0's. The top's views of 2.1 stand in
+``build/adair_xtc_eco2/views`` under the same file names as 2.0's, and
+replace them.
+
 Ports, registers, arithmetic and reset behaviour are defined in the Adair-XTC
 interface document, and the implementation with its budgets in the Adair-XTC
 implementation specification. These notes give what the chip needs to place,
 time, power and test the macro.
 
 The figures below are those of the sign-off of the 2.0 layouts, run on the
-layouts in ``build/xtc_tile`` and ``build/adair_xtc`` on 2026-12-22. The
-release run follows and is not quoted here.
+layouts in ``build/xtc_tile`` and ``build/adair_xtc`` on 2026-12-22, and of
+the first sign-off of the 2.1 top (runs W-E1200 and W-E1062, on
+``build/adair_xtc_eco2/eco.def`` on 2026-12-23). The release runs are
+recorded in ``runs/release-2.0.rst`` and ``runs/release-2.1.rst``.
 
-========= ============================ ===============================
-run       configuration                out folder
-========= ============================ ===============================
-S-T1200   ``signoff/xtc_tile_1200``    ``build/signoff/xtc_tile_1200``
-S-T1062   ``signoff/xtc_tile``         ``build/signoff/xtc_tile``
-S-A1200   ``signoff/adair_xtc_1200``   ``build/signoff/adair_xtc_1200``
-S-A1062   ``signoff/adair_xtc``        ``build/signoff/adair_xtc``
-========= ============================ ===============================
+======= =============================== =====================================
+run     configuration                   out folder
+======= =============================== =====================================
+S-T1200 ``signoff/xtc_tile_1200``       ``build/signoff/xtc_tile_1200``
+S-T1062 ``signoff/xtc_tile``            ``build/signoff/xtc_tile``
+S-A1200 ``signoff/adair_xtc_1200``      ``build/signoff/adair_xtc_1200``
+S-A1062 ``signoff/adair_xtc``           ``build/signoff/adair_xtc``
+W-E1200 ``signoff/adair_xtc_eco2_1200`` ``build/signoff/adair_xtc_eco2_1200``
+W-E1062 ``signoff/adair_xtc_eco2``      ``build/signoff/adair_xtc_eco2``
+======= =============================== =====================================
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final layouts
-into ``build/adair_xtc`` and ``build/xtc_tile``. The chip needs the top's
+``make handoff`` writes the views of both levels of 2.0 from their final
+layouts into ``build/adair_xtc`` and ``build/xtc_tile``, and those of the
+2.1 top into ``build/adair_xtc_eco2/views``, from its final layout
+``build/adair_xtc_eco2/eco.odb``. ``make signoff`` adds the two tables that
+take sign-off's figures, the pass-through sites and the spare cells. The chip needs the top's
 views below. The tile has views of the same kinds, which are needed only
 where a gate-level simulation or a flat timing run goes inside the macro,
 because the top's netlist instantiates ``xtc_tile`` eight times. The views of
@@ -101,8 +116,14 @@ release 1.1, written from the 1.0 top after its ECO into
        into and out of it
    * - spare cells
      - ``adair_xtc_spares.txt``
+     - clock arrival at SS, TT, FF
+     - each free spare cell by instance, cell, group, site, clock net and
+       clock arrival (Spare cells)
+   * - scan chains
+     - ``scan_chains.txt`` (2.0), ``build/adair_xtc_eco2/eco_chains.txt``
+       (2.1)
      - none
-     - each spare cell by instance, cell, group and site (Spare cells)
+     - each chain's flops in order from ``scan_in`` to ``scan_out`` (Scan)
 
 The tile's files carry the same names with ``xtc_tile`` in place of
 ``adair_xtc``, and the tile's spare cells are listed in
@@ -130,8 +151,10 @@ comment at its head gives the arrival used for each clock. An input takes
 the late arrival for setup and the early one for hold; an output is
 captured at the early arrival for setup and the late one for hold. At an
 output the view is therefore pessimistic against the block's own timing by
-the early to late spread of that register's clock: up to 43.2 ps for the
-top's ``clk`` at SS (``make readback``). It is read
+about the early to late spread of that register's clock, which is 43.2 ps
+for the top's ``clk`` at SS (292.4 to 335.6 ps in the head of
+``adair_xtc_func_ss.sdc``). ``make readback`` measured up to 44.8 ps at the
+top's ``sym_out_data`` at SS in release run R-2.0b. It is read
 together with the LEF and the Liberty view of the same corner. The ``func``
 files of the grade in use are taken, and the ``shift`` files at either
 grade.
@@ -190,8 +213,11 @@ that exchanges data with the macro should be clocked at the arrival of its
 own clock at the corner being timed, or the difference comes out of its
 budget. In release 2.0 ``s_axi_aclk`` reaches its registers 9.7 ps before
 ``clk`` at SS and 13.0 ps before at FF, where in 1.x it came 14 ps after
-``clk`` at SS (1.0 sign-off S-A2). The arrivals are those of sign-off's clock check. They are the
-same in both modes and at both grades, because one layout serves both:
+``clk`` at SS (1.0 sign-off S-A2). The delay chain at the ``s_axi_aclk``
+pin is sized in whole buffers on the layout flow's extraction, which read
+the two clocks 0.3 ps apart at SS and 5.9 ps at FF, closer than sign-off's
+extraction does. The arrivals are those of sign-off's clock check. They are
+the same in both modes and at both grades, because one layout serves both:
 
 ============================== ========== ========== ========== ====================
 mean arrival at the registers  SS         TT         FF         run
@@ -409,17 +435,18 @@ worst point lies. The tile has 10 M5 straps of each supply instead of 8.
 
 The static IR-drop limit of 3% per rail is divided between the levels,
 because the drop inside a tile adds to the drop of the top's grid that feeds
-it. The power comes from the testbench's workload at TT and rests partly on
-the SRAM estimates, which scale with the clock:
+it. The power comes from the testbench's workload at TT. Each SRAM counts
+with its Liberty power plus an estimate added to every instance, which
+scales with the clock, so the SRAM figures are estimates:
 
 =================================== ================ ================
 item                                1.0625 GHz       1.2 GHz
 =================================== ================ ================
 drop share, tile                    0.5%             0.25%
 drop share, top                     2.5%             2.75%
-register file (``64x64``), each     3.0 mW           3.4 mW
-pilot table (``256x32``)            2.0 mW           2.3 mW
-coefficient store (``256x128``)     4.0 mW           4.6 mW
+added, each register file (64x64)   3.0 mW           3.4 mW
+added, pilot table (256x32)         2.0 mW           2.3 mW
+added, coefficient store (256x128)  4.0 mW           4.6 mW
 =================================== ================ ================
 
 The supply current is the power divided by the 0.70 V supply of the drop
@@ -429,8 +456,12 @@ analysis. The worst point of both rails lies on a deskew SRAM at both grades
 ================================== ======== ===================================== ========
 figure, 1.0625 GHz                 limit    value                                 run
 ================================== ======== ===================================== ========
-power of the macro                          156.98 mW, 137.76 mW of it in the     S-A1062
-                                            tiles and SRAMs
+power of the macro                          156.98 mW                             S-A1062
+of it, the top's own cells                  19.22 mW                              R-2.0b
+of it, the eight tiles                      54.97 mW, 6.87 mW each                R-2.0b
+of it, the ten SRAMs                        82.79 mW, 52.79 mW from Liberty and   R-2.0b
+                                            30.00 mW added
+leakage, SRAMs and the top's cells          1.294 mW, the tiles' not included     R-2.0b
 supply current on each rail                 224 mA                                S-A1062
 power of one tile                           6.87 mW                               S-T1062
 drop inside the tile, VDD and VSS  0.5%     0.130% and 0.166%                     S-T1062
@@ -440,8 +471,12 @@ drop at the top, VDD and VSS       2.5%     1.731% and 1.989% (13.9 mV)         
 ================================== ======== ===================================== ========
 figure, 1.2 GHz                    limit    value                                 run
 ================================== ======== ===================================== ========
-power of the macro                          177.35 mW, 155.64 mW of it in the     S-A1200
-                                            tiles and SRAMs
+power of the macro                          177.35 mW                             S-A1200
+of it, the top's own cells                  21.71 mW                              R-2.0b
+of it, the eight tiles                      62.07 mW, 7.76 mW each                R-2.0b
+of it, the ten SRAMs                        93.57 mW, 59.47 mW from Liberty and   R-2.0b
+                                            34.10 mW added
+leakage, SRAMs and the top's cells          1.294 mW, the tiles' not included     R-2.0b
 supply current on each rail                 253 mA                                S-A1200
 power of one tile                           7.76 mW                               S-T1200
 drop inside the tile, VDD and VSS  0.25%    0.147% and 0.187%                     S-T1200
@@ -466,6 +501,27 @@ VSS on the even rows        27 and 30         2.5%     4.41% (30.8 mV) and 2.35%
 
 The even rows and columns are those of the lattice above, counted from the
 south-west corner.
+
+Register port
+-------------
+
+The registers and their access rules are those of the interface document.
+Release 2.1 adds bit 4 of ``STATUS``, ``REFUSED``. It is set at the ``clk``
+edge at which the core answers a ``COMMAND`` write with SLVERR, which is
+for an unknown operation or a write while ``BUSY`` is set. It stays set until
+a ``STATUS`` write with bit 4 set clears it, or until ``rst_n`` resets the
+core. ``s_axi_aresetn`` alone leaves it. With ``REFUSED`` clear the macro
+behaves in functional mode as release 2.0 at every port.
+
+Firmware behind a bridge that posts writes and drops their responses reads
+``STATUS`` after a command to learn whether it ran. ``STATUS`` shows only
+the ``COMMAND`` writes whose address handshake came before the read's, and
+the port takes a waiting read ahead of a waiting write. The bridge must
+therefore not present a read to the macro before the address and data
+handshakes of every earlier write to the macro have completed. Otherwise a
+read that waits together with a refused ``COMMAND`` write answers
+``REFUSED`` = 0 and ``BUSY`` = 0, and the refusal is seen only at the next
+read.
 
 Resets
 ------
@@ -525,7 +581,7 @@ Scan
 
 Every flip-flop of the design is a scan flop on one of 73 chains, and no
 chain mixes the two clocks. The spare flops are the exception and stand on
-no chain (Spare cells). The top joins each of the tiles' chains to a pair of
+no chain (Spare cells), but for the one that release 2.1 uses. The top joins each of the tiles' chains to a pair of
 its ports.
 
 .. list-table::
@@ -554,16 +610,26 @@ The layout writes the exact order, from ``scan_in`` to ``scan_out``, into
 lengths below are counted. The top's chains are longer than in 1.0 by the 17
 registers that release 1.1 added.
 
-================================ ===================== =========================================
+================================ ===================== =================================================
 chain length                     flops                 file
-================================ ===================== =========================================
+================================ ===================== =================================================
 tile chains (0 to 63)            393 and 394           ``build/xtc_tile/scan_chains.txt``
-top ``clk`` chains (64 to 71)    450                   ``build/adair_xtc/scan_chains.txt``
-top ``s_axi_aclk`` chain (72)    98                    ``build/adair_xtc/scan_chains.txt``
-================================ ===================== =========================================
+top ``clk`` chain 64             450 in 2.0, 451 in    ``build/adair_xtc/scan_chains.txt``,
+                                 2.1                   ``build/adair_xtc_eco2/eco_chains.txt``
+top ``clk`` chains (65 to 71)    450                   the same
+top ``s_axi_aclk`` chain (72)    98                    the same
+================================ ===================== =================================================
 
 ASAP7's scan flops have an inverted output only, so each stage inverts, and
 a chain of ``n`` flops returns a sent bit inverted when ``n`` is odd.
+
+In release 2.1 the flop that holds ``REFUSED`` (``spare_west_sdfhx1_0``)
+stands on chain 64 as its 57th flop counted from ``scan_in[64]``, between
+``u_register_core.response_rdata_q[4]`` and ``u_coef_store.assembly_q[5]``.
+Chain 64 returns each bit one shift later than in 2.0 and inverted against
+2.0, since it now holds an odd number of flops, so 2.0's patterns for chain
+64 do not apply to 2.1. The other 72 chains are unchanged. The ECO writes its
+own chain list, ``build/adair_xtc_eco2/eco_chains.txt``.
 
 ``scan_en`` is a synchronous input on ``clk``. Shift runs as follows at
 either grade:
@@ -605,10 +671,24 @@ tile            4: beside the configuration registers ``cfg_step_q``,  4 ``SDFHx
                 ``cfg_bypass_q``                                       4 ``OR2x2`` (42 cells), and 5 ``TIELOx1``
 =============== ====================================================== ===============================================
 
-The top has 243 spare cells, ties included. They are fixed in its DEF, and
-``make top_views`` fails when a spare lies on a chain or is not fixed.
-``adair_xtc_spares.txt`` is tab-separated with a header line and gives
-instance, cell, group, x and y in um and orientation for every one of them.
+The top has 243 spare cells, ties included. They are fixed in its DEF.
+``adair_xtc_spares.txt``, written by ``make signoff``, is tab-separated with
+a header line and gives instance, cell, group, x and y in um, orientation,
+clock net, and the clock arrival at SS, TT and FF from sign-off's timing in
+``func`` mode at 833 ps for every free one. The spare flops are sinks of the
+``clk`` tree on the leaves of the west column and of the feeder columns.
+``make spare_check`` checks on each level's final DEF that every spare input
+is on a net that a tie cell drives, every output is open, no spare is on a
+chain and each group lies within 10 um of the centre of the registers it
+stands beside.
+
+Release 2.1 uses eleven cells of group ``west`` for ``REFUSED``
+(``eco/spares_used.txt``): ``spare_west_sdfhx1_0``, ``nand2x1_1`` and
+``nand2x1_2``, ``nor2x1_0`` to ``nor2x1_4``, ``invx2_2``, ``and2x2_0`` and
+``or2x2_0``. Its spare list leaves them out, and its spare check accepts
+exactly these, the flop on chain 64. ``west`` keeps 3 ``SDFHx1``, 3
+``INVx2``, 4 ``BUFx2`` and 3 ``NAND2x1`` free, and no ``NOR2x1``,
+``AND2x2`` or ``OR2x2``; the eight feeder-column groups are untouched.
 
 Each tile has 168 spare gates and flops and 20 ties, 188 cells (the layout's
 detail placement log). ``xtc_tile_spares.txt``, written by ``make
@@ -656,25 +736,29 @@ the implementation specification (Pass-through budget).
 
 ``adair_xtc_pass_sites.txt`` lists, for each of the 1,026 stage registers,
 its instance, bus bit, stage, position in um and orientation as routed, with
-the setup slack at SS and the hold slack at FF of the segment into it and
-out of it. Its head gives the worst slack of each segment and the timing
-they come from. The top's layout check holds each stage register within one
-row of its site. In the file written by ``make top_views`` for the 2.0
-layout the slacks are the flow's own timing of the final layout with the
-``func`` constraints of the 1.0625 GHz grade, not sign-off's, and the least
-slack of each segment is:
+the setup slack at SS and the hold slack at FF of the segment into it, and
+for stage 2 out of it, at both grades. ``make signoff`` writes it after the
+top's sign-off runs, from their timing reports, and it fails while a report
+is missing or is of another layout. Its head gives the worst slack of each
+segment. The top's layout check holds each stage register within one row of
+its site. The least slack of each segment, from sign-off's reports, is:
 
-===================== ============ ============ ============
-slack, 941 ps         west pin to  stage 1 to   stage 2 to
-                      stage 1      stage 2      east pin
-===================== ============ ============ ============
-setup at SS           +188.0 ps    +318.0 ps    +164.1 ps
-hold at FF            +28.7 ps     +130.9 ps    +43.4 ps
-===================== ============ ============ ============
+================ ======= ============ ============ ============
+slack            layout  west pin to  stage 1 to   stage 2 to
+                         stage 1      stage 2      east pin
+================ ======= ============ ============ ============
+setup at SS,     2.0     +176.8 ps    +305.0 ps    +205.0 ps
+941 ps           2.1     +176.0 ps    +305.0 ps    +205.7 ps
+setup at SS,     2.0     +121.8 ps    +197.0 ps    +150.0 ps
+833 ps           2.1     +121.0 ps    +197.0 ps    +150.7 ps
+hold at FF,      2.0     +29.3 ps     +127.8 ps    +63.4 ps
+both grades      2.1     +29.3 ps     +127.8 ps    +63.4 ps
+================ ======= ============ ============ ============
 
-The segments' slack at 833 ps is not given in the file. Sign-off covers
-them in the worst slack of S-A1200 (setup +101.8 ps at SS, hold +14.4 ps at
-FF), which counts every path of the macro.
+The 2.0 figures come from release run R-2.0b, those of 2.1 from runs W-E1062
+and W-E1200. The transmit bus enters through the west column, where the 2.1
+change lies, and the segments' setup moves by less than 1 ps with the wires
+extracted again there.
 
 Estimates
 ---------

@@ -64,14 +64,14 @@ all    R-1.1a                make signoff,       +50.7 /    0           +10.2 / 
 all    R-1.1b                make signoff,       +50.7 /    0           +10.2 /     0 / 0 deck      2,939 / 3,075 /
                              --release, clean    +58.2 /                +8.8 /                      3,104
                                                  +57.8                  +8.7
-top    A1 (top 2.0)          sign-off timing,    +17.7      0           +13.2       - / 0 router    not read
+top    TA1 (top 2.0)         sign-off timing,    +17.7      0           +13.2       - / 0 router    not read
                              833 ps
-top    B1 (top 2.0)          sign-off timing,    +31.8      0           +7.1        - / 0 router    not read
+top    TB1 (top 2.0)         sign-off timing,    +31.8      0           +7.1        - / 0 router    not read
                              833 ps
-top    C1 (top 2.0)          sign-off timing,    +50.6      0           +10.4       - / 0 router    not read
+top    TC1 (top 2.0)         sign-off timing,    +50.6      0           +10.4       - / 0 router    not read
                              power and drop,
                              833 ps
-top    D1 (top 2.0)          sign-off timing,    +24.5 /    0           +12.7 /     - / 0 router    not read
+top    TD1 (top 2.0)         sign-off timing,    +24.5 /    0           +12.7 /     - / 0 router    not read
                              power and drop,     +89.5                  +12.7
                              833 and 941 ps
 both   B-1200a, B-1200b      sign-off timing     -57.3 /    -5,893 /    +10.2 /     - / -           not read
@@ -94,12 +94,20 @@ both   R-2.0b                make signoff,       +136.1 /    0           +10.0 /
                              --release, clean,   +30.1 /                 +14.4
                              with read-back;     +166.8 /
                              941 / 833 ps        +101.8
+top    W-E1062, W-E1200      whole sign-off of   +166.0 /    0           +14.4       0 / 0 deck      3,063
+       (ECO 2.1)             the ECO, 941 /      +71.0
+                             833 ps
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
-from the flow's extraction; the V runs were stopped by the pass-through
+from the flow's extraction. The V runs were stopped by the pass-through
 layer check (shapes off M6 and M7 beyond a pin's reach). Hold is at FF from
-the closure on.
+the closure on. The runs TA1 to TD1 and S1 to S5 of release 2.0 are
+development runs, made in scratch folders that no make target rebuilds
+(``build/h_top_so``, ``build/h_tile_*``) and on the 1.0 tile's views at
+the top. Release 2.0's figures are those of R-2.0b. TA1 to TD1 were first
+named A1 to D1, which B1 (bump pattern) and D1 (the 1.1 ECO's draws)
+already named.
 
 Records
 -------
@@ -129,10 +137,11 @@ record                          what it decided
 ``eco1-bench.rst``              release 1.1's testbench and models: new run, coverage, mutants, faults
 ``eco1-layout.rst``             release 1.1's ECO on the 1.0 top: patch, repair, frozen figures, slack
 ``release-1.1.rst``             release 1.1: make signoff at the release bars, with three more DRC draws
-``top-2.0.rst``                 the 2.0 top at 833 ps: AXI clock match, spare cells, pass-through hold, trunk layers
+``top-2.0.rst``                 the released 2.0 top from R-2.0b, and the development runs before it
 ``baseline-1200.rst``           the 1.0 layouts at the 1.2 GHz grade: deficits by path class and session
-``tile-2.0.rst``                the 2.0 tile at 833 ps: SLVT plan, spare cells, edge straps, leaf clusters
+``tile-2.0.rst``                the 2.0 tile: 1.0 netlist, SLVT plan, spare cells, edge straps, development runs
 ``release-2.0.rst``             release 2.0: make signoff at the release bars from a clean checkout, both grades
+``release-2.1.rst``             release 2.1: the refused-command flag as a metal-only ECO, map, frozen figures, sign-off
 =============================== =============================================================================
 
 Pictures
@@ -140,5 +149,11 @@ Pictures
 
 ``images/`` holds the layout pictures named in the README and the records,
 drawn by the flows' picture stages (OpenROAD's ``save_image``) and reduced in
-size for the repository. ``adair_xtc_eco1_cells.png`` is drawn by ``make eco_picture`` from the
-ECO's final DEF, with the cells that the start database lacks highlighted.
+size for the repository. ``adair_xtc_eco1_cells.png`` was drawn at release
+1.1's commit from that ECO's final DEF, with the cells that the start
+database lacks highlighted; main has no target for it. ``tile-2.0.png``
+(``make tile_picture_marked``) shows the 2.0 tile with its SLVT cells in
+green and its spare cells in magenta, ``top-2.0-spares.png`` (``make
+top_picture_marked``) the 2.0 top with its spare groups in cyan, and
+``top-2.1.png`` (``make eco_picture``) the 2.1 top with the spare cells that
+the ECO uses in red, each ringed.

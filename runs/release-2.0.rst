@@ -12,8 +12,15 @@ derated once (1.05 late, 0.95 early) on the worst path out of a tile and
 the check arcs not derated again at SS, TT and FF, with bad cases; make
 signoff runs the read-back; the pins read-back no longer overwrites the
 parent netlist when run alone" (0f663a3). The RTL, testbench and model are
-release 1.1's; no register was retimed. The layouts are described in
-``tile-2.0.rst`` and ``top-2.0.rst``.
+release 1.1's, and no register was retimed. The top is synthesized and laid
+out against the 1.2 GHz constraints. The tile is synthesized at the
+1.0625 GHz grade, which gives the 1.0 netlist byte for byte (17,646 cells,
+``synth_cells`` of both tile configurations), and its layout stages close
+the 1.2 GHz grade with SLVT on 12.9% of its cells. The 1.2 GHz netlist also
+placed in the 1.0 outline, but ended 2.3% larger at global route for no
+useful slack (``tile-2.0.rst``, Synthesis). The layouts are described in
+``tile-2.0.rst`` and ``top-2.0.rst``, whose development runs came before
+this release run and are not its figures.
 
 Release run
 -----------
@@ -112,8 +119,15 @@ adair_xtc      156.98   1.294      1.731%   1.989%   23,739 3,062.9       81,478
 adair_xtc_1200 177.35   1.294      1.955%   2.246%   23,739 3,062.9       81,478
 ============== ======== ========== ======== ======== ====== ============= =======
 
-Power is at TT on the bench's workload; the top's includes its tiles and
-SRAMs. The drop limits are 0.5% / 2.5% (tile / top) at 1.0625 GHz and
+Power is at TT on the bench's workload. The top's total counts each tile
+with the power of its own run and each SRAM with its Liberty power plus the
+estimate that the limits add (``top-2.0.rst``, Power and drop). The top's
+leakage covers only the SRAMs (1.289 mW) and its own cells (0.005 mW),
+because the tiles enter with their total power, which holds their leakage
+(0.025 mW each). Of the tile's 25.4 uW of leakage, 18.6 uW is in its 2,501
+SLVT cells (``power/instances.tsv`` of ``xtc_tile``). The 1.0 tile's
+leakage was not recorded, so the increase is not measured. The
+drop limits are 0.5% / 2.5% (tile / top) at 1.0625 GHz and
 0.25% / 2.75% at 1.2 GHz.
 
 ============== ========== ===== ===== ===== ======= ==================
@@ -124,8 +138,11 @@ adair_xtc      clk        322.2 240.0 194.2 11.1    5.9
 adair_xtc      s_axi_aclk 312.6 230.0 181.2 11.1    2.0
 ============== ========== ===== ===== ===== ======= ==================
 
-Mean clock arrival at the registers in ps; the 1200 configurations read
-the same layouts and give the same arrivals.
+Mean clock arrival at the registers in ps. The 1200 configurations read
+the same layouts and give the same arrivals. ``s_axi_aclk`` arrives 9.7 ps
+before ``clk`` at SS, 10.0 ps at TT and 13.0 ps at FF, because the ECO
+stage sizes its delay chain on the flow's extraction, which read the two
+clocks 0.3 ps and -5.9 ps apart (``top-2.0.rst``, Clocks).
 
 Own checks
 ----------
@@ -157,8 +174,9 @@ Worst paths
 -----------
 
 From sign-off's own reports of R-2.0b, ``build/signoff/NAME/timing/func/``
-``SS/setup.rpt`` and ``FF/hold.rpt``, which hold five paths each. The
-three worst of each::
+``SS/setup.rpt`` and ``FF/hold.rpt``, which hold five paths of each path
+group (``clk``, and ``s_axi_aclk`` at the top), and the slacks of every
+endpoint in ``sta.tsv`` beside them. The three worst of each::
 
     =============== ====== ===================================================== ==========
     configuration   check  path (start to end)                                   slack ps
@@ -175,15 +193,18 @@ three worst of each::
     adair_xtc       setup  ``rst_n`` to column 1 ``pilot_q[1]``, ``pilot_q[0]``,  +166.8,
                            column 7 ``valid_q``                                  +166.8,
                                                                                  +173.1
-    both grades     hold   column 2 feeder ``data_q[38]`` to FIFO 2             +15.4,
-                           ``out_data_q[20]``; coefficient assembly              +15.6,
-                           ``assembly_q[50]`` to ``[49]``; FIFO 3 bypass         +15.6
-                           ``[48]`` to ``[50]``
+    both grades     hold   ``s_axi_wdata[14]`` to ``request_wdata_q[14]``       +14.4,
+                           ``s_axi_araddr[10]`` to ``request_index_q[8]``        +14.8,
+                           ``s_axi_wdata[11]`` to ``request_wdata_q[11]``        +15.1
     =============== ====== ===================================================== ==========
 
-The top's hold at FF is +14.4 ps in ``report.json``, while the first path
-of ``hold.rpt`` reads +15.4 ps; the +14.4 ps endpoint is not among the five
-paths of that report, and was not looked up.
+The top's three worst hold paths are register port inputs, in the
+``s_axi_aclk`` group of ``hold.rpt``. The worst ``clk`` path, column 2's
+feeder ``data_q[38]`` to FIFO 2's ``out_data_q[20]`` scan input, has
++15.4 ps. The worst endpoint reads the same in ``sta.tsv`` of
+``adair_xtc`` and ``adair_xtc_1200`` at ``func/FF``::
+
+    slack	min	hold	0	0.014402	u_control.u_axi_port.request_wdata_q[14]$_DFFE_PP_/D	s_axi_wdata[14]
 
 The derate on a path from a tile
 --------------------------------
@@ -245,7 +266,7 @@ flat timing at SS, 833 ps setup  -64.7              +25.9
 flat timing hold at FF           +10.5              +10.3
 power at TT, 941 ps              156.21 mW          156.98 mW
 power at TT, 833 ps              not run            177.35 mW
-top leakage at TT                1.2958 mW          1.294 mW
+top leakage, TT, tiles left out  1.2958 mW          1.294 mW
 top cells                        24,586             23,739
 top cell area                    3,103.9 um2        3,062.9 um2
 tile cells                       not listed         19,463
@@ -282,12 +303,15 @@ results and 376 port groups::
     read-back adair_xtc func_1200 SS / FF: PASS
     read-back adair_xtc shift SS / FF: PASS
 
-A difference is the view's slack less the level's own at a port; the view
+A difference is the view's slack less the level's own at a port. The view
 may be at most 2 ps optimistic and 45 ps pessimistic. The pessimism is at
 outputs, where the view's SDC captures at the early arrival of the
 reference register's clock for setup (the late one for hold) and the
-level's own timing at the other: 43.2 ps of spread for the top's ``clk``
-at SS.
+level's own timing at the other. For the top's ``clk`` at SS that spread is
+43.2 ps (292.4 to 335.6 ps at ``chain_fwd_tile_q[1][0]``, from the head of
+``adair_xtc_func_ss.sdc``), and the largest difference measured is
+-44.8 ps (``sym_out_data[176]``, setup), 1.6 ps beyond the spread. The
+limit of 45 ps leaves 0.2 ps to spare.
 
 After R-2.0 the same read-back failed at the top's SS view in each mode:
 ``scan_out[72]`` had 3.0 ps more setup slack in the view than in the

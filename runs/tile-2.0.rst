@@ -2,26 +2,55 @@ Tile layout of release 2.0
 ==========================
 
 The 2.0 tile is a new layout of ``xtc_tile`` on the 1.0 outline
-(45.792 x 112.860 um, every signal pin on its 1.0 site), built for the
-1.2 GHz grade and timed on that one layout at 833 ps (``xtc_tile_1200``) and
-941 ps (``xtc_tile``). All runs were made on 2026-12-22 with ``THREADS=5`` or
-``6`` (detailed routing on its pinned 8 threads), one sign-off run at a time.
-The flow from floorplan to views takes under two minutes.
+(45.792 x 112.860 um, every signal pin on its 1.0 site). Its netlist is the
+1.0 netlist, synthesized at the 1.0625 GHz grade, and the layout closes the
+1.2 GHz grade with SLVT on 12.9% of its cells. The one layout is judged at
+833 ps (``xtc_tile_1200``) and 941 ps (``xtc_tile``).
+
+The runs G0 to G10 and S1 to S5 below are development runs. They were made
+on 2026-12-22 in scratch folders (``build/h_tile_NAME`` for layouts,
+``build/h_tile_so/RUN`` for sign-off) with ``THREADS=5`` or ``6``, from the
+flow as it then stood, and no make target rebuilds them. Their figures
+record why the recipe was chosen. The released tile is the one that release
+run R-2.0b built from a clean clone with ``make signoff
+SIGNOFF_FLAGS=--release`` (``release-2.0.rst``), and every release figure
+below comes from that run's sign-off output or make targets.
 
 Synthesis
 ---------
 
 The tile is synthesized at the 1.0625 GHz grade's constraints
-(``TILE_SYNTH_MODE = func`` in the synthesis include), which gives the 1.0
-netlist byte for byte: 17,646 cells, 2,561 um2. At the 1.2 GHz grade's
-constraints synthesis gave 18,561 cells and 2,669 um2::
+(``TILE_SYNTH_MODE = func`` in the synthesis include), while its layout
+stages take the 1.2 GHz grade's. In R-2.0b ``make synth-tile`` gave the
+1.0 netlist byte for byte, 17,646 cells and 2,561.0 um2
+(``build/xtc_tile/synth/counts.txt``), which sign-off's ``synth_cells``
+repeats at both grades. Synthesis estimated 2 ps to spare at 941 ps.
 
-    Note: [FLOW-040] 18561 cells, 3148 of them registers, area 2669.3; the clock of 833 ps is met with 4 ps to spare
+At the 1.2 GHz grade's constraints synthesis gave 18,561 cells and
+2,669.3 um2 (4% more area), and estimated 4 ps to spare at 833 ps. The
+floorplan script sized that netlist a die 117.2 um tall::
+
     tile size: die 45.792 x 117.180 um, core 43.632 x 115.020 um, aspect 1:2.64, utilization 57.8%
 
-That die (5,366 um2) is over the 5,300 um2 goal and off the 1.0 outline, and
-in the 1.0 outline the same netlist ended fuller than the 1.0 netlist (run
-G3b). The faster grade is therefore reached in the layout.
+The taller die is not what decided it. Placed in the 1.0 outline, the
+833 ps netlist met 833 ps at global route as the 1.0 netlist did (run G3b
+below), but ended fuller. With the same SLVT recipe it reached 3,088 um2
+at global route against 3,018 um2 for the 1.0 netlist (G2), 70 um2 or 2.3%
+more, for 2.9 ps more of estimated slack. The repair closes 833 ps from the 1.0
+netlist anyway, and the tile is already at 61.1% of its core with its
+spare cells, beyond the floorplan check's band. The 1.0 netlist was
+therefore kept and the faster grade is reached in the layout, by sizing,
+buffering and SLVT. The synthesis messages themselves are kept in
+``tools/logs/tile-2.0-synthesis.log``.
+
+The SLVT costs leakage. Sign-off in R-2.0b puts the tile's leakage at
+0.0254 mW at TT (``leakage_power_mw`` of ``build/signoff/xtc_tile`` and
+``xtc_tile_1200``, the same at both grades), of 6.87 mW and 7.76 mW in all.
+Its ``power/instances.tsv`` puts 18.6 uW of that in the 2,501 SLVT cells,
+5.3 uW in the LVT cells and 1.4 uW in the RVT cells. The 1.0 tile, with no
+SLVT, has no leakage figure in its records
+(``tile-signoff.rst`` and ``release.rst`` give only its total of 6.75 mW),
+so the increase is not measured.
 
 SLVT plan
 ---------
@@ -46,8 +75,8 @@ nothing else:
    The share is counted after the repairs of the tree and global-route
    stages, and a share over the cap stops the flow.
 
-The swap of the final run, from the tree stage's log (the smaller cones left
-out)::
+The swap in R-2.0b, from the tree stage's log (``build/xtc_tile/logs/cts.log``,
+the smaller cones left out), is that of the last development run S5::
 
     slvt swap: 1032 cells on paths into lanes.u_lane.product_q
     slvt swap: 241 cells on paths into lanes.u_lane.sum_q
@@ -63,8 +92,9 @@ out)::
 The multiply array (``product_q``, ``sum_q``) and the LMS engine's products,
 deltas and accumulators take almost every swapped cell. These are the cones
 that the 1.0 sign-off put at about -57 ps (multiply array) and -55 ps (LMS
-partial products) at 833 ps. The project's own count on the routed DEF
-(``make build/xtc_tile/checks/slvt_share.txt CHECK_STAGE=final``)::
+partial products) at 833 ps. The project's own count on the routed DEF of
+R-2.0b (``make checks``, ``build/xtc_tile/checks/slvt_share.txt``) found
+11,074 RVT, 5,888 LVT and 2,501 SLVT cells::
 
     PASS SLVT share of xtc_tile: 12.9% of 19463 cells, at most 35%
 
@@ -83,8 +113,8 @@ to a tie, five ties a group) and their outputs open: 168 cells and 20 ties,
 0.9% of the tile's cells. They are added after the chains are stitched, so
 the spare flops stay off them, and gates and ties are dont_touch. Their
 placement status is PLACED, not FIXED, so the detailed placer legalizes
-them with the other cells; the hand-off list gives the sites they end on. The flops take ``clk`` and are
-left free, since the tree builder stops on a dont_touch sink, and no repair
+them with the other cells, and the hand-off list gives the sites they end
+on. The flops take ``clk`` and are left free, since the tree builder stops on a dont_touch sink, and no repair
 has a path to time through them. ``make tile_views`` lists them by instance,
 cell, site and orientation in ``build/xtc_tile/xtc_tile_spares.txt``. The
 floorplan check counts them apart and fails a spare flop that lies on a
@@ -136,18 +166,17 @@ G10    s1         G9 with edge straps, leaf clusters of 32 est +20.1 est 10.3 2,
 
 G0 and G1 show that the flow's own repair closes 833 ps with RVT and LVT on
 either netlist, by sizing and buffering alone. In G1 the repair at the tree
-started from these paths::
-
-    0 |  ... |  -89.459 |   -75727.8 |   2105 | u_lms.gates\[6\].u_gate.u_cell/SE
-
-The first row names a clock gate's test enable, because the flow leaves
-``scan_en`` switching at the functional period; the multiply array and the
-LMS partial products follow it. In G7 the swap took the worst slack at the
-tree from that level to -27.6 ps before any sizing. In the final run, whose
-placement sizes nothing, the swap reached its cap and left 352 of the
-endpoints late, against 2,105 in G1::
-
-    0 |  ... | -111.058 |   -13954.4 |    352 | lanes\[1\].u_lane.product_q\[0\]\[2\]\[10\]$_DFF_P_/D
+started from a worst slack of -89.5 ps and a total of -75,728 ps over 2,105
+endpoints, the worst at a clock gate's test enable
+(``u_lms.gates[6].u_gate.u_cell/SE``), because the flow leaves ``scan_en``
+switching at the functional period. The multiply array and the LMS partial
+products follow it. In G7 the swap took the worst slack at the tree from
+that level to -27.6 ps before any sizing. In the last development run,
+whose placement sizes nothing, the swap reached its cap and left 352
+endpoints late (worst -111.1 ps, total -13,954 ps), against 2,105 in G1.
+In R-2.0b the same repair started from 345 late endpoints (worst
+-105.7 ps at ``lanes[0].u_lane.product_q[0][3][10]``, total -13,045 ps).
+The repair lines are kept in ``tools/logs/tile-2.0-layout.log``.
 
 Those are the multiply array's inputs, where one input register feeds an
 ``AO22x2`` of fanout 29 in the partial-product select. Such a net needs a
@@ -162,8 +191,9 @@ spent for area or an area price (q1 to q3: 3,014 to 3,026), and power
 recovery after the repair (e4, e5: 3,015 and 3,044). G9 was kept because its
 placed tile passes the floorplan check (59.1% against 61.1% for G7).
 
-Sign-off runs on the routed tile in ``build/xtc_tile``, each ``signoff run
-signoff/NAME.toml --only GROUP -j 6 --out build/h_tile_so/RUN``:
+The development sign-off runs judged the routed tile then in
+``build/xtc_tile``, each ``signoff run signoff/NAME.toml --only GROUP -j 6
+--out build/h_tile_so/RUN``:
 
 ===== ============================ ================ ====================================================
 run   layout                       command          result
@@ -191,26 +221,35 @@ Result
 While this work ran, the layout flows' constraints changed: ``scan_en`` is
 now timed from the clock edge there, so that its tree is built to the
 period. The tile was built again from the tree with the recipe of G10 (S5),
-and that is the layout in ``build/xtc_tile``, made by ``make tile_gds
-tile_views THREADS=6``. Detailed routing ended with no violation and global
-routing with no overflow (M3 the fullest at 30%). The tree stage reported::
+and that recipe is the released one. Release run R-2.0b built the tile with
+it from synthesis in a clean clone (``make signoff SIGNOFF_FLAGS=--release``).
+Detailed routing ended with no violation and global routing with no
+overflow (M3 the fullest at 30%). The tree stage built 181 clock buffers,
+with 194.8 to 204.6 ps of latency and 9.8 ps of skew on the flow's
+estimate.
 
-    [INFO CTS-0018]     Created 181 clock buffers.
-    [INFO CTS-0901]  Latency 194.8 - 204.6 ps, skew 9.8 ps, largest slew at a register 49.1 ps, wire 5074 um
+Sign-off of R-2.0b gave SIGNOFF PASS for ``xtc_tile`` and
+``xtc_tile_1200``, 28 checks each (``build/signoff/xtc_tile*/report.json``):
 
-Sign-off's summary lines of S5 at 833 ps (timing and layout) and at 941 ps
-(timing)::
+================================ ================= =================
+figure                           941 ps            833 ps
+================================ ================= =================
+setup at SS, func                +136.1 ps         +30.1 ps
+hold at FF, func                 +10.0 ps          +10.0 ps
+setup at SS, shift               +2,268.0 ps       +2,268.0 ps
+power on the workload at TT      6.87 mW           7.76 mW
+of which leakage                 0.025 mW          0.025 mW
+drop, VDD and VSS                0.130%, 0.166%    0.147%, 0.187%
+placed cells                     19,463            19,463
+cell area                        2,950.7 um2       2,950.7 um2
+================================ ================= =================
 
-    figures: die_area_um2=5168.1 core_area_um2=4830.1 cell_area_um2=2950.7 wire_length_um=1.0661e+05 power_mw=7.7587 period_ns=0.833 setup_slack_ns=0.030065 hold_slack_ns=0.009985 ...
-    figures: period_ns=0.941 setup_slack_ns=0.13612 hold_slack_ns=0.009985 timed_endpoints=15910 exceptions=1 excepted_endpoints=0
+S5 gave the same slacks and the same power and drop at 833 ps. Every check
+of sign-off passed at both grades, the logic group included, which S5 had
+run only on the layout of S4.
 
-Every check of the timing and layout groups passed at 833 ps: slack,
-corners, parasitics, electrical, clocks, constrained, sdc and exceptions;
-placement, grid, routing, power and drop. At 941 ps every timing check
-passed. The logic group (size, structure, equiv, crossings, rtl) passed on
-the layout of S4, with the same spare cells and no entry in the
-configuration, and was not run again on S5.
-The worst paths, from sign-off's reports:
+The worst paths, from sign-off's ``sta.tsv`` of R-2.0b
+(``build/signoff/NAME/timing/func/CORNER/``):
 
 ====== ====== ===== ======== ================================== ======================================
 grade  corner check slack ps from                               to
@@ -225,26 +264,26 @@ grade  corner check slack ps from                               to
 941 ps FF     hold  +10.0    out_data_q[16]                     out_data_q[17]/SI
 ====== ====== ===== ======== ================================== ======================================
 
-Shift mode passed at both grades (setup +2,268 ps at SS, hold +10.0 ps at FF). The drop's
-worst points at 833 ps::
+Shift mode passed at both grades (setup +2,268 ps at SS, hold +10.0 ps at
+FF). The drop's worst points at 833 ps::
 
     drop/VDD: 0.14729 % (at most 0.25), 1.03 mV at clkbuf_leaf_93_clk (34.371, 71.55)
     drop/VSS: 0.18729 % (at most 0.25), 1.31 mV at clkbuf_3_6__f_clk (23.085, 29.16)
 
-At 941 ps the drop was measured on S4 only, 0.134% against 0.5%, and the
-power of S5 at 941 ps is lower than at 833 ps.
+At 941 ps the same points gave 0.130% and 0.166%, against 0.5%.
 
-The scan shift of every chain on the routed netlist passed (``make
-scan_shift_tile CHECK_STAGE=final``: 8 chains of 393 and 394 flops), and the
-placed tile's equivalence with the RTL (``make equiv-tile``) and the early
-sign-off of the placed DEF passed.
+In R-2.0b the scan shift of every chain on the routed netlist passed
+(``make checks``: 8 chains of 393 and 394 flops). The placed tile's
+equivalence with the RTL (``make equiv-tile``) and the early sign-off of the
+placed DEF passed in the development runs, and are steps of CI, not of
+``make signoff``.
 
 The timing views are written one corner a session, with no input drivers,
 so that the fast view holds the fast corner's figures. Each corner's view is
 written twice, with the 5% derate and without it, and merged: the check
 arcs come from the derated view, and the delay arcs, which the top derates,
-from the plain one. The merge found the writer's delay arcs equal in both
-(``make tile_views``, ``build/xtc_tile/logs/views_ss.log``)::
+from the plain one. The merge of R-2.0b found the writer's delay arcs equal
+in both (``make tile_views``, ``build/xtc_tile/logs/views_ss.log``)::
 
     timing view merge: 384 check arcs from build/xtc_tile/xtc_tile_ss.lib.checks, 148 delay arcs from build/xtc_tile/xtc_tile_ss.lib.delays, 0 of them differ from the derated view's
 
@@ -252,8 +291,9 @@ Before and after
 ----------------
 
 ================================ ======================== ========================
-figure                           1.0 tile (release)       2.0 tile
+figure                           1.0 tile (release)       2.0 tile (R-2.0b)
 ================================ ======================== ========================
+netlist                          synthesized at 941 ps    the same, byte for byte
 die                              45.792 x 112.860 um      45.792 x 112.860 um
 supply straps on M5, each net    8                        10
 setup at 941 ps, SS              +50.7 ps                 +136.1 ps
@@ -262,9 +302,11 @@ hold at FF                       +10.2 ps                 +10.0 ps
 cell area (sign-off)             2,938.6 um2              2,950.7 um2
 utilization (floorplan check)    60.8%                    61.1%
 SLVT share                       0%                       12.9%
-static drop at 941 ps            0.18% VDD, 0.19% VSS     0.134% VDD, 0.127% VSS (S4)
+static drop at 941 ps            0.18% VDD, 0.19% VSS     0.130% VDD, 0.166% VSS
 static drop at 833 ps            about 0.215% (scaled)    0.147% VDD, 0.187% VSS
-power on the workload            6.75 mW at 941 ps        7.76 mW at 833 ps
+power on the workload at 941 ps  6.75 mW                  6.87 mW
+power on the workload at 833 ps  not run                  7.76 mW
+leakage at TT                    not recorded             0.025 mW
 ================================ ======================== ========================
 
 The 1.0 utilization is its sign-off cell area over the 4,830.1 um2 core.
@@ -282,15 +324,11 @@ Open
 
       PASS utilization: 60.7% of the core, target 58%, besides 188 spare cells of 18.4 um2 (61.1% with them)
 
-* The runs above judged groups of sign-off. The whole sign-off of S5 at
-  both grades followed in the working build, ``signoff run
-  signoff/xtc_tile.toml --record`` and ``signoff/xtc_tile_1200.toml
-  --record`` (``build/signoff/xtc_tile``, ``build/signoff/xtc_tile_1200``),
-  and gave ``SIGNOFF PASS`` for both, 27 checks each::
-
-      SIGNOFF PASS xtc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-      SIGNOFF PASS xtc_tile_1200: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+* The development runs above judged groups of sign-off, and the whole
+  sign-off of S5 at both grades followed in the working build with
+  ``--record``, which wrote the figures that ``runs/signoff.csv`` holds.
+  R-2.0b compared its figures with that record (19 of 19 items each) and
+  matched.
 
 * Hold at FF is +10.0 ps in the tile alone. Flat timing across the levels
-  was not run with this tile, and the top sees hold inside a tile 4 to 6 ps
-  worse than the tile alone.
+  in R-2.0b gave +10.3 ps of hold at FF (``release-2.0.rst``).

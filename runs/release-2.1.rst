@@ -1,0 +1,197 @@
+Release 2.1
+===========
+
+Release 2.1 adds the sticky flag ``STATUS.REFUSED`` to the register core
+as a change in the metal layers of the signed-off 2.0 top. The chip's
+register bridge posts writes and drops their responses, so firmware never
+sees the SLVERR that answers a refused ``COMMAND`` write. The flag is set
+at the edge where the core registers that SLVERR, for an unknown operation
+or a write while ``BUSY`` is set, and a ``STATUS`` write with bit 4 set
+clears it. The tile, its layout and its sign-off are release 2.0's.
+
+The RTL, model, testbench and interface changes stand as patches in
+``eco/`` (``rtl.patch``, ``model.patch``, ``tb.patch``, ``doc.patch``),
+which ``make`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``doc/`` in ``build/adair_xtc_eco2/src``. ``rtl/`` and ``tb/`` stay
+release 2.0's, so that ``make`` rebuilds both 2.0 layouts byte for byte
+before the ECO.
+
+The change
+----------
+
+The patched RTL adds ``refused_q`` to ``xtc_register_core``, beside
+``overflow_q`` and ``misalign_q``::
+
+    if (!core_rst_n) begin
+      refused_q <= 1'b0;
+    end else begin
+      refused_q <= (register_done && command_refused) ||
+                   (refused_q && !(register_write && request_status && request_wdata[4]));
+    end
+
+and ORs ``request_status && refused_q`` into bit 4 of the register read
+data after the register selection. The register decodes are one-hot in
+every reachable state, but equivalence compares every state, so the read
+term is written after the selection in the RTL as it is in the layout.
+
+Synthesis had folded the refusal into the cone of ``response_error_q``:
+its next state is one AO332 cell whose second product is ``register_done``
+and ``command_write`` and ``store_busy | !command_known``, and each of the
+three is a net of the 2.0 netlist. The clear term uses the decode of
+``register_write && request_status`` that clears ``OVERFLOW`` and
+``MISALIGN``, and ``request_wdata[4]`` as a true-polarity net. The reset is
+the active-high ``core_rst_n`` buffer that resets ``OVERFLOW``. Every
+output of a spare flop and of the request registers is inverted, so the
+terms are built from NOR2 and NAND2 cells.
+
+Eleven cells of the spare group ``west`` beside the register core hold the
+change, and no other group is used. The map is ``eco/refused.map``, one
+pin a line; nets named ``refused_*`` are new and every other net is 2.0's.
+
+===================== ========= ======================================== ==========================================
+spare cell            function  inputs                                   output
+===================== ========= ======================================== ==========================================
+``nand2x1_1``         NAND2     ``_06633_`` (``command_write``),          ``refused_command_n``
+                                ``_09714_`` (``store_busy | !known``)
+``nor2x1_1``          NOR2      ``net5442`` (``!register_done``),        ``refused_set``
+                                ``refused_command_n``
+``nand2x1_2``         NAND2     ``_09742_`` (``register_write &&          ``refused_clear_n``
+                                request_status``), ``net990``
+                                (``request_wdata[4]``)
+``invx2_2``           INV       ``refused_clear_n``                      ``refused_clear``
+``nor2x1_2``          NOR2      ``refused_n``, ``refused_clear``         ``refused_keep``
+``nor2x1_3``          NOR2      ``refused_set``, ``refused_keep``        ``refused_hold_n``
+``nor2x1_4``          NOR2      ``net5547`` (``!core_rst_n``),           ``refused_next``
+                                ``refused_hold_n``
+``sdfhx1_0``          SDFHx1    D ``refused_next``, SE ``net6492``       QN ``refused_n``
+                                (``scan_en``), SI ``_00039_``, CLK
+                                ``clknet_leaf_1_clk_column_west`` (kept)
+``nor2x1_0``          NOR2      ``net259`` (``!request_status``),        ``refused_status``
+                                ``refused_n``
+``and2x2_0``          AND2      ``net5475`` (``register_done``),         ``refused_read``
+                                ``refused_status``
+``or2x2_0``           OR2       ``_06299_`` (the 2.0 next state of       ``refused_rdata4``, now at the D pin of
+                                ``response_rdata_q[4]``),                ``response_rdata_q[4]``
+                                ``refused_read``
+===================== ========= ======================================== ==========================================
+
+The cells are ``spare_west_*``. ``_00039_`` is the QN of
+``response_rdata_q[4]``, which fed the scan input of
+``u_coef_store.assembly_q[5]``; the used flop now stands between the two on
+chain 64, and ``refused_n`` drives ``assembly_q[5]``'s scan input. The group
+keeps 3 ``SDFHx1``, 3 ``INVx2``, 4 ``BUFx2`` and 3 ``NAND2x1`` free, and no
+``NOR2x1``, ``AND2x2`` or ``OR2x2``.
+
+Frozen check
+------------
+
+``flow/eco/spares.tcl`` runs on the top's final 2.0 database as a stage of
+its own (``make eco_route``). It binds the pins of the map, takes the wires
+off every net that gained or lost a pin, routes those nets again
+incrementally, and fails if any cell changed its master, place, orientation
+or placement status. Of 127,995 cells none changed. The router finished the
+25 nets with no violation in its second pass. The stage writes the chain
+list with the used flop after ``response_rdata_q[4]`` and the list of the
+routed nets.
+
+Sign-off's frozen check compares the ECO's DEF with the 2.0 final DEF. It
+keeps base layers (every cell, fill and spares included, in its place),
+clock tree, ports, pins, pin order and outline, and the wires of M8, M9 and
+their vias, and needed no exception.
+
+=============== ====== ==========================================================
+figure          goal   W-E1062 and W-E1200
+=============== ====== ==========================================================
+cells added     0      0
+cells removed   0      0
+cells moved     0      0
+cells resized   0      0
+nets rerouted   25     25: the 11 new nets, 11 nets of 2.0 that gained or lost a
+                       pin, and the three tie nets of ``west``
+=============== ====== ==========================================================
+
+Development sign-off
+--------------------
+
+The first whole sign-off of the ECO ran on the layout in ``build/adair_xtc_eco2``
+(runs W-E1062 and W-E1200, ``signoff run signoff/adair_xtc_eco2.toml`` and
+``adair_xtc_eco2_1200.toml`` with ``-j 6 --record``, 2026-12-23, from 23:20,
+side by side). Both gave SIGNOFF PASS, and wrote the ECO's rows of
+``runs/signoff.csv``::
+
+    SIGNOFF PASS adair_xtc_eco2: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS adair_xtc_eco2_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Equivalence proved 3,699 of 3,699 registers' next states, 970 outputs and
+2,870 macro inputs of the ECO's netlist equal to the patched RTL
+resynthesized (``make synth-eco``), with ``scan_en`` at 0, and the RTL check
+passed on the same netlist. The patched testbench passed its 12 entries at
+both grades. Coverage of the patched RTL is 556 of 556 lines and 185 of 185
+branches, and the mutants are 29 of 30 and 20 of 20, the bars of 2.0. The
+five planted faults of the new logic (``tests/faults/refused_*.patch``) were
+each caught by the bench, three by ``refused`` and two by ``conflicts``.
+
+The locked 2.0 testbench, run on the patched RTL, fails in ``conflicts``
+alone: its command while another runs is refused, and the ``STATUS`` polls
+that follow read 0x19 (``ALIGNED``, ``BUSY``, ``REFUSED``), which its model
+rejects. ``registers`` also refuses two commands, but writes 0xFFFFFFFF to
+``STATUS``, which clears the flag, before it reads ``STATUS`` again. The
+ECO's configurations therefore run the patched testbench.
+
+Before and after
+----------------
+
+2.0 is release run R-2.0b, 2.1 runs W-E1062 and W-E1200, from ``make
+release_tables`` (``checks/release_tables.py``). Slack in ps, setup / hold:
+
+============ ======= ============ ================ ================ ================
+grade        layout  mode         SS               TT               FF
+============ ======= ============ ================ ================ ================
+1.0625 GHz   2.0     func         +166.8 / +44.4   +258.4 / +24.5   +303.3 / +14.4
+1.0625 GHz   2.1     func         +166.0 / +44.4   +257.9 / +24.5   +303.3 / +14.4
+1.2 GHz      2.0     func         +101.8 / +44.4   +203.4 / +24.5   +248.3 / +14.4
+1.2 GHz      2.1     func         +71.0 / +44.4    +202.9 / +24.5   +248.3 / +14.4
+both         2.0     shift        +2,292.4 / +44.4 +2,500.5 / +24.5 +2,615.7 / +14.4
+both         2.1     shift        +2,291.6 / +44.4 +2,500.1 / +24.5 +2,615.7 / +14.4
+============ ======= ============ ================ ================ ================
+
+The worst path at 833 ps is now the one into ``response_error_q`` (+71.0 ps
+at SS, +122.1 ps in 2.0). Its NAND2 (``_09714_``, ``store_busy |
+!command_known``) now also drives a 31 um wire to ``spare_west_nand2x1_1``,
+which slows it by about 50 ps. The read term costs ``response_rdata_q[4]``
+56 ps, from +143.5 to +87.1 ps. Hold at FF is unchanged, and the new paths
+hold with more margin than the worst.
+
+============ ======= ======== ========== ======== ======== ====== ============= =======
+grade        layout  power mW leakage mW VDD drop VSS drop cells  cell area um2 die um2
+============ ======= ======== ========== ======== ======== ====== ============= =======
+1.0625 GHz   2.0     156.98   1.294      1.731%   1.989%   23,739 3,062.9       81,478
+1.0625 GHz   2.1     156.98   1.294      1.731%   1.989%   23,739 3,062.9       81,478
+1.2 GHz      2.0     177.35   1.294      1.955%   2.246%   23,739 3,062.9       81,478
+1.2 GHz      2.1     177.35   1.294      1.955%   2.246%   23,739 3,062.9       81,478
+============ ======= ======== ========== ======== ======== ====== ============= =======
+
+Power is at TT on the workload, which refuses no command, so the flag does
+not toggle. The mean arrival of each clock, the skew and the port-register
+spread are those of 2.0 to 0.1 ps. The used flop keeps its clock net and
+arrives with its chain neighbours:
+
+=============================== ============= ============= =============
+clock arrival, ps, 2.0 / 2.1    SS            TT            FF
+=============================== ============= ============= =============
+``spare_west_sdfhx1_0``         319.7 / 319.9 237.6 / 237.6 192.2 / 192.3
+``response_rdata_q[4]``         319.8 / 319.9 237.6 / 237.7 192.2 / 192.3
+``assembly_q[5]``               319.7 / 319.9 237.5 / 237.6 192.2 / 192.2
+``response_error_q``            324.7 / 324.8 243.1 / 243.2 197.7 / 197.8
+``overflow_q``                  319.5 / 319.5 237.3 / 237.4 191.9 / 192.0
+=============================== ============= ============= =============
+
+Own checks
+----------
+
+``make eco_checks`` ran on the ECO's layout in the working build: the scan
+shift simulation of all 73 chains from ``eco_chains.txt`` (chain 64 with
+451 flops), the four-state reset simulation, the SLVT share (0%), the top's
+layout check and flat timing, and the spare check with the used spares.
+Every one passed. Flat timing gave +133.9 ps of setup and +31.1 ps of hold
+in ``func`` at SS, as in 2.0.

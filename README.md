@@ -14,15 +14,26 @@ port and ten SRAMs.
 The block comes in two speed grades on one footprint: 1.0625 GHz (941 ps at
 the slow corner), the grade of releases 1.0 and 1.1, and 1.2 GHz (833 ps).
 Release 2.0 is one new layout of each level, built for the faster grade and
-signed off at both.
+signed off at both. Release 2.1 adds the sticky flag `STATUS.REFUSED` to
+the 2.0 top as a change in its metal layers alone, on eleven of the spare
+cells that 2.0 placed for such changes.
 
-![Routed top level](runs/images/adair_xtc_routed.png)
+![Routed top level of release 2.1](runs/images/top-2.1.png)
 
-The picture is the routed top of release 1.0: the eight tiles in a row, the
-pass-through on M6 over them, the deskew SRAMs in the south strip, and the
-register port, pilot table and coefficient store in the west column.
+The picture is the routed top of release 2.1 (`make eco_picture`): the
+eight tiles in a row, the deskew SRAMs under them, and the register port,
+pilot table and coefficient store in the west column. The spare groups are
+marked in cyan, and the spare cells that 2.1 uses, beside the register
+core, in red. `runs/images/tile-2.0.png` shows the tile with its SLVT cells
+in green and its spare cells in magenta.
 
 ## Status
+
+**Release 2.1 is not signed off yet.** Its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
+is recorded in `runs/release-2.1.rst` once it has ended. The first whole
+sign-off of the ECO's layout gave SIGNOFF PASS at both grades (runs W-E1062
+and W-E1200), with every own check of the ECO passing.
 
 **Signed off: release 2.0**, the commit "Views' SDC derates the timing
 model's plain delay arcs once instead of holding them at 1.0, which made
@@ -38,16 +49,40 @@ SIGNOFF PASS for `xtc_tile`, `xtc_tile_1200`, `adair_xtc` and
 `adair_xtc_1200`, and every own check in it passed: scan shift, reset
 simulation, SLVT share, tile and top layout, spare cells, flat timing at
 both grades, the derate on paths through the tiles, three further DRC draws
-on the released GDS, and the read-back of both levels' hand-off views. The
-commits after it add records only.
+on the released GDS, and the read-back of both levels' hand-off views.
+Later commits add release 2.1 and leave the 2.0 layouts as they were, to
+the byte; only the hand-off SDC files of both levels lose a comment line at
+their head.
 
-Changed from 1.1: a new layout of each level on the 1.0 outline, built
-against the 1.2 GHz constraints (constraints by level, mode and grade from
-one set of figures in `constraints/grades.sdc`); SLVT on the tile's
-critical cones (12.9% of its cells, the top none); spare cells in both
-levels with a hand-off list; tile views with the derate in their check arcs
-only; denser top memory straps and tile edge straps; `s_axi_aclk` matched to
-`clk`; pass-through hold buffers sized on extracted wires. The RTL,
+Changed in 2.1 from 2.0: `STATUS` bit 4, `REFUSED`, set where the core
+answers a `COMMAND` write with SLVERR, cleared by writing 1 or by `rst_n`
+(`doc/interface.rst` as patched by `eco/doc.patch`, and the integration
+notes). The RTL, model, testbench and interface changes stand as patches in
+`eco/`, applied by `make` to a copy in the build folder, so `rtl/` and
+`tb/` stay 2.0's. The change is mapped cell by cell onto eleven spare cells
+of the group `west` (`eco/refused.map`), and routed as 25 nets on the final
+2.0 database: no cell added, moved, removed or resized, pins, outline, grid
+and clock tree unchanged (sign-off's frozen check). Scan chain 64 holds the
+used flop and is one flop longer, so its output is inverted against 2.0's.
+The tile is 2.0's.
+
+Changed in 2.0 from 1.1: a new layout of each level on the 1.0 outline, with
+constraints by level, mode and grade from one set of figures in
+`constraints/grades.sdc`. The top is synthesized and laid out against the
+1.2 GHz constraints. The tile keeps the 1.0 netlist byte for byte,
+synthesized at the 1.0625 GHz grade, and its layout reaches 1.2 GHz with
+SLVT on the critical cones (12.9% of its cells, the top none). The 1.2 GHz
+netlist also fits the 1.0 outline, but ended 2.3% larger at global route
+for no useful slack (`runs/tile-2.0.rst`). The SLVT puts the tile's leakage
+at 0.025 mW at TT, which 1.0's records do not give for comparison. Also
+new: spare cells in both levels with a hand-off list, tile views with the
+derate in their check arcs only, denser top memory straps and tile edge
+straps, the `s_axi_aclk` delay chain sized again on extracted wires, and
+pass-through hold buffers placed by the repair on extracted wires.
+`s_axi_aclk` now reaches its registers 9.7 ps before `clk` at SS and
+13.0 ps before at FF (0.8 ps after at FF in 1.x), because the chain moves
+in whole buffers and the flow's extraction reads the two clocks closer
+than sign-off's (`runs/top-2.0.rst`). The RTL,
 testbench and model are release 1.1's; no register was retimed.
 
 Release 1.1 is the commit "Release 1.1, signed off from this commit: the
@@ -55,8 +90,11 @@ ECO's sources and reference netlist built by make" (`runs/release-1.1.rst`);
 release 1.0 is "Release 1.0: README with the recorded figures of both
 levels; integration notes refreshed" (`runs/release.rst`).
 
-**Rebuilding releases 1.0 and 1.1.** Each release builds from its release
-commit alone, with an empty build folder:
+**Rebuilding releases 1.0, 1.1 and 2.0.** `make` on main builds both 2.0
+layouts first, byte for byte those of release run R-2.0b (final DEF digests
+`9d49f9e7` for the tile and `ea65a014` for the top), and then the 2.1 ECO
+on the top's final database; 2.0's own commit is `0f663a3`. Releases 1.0
+and 1.1 build from their release commits alone, with an empty build folder:
 
     git worktree add ../adair-xtc-1.1 8921331   # release 1.1 (1.0: cbff7e3)
     cd ../adair-xtc-1.1 && make
@@ -71,6 +109,23 @@ their figures are unchanged. `make baseline_1200` on main exports release
 their digests against the release's (`runs/baseline-1200.rst`).
 
 ## Targets and results
+
+Release 2.1, the top after the ECO, runs W-E1062 and W-E1200
+(`runs/release-2.1.rst`); the tile is 2.0's. Slack is setup / hold in ps at
+SS unless stated; hold is judged at FF.
+
+| target | 1.0625 GHz: required | measured | 1.2 GHz: required | measured |
+|---|---|---|---|---|
+| top, `clk` | 941 ps | +166.0 / +14.4 at FF | 833 ps | +71.0 / +14.4 at FF |
+| flat timing, `func` at SS | met | +133.9 / +31.1 | met | see `runs/release-2.1.rst` |
+| shift mode | 4 ns | +2,291.6 / +14.4 at FF | 4 ns | same layout and constraints |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0 | 0, 0, 0, 0 |
+| nets rerouted | 25 (estimate) | 25 | 25 | 25 |
+| spare cells used | group `west`, then the next group | 11 of `west`'s 24 | same | same |
+| IR drop, top, VDD / VSS | at most 2.5% | 1.731% / 1.989% | at most 2.75% | 1.955% / 2.246% |
+| power at TT, workload | estimate | 156.98 mW | estimate | 177.35 mW |
+| coverage, lines and branches | 90% | 100% and 100% | 90% | 100% and 100% |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20, and 5 of 5 planted in the new logic | same | 29 of 30 and 20 of 20 |
 
 Release 2.0, run R-2.0b (`runs/release-2.0.rst`). Slack is setup / hold in
 ps at SS unless stated; hold is judged at FF.
@@ -124,22 +179,46 @@ the macros' Liberty views are typical only.
 
 ## Closed and open
 
-Release 2.0 is signed off at both grades, its views are read back, and
-`signoff/pending` is empty. Open in 2.0:
+Open in 2.1, with their reasons:
 
+- The release run of 2.1 has not ended at the time of writing (Status).
+- The 2.0 testbench fails on the 2.1 RTL in its `conflicts` run, which
+  reads `STATUS` after a refused command and expects bit 4 clear, so the
+  ECO's configurations run the patched testbench (`eco/tb.patch`).
+- Sign-off takes at most twelve bench runs, so the 2.1 configurations run
+  `slip` and `skew` as one entry, `+test=slip +then=skew`.
+- The change put a 31 um wire on the output of the NAND2 that feeds
+  `response_error_q`, whose slack at 833 ps and SS fell from +122.1 to
+  +71.0 ps and is now the worst of the top. A spare buffer of the group
+  could isolate it in a later change.
+- The group `west` has no `NOR2x1`, `AND2x2` or `OR2x2` left; a further
+  change near the register core takes them from the feeder column groups,
+  the nearest about 47 um away, or adds cells.
+- The tile's 1.2 GHz port budgets are 13 to 21 ps kinder than their written
+  derivation. The 2.0 tile meets the derived ones with +76.1 ps or more
+  (`make tile_budget_derived`), but the constraints and the configuration
+  are to be corrected with the next base layout.
+- The tile's 188 spare cells are PLACED, not FIXED, and the spare flops of
+  both levels and the top's tie nets are not dont_touch (`make
+  spare_check`); a next base layout must fix them.
+- The 1.2 GHz constraint files open with a summary line; they are inputs of
+  the layout stages by content and stay as they are until the next base
+  layout.
 - The views are pessimistic at outputs against each level's own timing by
-  up to the early to late spread of the clock at the register that the port
-  budgets count from (44.8 ps at the top's `sym_out_*` at SS), because
+  about the early to late spread of the clock at the register that the
+  port budgets count from (43.2 ps for the top's `clk` at SS), because
   their SDC captures at the early arrival for setup and the late one for
-  hold (`doc/integration.rst`). The read-back allows 45 ps there, so it has
-  0.2 ps to spare.
-- The tile's spare cells are PLACED, not FIXED, so the detailed placer
-  legalizes them; the top's are FIXED.
-- DRC draws of the released GDS covered 338 of the top's 833 windows; 495
-  were not checked.
-- Hold at FF has +10.0 ps of margin in the tile and +14.4 ps at the top.
-- Two scripts list path classes (`checks/path_classes.py` for the baseline,
-  `flow/top/path_classes.py` for the top's sessions); they overlap.
+  hold (`doc/integration.rst`). The read-back measured up to 44.8 ps at the
+  top's `sym_out_*` at SS in 2.0 and allows 45 ps.
+- DRC draws cover a sampled fifth of the top's 833 windows each.
+- Hold at FF has +10.0 ps of margin in the tile and +14.4 ps at the top
+  (`s_axi_wdata[14]` into the register port).
+- The west pass-through segment holds 241 hold buffers that the 2.0 ECO
+  stage's repair put in as padding, with +29.3 ps of hold at FF.
+- `s_axi_aclk` leads `clk` by about 10 ps at SS and 13 ps at FF; the
+  difference between the flow's reading and sign-off's was not traced.
+- The 1.0 tile's leakage was never recorded, so 2.0's cannot be compared
+  with it.
 
 Open from release 1.1, with their reasons:
 
@@ -173,9 +252,12 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off at both grades, coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
-| `make` | both levels to GDS for the 1.2 GHz grade, and the hand-off views of each (`doc/integration.rst` lists them) |
-| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200` on those layouts, the bump list against the final DEF, the project's own checks, three further DRC draws and the read-back of the views; `SIGNOFF_FLAGS=--release` for a release |
+| `make ci` | the test command (`.ci/run` calls it): model tests of 2.0 and 2.1, the testbench under sign-off at both grades and on the 2.1 RTL, coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
+| `make` | both 2.0 levels to GDS for the 1.2 GHz grade, then the 2.1 ECO on the top's final database, and the hand-off views of each (`doc/integration.rst` lists them) |
+| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc`, `adair_xtc_1200`, `adair_xtc_eco2` and `adair_xtc_eco2_1200` on those layouts, the bump lists against the final DEFs, the tables from sign-off's reports, the project's own checks, three further DRC draws of each top and the read-back of the views; `SIGNOFF_FLAGS=--release` for a release |
+| `make eco_checks` | the own checks on the 2.1 layout: scan shift from its chain list, reset, SLVT share, layout, flat timing, and the spare check with the used spares |
+| `make spare_check` | the spare cells of both 2.0 levels on their final DEFs |
+| `make tile_budget_derived` | sign-off's timing of the 2.0 tile with the 1.2 GHz port budgets as derived |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing in the modes of both grades, the derate on paths out of and into the tiles |
 | `make tile_derate` | the top with the tile's views at SS, TT and FF in both functional modes: the tile's arc derated once on the worst setup and hold path out of a tile, and its check arcs not derated again |
 | `make readback` | each level's LEF, Liberty and GDS read back against its own netlist and parasitics |
@@ -185,11 +267,12 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog of both levels, release 1.1; `rtl/macros/` the SRAM models |
+| `eco/` | release 2.1: patches of the RTL, model, testbench and interface, the spare-cell map and the used spares |
+| `rtl/` | SystemVerilog of both levels, release 2.0 (1.1's); `rtl/macros/` the SRAM models |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking testbench, release 1.1 |
+| `tb/` | self-checking testbench, release 2.0 (1.1's) |
 | `constraints/` | SDC by level, mode and grade |
-| `flow/` | layout stage scripts of both levels |
+| `flow/` | layout stage scripts of both levels and of the 2.1 ECO |
 | `tools/` | everything that names the tools |
 | `checks/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
