@@ -191,7 +191,9 @@ Own checks
 
 ``make eco_checks`` ran on the ECO's layout in the working build: the scan
 shift simulation of all 73 chains from ``eco_chains.txt`` (chain 64 with
-451 flops), the four-state reset simulation, the SLVT share (0%), the top's
-layout check and flat timing, and the spare check with the used spares.
-Every one passed. Flat timing gave +133.9 ps of setup and +31.1 ps of hold
-in ``func`` at SS, as in 2.0.
+451 flops, 65 bits out as sent), the four-state reset simulation, the SLVT
+share (0%), the top's layout check and the spare check with the used
+spares passed. Of flat timing, only ``func`` at SS ran to its end (+133.9 ps
+of setup and +31.1 ps of hold, as in 2.0) before the run was stopped; the
+other five sessions and the read-back of the 2.1 views run in the release
+run.
