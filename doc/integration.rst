@@ -397,6 +397,14 @@ other scan pins and the supply straps have not moved. In the tile only
 ``VDD`` and ``VSS`` changed (2 of 267 pins): each has 10 M5 straps instead
 of 8, and its 265 signal pins are those of 1.x.
 
+Release 2.1 moves no pin. Its pins, pin order, layers above M7 and outline
+are 2.0's (sign-off's frozen check), and its LEF is 2.0's byte for byte.
+The port timing of the top's own netlist, as the
+read-back takes it, differs from 2.0's by at most 0.6 ps of setup and
+0.5 ps of hold, at ``tx_in_data[119]``, whose wire passes near the change
+and was extracted again (``make eco_readback`` in the working build against
+release run R-2.0b).
+
 Power
 -----
 
