@@ -195,5 +195,6 @@ shift simulation of all 73 chains from ``eco_chains.txt`` (chain 64 with
 share (0%), the top's layout check and the spare check with the used
 spares passed. Of flat timing, only ``func`` at SS ran to its end (+133.9 ps
 of setup and +31.1 ps of hold, as in 2.0) before the run was stopped; the
-other five sessions and the read-back of the 2.1 views run in the release
-run.
+other five sessions run in the release run. ``make eco_readback`` read the
+2.1 views back (pins, GDS, and the timing of each mode at SS and FF), and
+all eight results passed.

@@ -34,8 +34,9 @@ SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
 is recorded in `runs/release-2.1.rst` once it has ended. The first whole
 sign-off of the ECO's layout gave SIGNOFF PASS at both grades (runs W-E1062
 and W-E1200). Of the ECO's own checks, scan shift, reset simulation, SLVT
-share, layout, spare check and flat timing in `func` at SS passed in the
-working build; the rest run in the release run.
+share, layout, spare check, flat timing in `func` at SS and the read-back
+of the 2.1 views passed in the working build; the rest run in the release
+run.
 
 **Signed off: release 2.0**, the commit "Views' SDC derates the timing
 model's plain delay arcs once instead of holding them at 1.0, which made
