@@ -198,3 +198,66 @@ of setup and +31.1 ps of hold, as in 2.0) before the run was stopped; the
 other five sessions run in the release run. ``make eco_readback`` read the
 2.1 views back (pins, GDS, and the timing of each mode at SS and FF), and
 all eight results passed.
+
+Release run R-2.1
+-----------------
+
+Run R-2.1 is one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of the commit "Sign-off records of both ECO configurations
+(runs/signoff.csv, from their first whole runs, both SIGNOFF PASS), the rows
+of release 1.1's ECO removed; make signoff runs the four top configurations
+side by side and the DRC draws, own checks and read-backs together; stamps
+and settings use a temporary file of their own, so makes side by side no
+longer race on them" (``d928406``), with an empty build folder, at eight
+threads, from 2026-12-23 00:32. It built both 2.0 levels, the patched
+sources, their synthesis and the ECO, and signed off all six
+configurations at the release bars, each with its record check (19 of 19
+figures) passing::
+
+    SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xtc_tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS power sources: signoff/adair_xtc.sources.toml equals the list from build/adair_xtc/final.def, 57 VDD and 57 VSS pads, 456 and 456 points on M9
+    PASS power sources: signoff/adair_xtc.sources.toml equals the list from build/adair_xtc_eco2/eco.def, 57 VDD and 57 VSS pads, 456 and 456 points on M9
+    SIGNOFF PASS adair_xtc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS adair_xtc_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS adair_xtc_eco2: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS adair_xtc_eco2_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slack, power, drop and clock tables of the six configurations equal
+those of the development runs above to the last digit given.
+
+========================================== ==================
+layout file                                SHA-256, first 16
+========================================== ==================
+``build/xtc_tile/final.def``               9d49f9e70c222d06
+``build/xtc_tile/final.gds``               1157673c1c9c3fb8
+``build/adair_xtc/final.def``              ea65a014f29ea841
+``build/adair_xtc/final.gds``              340d24405a83de55
+``build/adair_xtc_eco2/eco.def``           6040ee018c31cc13
+``build/adair_xtc_eco2/views/final.gds``   8a78c2f06a107dab
+========================================== ==================
+
+The 2.0 digests are those of R-2.0b, and the ECO's DEF is that of the
+working build's ECO, so ``make`` repeats both releases exactly.
+
+In the same run every own check passed on 2.0 and on the ECO's layout: the
+tile's and top's scan shift (the ECO's from ``eco_chains.txt``), the
+four-state reset simulation, the SLVT share, the top's layout check, the
+spare check of both 2.0 levels and of the ECO with its used spares, the
+derate through the tiles, flat timing in the three modes at SS and FF, and
+the read-back of the 2.0 views (16 of 16 results) and of the 2.1 top's
+views (8 of 8). Flat timing of the ECO's layout:
+
+=========== ======================== ========================
+mode        SS, setup / hold         FF, setup / hold
+=========== ======================== ========================
+func        +133.9 / +31.1 ps        +304.8 / +10.3 ps
+func_1200   +25.9 / +31.1 ps         +249.8 / +10.3 ps
+shift       +2,285.5 / +31.1 ps      +2,615.7 / +10.3 ps
+=========== ======================== ========================
+
+The three further DRC draws of each top, the last step with the release
+tables, had run through 130 of 167 windows of each 2.0 draw and 100 of 167
+of each 2.1 draw, not yet judged, when the session had to end, so
+R-2.1 did not finish and release 2.1 is not signed off. The next release
+run repeats it from a clean checkout.

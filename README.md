@@ -29,14 +29,14 @@ in green and its spare cells in magenta.
 
 ## Status
 
-**Release 2.1 is not signed off yet.** Its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
-is recorded in `runs/release-2.1.rst` once it has ended. The first whole
-sign-off of the ECO's layout gave SIGNOFF PASS at both grades (runs W-E1062
-and W-E1200). Of the ECO's own checks, scan shift, reset simulation, SLVT
-share, layout, spare check, flat timing in `func` at SS and the read-back
-of the 2.1 views passed in the working build; the rest run in the release
-run.
+**Release 2.1 is not signed off yet.** Its release run R-2.1, one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of `d928406` with an
+empty build folder, gave SIGNOFF PASS for all six configurations
+(`xtc_tile`, `xtc_tile_1200`, `adair_xtc`, `adair_xtc_1200`,
+`adair_xtc_eco2`, `adair_xtc_eco2_1200`), rebuilt the 2.0 layouts with the
+digests of R-2.0b, and passed every own check and both read-backs, but its
+three further DRC draws of each top had not ended when the session had to
+end (`runs/release-2.1.rst`). The next release run repeats it.
 
 **Signed off: release 2.0**, the commit "Views' SDC derates the timing
 model's plain delay arcs once instead of holding them at 1.0, which made
@@ -113,14 +113,15 @@ their digests against the release's (`runs/baseline-1200.rst`).
 
 ## Targets and results
 
-Release 2.1, the top after the ECO, runs W-E1062 and W-E1200
-(`runs/release-2.1.rst`); the tile is 2.0's. Slack is setup / hold in ps at
+Release 2.1, the top after the ECO, run R-2.1 (`runs/release-2.1.rst`,
+whose sign-off tables equal those of the development runs W-E1062 and
+W-E1200); the tile is 2.0's. Slack is setup / hold in ps at
 SS unless stated; hold is judged at FF.
 
 | target | 1.0625 GHz: required | measured | 1.2 GHz: required | measured |
 |---|---|---|---|---|
 | top, `clk` | 941 ps | +166.0 / +14.4 at FF | 833 ps | +71.0 / +14.4 at FF |
-| flat timing, `func` at SS | met | +133.9 / +31.1 | met | see `runs/release-2.1.rst` |
+| flat timing, `func` | met | +133.9 / +10.3 at FF | met | +25.9 / +10.3 at FF |
 | shift mode | 4 ns | +2,291.6 / +14.4 at FF | 4 ns | same layout and constraints |
 | cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0 | 0, 0, 0, 0 |
 | nets rerouted | 25 (estimate) | 25 | 25 | 25 |
@@ -184,7 +185,7 @@ the macros' Liberty views are typical only.
 
 Open in 2.1, with their reasons:
 
-- The release run of 2.1 has not ended at the time of writing (Status).
+- The release run of 2.1 did not reach its end (Status).
 - The 2.0 testbench fails on the 2.1 RTL in its `conflicts` run, which
   reads `STATUS` after a refused command and expects bit 4 clear, so the
   ECO's configurations run the patched testbench (`eco/tb.patch`).
