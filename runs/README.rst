@@ -97,6 +97,10 @@ both   R-2.0b                make signoff,       +136.1 /    0           +10.0 /
 top    W-E1062, W-E1200      whole sign-off of   +166.0 /    0           +14.4       0 / 0 deck      3,063
        (ECO 2.1)             the ECO, 941 /      +71.0
                              833 ps
+both   R-2.1                 make signoff,       +166.0 /    0           +14.4       0 / 0 deck      2,951 / 3,063
+                             --release, clean;   +71.0
+                             DRC draws not
+                             ended
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
