@@ -99,8 +99,7 @@ top    W-E1062, W-E1200      whole sign-off of   +166.0 /    0           +14.4  
                              833 ps
 both   R-2.1                 make signoff,       +166.0 /    0           +14.4       0 / 0 deck      2,951 / 3,063
                              --release, clean;   +71.0
-                             DRC draws not
-                             ended
+                             941 / 833 ps
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks

@@ -29,14 +29,21 @@ in green and its spare cells in magenta.
 
 ## Status
 
-**Release 2.1 is not signed off yet.** Its release run R-2.1, one `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of `d928406` with an
-empty build folder, gave SIGNOFF PASS for all six configurations
-(`xtc_tile`, `xtc_tile_1200`, `adair_xtc`, `adair_xtc_1200`,
-`adair_xtc_eco2`, `adair_xtc_eco2_1200`), rebuilt the 2.0 layouts with the
-digests of R-2.0b, and passed every own check and both read-backs, but its
-three further DRC draws of each top had not ended when the session had to
-end (`runs/release-2.1.rst`). The next release run repeats it.
+**Signed off: release 2.1**, the commit "Sign-off records of both ECO
+configurations (runs/signoff.csv, from their first whole runs, both SIGNOFF
+PASS), the rows of release 1.1's ECO removed; make signoff runs the four
+top configurations side by side and the DRC draws, own checks and
+read-backs together; stamps and settings use a temporary file of their
+own, so makes side by side no longer race on them" (`d928406`), at both
+grades (`runs/release-2.1.rst`). One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit with an empty build folder (run R-2.1)
+gave SIGNOFF PASS for `xtc_tile`, `xtc_tile_1200`, `adair_xtc`,
+`adair_xtc_1200`, `adair_xtc_eco2` and `adair_xtc_eco2_1200`, rebuilt the
+2.0 layouts with the digests of R-2.0b, and every own check in it passed on
+both releases, with the read-back of their views and three further DRC
+draws of each top. The commits after it add records only.
+
+Release 2.0 stays signed off as before:
 
 **Signed off: release 2.0**, the commit "Views' SDC derates the timing
 model's plain delay arcs once instead of holding them at 1.0, which made
@@ -185,7 +192,6 @@ the macros' Liberty views are typical only.
 
 Open in 2.1, with their reasons:
 
-- The release run of 2.1 did not reach its end (Status).
 - The 2.0 testbench fails on the 2.1 RTL in its `conflicts` run, which
   reads `STATUS` after a refused command and expects bit 4 clear, so the
   ECO's configurations run the patched testbench (`eco/tb.patch`).
