@@ -10,7 +10,6 @@ include checks/readback.mk
 include checks/baseline.mk
 include checks/spares.mk
 include checks/tile_budget.mk
-include flow/eco/eco.mk
 include flow/common/pictures.mk
 
 PYTHON ?= python3
@@ -24,32 +23,30 @@ all: handoff
 place: tile_place top_place
 views: tile_views top_views
 
-# the hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of
-# release 2.0, then those of release 2.1's top, the ECO on the 2.0 top
-handoff: tile_gds tile_views top_gds top_views eco
+# the hand-off: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+handoff: tile_gds tile_views top_gds top_views
 
-# Whole sign-off of both levels of 2.0 and of the 2.1 top at both grades,
-# from the built layouts, with the top's supply bumps checked against each
-# final DEF. Then the tables that take sign-off's figures (pass-through sites
-# and spare cells), and side by side three further draws of each top's DRC
-# windows, the own checks on the final databases and the read-back of the
-# hand-off views. Every step runs, and any failure fails the target. A
-# release runs it with SIGNOFF_FLAGS=--release.
+# Whole sign-off of both levels at both grades, from the built layouts,
+# with the top's supply bumps checked against each final DEF. Then the
+# tables that take sign-off's figures (pass-through sites and spare cells),
+# and side by side three further draws of the top's DRC windows, the own
+# checks on the final databases and the read-back of the hand-off views.
+# Every step runs, and any failure fails the target. A release runs it with
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE = xtc_tile xtc_tile_1200
 SIGNOFF_TOP = adair_xtc adair_xtc_1200
-SIGNOFF_ECO = adair_xtc_eco2 adair_xtc_eco2_1200
 SIGNOFF_CORES = 6
 signoff_step = $(MAKE) --no-print-directory $(1) || touch $(CI_DIR)/signoff.failed
 signoff: handoff
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/signoff.failed
 	$(call signoff_step,-j 2 $(foreach name,$(SIGNOFF_TILE),signoff_run_$(name)))
-	$(call signoff_step,-k top_power_sources_check eco_power_sources_check)
-	$(call signoff_step,-j 4 SIGNOFF_CORES=4 $(foreach name,$(SIGNOFF_TOP) $(SIGNOFF_ECO),signoff_run_$(name)))
-	$(call signoff_step,-k top_signoff_tables eco_signoff_tables)
-	$(call signoff_step,-k -j 8 TOP_DRC_CORES=2 CHECK_STAGE=final top_drc_draws eco_drc_draws checks spare_check \
-	  eco_checks readback eco_readback)
+	$(call signoff_step,top_power_sources_check)
+	$(call signoff_step,-j 4 SIGNOFF_CORES=4 $(foreach name,$(SIGNOFF_TOP),signoff_run_$(name)))
+	$(call signoff_step,top_signoff_tables)
+	$(call signoff_step,-k -j 8 TOP_DRC_CORES=2 CHECK_STAGE=final top_drc_draws checks spare_check \
+	  readback)
 	$(call signoff_step,release_tables)
 	@test ! -e $(CI_DIR)/signoff.failed
 
@@ -83,14 +80,6 @@ function-1200:
 function-tile-1200:
 	$(SIGNOFF) run signoff/xtc_tile_1200.toml --only lock,design,bench --out $(CI_DIR)/function_tile_1200
 
-# the model, testbench and RTL of release 2.1, patched in the build folder
-.PHONY: model-test-eco function-eco
-model-test-eco: eco_src
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/model
-
-function-eco: eco_src
-	$(SIGNOFF) run signoff/adair_xtc_eco2.toml --only lock,design,bench --out $(CI_DIR)/function_eco
-
 # constraints and taps before routing
 early-tile: $(TILE_DIR)/6_detail_place.def
 	$(SIGNOFF) run signoff/xtc_tile_1200.toml --early $(TILE_DIR)/6_detail_place.def --out $(CI_DIR)/early_tile
@@ -101,7 +90,7 @@ early-top: $(TOP_NETLIST) tile_views_placed
 early: early-tile early-top
 
 # what every landing must pass, each step counted
-CI_STEPS = model-test model-test-eco function function-tile function-1200 function-eco mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
+CI_STEPS = model-test function function-tile function-1200 mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
   top_floorplan_check
 
 ci:

@@ -246,16 +246,10 @@ top_drc_draw_%:
 	$(SIGNOFF) run signoff/$(TOP_DRC_NAME).toml --only drc --seed $* -j $(TOP_DRC_CORES) \
 	  --out build/signoff/$(TOP_DRC_NAME)_drc_seed$*
 
-# The tables of the release record, from sign-off's own reports of the six
+# The tables of the release record, from sign-off's own reports of the four
 # configurations.
-# The ECO's flop is listed beside the registers of its chain and of its set
-# and clear terms.
-RELEASE_SINKS = spare_west_sdfhx1_0 'u_control.u_register_core.response_rdata_q[4]$$_DFFE_PP_' \
-  'u_control.u_coef_store.assembly_q[5]$$_DFFE_PP_' 'u_control.u_register_core.response_error_q$$_DFFE_PP_' \
-  'u_control.u_register_core.overflow_q$$_SDFF_PP0_'
 release_tables:
-	$(PYTHON) checks/release_tables.py $(foreach name,$(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_ECO),build/signoff/$(name)) \
-	  --sinks $(RELEASE_SINKS) \
+	$(PYTHON) checks/release_tables.py $(foreach name,$(SIGNOFF_TILE) $(SIGNOFF_TOP),build/signoff/$(name)) \
 	  > build/signoff/release_tables.txt.new || { cat build/signoff/release_tables.txt.new; exit 1; }
 	mv build/signoff/release_tables.txt.new build/signoff/release_tables.txt
 	cat build/signoff/release_tables.txt

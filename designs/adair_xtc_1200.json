@@ -68,14 +68,14 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_sof",
-      "+test=skew",
-      "+test=slip",
+      "+test=slip +then=skew",
       "+test=conflicts",
       "+test=registers",
       "+test=pilots",
       "+test=converge",
       "+test=model",
-      "+test=subcarrier"
+      "+test=subcarrier",
+      "+test=refused"
     ]
   },
   "spec": "doc/interface.rst",

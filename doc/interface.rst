@@ -448,11 +448,28 @@ bits   field           meaning
 1      ``OVERFLOW``    a FIFO overflowed (sticky; write 1 to clear)
 2      ``MISALIGN``    the flags of the eight streams disagreed (sticky; write 1 to clear)
 3      ``BUSY``        a store command runs (read only)
+4      ``REFUSED``     a ``COMMAND`` write was refused (sticky; write 1 to clear)
 ====== =============== =============================================================
 
 ``COMMAND``: bits 1:0 are the operation (1: load, 2: snapshot) and bits 12:8
 the set ``n``. A write with any other operation, or while ``BUSY`` is set, is
-answered with SLVERR and does nothing.
+answered with SLVERR, sets ``REFUSED`` and does nothing else.
+
+``REFUSED`` was added in release 2.1, because a bridge that posts writes and
+drops their responses hides the SLVERR of a refused command. It is set at the
+``clk`` edge at which the core answers the refused write, and no other error
+response sets it. It stays set until a ``STATUS`` write with bit 4 set clears
+it, or until ``rst_n`` resets the core. A ``STATUS`` write with bit 4 clear
+leaves it, and so does ``s_axi_aresetn``. The port handles one access at a
+time, so a refusal and a clearing write never meet. With ``REFUSED`` clear
+the block behaves in functional mode as release 2.0 at every port.
+
+``STATUS`` reflects only the ``COMMAND`` writes whose address handshake came
+before the read's. Because the port takes a waiting read ahead of a waiting
+write, a ``STATUS`` read that waits together with a refused ``COMMAND`` write
+answers ``REFUSED`` as it stood before that write. A bridge that posts writes
+must therefore not present a read to the block before the address and data
+handshakes of every earlier write to the block have completed.
 
 A write to ``ID`` is answered OKAY and changes nothing. ``STATUS`` and
 ``COMMAND`` ignore the write strobes. ``DUAL_PILOT_COUNT`` counts up to
@@ -489,6 +506,8 @@ A read and a write, same SRAM, same cycle  single-port SRAMs: cannot happen, eac
                                            cycle; deskew register files: read and write addresses
                                            always differ (see Deskew)
 A read and a write waiting on AXI          the read is taken first
+A ``STATUS`` read and a refused            the read is taken first and does not show the refusal
+``COMMAND`` write waiting on AXI
 A command while another runs               SLVERR, and the running command goes on
 A load and an LMS update, same coefficient the load wins, and updates from earlier pilots are dropped
 A snapshot and an LMS update               the snapshot holds the coefficients in use in the cycle
@@ -540,7 +559,10 @@ symbol while ``rst_n`` is low.
 
 ``s_axi_aresetn`` clears the AXI protocol logic only. Accesses in flight are
 dropped without a response, and the core side forgets them. The datapath
-keeps running on its current configuration.
+keeps running on its current configuration. ``STATUS`` keeps its flags,
+``REFUSED`` included. A refused ``COMMAND`` write that the reset drops may or
+may not have set ``REFUSED``, since the core can execute it before the reset
+reaches it.
 
 An AXI access that reaches the core holds state on both sides. Either reset
 clears it on both sides. The AXI side sees a core reset through a flag ``F``
@@ -611,3 +633,8 @@ inverted output, so each stage of a chain inverts. Chains never mix ``clk`` and
 ``s_axi_aclk`` registers, and no chain is longer than 600 flops. SRAM writes
 and chip enables are blocked while ``scan_en`` is high. In ``shift`` mode both
 clocks run at 250 MHz in phase with ``scan_en`` high.
+
+From release 2.1 the register that holds ``REFUSED`` is on one of the top's
+``clk`` chains. That chain is one flop longer than in release 2.0, and its
+output is inverted against 2.0's. The integration notes name the chain and
+give its length.

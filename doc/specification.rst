@@ -102,6 +102,26 @@ already carries ``CONTROL`` to the tiles, so a change of either register
 reaches every tile in the same cycle. The tile and its ports do not change,
 and the change is made as a functional ECO on the top's 1.0 database.
 
+Refused-command flag
+--------------------
+
+Release 2.1 adds ``STATUS.REFUSED``, a sticky flag for a refused ``COMMAND``
+write, because the chip's register bridge posts writes and drops their
+responses. The flag is one register in the register core, in the ``clk``
+domain, with the synchronous core reset of ``OVERFLOW`` and ``MISALIGN``. It
+is set from the refusal term where the SLVERR response is registered, cleared
+by a ``STATUS`` write with bit 4 set, and ORed into bit 4 of the register read
+data after the existing selection. The register decodes are one-hot in every
+reachable state, so the OR gives the same read data as another branch of the
+selection would. The tile does not change.
+
+Release 2.1 added the flag as an ECO on the top's signed-off 2.0 database,
+from the spare cells beside the register core, and builds from its release
+commit. From release 3.0 the flag is part of ``rtl/``, ``model/``, ``tb/``
+and this specification, and it is synthesized with the register core. The
+2.0 testbench fails on this RTL, because its ``conflicts`` run reads
+``STATUS`` after a refused command and expects bit 4 clear.
+
 Memories
 --------
 
@@ -283,7 +303,14 @@ conflicts         every resource conflict of the interface, registers, pass-thro
 pilots            pilot edge cases and every step size
 convergence       LMS convergence from a seed set, snapshot and read-back
 model             replay of the reference model's vectors
+refused           ``STATUS.REFUSED`` (release 2.1): refusals by operation and while
+                  ``BUSY``, the clear, each reset alone, a refusal at the first edge
+                  after each reset, a read waiting together with a refused write
 ================= =====================================================================
+
+Sign-off takes at most twelve runs, so the configurations run ``slip`` and
+``skew`` as one entry, ``+test=slip +then=skew``, in which the
+second test follows the first in the same simulation.
 
 The ``signoff`` command judges the rest at both levels. The project's own
 scripts cover scan shift through every chain, the four-state reset

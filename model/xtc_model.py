@@ -32,6 +32,7 @@ STORE_WINDOW = 0x2000
 STATUS_ALIGNED = 1 << 0
 STATUS_OVERFLOW = 1 << 1
 STATUS_MISALIGN = 1 << 2
+STATUS_REFUSED = 1 << 4
 
 COMMAND_LOAD = 1
 COMMAND_SNAPSHOT = 2
@@ -468,6 +469,7 @@ class Block:
         self.subcarrier_control = 0
         self.overflow = 0
         self.misalign = 0
+        self.refused = 0
         self.dual_pilot_count = 0
         self.holding = 0
 
@@ -476,6 +478,7 @@ class Block:
         value = STATUS_ALIGNED if self.deskew.aligned else 0
         value |= STATUS_OVERFLOW if self.overflow else 0
         value |= STATUS_MISALIGN if self.misalign else 0
+        value |= STATUS_REFUSED if self.refused else 0
         return value
 
     def step(self, valid=0, sof=0, pilot=0, data=0, rst_n=1):
@@ -529,9 +532,14 @@ class Block:
                 self.overflow = 0
             if data & STATUS_MISALIGN:
                 self.misalign = 0
+            if data & STATUS_REFUSED:
+                self.refused = 0
             return OKAY
         if address == ADDRESS_COMMAND:
-            return self.command(data & 0x3, (data >> 8) & 0x1F)
+            response = self.command(data & 0x3, (data >> 8) & 0x1F)
+            if response == SLVERR:
+                self.refused = 1
+            return response
         if address == ADDRESS_DUAL_PILOT_COUNT:
             self.dual_pilot_count = 0
             return OKAY

@@ -1,4 +1,4 @@
-include = ["signoff/adair_xtc.limits.toml", "signoff/adair_xtc.sources.toml"]
+include = ["signoff/adair_xtc.limits.toml", "signoff/adair_xtc.sources.toml", "signoff/adair_xtc.faults.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]

@@ -66,6 +66,8 @@ module xtc_ref_model
   longint load_hs_edge = NEVER;
   longint loads_in_traffic = 0;
   longint last_pilot_entry_edge = NEVER;
+  longint refusals = 0;
+  longint refused_reads = 0;
   longint tile_updates [8];
   longint bypass_words [8];
 
@@ -109,6 +111,11 @@ module xtc_ref_model
   bit overflow_flag = 0;
   bit misalign_flag = 0;
   int dual_count = 0;
+
+  // REFUSED, and whether a write dropped by the AXI reset may have changed it
+  bit refused_flag = 0;
+  bit refused_loose = 0;
+
   bit [3:0] status_value [HISTORY];
   int dual_value [HISTORY];
 
@@ -158,6 +165,8 @@ module xtc_ref_model
   bit [31:0] access_wdata = 0;
   bit [3:0] access_strb = 0;
   longint access_hs = NEVER;
+  bit access_refused = 0;
+  bit access_refused_loose = 0;
   bit access_busy = 0;
   bit access_cut = 0;
   longint access_cut_edge = NEVER;
@@ -239,6 +248,8 @@ module xtc_ref_model
       if (bypass_loose_to[t] > edge_count + 8) bypass_loose_to[t] = edge_count + 8;
     overflow_flag = 0;
     misalign_flag = 0;
+    refused_flag = 0;
+    refused_loose = 0;
     holding = '0;
     command_open = 0;
     snap_w = NEVER;
@@ -558,7 +569,7 @@ module xtc_ref_model
   endfunction
 
   function automatic bit status_matches(bit [31:0] data, longint from, longint to);
-    if (data[31:4] != 0) return 0;
+    if (data[31:5] != 0) return 0;
     if (from < to - HISTORY + 2) from = to - HISTORY + 2;
     for (longint c = from; c <= to; c++) begin
       if (c < 0) continue;
@@ -623,6 +634,10 @@ module xtc_ref_model
             ADDR_STATUS: begin
               if (!status_matches(data, access_hs - 6, edge_count))
                 error($sformatf("STATUS read %h matches no model state in its window", data));
+              if (!access_refused_loose && data[STATUS_REFUSED] != access_refused)
+                error($sformatf("STATUS read %h has REFUSED %b, expected %b", data, data[STATUS_REFUSED],
+                                access_refused));
+              if (data[STATUS_REFUSED]) refused_reads++;
             end
             ADDR_DUAL:
               if (!dual_matches(data, access_hs - 6, edge_count))
@@ -655,6 +670,10 @@ module xtc_ref_model
     end
 
     // write effects
+    if (address == ADDR_COMMAND && code == SLVERR) begin
+      refused_flag = 1;
+      refusals++;
+    end
     if (code != OKAY) return;
     case (region)
       REGION_REGISTER:
@@ -675,6 +694,10 @@ module xtc_ref_model
           ADDR_STATUS: begin
             if (access_wdata[STATUS_OVERFLOW]) overflow_flag = 0;
             if (access_wdata[STATUS_MISALIGN]) misalign_flag = 0;
+            if (access_wdata[STATUS_REFUSED]) begin
+              refused_flag = 0;
+              refused_loose = 0;
+            end
           end
           ADDR_DUAL:
             dual_count = 0;
@@ -704,6 +727,15 @@ module xtc_ref_model
     endcase
   endfunction
 
+  // a write that the core may have executed before the AXI reset dropped it
+  function automatic bit refused_changed_by_access();
+    bit [13:0] address;
+    address = {access_addr[13:2], 2'b00};
+    if (address == ADDR_STATUS) return access_wdata[STATUS_REFUSED];
+    if (address == ADDR_COMMAND) return access_busy || (access_wdata[1:0] != 1 && access_wdata[1:0] != 2);
+    return 0;
+  endfunction
+
   // a new access at this edge
   function automatic void accept_access(bit is_write);
     bit [13:0] address;
@@ -714,6 +746,8 @@ module xtc_ref_model
     access_strb = s_axi_wstrb;
     access_hs = edge_count;
     access_busy = busy_at(edge_count);
+    access_refused = refused_flag;
+    access_refused_loose = refused_loose;
     access_cut = flag_f;
     access_cut_edge = flag_f ? edge_count : NEVER;
     response_seen = 0;
@@ -803,6 +837,8 @@ module xtc_ref_model
       error("AWREADY low although a write waited at an idle edge with the flag clear");
 
     if (!s_axi_aresetn) begin
+      if (access_active && access_write && !access_cut && !response_seen && refused_changed_by_access())
+        refused_loose = 1;
       if (access_active) dropped_accesses++;
       access_active = 0;
       last_axi_reset_edge = edge_count;

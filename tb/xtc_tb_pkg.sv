@@ -25,6 +25,7 @@ package xtc_tb_pkg;
   localparam int STATUS_OVERFLOW = 1;
   localparam int STATUS_MISALIGN = 2;
   localparam int STATUS_BUSY = 3;
+  localparam int STATUS_REFUSED = 4;
 
   // one subcarrier's word as the deskew carries it
   typedef struct packed {

@@ -1,4 +1,4 @@
-# planted faults of the refused-command flag, each caught by the patched bench
+# planted faults of the refused-command flag, each caught by the bench
 [[fault]]
 patch = "tests/faults/refused_set_lost.patch"
 fails = "bench"

@@ -41,7 +41,16 @@ gave SIGNOFF PASS for `xtc_tile`, `xtc_tile_1200`, `adair_xtc`,
 `adair_xtc_1200`, `adair_xtc_eco2` and `adair_xtc_eco2_1200`, rebuilt the
 2.0 layouts with the digests of R-2.0b, and every own check in it passed on
 both releases, with the read-back of their views and three further DRC
-draws of each top. The commits after it add records only.
+draws of each top. The commits after it up to its record add records only.
+
+**In progress: release 3.0**, a power recovery on a second base of both
+levels. Its first step folds 2.1's function into `rtl/`, `model/`, `tb/`,
+the specification and the interface: `STATUS.REFUSED` is now synthesized
+with the register core, and `eco/`, the ECO's scripts and the 2.1
+configurations have left this tree. From here on `make` builds new layouts
+from these sources, and they are not signed off. Release 2.1 rebuilds from
+its release commit (`git checkout d928406 && make signoff`), as 1.0, 1.1
+and 2.0 do from theirs.
 
 Release 2.0 stays signed off as before:
 
@@ -262,11 +271,10 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests of 2.0 and 2.1, the testbench under sign-off at both grades and on the 2.1 RTL, coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
-| `make` | both 2.0 levels to GDS for the 1.2 GHz grade, then the 2.1 ECO on the top's final database, and the hand-off views of each (`doc/integration.rst` lists them) |
-| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc`, `adair_xtc_1200`, `adair_xtc_eco2` and `adair_xtc_eco2_1200` on those layouts, the bump lists against the final DEFs, the tables from sign-off's reports, the project's own checks, three further DRC draws of each top and the read-back of the views; `SIGNOFF_FLAGS=--release` for a release |
-| `make eco_checks` | the own checks on the 2.1 layout: scan shift from its chain list, reset, SLVT share, layout, flat timing, and the spare check with the used spares |
-| `make spare_check` | the spare cells of both 2.0 levels on their final DEFs |
+| `make ci` | the test command (`.ci/run` calls it): model tests, the testbench under sign-off at both grades, coverage and mutants, the tile flow through placement with its floorplan check, the bad cases of the own checks, equivalence of the tile's netlist, the early sign-off of both levels, and the top's floorplan with its layout check |
+| `make` | both levels to GDS for the 1.2 GHz grade, and the hand-off views of each (`doc/integration.rst` lists them) |
+| `make signoff` | the whole sign-off of `xtc_tile`, `xtc_tile_1200`, `adair_xtc`, and `adair_xtc_1200` on those layouts, the bump lists against the final DEFs, the tables from sign-off's reports, the project's own checks, three further DRC draws of each top and the read-back of the views; `SIGNOFF_FLAGS=--release` for a release |
+| `make spare_check` | the spare cells of both levels on their final DEFs |
 | `make tile_budget_derived` | sign-off's timing of the 2.0 tile with the 1.2 GHz port budgets as derived |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, top and tile layout, flat timing in the modes of both grades, the derate on paths out of and into the tiles |
 | `make tile_derate` | the top with the tile's views at SS, TT and FF in both functional modes: the tile's arc derated once on the worst setup and hold path out of a tile, and its check arcs not derated again |
@@ -277,12 +285,11 @@ Python 3 with pytest, and the ASAP7 platform of the installed flow scripts.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `eco/` | release 2.1: patches of the RTL, model, testbench and interface, the spare-cell map and the used spares |
-| `rtl/` | SystemVerilog of both levels, release 2.0 (1.1's); `rtl/macros/` the SRAM models |
+| `rtl/` | SystemVerilog of both levels, with release 2.1's function; `rtl/macros/` the SRAM models |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking testbench, release 2.0 (1.1's) |
+| `tb/` | self-checking testbench, release 2.1's |
 | `constraints/` | SDC by level, mode and grade |
-| `flow/` | layout stage scripts of both levels and of the 2.1 ECO |
+| `flow/` | layout stage scripts of both levels |
 | `tools/` | everything that names the tools |
 | `checks/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
