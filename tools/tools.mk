@@ -6,4 +6,4 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 PNR_RUN = $(PNR) -exit
 
-include tools/synth.mk tools/equiv.mk tools/sim.mk tools/eco.mk
+include tools/synth.mk tools/equiv.mk tools/sim.mk
