@@ -10,6 +10,7 @@ include checks/readback.mk
 include checks/baseline.mk
 include checks/spares.mk
 include checks/tile_budget.mk
+include checks/power.mk
 include flow/common/pictures.mk
 
 PYTHON ?= python3

@@ -52,5 +52,8 @@ reason = "the register port ignores address bits 1:0, as the interface states: e
 
 [power]
 workload = "test=workload"
+# the traffic window that the workload run prints
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 # the supply bumps are in signoff/adair_xtc.sources.toml, which both grades
 # include

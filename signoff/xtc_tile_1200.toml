@@ -81,3 +81,6 @@ plusargs = ["+test=lms", "+test=readback", "+test=reset"]
 
 [power]
 workload = "test=workload"
+# the traffic window that the workload run prints
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
