@@ -11,6 +11,8 @@ include checks/baseline.mk
 include checks/spares.mk
 include checks/tile_budget.mk
 include checks/power.mk
+include checks/cycle_compare.mk
+include checks/power_tables.mk
 include flow/common/pictures.mk
 
 PYTHON ?= python3
@@ -47,7 +49,7 @@ signoff: handoff
 	$(call signoff_step,-j 4 SIGNOFF_CORES=4 $(foreach name,$(SIGNOFF_TOP),signoff_run_$(name)))
 	$(call signoff_step,top_signoff_tables)
 	$(call signoff_step,-k -j 8 TOP_DRC_CORES=2 CHECK_STAGE=final top_drc_draws checks spare_check \
-	  readback)
+	  readback cycle_compare)
 	$(call signoff_step,release_tables)
 	@test ! -e $(CI_DIR)/signoff.failed
 
@@ -91,7 +93,7 @@ early-top: $(TOP_NETLIST) tile_views_placed
 early: early-tile early-top
 
 # what every landing must pass, each step counted
-CI_STEPS = model-test function function-tile function-1200 mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
+CI_STEPS = model-test function function-tile function-1200 cycle_compare mutants tile_place tile_check checks_bad equiv-tile early-tile early-top \
   top_floorplan_check
 
 ci:
