@@ -46,23 +46,40 @@ power20_layouts:
 	$(MAKE) --no-print-directory -C $(POWER20_SRC) -j 2 THREADS=$(POWER20_THREADS) tile_gds tile_views top_gds top_views
 	$(call power20_digest_check,$(POWER20_SRC))
 
-# $(call power20_run,NAME): 2.0's configuration NAME with the traffic window
+# $(call power20_run,NAME[,TILE]): 2.0's configuration NAME with the traffic
+# window. A run of power alone ends PARTIAL, and the top takes a tile's power
+# only from a passing run of its own, so a top is given its tile run's
+# figure.
+power20_tile_mw = $$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+  $(POWER20_BUILD)/signoff/$(1)/report.json)
 power20_run = (printf '%s\n' 'include = ["signoff/$(1).toml"]' 'name = "$(1)"' '[power]' \
-  'from_ns = "$(POWER_WINDOW_FROM)"' 'to_ns = "$(POWER_WINDOW_TO)"' > $(POWER20_SRC)/signoff/$(1).window.toml && \
+  'from_ns = "$(POWER_WINDOW_FROM)"' 'to_ns = "$(POWER_WINDOW_TO)"' \
+  $(if $(2),"macro_mw.xtc_tile = $(call power20_tile_mw,$(2))") > $(POWER20_SRC)/signoff/$(1).window.toml && \
   cd $(POWER20_SRC) && $(SIGNOFF) run signoff/$(1).window.toml --only power -j $(POWER20_JOBS) \
   --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; tail -n 4 build/signoff/$(1).log; \
   test $$status = 0)
 
 # the two grades side by side, each tile before its top
-.PHONY: power20_grade_1062 power20_grade_1200
+.PHONY: power20_grade_1062 power20_grade_1200 power20_tops
 power20_signoff: power20_layouts
 	mkdir -p $(POWER20_BUILD)/signoff
 	$(MAKE) --no-print-directory -j 2 power20_grade_1062 power20_grade_1200
 
 power20_grade_1062:
 	$(call power20_run,xtc_tile)
-	$(call power20_run,adair_xtc)
+	$(MAKE) --no-print-directory power20_top_1062
 
 power20_grade_1200:
 	$(call power20_run,xtc_tile_1200)
-	$(call power20_run,adair_xtc_1200)
+	$(MAKE) --no-print-directory power20_top_1200
+
+# the tops alone, after the tiles' runs
+power20_tops: power20_layouts
+	$(MAKE) --no-print-directory -j 2 power20_top_1062 power20_top_1200
+
+.PHONY: power20_top_1062 power20_top_1200
+power20_top_1062:
+	$(call power20_run,adair_xtc,xtc_tile)
+
+power20_top_1200:
+	$(call power20_run,adair_xtc_1200,xtc_tile_1200)

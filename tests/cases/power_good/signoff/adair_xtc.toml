@@ -1,0 +1,2 @@
+include = "signoff/adair_xtc.limits.toml"
+name = "adair_xtc"
