@@ -812,3 +812,102 @@ that covers it.
        chain.
      - ``make eco_spare_check``, and the bad case of an unlisted spare on a
        chain in ``make spare_check_bad``
+
+Release 2.1 records
+-------------------
+
+A reading of the landed records of release 2.1, up to commit ``82d09a3``,
+found the faults below. The runs that settle them are recorded in
+``runs/checks-2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - S1
+     - high
+     - The commit named as release 2.1, ``d928406``, lacks 2.1's notes. Its
+       integration notes give chain 64 as 450 flops and have no
+       ``REFUSED``, ordering rule or used spares, and review rows L1 to L17
+       and M1 to M5 are missing. The README said that later commits add
+       records only.
+     - The integration notes and the release record name ``82d09a3`` as
+       2.1's hand-off and list the files in which it differs from
+       ``d928406``. Of these only the two documents are read by a make
+       target, the copy of the ECO's sources, and nothing reads the copies,
+       so no result depends on them. From 3.0 on, the release commit holds
+       the hand-off documents.
+     - run C21-1 (``make handoff`` in clones of both commits on R-2.1's
+       build folder), ``git diff --name-only d928406 82d09a3``
+   * - S2
+     - medium
+     - The ECO binds eleven generated net names of the 2.0 netlist
+       (``net5442``, ``_09714_`` and nine more), and nothing checked that
+       the rebuilt base was R-2.0b's before it bound them. The ECO's DEF
+       digest stood in no commit before the release run.
+     - Stated in 2.1's integration notes and in the release record, with
+       the names. The base's digests matched R-2.0b's in R-2.1, compared
+       after the run, and the working build's ECO DEF has the digest of
+       R-2.1's.
+     - ``runs/release-2.1.rst``, digests of ``build/adair_xtc_eco2/eco.def``
+   * - S3
+     - low
+     - Commit ``48d94eb`` changed the hand-off SDC writer of both levels,
+       so the 2.0 views are no longer 2.0's byte for byte, while the notes
+       and the 2.1 record said that the tile's views are 2.0's.
+     - The sentences say which views are 2.0's byte for byte (layout,
+       netlists, LEF, Liberty, SPEF, spare list) and that every SDC view
+       lost its head comment line and differs in nothing else.
+     - run C21-4 (views of R-2.1 against R-2.0b's)
+   * - S4
+     - low
+     - The 1.0 tile's leakage was called not measured, but release 1.1's
+       layouts, whose tile is 1.0's, can be rebuilt from their commit.
+     - The 1.0 tile was rebuilt with its release digests and its power
+       signed off at 941 ps. Its leakage is given where the claim was made.
+     - run C21-5, ``runs/release-2.0.rst``, ``runs/tile-2.0.rst``
+   * - S5
+     - medium
+     - Three claims stood in no run record, namely the tile's slacks at the
+       derived budgets (+103.1, +76.1 and +120.8 ps), the locked 2.0
+       testbench failing in ``conflicts`` alone on 2.1's RTL, and 2.1's
+       top LEF being 2.0's byte for byte.
+     - Each was run and recorded. All three hold.
+     - runs C21-2, C21-3 and C21-4
+   * - S6
+     - low
+     - The development runs W-E1062 and W-E1200 were dated 2026-12-23 from
+       23:20, after commit ``d928406``, which holds their rows.
+     - The record and the run table state the fact. Their sign-off folders
+       show them started on 2026-12-22 at 23:20 and ended before that
+       commit. The commit is left as it is.
+     - ``runs/release-2.1.rst``, ``runs/README.rst``
+   * - S7
+     - low
+     - The integration notes said that the repair adds hold buffers only
+       where the extraction calls for them, against row L12.
+     - The sentence now says that the repair also pads endpoints that meet
+       hold narrowly, which left 241 buffers and +29.3 ps of hold at FF on
+       the west segment.
+     - ``runs/top-2.0.rst``, ``build/adair_xtc/logs/finish.log``
+   * - S8
+     - low
+     - ``flow/eco/eco.mk``, ``tools/eco.mk``, the derived SDC and the ECO's
+       configurations opened with summaries of their content.
+     - None needed here. These files have left main with the ECO. The
+       derived SDC is still in main and is taken out in a change of its
+       own.
+     - the tree at main
+   * - S9
+     - low
+     - Records quoted the tools' own messages (``runs/eco1-layout.rst``,
+       ``runs/tile-routing.rst``, and ``runs/top-routing.rst`` too).
+     - The records say the same in plain words, and the quoted lines stand
+       in ``tools/logs/``.
+     - ``tools/logs/eco-1.1-layout.log``, ``tools/logs/tile-1.0-routing.log``,
+       ``tools/logs/top-1.0-routing.log``

@@ -17,9 +17,14 @@ Release 2.1 adds the sticky flag ``STATUS.REFUSED`` (Register port) as a
 change in the metal layers of the 2.0 top. Eleven spare cells of the group
 ``west`` beside the register core are joined to it, and no cell is added,
 moved, removed or resized. Pins, outline, grid and clock tree are 2.0's. The
-tile and its views are release 2.0's. The top's views of 2.1 stand in
+tile's layout, netlist, LEF, Liberty and SPEF views and spare list are those
+of release 2.0 byte for byte. Its SDC views hold 2.0's constraints but differ
+from R-2.0b's files, because the hand-off SDC writer of both levels no
+longer puts the line that names the source file and corner at their head
+(commit 48d94eb). The top's views of 2.1 stand in
 ``build/adair_xtc_eco2/views`` under the same file names as 2.0's, and
-replace them.
+replace them. The commit that holds 2.1's hand-off, and the base that its
+change is bound to, are given in Release 2.1 hand-off below.
 
 Ports, registers, arithmetic and reset behaviour are defined in the Adair-XTC
 interface document, and the implementation with its budgets in the Adair-XTC
@@ -29,8 +34,9 @@ time, power and test the macro.
 The figures below are those of the sign-off of the 2.0 layouts, run on the
 layouts in ``build/xtc_tile`` and ``build/adair_xtc`` on 2026-12-22, and of
 the first sign-off of the 2.1 top (runs W-E1200 and W-E1062, on
-``build/adair_xtc_eco2/eco.def`` on 2026-12-23). The release runs are
-recorded in ``runs/release-2.0.rst`` and ``runs/release-2.1.rst``.
+``build/adair_xtc_eco2/eco.def``, started on 2026-12-22 at 23:20). The
+release runs are recorded in ``runs/release-2.0.rst`` and
+``runs/release-2.1.rst``.
 
 ======= =============================== =====================================
 run     configuration                   out folder
@@ -398,7 +404,8 @@ other scan pins and the supply straps have not moved. In the tile only
 of 8, and its 265 signal pins are those of 1.x.
 
 Release 2.1 moves no pin. Its pins, pin order, layers above M7 and outline
-are 2.0's (sign-off's frozen check), and its LEF is 2.0's byte for byte.
+are 2.0's (sign-off's frozen check), and its LEF is 2.0's byte for byte
+(``runs/checks-2.1.rst``, run C21-4).
 The port timing of the top's own netlist, as the
 read-back takes it, differs from 2.0's by at most 0.6 ps of setup and
 0.5 ps of hold, at ``tx_in_data[119]``, whose wire passes near the change
@@ -728,11 +735,14 @@ channel 6                 the stage 2 register, with the buffers after it
 ========================= ====================================================
 
 The repeater at the pin puts the 89 um wire to channel 0 behind a cell, so
-the ``tx_in`` pins load only that repeater. The repair adds hold buffers
-only where the extraction of the routed layout calls for them. In the 2.0
-layout the finish stage of ``make handoff`` counts 241 on the west segment
-and none between the stages or on the east segment (``logs/finish.log`` in
-``build/adair_xtc``).
+the ``tx_in`` pins load only that repeater. The repair on the extracted
+wires adds hold buffers where hold falls short of its 10 ps margin, and also
+pads endpoints that meet hold narrowly, so a segment can carry more hold
+buffers than any bound asks for. In the 2.0 layout the repair found no
+endpoint short of its margin, and its padding left 241 hold buffers on the
+west segment and none between the stages or on the east segment
+(``logs/finish.log`` in ``build/adair_xtc``). The west segment therefore
+keeps +29.3 ps of hold at FF against 8 ps of hold uncertainty.
 
 The M6 tracks over the tile row, the channel rows that hold the stage
 registers and repeaters, and the pins at their heights belong to the
@@ -807,3 +817,49 @@ instances). Two common dealings break it:
 
 The eight subcarriers of one instance must carry their pilots in the same
 positions once aligned, within 63 cycles of skew.
+
+Release 2.1 hand-off
+--------------------
+
+Release 2.1 was signed off by release run R-2.1 from a clean checkout of
+commit ``d928406``. That commit lacks 2.1's notes. Its integration notes
+give chain 64 as 450 flops and say nothing of ``REFUSED``, the ordering rule
+or the used spares, and its design review has no rows L1 to L17 or M1 to
+M5. The hand-off of release 2.1 is therefore commit ``82d09a3``, the last
+before the function was folded into the sources. Its notes are complete, as
+they have been since ``0ba6fa1``, and it holds the record of R-2.1. It
+differs from ``d928406`` in these files alone:
+
+* ``README.md``
+* ``doc/design_review.rst`` and ``doc/integration.rst``
+* ``runs/README.rst``, ``runs/release-2.0.rst``, ``runs/release-2.1.rst``,
+  ``runs/tile-2.0.rst`` and ``runs/top-2.0.rst``
+* ``runs/images/tile-2.0.png``, ``runs/images/top-2.0-spares.png`` and
+  ``runs/images/top-2.1.png``
+
+No make target reads the README, the records or the pictures. Of the
+files under ``runs/``, sign-off reads ``runs/signoff.csv`` alone, which is
+the same at both commits. The two documents are read only by the copy of
+the ECO's sources, which hashes ``doc/*.rst`` and copies them into
+``build/adair_xtc_eco2/src/doc``. The copies of the integration notes and the design review are read by nothing
+after that. The ECO's configurations take only the patched interface
+document from that folder, which is the same at both commits, and the
+ECO's synthesis hashes only its RTL. On R-2.1's build folder, ``make
+handoff`` at ``82d09a3`` redoes that copy and nothing else, and every
+layout, netlist and view keeps its digest (``runs/checks-2.1.rst``, run
+C21-1). No result of R-2.1 depends on the files that the two commits do not
+share. From release 3.0 on, the release commit holds the hand-off
+documents.
+
+The ECO binds eleven nets of the 2.0 netlist by the names that synthesis
+and the layout generated for them: ``net259``, ``net990``, ``net5442``,
+``net5475``, ``net5547``, ``net6492``, ``_00039_``, ``_06299_``,
+``_06633_``, ``_09714_`` and ``_09742_``. Such a name holds only for the
+netlist that made it. The binding stage fails on a name that is missing,
+but not on one that a rebuilt netlist gives to another signal, and nothing
+checked before the binding that the rebuilt base was R-2.0b's. In R-2.1 the
+base's digests were compared with R-2.0b's after the run, and they matched.
+The digest of the ECO's DEF (``6040ee018c31cc13``) appears in no commit
+before the release run. It was first committed with the record of R-2.1,
+and the ECO's DEF of the working build, written before that run, has the
+same digest.

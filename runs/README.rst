@@ -100,6 +100,19 @@ top    W-E1062, W-E1200      whole sign-off of   +166.0 /    0           +14.4  
 both   R-2.1                 make signoff,       +166.0 /    0           +14.4       0 / 0 deck      2,951 / 3,063
                              --release, clean;   +71.0
                              941 / 833 ps
+both   C21-1, C21-4 (2.1     make handoff at     not read    not read    not read    - / -           not read
+       checks)               two commits, and
+                             views against
+                             R-2.0b's
+tile   C21-2 (2.1 checks)    sign-off timing at  +30.1       0           +10.0       - / -           not read
+                             the derived
+                             budgets, 833 ps
+top    C21-3 (2.1 checks)    sign-off bench,     not read    not read    not read    - / -           not read
+                             2.0 bench on 2.1
+                             RTL, failed
+tile   C21-5 (2.1 checks)    sign-off power of   not read    not read    not read    - / -           not read
+                             the 1.0 tile,
+                             941 ps
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -111,6 +124,14 @@ development runs, made in scratch folders that no make target rebuilds
 the top. Release 2.0's figures are those of R-2.0b. TA1 to TD1 were first
 named A1 to D1, which B1 (bump pattern) and D1 (the 1.1 ECO's draws)
 already named.
+
+W-E1062 and W-E1200 were first dated 2026-12-23 from 23:20, which is later
+than commit ``d928406``, the commit that holds their rows in
+``runs/signoff.csv``. Their sign-off folders in the working build show that
+they started on 2026-12-22 at 23:20 and ended at 00:31 (W-E1062) and 00:17
+(W-E1200) on 2026-12-23, before that commit. The C21 runs were made after
+release 2.1, in scratch folders, on R-2.1's build folder and on release
+1.1's commit (``checks-2.1.rst``).
 
 Records
 -------
@@ -145,6 +166,7 @@ record                          what it decided
 ``tile-2.0.rst``                the 2.0 tile: 1.0 netlist, SLVT plan, spare cells, edge straps, development runs
 ``release-2.0.rst``             release 2.0: make signoff at the release bars from a clean checkout, both grades
 ``release-2.1.rst``             release 2.1: the refused-command flag as a metal-only ECO, map, frozen figures, sign-off
+``checks-2.1.rst``              release 2.1's hand-off commit, its views against 2.0, the derived tile budgets, the 2.0 bench on 2.1, the 1.0 tile's leakage
 =============================== =============================================================================
 
 Pictures

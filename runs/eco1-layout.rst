@@ -16,27 +16,18 @@ stage bound its 161 port bits to the database, placed each cell at its
 anchors, and ran repair with every 1.0 cell and net held. On wires estimated
 from the placement, repair met its 50 ps setup margin on the new paths
 only, since the held 1.0 paths read up to 37 ps short on those estimates
-(they keep +42.7 ps once extracted):
-
-::
-
-    [INFO RSZ-0038] Inserted 113 buffers in 25 nets.
-    [INFO RSZ-0051] Resized 185 instances: 112 up, 0 up match, 7 down, 66 VT
-    legalising 246 new cells
-    eco route: 360 nets to route
-        Completing 100% with 0 violations.
+(they keep +42.7 ps once extracted). It inserted 113 buffers on 25 nets and
+resized 185 cells (112 up, 7 down and 66 to another Vt). The stage then
+legalized 246 new cells and routed the 360 nets of the change, and the
+router ended with no violation. The lines of the repair and the router are
+kept in ``tools/logs/eco-1.1-layout.log``.
 
 The sixteen mask bits run from the register core in the west column to the
 feeders of all eight columns, up to 450 um, and took 11 repeaters each at
 most. On the extracted wires the worst new path was the hold mask of column
 6 (+31.9 ps at SS), which the scripted repair raised to the level of the
-worst 1.0 path:
-
-::
-
-    0 |  0 |  0 |  0 | ... |   31.940 |  -29.3 |  3 | gen_column\[6\].u_feeder.cfg_adapt_q$_DFF_P_/D
-    final | 0 | 16 | 1 | ... |   42.658 |    0.0 |  0 | u_control.u_register_core.core_flag_q$_SDFF_PP1_/D
-    eco repair: 21 nets to route
+worst 1.0 path, +42.7 ps into ``u_register_core.core_flag_q``. The nets
+that it changed, 21 of them, were then routed again.
 
 =========================== ========== ======================================
 flow timing, extracted      1.0 final  1.1, before the repair stage

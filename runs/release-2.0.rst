@@ -125,8 +125,9 @@ estimate that the limits add (``top-2.0.rst``, Power and drop). The top's
 leakage covers only the SRAMs (1.289 mW) and its own cells (0.005 mW),
 because the tiles enter with their total power, which holds their leakage
 (0.025 mW each). Of the tile's 25.4 uW of leakage, 18.6 uW is in its 2,501
-SLVT cells (``power/instances.tsv`` of ``xtc_tile``). The 1.0 tile's
-leakage was not recorded, so the increase is not measured. The
+SLVT cells (``power/instances.tsv`` of ``xtc_tile``). The 1.0 tile,
+rebuilt from release 1.1's commit with its release digests, leaks 7.5 uW at
+TT (run C21-5, ``checks-2.1.rst``), so the 2.0 tile leaks 17.9 uW more. The
 drop limits are 0.5% / 2.5% (tile / top) at 1.0625 GHz and
 0.25% / 2.75% at 1.2 GHz.
 

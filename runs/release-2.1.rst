@@ -7,7 +7,8 @@ register bridge posts writes and drops their responses, so firmware never
 sees the SLVERR that answers a refused ``COMMAND`` write. The flag is set
 at the edge where the core registers that SLVERR, for an unknown operation
 or a write while ``BUSY`` is set, and a ``STATUS`` write with bit 4 set
-clears it. The tile, its layout and its sign-off are release 2.0's.
+clears it. The tile's layout, netlist and sign-off are release 2.0's, and
+so are its views, but for the SDC files (Views against 2.0, below).
 
 The RTL, model, testbench and interface changes stand as patches in
 ``eco/`` (``rtl.patch``, ``model.patch``, ``tb.patch``, ``doc.patch``),
@@ -115,9 +116,13 @@ Development sign-off
 
 The first whole sign-off of the ECO ran on the layout in ``build/adair_xtc_eco2``
 (runs W-E1062 and W-E1200, ``signoff run signoff/adair_xtc_eco2.toml`` and
-``adair_xtc_eco2_1200.toml`` with ``-j 6 --record``, 2026-12-23, from 23:20,
-side by side). Both gave SIGNOFF PASS, and wrote the ECO's rows of
-``runs/signoff.csv``::
+``adair_xtc_eco2_1200.toml`` with ``-j 6 --record``, side by side). This
+record first dated them 2026-12-23 from 23:20, which is later than commit
+``d928406`` (2026-12-23 00:31), the commit that holds their rows. Their
+sign-off folders in the working build show that both started on 2026-12-22
+at 23:20 and that W-E1200 ended at 00:17 and W-E1062 at 00:31 on
+2026-12-23, 19 s before that commit. Both gave SIGNOFF PASS, and wrote the
+ECO's rows of ``runs/signoff.csv``::
 
     SIGNOFF PASS adair_xtc_eco2: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF PASS adair_xtc_eco2_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
@@ -136,7 +141,10 @@ alone: its command while another runs is refused, and the ``STATUS`` polls
 that follow read 0x19 (``ALIGNED``, ``BUSY``, ``REFUSED``), which its model
 rejects. ``registers`` also refuses two commands, but writes 0xFFFFFFFF to
 ``STATUS``, which clears the flag, before it reads ``STATUS`` again. The
-ECO's configurations therefore run the patched testbench.
+ECO's configurations therefore run the patched testbench. This was first
+stated without a run. Run C21-3 (``runs/checks-2.1.rst``) repeats it, with
+15 of 16 bench items passing and ``conflicts`` failing at edge 5745 on a
+``STATUS`` read of 0x19.
 
 Before and after
 ----------------
@@ -237,8 +245,12 @@ layout file                                SHA-256, first 16
 ``build/adair_xtc_eco2/views/final.gds``   8a78c2f06a107dab
 ========================================== ==================
 
-The 2.0 digests are those of R-2.0b, and the ECO's DEF is that of the
-working build's ECO, so ``make`` repeats both releases exactly.
+The 2.0 digests are those of R-2.0b, compared after the run. No step
+compared the rebuilt 2.0 base with R-2.0b's digests before the ECO bound
+its eleven nets of the 2.0 netlist by their generated names (Release 2.1
+hand-off in the integration notes). The ECO's DEF digest stood in no commit
+before this run. The ECO's DEF of the working build, written on 2026-12-22
+at 22:48, has the same digest, so ``make`` repeated the working build's ECO.
 
 In the same run every own check passed on 2.0 and on the ECO's layout: the
 tile's and top's scan shift (the ECO's from ``eco_chains.txt``), the
@@ -277,3 +289,28 @@ the release tables were written from sign-off's reports. The run ended at
 
 The draws of 2.0 covered 338 and those of 2.1 339 of the die's 833
 windows; the rest are not checked.
+
+Views against 2.0
+-----------------
+
+The views of R-2.1 were compared file by file with those of R-2.0b and
+between the two tops of R-2.1 (run C21-4, ``runs/checks-2.1.rst``). The
+tile's final DEF and GDS, LEF, netlists, Liberty and SPEF views and spare
+list equal R-2.0b's byte for byte. Its nine SDC views do not, because commit
+``48d94eb`` took out of the hand-off SDC writer of both levels the comment
+line that named the source file and corner. Each SDC view lost that line
+and differs in nothing else. The top's 2.0 views of R-2.1 differ from
+R-2.0b's in the same way, and its pass-through site table and spare list,
+which the same commit writes from sign-off's reports, differ in content.
+The 2.1 top's LEF equals 2.0's byte for byte.
+
+Hand-off commit
+---------------
+
+R-2.1 ran on ``d928406``, whose integration notes are still release
+2.0's. Release 2.1's hand-off is commit ``82d09a3``, which holds the
+complete notes and this record. It differs from ``d928406`` in the README,
+two documents, five records and three pictures. Of these, only the two
+documents are read by a make target, the copy of the ECO's sources, and
+nothing reads their copies (run C21-1). The integration notes give the list
+(Release 2.1 hand-off).

@@ -47,10 +47,12 @@ The SLVT costs leakage. Sign-off in R-2.0b puts the tile's leakage at
 0.0254 mW at TT (``leakage_power_mw`` of ``build/signoff/xtc_tile`` and
 ``xtc_tile_1200``, the same at both grades), of 6.87 mW and 7.76 mW in all.
 Its ``power/instances.tsv`` puts 18.6 uW of that in the 2,501 SLVT cells,
-5.3 uW in the LVT cells and 1.4 uW in the RVT cells. The 1.0 tile, with no
-SLVT, has no leakage figure in its records
-(``tile-signoff.rst`` and ``release.rst`` give only its total of 6.75 mW),
-so the increase is not measured.
+5.3 uW in the LVT cells and 1.4 uW in the RVT cells. The 1.0 tile's
+records give only its total of 6.75 mW (``tile-signoff.rst`` and
+``release.rst``). Rebuilt from release 1.1's commit with its release
+digests and signed off for power at 941 ps, it leaks 7.5 uW at TT, 5.9 uW
+of it in LVT and 1.6 uW in RVT cells (run C21-5, ``checks-2.1.rst``). The
+2.0 tile therefore leaks 17.9 uW more, all of it through its SLVT cells.
 
 SLVT plan
 ---------
@@ -306,7 +308,7 @@ static drop at 941 ps            0.18% VDD, 0.19% VSS     0.130% VDD, 0.166% VSS
 static drop at 833 ps            about 0.215% (scaled)    0.147% VDD, 0.187% VSS
 power on the workload at 941 ps  6.75 mW                  6.87 mW
 power on the workload at 833 ps  not run                  7.76 mW
-leakage at TT                    not recorded             0.025 mW
+leakage at TT                    0.0075 mW (C21-5)        0.025 mW
 ================================ ======================== ========================
 
 The 1.0 utilization is its sign-off cell area over the 4,830.1 um2 core.

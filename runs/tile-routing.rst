@@ -25,11 +25,7 @@ R1: grid vias against the rails
 -------------------------------
 
 The router closed its own first violations and left 160 cut-spacing markers,
-all on VSS in the grid::
-
-    [INFO DRT-0199]   Number of violations = 160.
-    Viol/Layer          V4
-    Cut Spacing        160
+all on V4 and on VSS in the grid (``tools/logs/tile-1.0-routing.log``).
 
 M4 straps snap to the 48 nm track grid, and 5.4 um is not a whole number of
 tracks, so every other strap landed 36 nm from a rail, and its V4 cut stood
@@ -79,13 +75,11 @@ and 0.22% (VSS).
 R7: result
 ----------
 
-::
-
-    [INFO CTS-0901]  Latency 184.8 - 197.1 ps, skew 12.3 ps, largest slew at a register 49.9 ps
-    [INFO CTS-0018]     Created 182 clock buffers.
-
-Global routing had no overflow (M3 the fullest at 28.8%), so no layer
-adjustment was made, and no violation was left for an ECO stage.
+The tree builder put in 182 clock buffers and estimated a latency of 184.8
+to 197.1 ps, 12.3 ps of skew and at most 49.9 ps of slew at a register
+(``tools/logs/tile-1.0-routing.log``). Global routing had no overflow (M3
+the fullest at 28.8%), so no layer adjustment was made, and no violation was
+left for an ECO stage.
 
 =============== ===========================================================
 setup           func SS +40.1 ps, TT +185.8 ps, FF +223.4 ps; shift SS +2,506 ps

@@ -27,13 +27,12 @@ the deck's.
 R1: a macro off the track grid
 ------------------------------
 
-::
-
-    [ERROR DRT-0073] No access point for u_control.u_coef_store.u_store.u_macro/rd_out[0] (fakeram_256x128).
-
-The coefficient store stood at y = 1.08 um, half an M4 pitch off the
-2.16 um grid that every other macro keeps, so its 267 pins lay on no track.
-It now stands at y = 2.16 um.
+The router stopped, finding no access point for
+``u_control.u_coef_store.u_store.u_macro/rd_out[0]``, a pin of the
+coefficient store's SRAM (``tools/logs/top-1.0-routing.log``). The
+coefficient store stood at y = 1.08 um, half an M4 pitch off the 2.16 um
+grid that every other macro keeps, so its 267 pins lay on no track. It now
+stands at y = 2.16 um.
 
 R2: unbuffered constant nets
 ----------------------------
