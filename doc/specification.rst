@@ -248,6 +248,14 @@ points of the M9 straps under its pad. SRAM power is taken as 3 mW for each
 register file, 2 mW for the pilot table and 4 mW for the coefficient store.
 SLVT cells are at most 35% of each level's cells.
 
+Power is judged at TT in the workload's traffic window, from the first
+symbol in to the last symbol out, as the workload run prints it. Release
+3.0 holds the logic (eight times the tile's own power plus the top's own
+cells) to at most 90% of release 2.0's layouts measured the same way, at
+each grade. The SRAMs' Liberty power charges every clock edge whatever the
+enables do, so it is reported and not counted. The pass-through is never
+gated, since its data is new in every cycle.
+
 Clock trees
 -----------
 
@@ -317,6 +325,16 @@ scripts cover scan shift through every chain, the four-state reset
 simulation, flat timing across the hierarchy, tile utilization and aspect,
 SLVT share, pin sides, macro orientation, the scripted register sites and the
 pass-through register sites.
+
+Engineering changes
+-------------------
+
+A change asked for as an ECO is a script on the frozen design's final
+database, with any RTL or test change as a patch that make applies to a
+copy. The script binds cells and nets of that database by name, so it first
+checks the database's digests against the base release's record and stops
+on any difference, as the 1.1 baseline check does. Release 2.1 bound
+generated net names of the 2.0 netlist without such a check.
 
 Status
 ------
