@@ -8,7 +8,6 @@ module xtc_tile_lane (
   output logic [xtc_pkg::SYMBOL_BITS-1:0] corrected
 );
 
-  localparam int COEFS = xtc_pkg::COEFS;
   localparam int SYMBOL_BITS = xtc_pkg::SYMBOL_BITS;
 
   function automatic logic signed [5:0] round_saturate(input logic signed [14:0] value);
@@ -25,14 +24,18 @@ module xtc_tile_lane (
     return 6'(quotient);
   endfunction
 
-  // multiply, products cr*xi, ci*xq, cr*xq, ci*xi of each coefficient
-  logic signed [11:0] product [COEFS][4];
-  logic signed [11:0] product_q [COEFS][4];
+  // multiply, complex products of one neighbor's two symbols summed
+  // Each term lies within +-4096, so 14 bits hold it and the later
+  // sums in 15 bits are exact.
+  logic signed [13:0] term [2][2][2];
+  logic signed [13:0] term_q [2][2][2];
   logic [SYMBOL_BITS-1:0] own_5_q;
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       for (int p = 0; p < 2; p++) begin
+        term[p][0][n] = '0;
+        term[p][1][n] = '0;
         for (int q = 0; q < 2; q++) begin
           logic [SYMBOL_BITS-1:0] symbol;
           logic signed [5:0] coef_real;
@@ -44,71 +47,57 @@ module xtc_tile_lane (
           coef_imag = $signed(coef[12*(4*n+2*p+q)+6 +: 6]);
           symbol_i = $signed(symbol[12*q +: 6]);
           symbol_q = $signed(symbol[12*q+6 +: 6]);
-          product[4*n+2*p+q][0] = 12'(coef_real) * 12'(symbol_i);
-          product[4*n+2*p+q][1] = 12'(coef_imag) * 12'(symbol_q);
-          product[4*n+2*p+q][2] = 12'(coef_real) * 12'(symbol_q);
-          product[4*n+2*p+q][3] = 12'(coef_imag) * 12'(symbol_i);
+          term[p][0][n] = term[p][0][n] + 14'(coef_real) * 14'(symbol_i) - 14'(coef_imag) * 14'(symbol_q);
+          term[p][1][n] = term[p][1][n] + 14'(coef_real) * 14'(symbol_q) + 14'(coef_imag) * 14'(symbol_i);
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    product_q <= product;
+    term_q <= term;
     own_5_q <= own;
   end
 
-  // multiply, sum of the eight products of each part
-  logic signed [14:0] sum [2][2];
-  logic signed [14:0] sum_q [2][2];
+  // subtract both neighbors' terms from the own symbol
+  logic signed [14:0] difference [2][2];
+  logic signed [14:0] difference_q [2][2];
   logic [SYMBOL_BITS-1:0] own_6_q;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      sum[p][0] = '0;
-      sum[p][1] = '0;
-      for (int n = 0; n < 2; n++) begin
-        for (int q = 0; q < 2; q++) begin
-          sum[p][0] = sum[p][0] + 15'(product_q[4*n+2*p+q][0]) - 15'(product_q[4*n+2*p+q][1]);
-          sum[p][1] = sum[p][1] + 15'(product_q[4*n+2*p+q][2]) + 15'(product_q[4*n+2*p+q][3]);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_q <= sum;
-    own_6_q <= own_5_q;
-  end
-
-  // subtract from the own symbol
-  logic signed [14:0] difference [2][2];
-  logic signed [14:0] difference_q [2][2];
-  logic [SYMBOL_BITS-1:0] own_7_q;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
       for (int part = 0; part < 2; part++) begin
-        difference[p][part] = 15'($signed({own_6_q[12*p+6*part +: 6], 7'b0})) - sum_q[p][part];
+        difference[p][part] = 15'($signed({own_5_q[12*p+6*part +: 6], 7'b0})) - 15'(term_q[p][part][0]) - 15'(term_q[p][part][1]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     difference_q <= difference;
-    own_7_q <= own_6_q;
+    own_6_q <= own_5_q;
   end
 
   // round and saturate
-  logic [SYMBOL_BITS-1:0] corrected_q;
-  logic [SYMBOL_BITS-1:0] own_8_q;
+  logic [SYMBOL_BITS-1:0] rounded_q;
+  logic [SYMBOL_BITS-1:0] own_7_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int part = 0; part < 2; part++) begin
-        corrected_q[12*p+6*part +: 6] <= round_saturate(difference_q[p][part]);
+        rounded_q[12*p+6*part +: 6] <= round_saturate(difference_q[p][part]);
       end
     end
+    own_7_q <= own_6_q;
+  end
+
+  // output stage
+  // The stage only delays, and sits at the narrowest point of the sum so
+  // that the lane keeps its latency with the fewest registers.
+  logic [SYMBOL_BITS-1:0] corrected_q;
+  logic [SYMBOL_BITS-1:0] own_8_q;
+
+  always_ff @(posedge clk) begin
+    corrected_q <= rounded_q;
     own_8_q <= own_7_q;
   end
 
