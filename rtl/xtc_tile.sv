@@ -96,8 +96,17 @@ module xtc_tile #(
   // coefficients in use
   logic [COEF_SET_BITS-1:0] coef_next;
   logic [COEF_SET_BITS-1:0] coef_q;
+  logic coef_changed;
+  logic coef_clk;
 
-  always_ff @(posedge clk) begin
+  xtc_clock_gate u_coef_gate (
+    .clk(clk),
+    .enable(!rst_q || coef_changed),
+    .scan_en(scan_en),
+    .gated_clk(coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     if (!rst_q) begin
       coef_q <= '0;
     end else begin
@@ -154,7 +163,8 @@ module xtc_tile #(
     .load_valid(coef_in_valid_q && !coef_in_read_q),
     .load_index(coef_in_index_q),
     .load_data(coef_in_data_q),
-    .coef_next(coef_next)
+    .coef_next(coef_next),
+    .coef_changed(coef_changed)
   );
 
   // snapshot and read-back
@@ -164,24 +174,44 @@ module xtc_tile #(
   logic [COEF_BITS-1:0] read_data_q;
   logic coef_out_valid_q;
   logic [COEF_BITS-1:0] coef_out_data_q;
+  logic snapshot_clk;
+  logic read_clk;
 
   assign read = coef_in_valid_q && coef_in_read_q;
 
-  always_ff @(posedge clk) begin
+  xtc_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(!rst_q || coef_snap_q),
+    .scan_en(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!rst_q) begin
       snapshot_q <= '0;
+    end else if (coef_snap_q) begin
+      snapshot_q <= coef_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
       read_valid_q <= 1'b0;
       coef_out_valid_q <= 1'b0;
     end else begin
-      if (coef_snap_q) begin
-        snapshot_q <= coef_next;
-      end
       read_valid_q <= read;
       coef_out_valid_q <= read_valid_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  xtc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read || read_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read) begin
       read_data_q <= snapshot_q[COEF_BITS*coef_in_index_q +: COEF_BITS];
     end

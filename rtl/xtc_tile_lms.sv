@@ -15,7 +15,8 @@ module xtc_tile_lms #(
   input  logic load_valid,
   input  logic [2:0] load_index,
   input  logic [xtc_pkg::COEF_BITS-1:0] load_data,
-  output logic [xtc_pkg::COEFS*xtc_pkg::COEF_BITS-1:0] coef_next
+  output logic [xtc_pkg::COEFS*xtc_pkg::COEF_BITS-1:0] coef_next,
+  output logic coef_changed
 );
 
   localparam int COEFS = xtc_pkg::COEFS;
@@ -225,32 +226,62 @@ module xtc_tile_lms #(
   // updates, which belong to pilots sampled no later than the load.
   logic signed [13:0] accumulator_q [COEFS][2];
   logic [3:0] hold_q [COEFS];
+  logic accumulator_enable;
+  logic accumulator_clk;
 
-  always_ff @(posedge clk) begin
+  assign accumulator_enable = !reset_n || load_valid || pilot_valid_q[STAGES];
+
+  xtc_clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(accumulator_enable),
+    .scan_en(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (!reset_n) begin
       for (int j = 0; j < COEFS; j++) begin
         accumulator_q[j][0] <= '0;
         accumulator_q[j][1] <= '0;
-        hold_q[j] <= '0;
       end
     end else begin
       for (int j = 0; j < COEFS; j++) begin
         if (load_valid && load_index == 3'(j)) begin
           accumulator_q[j][0] <= $signed({load_data[5:0], 8'b0});
           accumulator_q[j][1] <= $signed({load_data[11:6], 8'b0});
-          hold_q[j] <= 4'd8;
-        end else begin
-          if (hold_q[j] != 4'd0) begin
-            hold_q[j] <= hold_q[j] - 4'd1;
-          end
-          if (pilot_valid_q[STAGES] && hold_q[j] == 4'd0) begin
-            accumulator_q[j][0] <= saturate14(16'(accumulator_q[j][0]) + 16'(delta_8_q[j][0]));
-            accumulator_q[j][1] <= saturate14(16'(accumulator_q[j][1]) + 16'(delta_8_q[j][1]));
-          end
+        end else if (pilot_valid_q[STAGES] && hold_q[j] == 4'd0) begin
+          accumulator_q[j][0] <= saturate14(16'(accumulator_q[j][0]) + 16'(delta_8_q[j][0]));
+          accumulator_q[j][1] <= saturate14(16'(accumulator_q[j][1]) + 16'(delta_8_q[j][1]));
         end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int j = 0; j < COEFS; j++) begin
+        hold_q[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < COEFS; j++) begin
+        if (load_valid && load_index == 3'(j)) begin
+          hold_q[j] <= 4'd8;
+        end else if (hold_q[j] != 4'd0) begin
+          hold_q[j] <= hold_q[j] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // The accumulators hold in every cycle that their gate is closed, so the
+  // coefficients can change only in the cycle after it was open.
+  logic coef_changed_q;
+
+  always_ff @(posedge clk) begin
+    coef_changed_q <= accumulator_enable;
+  end
+
+  assign coef_changed = coef_changed_q;
 
   // coefficients from the accumulators
   always_comb begin
