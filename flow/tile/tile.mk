@@ -193,7 +193,9 @@ TILE_CTS_CLUSTER_SIZE = 32
 TILE_SETUP_MARGIN = 10
 TILE_HOLD_MARGIN = 10
 TILE_SLVT_SLACK = 0
-TILE_SLVT_CAP = 20
+# The lane's first stage sums each neighbor's four products before its
+# register, and the repair takes about 28% SLVT there, under the level's 35%.
+TILE_SLVT_CAP = 30
 TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
