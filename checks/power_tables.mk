@@ -25,7 +25,7 @@ power_tables:
 	mkdir -p $(POWER_TABLES_DIR)
 	rm -f $(POWER_TABLES_DIR)/power.json
 	$(PYTHON) checks/power_breakdown.py $(call power_breakdown_inputs,build,signoff,) \
-	  --baseline $(POWER20_DIR)/power.json --json $(POWER_TABLES_DIR)/power.json \
+	  --baseline runs/power-2.0.json --json $(POWER_TABLES_DIR)/power.json \
 	  > $(POWER_TABLES_DIR)/power.txt || { cat $(POWER_TABLES_DIR)/power.txt; false; }
 	cat $(POWER_TABLES_DIR)/power.txt
 

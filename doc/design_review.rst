@@ -813,6 +813,92 @@ that covers it.
      - ``make eco_spare_check``, and the bad case of an unlisted spare on a
        chain in ``make spare_check_bad``
 
+Release 3.0 plan
+----------------
+
+The plan of the power recovery on a second base was reviewed before any
+layout was run. Each finding below has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The placeholder Liberty of the three SRAM kinds charges 1.345 pJ on
+       each edge of every clock pin whatever the enables do, and 0.013 pJ
+       for an enable toggle. Of the SRAMs' 52.79 mW at 941 ps, 51.46 mW is
+       their 18 clock pins, so fewer accesses save about 0.04 mW, and a
+       gated macro clock would save only what the model makes up.
+     - The SRAMs' power is reported and not counted. The logic bar binds.
+       An SRAM clock gate may be added where the breakdown justifies it,
+       with its saving reported apart as an estimate and its cells counted
+       in the logic.
+     - the release record's power table by level and unit at both grades,
+       with the SRAMs apart (``make power_tables``)
+   * - P2
+     - high
+     - No configuration set a power window, so sign-off averaged the whole
+       workload run, whose first 35% is set-up with ``sym_in_valid`` low.
+       Gating the deskew SRAM clocks on their enables would stop 16 clock
+       pins for that third, about 16 mW, while saving 1.8 mW in traffic.
+     - Every configuration's power takes the window that the workload run
+       prints (``workload_from_ns``, ``workload_to_ns``). Release 2.0 was
+       measured that way at both grades first, and the bars are 90% of
+       that baseline.
+     - ``make power20_signoff`` and ``make power20_tables``
+       (``runs/power-2.0.rst``); the release run's power in the same window
+   * - P3
+     - medium
+     - A plan that capped the logic at 66.7 mW and also allowed SRAM
+       savings passes the block row and fails the logic row with 5.5 mW of
+       store and pilot-table gating plus 2 mW of logic, and the new gates
+       add to the logic.
+     - One bar, on the logic: eight times the tile's own power plus the
+       top's ``power_mw`` less ``macro_power_mw``. The block's power is
+       reported.
+     - the power goals of the four configurations, and the release
+       record's logic figure
+   * - P4
+     - medium
+     - Marking the top's tie nets dont_touch sends them to M6 and M7,
+       because the flow took every dont_touch net for a pass-through net,
+       and a dont_touch spare flop stops the tree builder or falls off the
+       tree.
+     - The outcome is stated and the mechanism left to the flow: no spare
+       moves, changes master or leaves its tie net after placement, spare
+       flops stay sinks of the tree, spares end FIXED. Pass-through nets are
+       found by tracing from ``tx_in_*``.
+     - ``make spare_check`` on each level's final DEF, and the bad cases of
+       a moved, resized, untied and unFIXED spare in ``make checks_bad``
+   * - P5
+     - medium
+     - A feeder column's configuration copies gated by a write strobe that
+       arrives one edge late load ``BYPASS`` and the step size a cycle
+       later than 2.1. The locked model accepts either bypass value for 12
+       edges after the response, so the bench and equivalence pass while a
+       port differs from 2.1.
+     - The 2.1 RTL and the current RTL run every bench run side by side,
+       and every output port must agree at every edge.
+     - ``make cycle_compare``, and ``make cycle_compare_bad`` with column
+       5's ``BYPASS`` copy one edge late (the bench passes it, the
+       comparison fails at ``sym_out_data``)
+   * - P6
+     - low
+     - The plan gave 1.x's ``s_axi_aclk`` offset as 0.8 ps, but 1.0 was
+       14.0 ps late at SS and 0.8 ps late at FF, and the flow's extraction
+       read 2.0's clocks 10.0 ps (SS) and 7.1 ps (FF) closer than sign-off,
+       wider than a 5 ps bar with a delay chain that moves in whole buffers.
+     - The gap is traced first. The bar is 8 ps at SS and FF on sign-off's
+       figures, the hold uncertainty, and the record gives both readings.
+     - sign-off's clock arrivals of both clocks at their registers at SS
+       and FF, in the release record
+
 Release 2.1 records
 -------------------
 
