@@ -46,9 +46,9 @@ signoff: handoff
 	@rm -f $(CI_DIR)/signoff.failed
 	$(call signoff_step,-j 2 $(foreach name,$(SIGNOFF_TILE),signoff_run_$(name)))
 	$(call signoff_step,top_power_sources_check)
-	$(call signoff_step,-j 4 SIGNOFF_CORES=4 $(foreach name,$(SIGNOFF_TOP),signoff_run_$(name)))
+	$(call signoff_step,-j 2 SIGNOFF_CORES=7 $(foreach name,$(SIGNOFF_TOP),signoff_run_$(name)))
 	$(call signoff_step,top_signoff_tables)
-	$(call signoff_step,-k -j 8 TOP_DRC_CORES=2 CHECK_STAGE=final top_drc_draws checks spare_check \
+	$(call signoff_step,-k -j 8 TOP_DRC_CORES=4 CHECK_STAGE=final top_drc_draws checks spare_check \
 	  readback cycle_compare)
 	$(call signoff_step,release_tables)
 	@test ! -e $(CI_DIR)/signoff.failed
