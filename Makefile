@@ -9,7 +9,6 @@ include checks/checks.mk
 include checks/readback.mk
 include checks/baseline.mk
 include checks/spares.mk
-include checks/tile_budget.mk
 include checks/power.mk
 include flow/common/pictures.mk
 

@@ -488,5 +488,5 @@ checks_bad: path_classes_top_bad
 .PHONY: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
   flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad checks_bad
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
-  spare_check_bad pass_sites_bad tile_budget_bad \
+  spare_check_bad pass_sites_bad \
   flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad tile_check_bad equiv_bad readback_bad

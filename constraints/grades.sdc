@@ -15,14 +15,14 @@ switch -- $::grade {
         }
     }
     1200 {
-        # The tile's budgets keep their fraction of the period and are
-        # rounded up, so that the tile's window is never larger than the
-        # scaled one.
+        # The wires from the tile's scan and out_ pins to the top's pins
+        # are as long as at the slower grade, so their 180 ps and 112 ps are
+        # added to the top's budgets of this grade rather than scaled.
         array set grade_figure {
             clk_period 833  axi_period 1666
             input 333  output 375  tx 417  axi 750
-            tile_feeder_input 417  tile_column 333  tile_out 474
-            tile_scan_input 493  tile_scan_output 534
+            tile_feeder_input 417  tile_column 333  tile_out 487
+            tile_scan_input 513  tile_scan_output 555
         }
     }
     default {

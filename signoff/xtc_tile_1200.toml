@@ -49,19 +49,19 @@ load_ff = 4.0
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.474]
+output_ns = [0.0, 0.487]
 load_ff = 4.0
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.493]
+input_ns = [0.0, 0.513]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.534]
+output_ns = [0.0, 0.555]
 load_ff = 4.0
 
 [[timing.port]]

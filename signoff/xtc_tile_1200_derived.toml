@@ -1,85 +1,0 @@
-include = "signoff/xtc_tile_1200.limits.toml"
-design = "designs/xtc_tile_1200.json"
-patience = 2
-
-[files]
-synth = "build/xtc_tile/synth.v"
-def = "build/xtc_tile/final.def"
-gds = "build/xtc_tile/final.gds"
-
-# The scan and out_* budgets are the top's 333 or 375 ps plus its wire to the
-# pin, where xtc_tile_1200 scales the 1.0625 GHz figures with the period.
-[[mode]]
-name = "func"
-sdc = ["constraints/xtc_tile.func_1200_derived.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xtc_tile.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-# port budgets of the tile at the 1.2 GHz grade, as constraints/grades.sdc
-# gives them, but for the three derived ones
-[[timing.port]]
-name = ["clk"]
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["own_*", "lo_data*", "hi_data*"]
-modes = ["func"]
-input_ns = [0.0, 0.417]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["rst_n", "pilot_ref*", "cfg_*", "coef_in_*", "coef_snap"]
-modes = ["func"]
-input_ns = [0.0, 0.333]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["coef_out_*"]
-modes = ["func"]
-output_ns = [0.0, 0.333]
-load_ff = 4.0
-
-[[timing.port]]
-name = ["out_*"]
-modes = ["func"]
-output_ns = [0.0, 0.487]
-load_ff = 4.0
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.513]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.555]
-load_ff = 4.0
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 1.2]
-output_ns = [0.0, 1.2]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# the tile's own pins (read-back, reset against loads) are seen only by a
-# bench of the tile itself
-[[extra_bench]]
-top = "xtc_tile_tb"
-files = ["tb/xtc_tb_pkg.sv", "tb/xtc_tile_tb.sv"]
-plusargs = ["+test=lms", "+test=readback", "+test=reset"]
-
-[power]
-workload = "test=workload"
