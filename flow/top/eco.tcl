@@ -54,8 +54,10 @@ global_route -start_incremental
 # The delay chain at the s_axi_aclk port was set at the tree stage on
 # estimated wires, on which the long clk trunk comes out about 30 ps later
 # than extracted while the short AXI tree hardly moves. On the extracted
-# wires the chain is shortened by the number of its buffers that brings the
-# two mean arrivals closest at the slow and the fast corner together.
+# wires the chain is first shortened by whole buffers, leaving s_axi_aclk
+# no earlier than clk at the slow corner, and its buffers are then resized
+# one at a time. Every buffer is slower at SS than at FF, so a chain that
+# ends early at both corners cannot be brought back within the bar at both.
 proc output_arrival {inst scene} {
   with_output_to_variable text {
     report_arrival -scene $scene -digits 2 [get_pins [$inst getName]/Y]
@@ -64,48 +66,78 @@ proc output_arrival {inst scene} {
   return [expr {($early + $late) / 2}]
 }
 
-set chain {}
-set net [[$block findBTerm s_axi_aclk] getNet]
-while 1 {
-  set next {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match axi_clock_delay* [[$iterm getInst] getName]]} {
-      set next [$iterm getInst]
+proc axi_chain {} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[$block findBTerm s_axi_aclk] getNet]
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match axi_clock_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
     }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
   }
-  if {$next eq ""} {
-    break
-  }
-  lappend chain $next
-  set net [[$next findITerm Y] getNet]
 }
-set lags {}
+
+proc axi_lags {} {
+  lmap scene {ss ff} { expr {[mean_clock_arrival s_axi_aclk $scene] - [mean_clock_arrival clk $scene]} }
+}
+
+proc worst_lag {lags} {
+  tcl::mathfunc::max {*}[lmap lag $lags { expr {abs($lag)} }]
+}
+
+set chain [axi_chain]
+set lags [axi_lags]
 set steps {}
-foreach scene {ss ff} {
-  lappend lags [expr {[mean_clock_arrival s_axi_aclk $scene] - [mean_clock_arrival clk $scene]}]
-  if {[llength $chain] > 1} {
+if {[llength $chain] > 1} {
+  foreach scene {ss ff} {
     lappend steps [expr {([output_arrival [lindex $chain end] $scene] - [output_arrival [lindex $chain 0] $scene]) \
       / ([llength $chain] - 1)}]
   }
 }
 set removed 0
-set best Inf
-for {set count 0} {$count < [llength $chain] && [llength $steps] == 2} {incr count} {
-  set worst 0
-  foreach lag $lags step $steps {
-    set worst [expr {max($worst, abs($lag - $count * $step))}]
-  }
-  if {$worst < $best} {
-    set best $worst
-    set removed $count
+if {[llength $steps] == 2} {
+  while {$removed < [llength $chain] - 1 && [lindex $lags 0] - ($removed + 1) * [lindex $steps 0] >= 0} {
+    incr removed
   }
 }
 if {$removed > 0} {
   remove_buffers [lmap inst [lrange $chain 0 [expr {$removed - 1}]] { $inst getName }]
 }
 puts [format "s_axi_aclk after clk by %.1f ps at SS and %.1f ps at FF, %d of %d delay buffers removed" \
-  [expr {[mean_clock_arrival s_axi_aclk ss] - [mean_clock_arrival clk ss]}] \
-  [expr {[mean_clock_arrival s_axi_aclk ff] - [mean_clock_arrival clk ff]}] $removed [llength $chain]]
+  {*}[axi_lags] $removed [llength $chain]]
+
+set chain [axi_chain]
+set best [worst_lag [axi_lags]]
+while 1 {
+  set choice {}
+  foreach inst $chain {
+    set master [[$inst getMaster] getName]
+    foreach size $::env(AXI_DELAY_SIZES) {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set worst [worst_lag [axi_lags]]
+      if {$worst < $best - 0.05} {
+        set best $worst
+        set choice [list $inst $size]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  if {![llength $choice]} {
+    break
+  }
+  lassign $choice inst size
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  puts "[$inst getName] resized to $size"
+}
+puts [format "s_axi_aclk after clk by %.1f ps at SS and %.1f ps at FF after resizing" {*}[axi_lags]]
 
 # The hold buffers on the pass-through segments were sized at the earlier
 # stages on estimated wires, which put the segments tens of ps nearer their

@@ -145,6 +145,8 @@ TOP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # between two straps rather than on a rail stub by the macro
 TOP_SRAM_CLOCK_BUFFER_GAP = 8
 TOP_AXI_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+TOP_AXI_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # The trunk's spans are up to 111 um long, and BUFx16f reaches the tile pins
 # about 20 ps sooner than the tree's BUFx12 at the slow corner.
 TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
@@ -215,16 +217,21 @@ $(TOP_DIR)/9_detail_route.odb: $(TOP_DIR)/stamps/detail_route.sha
 	  SDC_FILE=$(TOP_SDC) SITE_FILE=$(TOP_DIR)/pass_through_sites.txt OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
 
 # The routed layout is extracted, and its last violations are repaired
-# on those wires and routed again.
-$(eval $(call top_stage,extract,$(TOP_DIR)/9_detail_route.odb flow/top/extract.tcl flow/top/session.tcl, \
-  TOP_KIT_VTS TOP_KIT_CORNERS TOP_SRAM_LIBS TOP_TILE_LIB_SS TOP_TILE_LIB_FF TOP_THREADS))
+# on those wires and routed again. The open tool extracts it from a DEF,
+# because the router's own extraction leaves out the resistance of the vias.
+TOP_EXTRACT_LEFS = $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF)
+$(eval $(call top_stage,extract,$(TOP_DIR)/9_detail_route.odb $(TOP_TILE_LEF) flow/top/extract.tcl checks/write_def.tcl, \
+  TOP_EXTRACT_LEFS))
 $(TOP_DIR)/9_detail_route.spef: $(TOP_DIR)/stamps/extract.sha
-	$(call top_run,extract,flow/top/extract.tcl,IN_DB=$(TOP_DIR)/9_detail_route.odb OUT_SPEF=$@)
+	$(call top_run,extract,checks/write_def.tcl,IN_DB=$(TOP_DIR)/9_detail_route.odb OUT_DEF=$(TOP_DIR)/9_detail_route.def,extract_def)
+	(. ./$(TOP_DIR)/stamps/extract.env && FLOW_HOME=$(FLOW_HOME) IN_DEF=$(TOP_DIR)/9_detail_route.def OUT_SPEF=$@ \
+	  $(OPENROAD) -no_init -exit flow/top/extract.tcl) > $(TOP_DIR)/logs/extract.log 2>&1 \
+	  || { tail -n 40 $(TOP_DIR)/logs/extract.log; exit 1; }
 
 $(eval $(call top_stage,eco,$(TOP_DIR)/9_detail_route.odb $(TOP_DIR)/9_detail_route.spef \
   $(TOP_DIR)/pass_through_sites.txt flow/top/eco.tcl flow/top/route_checks.tcl $(TOP_ROUTE_HOOKS) $(TOP_ROUTE_COMMON), \
   $(TOP_ROUTE_KIT) TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
-  TOP_PASS_TOP_LAYER TOP_ROUTE_THREADS TOP_ROUTE_SEED TOP_FILL_CELLS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN))
+  TOP_PASS_TOP_LAYER TOP_ROUTE_THREADS TOP_ROUTE_SEED TOP_FILL_CELLS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_AXI_DELAY_SIZES))
 $(TOP_DIR)/10_eco.odb: $(TOP_DIR)/stamps/eco.sha
 	$(call top_run,eco,flow/top/eco.tcl,IN_DB=$(TOP_DIR)/9_detail_route.odb IN_SPEF=$(TOP_DIR)/9_detail_route.spef \
 	  SDC_FILE=$(TOP_SDC) SITE_FILE=$(TOP_DIR)/pass_through_sites.txt OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
