@@ -6,6 +6,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
+set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
 read_top_constraints
 route_nets_on_layers [pass_through_nets] $::env(PASS_BOTTOM_LAYER) $::env(PASS_TOP_LAYER)
 set block [ord::get_db_block]
@@ -156,7 +157,10 @@ if {[llength $pass_hold]} {
 }
 puts "[llength $pass_hold] hold buffers taken off the pass-through segments"
 
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+# The hold margin is in the constraints' uncertainty. A repair margin just
+# under zero keeps the repair from padding the endpoints above it, which put
+# 241 buffers on the west pass-through segment of release 2.0.
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin -0.01
 detailed_placement
 
 # Nets whose pins changed or moved lose their wires and are routed again.

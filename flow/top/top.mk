@@ -169,7 +169,10 @@ TOP_LAYER_ADJUSTMENTS =
 TOP_ROUTE_THREADS = 8
 TOP_ROUTE_SEED = 1
 TOP_ECO_SETUP_MARGIN = 5
-TOP_ECO_HOLD_MARGIN = 10
+# Once extracted as sign-off extracts it, the flow reads the clock arrivals
+# within 0.1 ps of sign-off. The margin covers the nets that the ECO stage
+# routes again after its repair, which it times on estimates.
+TOP_ECO_HOLD_MARGIN = 2
 TOP_FILL_CELLS = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
   $(foreach vt,$(TOP_KIT_VTS),$(cell)_ASAP7_75t_$(vt:VT=)))
 TOP_PHYSICAL_CELLS = $(TOP_FILL_CELLS) $(TOP_TAP_CELL_NAME)
