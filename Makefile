@@ -12,6 +12,7 @@ include checks/spares.mk
 include checks/power.mk
 include checks/cycle_compare.mk
 include checks/power_tables.mk
+include checks/abstract.mk
 include flow/common/pictures.mk
 
 PYTHON ?= python3
@@ -48,7 +49,7 @@ signoff: handoff
 	$(call signoff_step,-j 2 SIGNOFF_CORES=7 $(foreach name,$(SIGNOFF_TOP),signoff_run_$(name)))
 	$(call signoff_step,top_signoff_tables)
 	$(call signoff_step,-k -j 8 TOP_DRC_CORES=4 CHECK_STAGE=final top_drc_draws checks spare_check \
-	  readback cycle_compare)
+	  readback cycle_compare abstract_compare)
 	$(call signoff_step,release_tables)
 	@test ! -e $(CI_DIR)/signoff.failed
 
