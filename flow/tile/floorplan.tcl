@@ -39,6 +39,14 @@ if {$die_width > $::env(DIE_MAX_WIDTH)} {
 }
 set core_height [expr {$core_area / ($die_width - 2 * $margin)}]
 set die_height [expr {0.54 * ceil(($core_height + 2 * $margin) / 0.54)}]
+
+# A given outline wins: the top's floorplan, pins and pin order follow the
+# tile's outline, and the top keeps release 2.0's.
+if {$::env(DIE_WIDTH) ne "" && $::env(DIE_HEIGHT) ne ""} {
+  set die_width $::env(DIE_WIDTH)
+  set die_height $::env(DIE_HEIGHT)
+  puts "tile size: outline given"
+}
 puts [format "tile size: %d cells, %.1f um2 after scan, core %.1f um2 at %s%%" \
   $cell_count $cell_area $core_area $::env(CORE_UTILIZATION)]
 puts [format "tile size: die %.3f x %.3f um, core %.3f x %.3f um, aspect 1:%.2f, utilization %.1f%%" \

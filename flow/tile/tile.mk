@@ -14,10 +14,15 @@ TILE_KIT_CORNER = SS
 TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-TILE_CORE_UTILIZATION = 58
+# The outline is release 2.0's, so that the top keeps its outline, pins and
+# pin order. The 3.0 netlist fills 53% of that core, the floorplan check's
+# target.
+TILE_CORE_UTILIZATION = 53
 TILE_CORE_ASPECT_RATIO = 2.5
 TILE_CORE_MARGIN = 1.08
 TILE_DIE_MAX_WIDTH = 46
+TILE_DIE_WIDTH = 45.792
+TILE_DIE_HEIGHT = 112.86
 TILE_PIN_LAYER = M5
 TILE_PLACE_SITE = asap7sc7p5t
 TILE_TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -75,7 +80,8 @@ TILE_LAYERS = TILE_MIN_ROUTING_LAYER TILE_MIN_CLK_ROUTING_LAYER TILE_MAX_ROUTING
 
 $(eval $(call tile_stage,floorplan,$(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/slice_plan.tcl \
   flow/common/kit.tcl flow/common/stage_checks.tcl flow/common/scan_swap.tcl, \
-  $(TILE_KIT) $(TILE_LAYERS) TILE_CORE_UTILIZATION TILE_CORE_ASPECT_RATIO TILE_CORE_MARGIN TILE_DIE_MAX_WIDTH TILE_PIN_LAYER \
+  $(TILE_KIT) $(TILE_LAYERS) TILE_CORE_UTILIZATION TILE_CORE_ASPECT_RATIO TILE_CORE_MARGIN TILE_DIE_MAX_WIDTH TILE_DIE_WIDTH \
+  TILE_DIE_HEIGHT TILE_PIN_LAYER \
   TILE_PLACE_SITE TILE_TAP_CELL_NAME TILE_MACRO_ROWS_HALO_X TILE_MACRO_ROWS_HALO_Y))
 $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/stamps/floorplan.sha
 	$(call tile_run,floorplan,flow/tile/floorplan.tcl,NETLIST=$(TILE_NETLIST) OUT_DB=$@)
