@@ -3,6 +3,7 @@ import math
 import os
 import re
 import sys
+from collections import Counter
 
 SPARE = re.compile(r"^spare_(.+)_([A-Za-z0-9]+)_(\d+)$")
 TIE_MASTER = re.compile(r"^TIE(LO|HI)")
@@ -15,6 +16,10 @@ class Failure(Exception):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def cell_kind(master):
+    return master.split("_ASAP7")[0]
 
 
 # {master: (width, height, {pin: direction})} of the signal pins
@@ -46,9 +51,9 @@ def read_lefs(paths):
     return masters
 
 
-# components as {name: (master, status, x_um, y_um, orientation)} and the nets
-# that reach a spare as {net: [(instance, pin)]}, instance "PIN" for a port
-def read_def(path, prefix):
+# components as {name: (master, status, x_um, y_um, orientation)} and every
+# net as {net: [(instance, pin)]}, instance "PIN" for a port
+def read_def(path):
     units = None
     components = {}
     nets = {}
@@ -68,11 +73,22 @@ def read_def(path, prefix):
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
-            entry.extend(words)
-            if entry[-1] != ";":
+            if section == "NETS" and entry and "+" in entry:
+                # routing of a net already read: only its end matters
+                if words[-1] == ";":
+                    entry = []
                 continue
-            if section == "COMPONENTS":
+            entry.extend(words)
+            if section == "NETS" and "+" in words:
+                entry = entry[:entry.index("+")]
                 text = " ".join(entry)
+                entry = ["+"] if words[-1] != ";" else []
+            elif entry[-1] != ";":
+                continue
+            else:
+                text = " ".join(entry)
+                entry = []
+            if section == "COMPONENTS":
                 match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", text)
                 if not match:
                     raise Failure(f"unparsed component in {path}: {text[:80]}")
@@ -82,15 +98,10 @@ def read_def(path, prefix):
                 else:
                     components[plain(name)] = (master, status, int(x) / units, int(y) / units, orientation)
             else:
-                text = " ".join(entry)
-                head = text.split(" + ")[0]
-                match = re.match(r"- (\S+)", head)
+                match = re.match(r"- (\S+)", text)
                 if not match:
                     raise Failure(f"unparsed net in {path}: {text[:80]}")
-                members = [(plain(instance), pin) for instance, pin in CONNECTION.findall(head)]
-                if any(instance.startswith(prefix) for instance, _ in members):
-                    nets[plain(match.group(1))] = members
-            entry = []
+                nets[plain(match.group(1))] = [(plain(instance), pin) for instance, pin in CONNECTION.findall(text)]
     if units is None or not components:
         raise Failure(f"{path} has no units or no components")
     return components, nets
@@ -120,6 +131,16 @@ def read_held(path):
     return held
 
 
+def read_group_cells(text):
+    counts = {}
+    for word in text.split():
+        kind, _, number = word.partition("=")
+        if not number.isdigit():
+            raise Failure(f"group contents want CELL=COUNT, not {word}")
+        counts[kind] = int(number)
+    return counts
+
+
 def centre(components, masters, name):
     master, _, x, y, _ = components[name]
     if master not in masters:
@@ -128,9 +149,54 @@ def centre(components, masters, name):
     return x + width / 2, y + height / 2
 
 
+class Layout:
+    def __init__(self, path, masters):
+        self.path = path
+        self.masters = masters
+        self.components, self.nets = read_def(path)
+        self.pin_net = {}
+        for net, members in self.nets.items():
+            for member in members:
+                self.pin_net[member] = net
+
+    def direction(self, instance, pin):
+        master = self.components.get(instance, ("",))[0]
+        return self.masters.get(master, (0, 0, {}))[2].get(pin)
+
+    def driver(self, net):
+        for instance, pin in self.nets.get(net, []):
+            if instance != "PIN" and self.direction(instance, pin) == "OUTPUT":
+                return instance
+        return None
+
+    def tie_driven(self, net):
+        driver = self.driver(net)
+        return driver is not None and TIE_MASTER.match(self.components[driver][0]) is not None
+
+    # the cells from a clock pin back to the clock port, or None where the
+    # trace ends elsewhere
+    def clock_path(self, net, port):
+        cells = []
+        while len(cells) < 64:
+            if ("PIN", port) in self.nets.get(net, []):
+                return cells
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            pins = self.masters[self.components[driver][0]][2]
+            inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+            pin = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
+            if pin is None or (driver, pin) not in self.pin_net:
+                return None
+            cells.append(driver)
+            net = self.pin_net[(driver, pin)]
+        return None
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--placed", required=True, help="DEF of the placement stage, where the spares were legalized")
     parser.add_argument("--chains", required=True, help="scan chain list, one port and flop a line")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the standard cells")
     parser.add_argument("--anchor", action="append", default=[], metavar="GROUP=PREFIX",
@@ -138,6 +204,9 @@ def main():
                              "which may use the expression's groups")
     parser.add_argument("--distance", type=float, required=True,
                         help="largest distance in um from a spare cell to the centre of its anchor registers")
+    parser.add_argument("--group-cells", required=True, metavar="'CELL=COUNT ...'",
+                        help="least number of each cell in every group")
+    parser.add_argument("--clock", default="clk", help="clock port whose tree the spare flops hang on")
     parser.add_argument("--used", help="spare instances that a change uses, one a line")
     parser.add_argument("--held", help="dont_touch and placement status of the spare cells and nets in the database")
     parser.add_argument("--prefix", default="spare_")
@@ -147,78 +216,110 @@ def main():
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
-    components, nets = read_def(args.def_file, args.prefix)
+    final = Layout(args.def_file, masters)
+    placed = Layout(args.placed, masters)
+    components = final.components
     chained = read_names(args.chains, 1)
     used = read_names(args.used, 0) if args.used else set()
     held = read_held(args.held) if args.held else None
-
-    pin_net = {}
-    for net, members in nets.items():
-        for member in members:
-            pin_net[member] = net
+    least = read_group_cells(args.group_cells)
 
     spares = sorted(name for name in components if name.startswith(args.prefix))
+    placed_spares = sorted(name for name in placed.components if name.startswith(args.prefix))
     groups = {}
     for name in spares:
         match = SPARE.match(name)
         if not match:
             raise Failure(f"spare {name} has no group in its name")
         groups.setdefault(match.group(1), []).append(name)
+        if components[name][0] not in masters:
+            raise Failure(f"{name} is a {components[name][0]}, which no LEF given defines")
 
     failures = []
-    listed = []
     if not spares:
         failures.append(f"no cell named {args.prefix}* in {args.def_file}")
     for name in sorted(used - set(spares)):
         failures.append(f"{name} is listed as used but is no spare cell of {args.def_file}")
 
-    def tie_driven(net):
-        return any(TIE_MASTER.match(components.get(instance, ("",))[0])
-                   and masters.get(components[instance][0], (0, 0, {}))[2].get(pin) == "OUTPUT"
-                   for instance, pin in nets.get(net, []))
+    # the same cells as placed, on the same sites and fixed
+    for name in sorted(set(placed_spares) - set(spares)):
+        failures.append(f"{name} of the placement stage is gone")
+    for name in sorted(set(spares) - set(placed_spares)):
+        failures.append(f"{name} was added after the placement stage")
+    for name in spares:
+        if name not in placed.components:
+            continue
+        master, status, x, y, orientation = components[name]
+        placed_master, _, placed_x, placed_y, placed_orientation = placed.components[name]
+        if master != placed_master:
+            failures.append(f"{name} is a {master}, placed as a {placed_master}")
+        if (x, y, orientation) != (placed_x, placed_y, placed_orientation):
+            failures.append(f"{name} is at ({x}, {y}) {orientation}, placed at ({placed_x}, {placed_y}) "
+                            f"{placed_orientation}")
+        if status != "FIXED":
+            failures.append(f"{name} is {status}, not FIXED")
 
-    # ties, opens and chains
+    # ties, opens, chains and the clock tree
+    tie_nets = set()
     for name in spares:
         master = components[name][0]
-        if master not in masters:
-            raise Failure(f"{name} is a {master}, which no LEF given defines")
         if TIE_MASTER.match(master):
             continue
         pins = masters[master][2]
         inputs = [pin for pin, direction in pins.items() if direction == "INPUT" and pin != "CLK"]
         outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
-        if "CLK" in pins and (name, "CLK") not in pin_net:
-            failures.append(f"{name} CLK is on no net")
-        loads = {pin: [member for member in nets.get(pin_net.get((name, pin)), []) if member != (name, pin)]
+        loads = {pin: [member for member in final.nets.get(final.pin_net.get((name, pin)), []) if member != (name, pin)]
                  for pin in outputs}
+        if "CLK" in pins:
+            clock_net = final.pin_net.get((name, "CLK"))
+            path = final.clock_path(clock_net, args.clock) if clock_net else None
+            if not path:
+                where = "on no net" if clock_net is None else f"on {clock_net}, which is no leaf of the {args.clock} tree"
+                failures.append(f"{name} CLK is {where}")
         if name in used:
-            open_inputs = [pin for pin in inputs if (name, pin) not in pin_net]
-            if open_inputs:
-                failures.append(f"used {name} has no net on {', '.join(open_inputs)}")
-            if all(tie_driven(pin_net.get((name, pin))) for pin in inputs):
-                failures.append(f"used {name} still has every input on a tie net")
+            for pin in inputs:
+                net = final.pin_net.get((name, pin))
+                if net is None:
+                    failures.append(f"used {name} has no net on {pin}")
+                elif final.tie_driven(net):
+                    failures.append(f"used {name} {pin} is still tied on {net}")
             for pin in outputs:
                 if not loads[pin]:
                     failures.append(f"used {name} {pin} drives nothing")
+            if "CLK" in pins and name not in chained:
+                failures.append(f"used {name} is on no scan chain")
             continue
         for pin in inputs:
-            net = pin_net.get((name, pin))
+            net = final.pin_net.get((name, pin))
+            placed_net = placed.pin_net.get((name, pin))
             if net is None:
                 failures.append(f"{name} {pin} is on no net")
-            elif not tie_driven(net):
-                failures.append(f"{name} {pin} is on {net}, which no tie cell drives")
+            elif net != placed_net or not final.tie_driven(net) or final.driver(net) != placed.driver(placed_net):
+                failures.append(f"{name} {pin} is on {net}, not on its tie net {placed_net} as placed")
+            else:
+                tie_nets.add(net)
         for pin in outputs:
             if loads[pin]:
                 instance, load_pin = loads[pin][0]
-                failures.append(f"{name} {pin} drives {len(loads[pin])} loads on {pin_net[(name, pin)]}, "
+                failures.append(f"{name} {pin} drives {len(loads[pin])} loads on {final.pin_net[(name, pin)]}, "
                                 f"such as {instance} {load_pin}")
         if name in chained:
             failures.append(f"{name} is on a scan chain")
+    for net in sorted(tie_nets):
+        added = set(final.nets[net]) - set(placed.nets.get(net, []))
+        if added:
+            instance, pin = sorted(added)[0]
+            failures.append(f"tie net {net} gained {len(added)} pins after placement, such as {instance} {pin}")
     for name in sorted(used & chained):
         print(f"NOTE {args.level} spares: used {name} is on a chain, as listed")
 
-    # groups beside their anchors
+    # groups beside their anchors, each with its cells
     for group, names in sorted(groups.items()):
+        counts = Counter(cell_kind(components[name][0]) for name in names)
+        short = [f"{counts[kind]} {kind}" for kind, number in least.items() if counts[kind] < number]
+        if short:
+            failures.append(f"group {group} holds only {', '.join(short)}, against at least "
+                            f"{', '.join(f'{number} {kind}' for kind, number in least.items())}")
         prefix = None
         for rule in args.anchor:
             pattern, template = rule.split("=", 1)
@@ -245,12 +346,8 @@ def main():
         else:
             print(f"NOTE {args.level} spares: {line}, within {args.distance:g} um")
 
-    # Status and dont_touch are findings for the next base layout, since a
-    # frozen base can't change them.
-    loose = [name for name in spares if components[name][1] != "FIXED"]
-    if loose:
-        listed.append(f"{len(loose)} of {len(spares)} spare cells are {components[loose[0]][1]} and not FIXED, "
-                      f"such as {loose[0]}")
+    # The database's own flags, which a DEF can't carry: every free spare and
+    # tie net dont_touch, every spare FIXED rather than FIRM.
     if held is None:
         print(f"NOTE {args.level} spares: dont_touch not checked, since no database listing was given")
     else:
@@ -258,20 +355,19 @@ def main():
         if missing:
             failures.append(f"{len(missing)} spare cells are missing from {args.held}, such as {missing[0]}")
         free = [name for name in spares if name in held and not held[name][1] and name not in used]
-        kinds = sorted({components[name][0] for name in free})
         if free:
-            listed.append(f"{len(free)} spare cells are not dont_touch ({', '.join(kinds)}), such as {free[0]}")
-        tie_nets = sorted({pin_net[(name, pin)] for name in spares if TIE_MASTER.match(components[name][0])
-                           for pin in masters[components[name][0]][2] if (name, pin) in pin_net})
-        free_nets = [net for net in tie_nets if net in held and not held[net][1]]
+            kinds = sorted({components[name][0] for name in free})
+            failures.append(f"{len(free)} spare cells are not dont_touch ({', '.join(kinds)}), such as {free[0]}")
+        loose = [name for name in spares if name in held and held[name][2] != "FIXED"]
+        if loose:
+            failures.append(f"{len(loose)} spare cells are {held[loose[0]][2]} in the database, such as {loose[0]}")
+        free_nets = [net for net in sorted(tie_nets) if net not in held or not held[net][1]]
         if free_nets:
-            listed.append(f"{len(free_nets)} of {len(tie_nets)} tie nets of the spares are not dont_touch, "
-                          f"such as {free_nets[0]}")
+            failures.append(f"{len(free_nets)} of {len(tie_nets)} tie nets of the spares are not dont_touch, "
+                            f"such as {free_nets[0]}")
 
     for line in failures:
         print(f"FAIL {args.level} spares: {line}")
-    for line in listed:
-        print(f"LIST {args.level} spares: {line} (for the next base layout to fix)")
 
     corners = ("SS", "TT", "FF")
     arrivals = {}
@@ -292,7 +388,7 @@ def main():
                 if name in used:
                     continue
                 master, _, x, y, orientation = components[name]
-                clock = pin_net.get((name, "CLK"), "-")
+                clock = final.pin_net.get((name, "CLK"), "-")
                 times = ""
                 if args.arrivals:
                     for corner in corners:
@@ -305,8 +401,8 @@ def main():
                 handle.write(f"{name}\t{master}\t{SPARE.match(name).group(1)}\t{x:.3f}\t{y:.3f}\t{orientation}\t{clock}"
                              f"{times}\n")
 
-    summary = (f"{len(spares)} spare cells in {len(groups)} groups, {len(used)} used, "
-               f"{len(failures)} failing and {len(listed)} listed findings")
+    summary = (f"{len(spares)} spare cells in {len(groups)} groups, {len(used)} used, {len(tie_nets)} tie nets, "
+               f"{len(failures)} failing")
     if failures:
         print(f"FAIL {args.level} spare check: {summary}")
         return 1
@@ -317,6 +413,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (Failure, OSError, ValueError, KeyError) as error:
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL spare check: {error}")
         sys.exit(1)

@@ -309,9 +309,10 @@ $(TOP_PASS_SITES): $(TOP_FINAL_DEF) flow/top/pass_sites.py $(addsuffix /report.j
 TOP_SPARES = $(TOP_DIR)/adair_xtc_spares.txt
 TOP_CHAIN_LIST ?= $(TOP_DIR)/scan_chains.txt
 TOP_SPARES_USED ?=
-$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_CHAIN_LIST) $(TOP_SPARES_USED) checks/spare_cells.py $(TOP_SIGNOFF_DIR)/report.json
+$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_DIR)/6_detail_place.def $(TOP_CHAIN_LIST) $(TOP_SPARES_USED) checks/spare_cells.py \
+  $(TOP_SIGNOFF_DIR)/report.json
 	mkdir -p $(TOP_DIR)/reports
-	$(SPARE_CHECK) --level top $(SPARE_TOP_ANCHORS) --def $(TOP_FINAL_DEF) --chains $(TOP_CHAIN_LIST) \
+	$(SPARE_CHECK) $(SPARE_TOP) --def $(TOP_FINAL_DEF) --placed $(TOP_DIR)/6_detail_place.def --chains $(TOP_CHAIN_LIST) \
 	  $(if $(TOP_SPARES_USED),--used $(TOP_SPARES_USED)) --arrivals $(TOP_SIGNOFF_DIR) -o $@.new \
 	  > $(TOP_DIR)/reports/spare_list.txt || { cat $(TOP_DIR)/reports/spare_list.txt; exit 1; }
 	mv $@.new $@

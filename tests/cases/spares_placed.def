@@ -14,18 +14,20 @@ COMPONENTS 7 ;
     - spare_west_tie_0 TIELOx1_ASAP7_75t_R + FIXED ( 11000 12420 ) N ;
 END COMPONENTS
 NETS 5 ;
-    - clk ( PIN clk ) ( u_control.u_register_core.status_q\[0\]$_DFF_P_ CLK ) ( u_control.u_register_core.status_q\[1\]$_DFF_P_ CLK )
-      ( spare_west_sdfhx1_0 CLK ) ( spare_west_sdfhx1_1 CLK )
-      + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_control.u_register_core.status_q\[0\]$_DFF_P_ CLK )
+      ( u_control.u_register_core.status_q\[1\]$_DFF_P_ CLK ) ( spare_west_sdfhx1_0 CLK )
+      ( spare_west_sdfhx1_1 CLK )
+      + USE CLOCK ;
     - status_in ( PIN status_in ) ( u_control.u_register_core.status_q\[0\]$_DFF_P_ D )
       + USE SIGNAL ;
-    - status_n0 ( u_control.u_register_core.status_q\[0\]$_DFF_P_ QN ) ( u_control.u_register_core.status_q\[1\]$_DFF_P_ D ) ( spare_west_nand2x1_0 B )
+    - status_n0 ( u_control.u_register_core.status_q\[0\]$_DFF_P_ QN )
+      ( u_control.u_register_core.status_q\[1\]$_DFF_P_ D )
       + USE SIGNAL ;
     - status_n1 ( u_control.u_register_core.status_q\[1\]$_DFF_P_ QN ) ( PIN status_out )
       + USE SIGNAL ;
-    - spare_west_low_0 ( spare_west_tie_0 L ) ( spare_west_sdfhx1_0 D ) ( spare_west_sdfhx1_0 SE ) ( spare_west_sdfhx1_0 SI )
-      ( spare_west_sdfhx1_1 D ) ( spare_west_sdfhx1_1 SE ) ( spare_west_sdfhx1_1 SI ) ( spare_west_invx2_0 A )
-      ( spare_west_nand2x1_0 A )
+    - spare_west_low_0 ( spare_west_tie_0 L ) ( spare_west_sdfhx1_0 D ) ( spare_west_sdfhx1_0 SE )
+      ( spare_west_sdfhx1_0 SI ) ( spare_west_sdfhx1_1 D ) ( spare_west_sdfhx1_1 SE )
+      ( spare_west_sdfhx1_1 SI ) ( spare_west_invx2_0 A ) ( spare_west_nand2x1_0 A ) ( spare_west_nand2x1_0 B )
       + USE SIGNAL ;
 END NETS
 END DESIGN
