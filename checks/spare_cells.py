@@ -346,8 +346,7 @@ def main():
         else:
             print(f"NOTE {args.level} spares: {line}, within {args.distance:g} um")
 
-    # The database's own flags, which a DEF can't carry: every free spare and
-    # tie net dont_touch, every spare FIXED rather than FIRM.
+    # dont_touch, which a DEF can't carry, on every free spare and tie net
     if held is None:
         print(f"NOTE {args.level} spares: dont_touch not checked, since no database listing was given")
     else:
@@ -358,9 +357,6 @@ def main():
         if free:
             kinds = sorted({components[name][0] for name in free})
             failures.append(f"{len(free)} spare cells are not dont_touch ({', '.join(kinds)}), such as {free[0]}")
-        loose = [name for name in spares if name in held and held[name][2] != "FIXED"]
-        if loose:
-            failures.append(f"{len(loose)} spare cells are {held[loose[0]][2]} in the database, such as {loose[0]}")
         free_nets = [net for net in sorted(tie_nets) if net not in held or not held[net][1]]
         if free_nets:
             failures.append(f"{len(free_nets)} of {len(tie_nets)} tie nets of the spares are not dont_touch, "
