@@ -167,6 +167,14 @@ set tree_nets [concat [lmap net [dict values $column_nets] { $net getName }] s_a
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
+# The spare flops joined the tree as free sinks. They are held from here on
+# like the other spare cells, so that no repair resizes them.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the port at the head of a chain of buffers, or nothing
 proc clock_port_of {inst} {
   set net [[$inst findITerm A] getNet]

@@ -1,4 +1,5 @@
 source flow/top/session.tcl
+source flow/top/route_checks.tcl
 source flow/common/stage_checks.tcl
 source $::env(ROUTE_HOOKS)
 set_thread_count $::env(THREADS)

@@ -74,8 +74,10 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   set pass_through [regexp {stage[12]_q\\?\[} [$inst getName]]
+  # the spare cells' tie nets are held too, and are no pass-through
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && ![string match spare_* [$net getName]]} {
       set pass_through 1
     }
   }

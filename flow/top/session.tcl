@@ -31,19 +31,8 @@ proc read_top_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The pass-through nets are those that the pass-through stage held, and the
-# stage registers' outputs, which it left free for the scan load.
+# The pass-through nets are traced from the tx_in ports (route_checks.tcl).
+# A held net is no sign of one, since the spare cells' tie nets are held too.
 proc pass_through_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-      lappend names [$net getName]
-    }
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {stage[12]_q\\?\[\d+} [$inst getName]]} {
-      lappend names [[[$inst findITerm QN] getNet] getName]
-    }
-  }
-  return [get_nets $names]
+  return [get_nets [lmap net [pass_through_traced] { $net getName }]]
 }

@@ -19,9 +19,9 @@ proc group_centre {pattern} {
 }
 
 # Inputs are tied low and outputs left open. The flops take clk, because a
-# flop with a tied clock is an unclocked endpoint to the timer. Gates and
-# ties are dont_touch, while their tie nets are left free, because the
-# routing stages read every held net as a pass-through net.
+# flop with a tied clock is an unclocked endpoint to the timer. Gates, ties
+# and tie nets are dont_touch. The flops are held only once the tree stands,
+# because the tree builder stops on a dont_touch sink.
 proc add_spare_group {group centre cells tie_master tie_fanout} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -68,6 +68,7 @@ proc add_spare_group {group centre cells tie_master tie_fanout} {
     foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
       $iterm connect $net
     }
+    $net setDoNotTouch 1
     lappend held $inst
   }
   foreach inst $held {

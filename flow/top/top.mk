@@ -39,9 +39,9 @@ TOP_PASS_REPEATER = BUFx4_ASAP7_75t_R
 # placement
 TOP_PLACE_DENSITY = 0.60
 
-# spare cells, about 1% of the top's cells in nine groups
-TOP_SPARE_CELLS = SDFHx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 5 \
-  NOR2x1_ASAP7_75t_R 5 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+# spare cells, about 1.3% of the top's cells in nine groups
+TOP_SPARE_CELLS = SDFHx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 6 \
+  NOR2x1_ASAP7_75t_R 8 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
 TOP_SPARE_TIE = TIELOx1_ASAP7_75t_R
 TOP_SPARE_TIE_FANOUT = 16
 
@@ -199,7 +199,7 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts.sha
 	$(call top_run,cts,$(TOP_CTS_SCRIPT),IN_DB=$(TOP_DIR)/6_detail_place.odb SDC_FILE=$(TOP_SDC) \
 	  OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
 
-$(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_HOOKS) \
+$(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl flow/top/route_checks.tcl $(TOP_ROUTE_HOOKS) \
   $(TOP_ROUTE_COMMON),$(TOP_ROUTE_KIT) $(TOP_LAYERS) TOP_CLOCK_WIRE_LAYER TOP_CLOCK_TRUNK_LAYERS TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
   TOP_PASS_TOP_LAYER TOP_LAYER_ADJUSTMENTS TOP_SETUP_MARGIN TOP_HOLD_MARGIN))
 $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/stamps/global_route.sha
