@@ -27,6 +27,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
+# The spare flops joined the tree as free sinks. They are held from here on
+# like the other spare cells, so that no repair resizes them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again once the tree stands.
 set ::clock_tree_built 1

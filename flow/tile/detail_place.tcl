@@ -21,6 +21,7 @@ repair_design
 global_connect
 
 detailed_placement
+hold_spare_cells
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -1,6 +1,7 @@
-# Inputs are tied low and outputs left open. Gates and ties are dont_touch.
-# The flops are left free, because the tree builder stops on a dont_touch
-# sink, and take the clock so that a change can use them as they are.
+# Inputs are tied low and outputs left open. Gates, ties and tie nets are
+# dont_touch. The flops take the clock so that a change can use them as they
+# are, and are held only once the tree stands, because the tree builder
+# stops on a dont_touch sink.
 proc add_spare_cells {registers cells tie_master tie_fanout} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -74,4 +75,13 @@ proc add_spare_cells {registers cells tie_master tie_fanout} {
     $inst setDoNotTouch 1
   }
   puts "spare cells: $count in [llength $registers] groups"
+}
+
+# Once legal, the spare cells stay where they are.
+proc hold_spare_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
 }
