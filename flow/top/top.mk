@@ -39,9 +39,9 @@ TOP_PASS_REPEATER = BUFx4_ASAP7_75t_R
 # placement
 TOP_PLACE_DENSITY = 0.60
 
-# spare cells, about 1% of the top's cells in nine groups
-TOP_SPARE_CELLS = SDFHx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 5 \
-  NOR2x1_ASAP7_75t_R 5 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+# spare cells, about 1.3% of the top's cells in nine groups
+TOP_SPARE_CELLS = SDFHx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 6 \
+  NOR2x1_ASAP7_75t_R 8 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
 TOP_SPARE_TIE = TIELOx1_ASAP7_75t_R
 TOP_SPARE_TIE_FANOUT = 16
 
@@ -204,7 +204,7 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/stamps/cts.sha
 	$(call top_run,cts,$(TOP_CTS_SCRIPT),IN_DB=$(TOP_DIR)/6_detail_place.odb SDC_FILE=$(TOP_SDC) \
 	  OUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports)
 
-$(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_HOOKS) \
+$(eval $(call top_stage,global_route,$(TOP_DIR)/7_cts.odb flow/top/global_route.tcl flow/top/route_checks.tcl $(TOP_ROUTE_HOOKS) \
   $(TOP_ROUTE_COMMON),$(TOP_ROUTE_KIT) $(TOP_LAYERS) TOP_CLOCK_WIRE_LAYER TOP_CLOCK_TRUNK_LAYERS TOP_ROUTE_HOOKS TOP_PASS_BOTTOM_LAYER \
   TOP_PASS_TOP_LAYER TOP_LAYER_ADJUSTMENTS TOP_SETUP_MARGIN TOP_HOLD_MARGIN))
 $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/stamps/global_route.sha
@@ -319,9 +319,10 @@ $(TOP_PASS_SITES): $(TOP_FINAL_DEF) flow/top/pass_sites.py $(addsuffix /report.j
 TOP_SPARES = $(TOP_DIR)/adair_xtc_spares.txt
 TOP_CHAIN_LIST ?= $(TOP_DIR)/scan_chains.txt
 TOP_SPARES_USED ?=
-$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_CHAIN_LIST) $(TOP_SPARES_USED) checks/spare_cells.py $(TOP_SIGNOFF_DIR)/report.json
+$(TOP_SPARES): $(TOP_FINAL_DEF) $(TOP_DIR)/6_detail_place.def $(TOP_CHAIN_LIST) $(TOP_SPARES_USED) checks/spare_cells.py \
+  $(TOP_SIGNOFF_DIR)/report.json
 	mkdir -p $(TOP_DIR)/reports
-	$(SPARE_CHECK) --level top $(SPARE_TOP_ANCHORS) --def $(TOP_FINAL_DEF) --chains $(TOP_CHAIN_LIST) \
+	$(SPARE_CHECK) $(SPARE_TOP) --def $(TOP_FINAL_DEF) --placed $(TOP_DIR)/6_detail_place.def --chains $(TOP_CHAIN_LIST) \
 	  $(if $(TOP_SPARES_USED),--used $(TOP_SPARES_USED)) --arrivals $(TOP_SIGNOFF_DIR) -o $@.new \
 	  > $(TOP_DIR)/reports/spare_list.txt || { cat $(TOP_DIR)/reports/spare_list.txt; exit 1; }
 	mv $@.new $@
