@@ -1,3 +1,4 @@
+# written by tests/cases/spares_cases.py
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
