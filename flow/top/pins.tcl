@@ -131,4 +131,36 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $names -region left:[expr {$pilot_top + $halo}]-[expr {$die_height - $margin}]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Pins that the placer would set go where release 2.0 has them, from its
+# pin table, so the top keeps 2.0's abstract. Without a table the placer
+# sets them within the regions above.
+if {$::env(PIN_TABLE) eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+  set table [open $::env(PIN_TABLE)]
+  set tabled 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table names $name, which the netlist does not have"
+    }
+    if {[llength [$bterm getBPins]] > 0} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr tabled
+  }
+  close $table
+  puts "pins: $tabled placed from the pin table"
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "pin [$bterm getName] is not placed"
+  }
+}

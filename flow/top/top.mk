@@ -78,10 +78,12 @@ TOP_LAYERS = TOP_MIN_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER TOP_MAX_ROUTING_LAY
 TOP_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 TOP_COMMON = flow/common/kit.tcl flow/common/stage_checks.tcl
 
+# release 2.0's pins, so that the chip takes this top in place of 2.1's
+TOP_PIN_TABLE = flow/top/pins_2.0.txt
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.tcl flow/top/power_grid.tcl \
-  flow/top/pins.tcl $(TOP_COMMON), \
+  flow/top/pins.tcl $(TOP_PIN_TABLE) $(TOP_COMMON), \
   $(TOP_KIT) $(TOP_LAYERS) TOP_PLACE_SITE TOP_TAP_CELL_NAME TOP_CORE_MARGIN TOP_CHANNEL_WIDTH \
-  TOP_WEST_COLUMN TOP_EAST_MARGIN TOP_NORTH_MARGIN TOP_STRIP_ROWS_MARGIN TOP_MACRO_HALO))
+  TOP_WEST_COLUMN TOP_EAST_MARGIN TOP_NORTH_MARGIN TOP_STRIP_ROWS_MARGIN TOP_MACRO_HALO TOP_PIN_TABLE))
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha
 	$(call top_run,floorplan,flow/top/floorplan.tcl,NETLIST=$(TOP_NETLIST) OUT_DB=$@)
 
@@ -369,3 +371,10 @@ top_gds: $(TOP_DIR)/final.gds
 top_views: $(TOP_VIEWS) $(TOP_PORT_SDCS)
 top_signoff_tables: $(TOP_PASS_SITES) $(TOP_SPARES)
 top_final_picture: $(TOP_DIR)/adair_xtc_final.png
+
+# The pin table is written from release 2.0's final DEF, rebuilt by its
+# tree (checks/power.mk), and committed.
+.PHONY: pin_table
+pin_table: power20_layouts
+	$(PYTHON) flow/top/pin_table.py --def $(POWER20_BUILD)/adair_xtc/final.def \
+	  --source "release 2.0's final DEF (digest ea65a014)" -o $(TOP_PIN_TABLE)
