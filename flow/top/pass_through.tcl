@@ -149,14 +149,17 @@ proc port_y {bterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# one repeater per channel crossed
-set repeater_master [$db findMaster $::env(PASS_REPEATER)]
+# a repeater of the master given in each channel listed, the west column
+# among them
+set repeater_masters $::env(PASS_REPEATERS)
+set repeater_channels [dict keys $repeater_masters]
 set repeaters {}
 set held {}
 
 proc new_repeater {k y} {
   set index [llength $::repeaters]
-  set repeater [odb::dbInst_create $::block $::repeater_master pass_repeater_${k}_$index]
+  set master [$::db findMaster [dict get $::repeater_masters $k]]
+  set repeater [odb::dbInst_create $::block $master pass_repeater_${k}_$index]
   set net [odb::dbNet_create $::block pass_net_${k}_$index]
   put $repeater $k $y
   lappend ::repeaters $repeater
@@ -180,9 +183,32 @@ proc repeat_after {driver k y} {
   return [$repeater findITerm Y]
 }
 
-# placing each bit
+# segments between the pins and the stage registers
 set first $::env(PASS_FIRST_CHANNEL)
 set second $::env(PASS_SECOND_CHANNEL)
+set crossed {}
+for {set k 0} {$k < $channels} {incr k} {
+  lappend crossed $k
+}
+
+# Inverting repeaters keep the bus's polarity only in pairs, so each
+# segment must hold an even number of them.
+set segments [list [concat west [lrange $crossed 0 [expr {$first - 1}]]] \
+  [lrange $crossed [expr {$first + 1}] [expr {$second - 1}]] [lrange $crossed [expr {$second + 1}] end]]
+foreach segment $segments {
+  set inverting 0
+  foreach k $segment {
+    if {$k in $repeater_channels
+        && [string match !* [get_property [get_lib_pins */[dict get $repeater_masters $k]/Y] function]]} {
+      incr inverting
+    }
+  }
+  if {$inverting % 2} {
+    error "channels $segment hold $inverting inverting repeaters"
+  }
+}
+
+# placing each bit
 set sites {}
 foreach register $registers(1) {
   lassign [trace_backward [$register findITerm D]] inputs in_port
@@ -208,17 +234,22 @@ foreach register $registers(1) {
   }
 
   set load [expr {[llength $inputs] ? [lindex [input_of [lindex $inputs 0]] 0] : [$register findITerm D]}]
-  for {set k [expr {$first - 1}]} {$k >= 0} {incr k -1} {
-    set load [repeat_before $load $k $y]
+  foreach k [concat [lreverse [lrange $crossed 0 [expr {$first - 1}]]] west] {
+    if {$k in $repeater_channels} {
+      set load [repeat_before $load $k $y]
+    }
   }
-  set load [repeat_before $load west $y]
   set load [$partner findITerm D]
   for {set k [expr {$second - 1}]} {$k > $first} {incr k -1} {
-    set load [repeat_before $load $k $out_y]
+    if {$k in $repeater_channels} {
+      set load [repeat_before $load $k $out_y]
+    }
   }
   set driver [expr {[llength $outputs] ? [output_of [lindex $outputs end]] : [$partner findITerm QN]}]
   for {set k [expr {$channels - 1}]} {$k > $second} {incr k -1} {
-    set driver [repeat_after $driver $k $out_y]
+    if {$k in $repeater_channels} {
+      set driver [repeat_after $driver $k $out_y]
+    }
   }
 
   lappend held {*}$inputs {*}$middle {*}$outputs

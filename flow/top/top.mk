@@ -34,7 +34,12 @@ TOP_MAX_ROUTING_LAYER = M7
 # pass-through, channel k lying between tiles k and k+1
 TOP_PASS_FIRST_CHANNEL = 1
 TOP_PASS_SECOND_CHANNEL = 6
-TOP_PASS_REPEATER = BUFx4_ASAP7_75t_R
+# The master of the repeater in each channel that holds one. Between the
+# stages an INVx2 pair stands in every other channel, and an INVx2 spends
+# about a sixth of the internal energy of a BUFx4. The west segment keeps
+# buffers, BUFx2 in place of BUFx4, because an inverter pair there is faster
+# at FF and put stage 1 at -9 ps of hold before repair.
+TOP_PASS_REPEATERS = west BUFx2_ASAP7_75t_R 0 BUFx2_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 4 INVx2_ASAP7_75t_R
 
 # placement
 TOP_PLACE_DENSITY = 0.60
@@ -93,7 +98,7 @@ $(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/stamps/scan_swap.sha
 	$(call top_run,scan_swap,flow/top/scan_swap.tcl,IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@)
 
 $(eval $(call top_stage,pass_through,$(TOP_DIR)/2_scan_swap.odb flow/top/pass_through.tcl $(TOP_COMMON), \
-  $(TOP_KIT) TOP_TAP_CELL_NAME TOP_PASS_FIRST_CHANNEL TOP_PASS_SECOND_CHANNEL TOP_PASS_REPEATER))
+  $(TOP_KIT) TOP_TAP_CELL_NAME TOP_PASS_FIRST_CHANNEL TOP_PASS_SECOND_CHANNEL TOP_PASS_REPEATERS))
 $(TOP_DIR)/3_pass_through.odb $(TOP_DIR)/pass_through_sites.txt &: $(TOP_DIR)/stamps/pass_through.sha
 	$(call top_run,pass_through,flow/top/pass_through.tcl,IN_DB=$(TOP_DIR)/2_scan_swap.odb \
 	  OUT_DB=$(TOP_DIR)/3_pass_through.odb SITE_FILE=$(TOP_DIR)/pass_through_sites.txt)
