@@ -37,9 +37,10 @@ TOP_PASS_SECOND_CHANNEL = 6
 # The master of the repeater in each channel that holds one. Between the
 # stages an INVx2 pair stands in every other channel, and an INVx2 spends
 # about a sixth of the internal energy of a BUFx4. The west segment keeps
-# buffers, BUFx2 in place of BUFx4, because an inverter pair there is faster
-# at FF and put stage 1 at -9 ps of hold before repair.
-TOP_PASS_REPEATERS = west BUFx2_ASAP7_75t_R 0 BUFx2_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 4 INVx2_ASAP7_75t_R
+# its BUFx4 pair. An inverter pair there is faster at FF and put stage 1 at
+# -9 ps of hold before repair, and a BUFx2 pair drew 792 hold buffers onto
+# the segment against 530 with BUFx4, which cost more than it saved.
+TOP_PASS_REPEATERS = west BUFx4_ASAP7_75t_R 0 BUFx4_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 4 INVx2_ASAP7_75t_R
 
 # placement
 TOP_PLACE_DENSITY = 0.60
