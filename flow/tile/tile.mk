@@ -200,8 +200,8 @@ TILE_SETUP_MARGIN = 10
 TILE_HOLD_MARGIN = 10
 TILE_SLVT_SLACK = 0
 # The lane's first stage sums each neighbor's four products before its
-# register, and the repair takes about 28% SLVT there, under the level's 35%.
-TILE_SLVT_CAP = 30
+# register, and the repair takes 28 to 32% SLVT there, under the level's 35%.
+TILE_SLVT_CAP = 34
 TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
