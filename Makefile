@@ -50,7 +50,7 @@ signoff: handoff
 	$(call signoff_step,top_signoff_tables)
 	$(call signoff_step,-k -j 8 TOP_DRC_CORES=4 CHECK_STAGE=final top_drc_draws checks spare_check \
 	  readback cycle_compare abstract_compare)
-	$(call signoff_step,release_tables)
+	$(call signoff_step,-k release_tables power_tables)
 	@test ! -e $(CI_DIR)/signoff.failed
 
 # the two grades of a level run side by side, each with its own log

@@ -117,3 +117,42 @@ its first stage, of which the sum keeps 60. At the top the pass-through
 repeaters are the largest item, 3,078 ``BUFx4`` cells, one for each bit and
 channel crossed, and they carry new data in every cycle. Valid-
 based gating saves nothing here, since every input is valid in the window.
+
+Plan of measures
+----------------
+
+Each measure was estimated from the instance tables above before its first
+layout was run. The estimates are at 1.0625 GHz in the traffic window; the
+measured figures of each measure's own development layout follow, and the
+release record gives them again on the release layouts.
+
+==  ==============================================  ==============  ====================
+id  measure                                         estimate        first layout
+==  ==============================================  ==============  ====================
+W1  lane: the neighbours' complex products summed   -1.28 mW a      -1.28 mW a tile
+    before the first register, 440 registered bits  tile
+    in the two lanes in place of 1,056, same
+    latency
+W2  clock gates on registers that reload an         -0.50 mW a      -0.51 mW a tile
+    unchanged value (LMS accumulators,              tile
+    coefficients in use, snapshot, read-back)
+W3  the tile's clock tree, 615 fewer registers      -0.34 mW a      -0.29 mW a tile
+                                                    tile
+W4  the tile's combinational cells                  0 to -0.1 mW    +0.45 mW a tile, the
+                                                    a tile          deeper first stage's
+                                                                    SLVT
+W5  pass-through repeaters: an INVx2 pair across    -0.90 mW        -1.83 mW
+    channels 2 and 4 of the middle segment, 2,052
+    repeaters for 3,078
+W6  hold repair of the top's last stage to the      -0.1 mW         no hold buffer added
+    hold uncertainty plus 2 ps, not to a padded                     by the stage (454
+    margin                                                          before)
+W7  threshold recovery after routing (cells moved   -0.05 mW a      -0.10 mW a tile, under
+    up one flavour where 25 ps of setup remain)     tile            0.01 mW at the top;
+                                                                    not adopted, since it
+                                                                    cost the top 25 ps
+==  ==============================================  ==============  ====================
+
+The SRAM clocks are not gated. Their Liberty power is not counted, and the
+pilot table and coefficient store are read or written in most cycles of the
+window. The pass-through is never gated.

@@ -57,3 +57,11 @@ from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 # the supply bumps are in signoff/adair_xtc.sources.toml, which both grades
 # include
+
+# The top's share of the logic's power bar, which the tile's goal at this
+# grade completes: 8 x 8.47 + 25.24 mW is within 93.005 mW, 90% of release
+# 2.0's logic in the traffic window (runs/power-2.0.rst).
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.24

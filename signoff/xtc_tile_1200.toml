@@ -84,3 +84,11 @@ workload = "test=workload"
 # the traffic window that the workload run prints
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# The logic's power bar at this grade is 90% of release 2.0's 103.339 mW in
+# the traffic window (runs/power-2.0.rst), 93.005 mW. It is shared between
+# the levels: eight tiles at 8.47 mW and the top's own cells at 25.24 mW
+# together stay within it.
+[[goal]]
+figure = "power_mw"
+max = 8.47
