@@ -16,14 +16,21 @@ picture_marked = mkdir -p $(@D) && \
   grep '^marked: ' $(1) && { ! grep -E '^(missing from|save_image:) ' $(1); } && \
   $(PICTURE_CONVERT) $@.full.png -resize $(strip $(4))x +dither -colors $(PICTURE_COLORS) PNG8:$@ && rm $@.full.png
 
-# tile: SLVT cells green (group 0), spare cells magenta (group 3)
+# tile: SLVT cells green (group 0), spare cells magenta (group 3), and the
+# clock gates that release 3.0 added, outside the LMS, ringed in red
 TILE_PICTURE_DEF ?= $(TILE_DIR)/final.def
 TILE_PICTURE ?= $(TILE_DIR)/xtc_tile_marked.png
+TILE_PICTURE_GATES = $(TILE_DIR)/xtc_tile_new_gates.txt
 TILE_PICTURE_RESOLUTION = 0.076
 TILE_PICTURE_WIDTH = 600
-$(TILE_PICTURE): $(TILE_PICTURE_DEF) flow/common/picture_marked.tcl flow/common/kit.tcl
+$(TILE_PICTURE_GATES): $(TILE_PICTURE_DEF)
+	sed -n 's/^ *- \(\S*\) ICGx[^ ]* .*/\1/p' $< | tr -d '\\' | grep -v '^u_lms\.gates' > $@.new
+	test -s $@.new
+	mv $@.new $@
+$(TILE_PICTURE): $(TILE_PICTURE_DEF) $(TILE_PICTURE_GATES) flow/common/picture_marked.tcl flow/common/kit.tcl
 	$(call picture_marked,$(@:.png=.log),KIT_VTS='$(TILE_KIT_VTS)' KIT_CORNER=$(TILE_KIT_CORNER) \
-	  IN_DEF=$(TILE_PICTURE_DEF) MARK_MASTERS='*_SL' MASTER_GROUP=0 MARK_INSTANCES='spare_*' INSTANCE_GROUP=3, \
+	  IN_DEF=$(TILE_PICTURE_DEF) MARK_MASTERS='*_SL' MASTER_GROUP=0 MARK_INSTANCES='spare_*' INSTANCE_GROUP=3 \
+	  MARK_LIST='$(TILE_PICTURE_GATES)' LIST_GROUP=4 LIST_COLOR=red LIST_MARK_SIZE=16, \
 	  $(TILE_PICTURE_RESOLUTION),$(TILE_PICTURE_WIDTH))
 
 # top: spare groups cyan (group 2), used spares red (group 4)
