@@ -722,8 +722,10 @@ release run R-2.0b, found the faults below. No flow was run for it.
        outputs) and +120.8 ps (``out_*``) of setup at SS. The budgets of
        ``constraints/grades.sdc`` and of ``xtc_tile_1200``'s configuration
        are to be corrected with the next base layout, whose stages hash
-       that file.
-     - ``make tile_budget_derived``
+       that file. Release 3.0 does so, and the target that timed the 2.0
+       tile at the derived budgets left with it.
+     - ``make tile_budget_derived`` at release 2.1 (run C21-2); from 3.0
+       the tile's own sign-off at the 1.2 GHz grade
    * - L15
      - The pass-through site table gave the flow's slacks at the 1.0625 GHz
        grade, while ``make signoff`` was said to write sign-off's.
@@ -997,3 +999,12 @@ found the faults below. The runs that settle them are recorded in
        in ``tools/logs/``.
      - ``tools/logs/eco-1.1-layout.log``, ``tools/logs/tile-1.0-routing.log``,
        ``tools/logs/top-1.0-routing.log``
+   * - S10
+     - medium
+     - The spare check was looser than row M5: a used gate with one input
+       still tied passed, a used flop off every chain passed, and the bad
+       cases ran at the top only.
+     - From 3.0 the check fails both, compares each final DEF with its
+       placement DEF (place, master, tie net, FIXED, clock tree), and its
+       bad cases run at both levels.
+     - ``make spare_check``, and ``make spare_check_bad`` (29 cases)

@@ -8,60 +8,63 @@ DSP places it six times. Inside, eight canceller tiles (``xtc_tile``) stand
 in one row over the deskew SRAMs, and a west column holds the register port,
 the pilot table and the coefficient store.
 
-Release 2.0 is a new layout of both levels, built for the 1.2 GHz grade
-(833 ps at the slow corner, SS, 0.63 V, 100 C). The same layout is signed off
-at the 1.0625 GHz grade of releases 1.0 and 1.1 (941 ps), so both grades
-share one footprint and one set of views.
+Release 3.0 is the current hand-off. It is a new layout of both levels that
+draws less power in sustained traffic. One layout serves the 1.2 GHz grade
+(833 ps at the slow corner, SS, 0.63 V, 100 C) and the 1.0625 GHz grade
+(941 ps), and sign-off judges it at both, so both grades share one
+footprint and one set of views. The function is that of release 2.1. The sticky flag
+``STATUS.REFUSED`` (Register port) is part of the register core's RTL and is
+synthesized with it, where 2.1 added it as a change in the metal layers.
+``make cycle_compare`` simulates the 2.1 RTL and the 3.0 RTL over every
+testbench run and compares them at every output port and every edge.
 
-Release 2.1 adds the sticky flag ``STATUS.REFUSED`` (Register port) as a
-change in the metal layers of the 2.0 top. Eleven spare cells of the group
-``west`` beside the register core are joined to it, and no cell is added,
-moved, removed or resized. Pins, outline, grid and clock tree are 2.0's. The
-tile's layout, netlist, LEF, Liberty and SPEF views and spare list are those
-of release 2.0 byte for byte. Its SDC views hold 2.0's constraints but differ
-from R-2.0b's files, because the hand-off SDC writer of both levels no
-longer puts the line that names the source file and corner at their head
-(commit 48d94eb). The top's views of 2.1 stand in
-``build/adair_xtc_eco2/views`` under the same file names as 2.0's, and
-replace them. The commit that holds 2.1's hand-off, and the base that its
-change is bound to, are given in Release 2.1 hand-off below.
+The chip takes 3.0 in place of 2.1 with the same abstract. The top's LEF has
+the outline, pins, pin order and layers of release 2.0, which 2.1 kept
+(``make abstract_compare``, ``build/checks/abstract/top.txt``). All other
+views are new, and the scan chains have new lengths (Scan), so test patterns
+written for 2.0 or 2.1 do not apply. The tile keeps the outline of 2.0,
+45.792 by 112.860 um, and its pins.
+
+The power was recovered in the logic. In each tile a lane sums the complex
+products of every neighbour before its first register, which leaves 440
+registered bits in the two lanes instead of 1,056 at the same latency. Four
+clock gates in the tile stop registers that would otherwise reload an
+unchanged value (Scan). At the top the pass-through has fewer and smaller
+repeaters and no hold buffers (Pass-through).
 
 Ports, registers, arithmetic and reset behaviour are defined in the Adair-XTC
 interface document, and the implementation with its budgets in the Adair-XTC
 implementation specification. These notes give what the chip needs to place,
-time, power and test the macro.
+time, power and test the macro. Earlier releases are summarized at the end.
 
-The figures below are those of the sign-off of the 2.0 layouts, run on the
-layouts in ``build/xtc_tile`` and ``build/adair_xtc`` on 2026-12-22, and of
-the first sign-off of the 2.1 top (runs W-E1200 and W-E1062, on
-``build/adair_xtc_eco2/eco.def``, started on 2026-12-22 at 23:20). The
-release runs are recorded in ``runs/release-2.0.rst`` and
-``runs/release-2.1.rst``.
+The figures below come from sign-off runs on the 3.0 layouts in
+``build/xtc_tile`` and ``build/adair_xtc``. The release runs are recorded in
+``runs/release-3.0.rst``, which gives every figure that is not found here.
+The development runs that give figures here ran some of sign-off's checks
+on the same layouts (top DEF digest ``a4ac19e6``, tile DEF digest
+``62acb001``), except ``m4_slack_top1200``, which read an earlier build of
+the top (Clocks):
 
-======= =============================== =====================================
-run     configuration                   out folder
-======= =============================== =====================================
-S-T1200 ``signoff/xtc_tile_1200``       ``build/signoff/xtc_tile_1200``
-S-T1062 ``signoff/xtc_tile``            ``build/signoff/xtc_tile``
-S-A1200 ``signoff/adair_xtc_1200``      ``build/signoff/adair_xtc_1200``
-S-A1062 ``signoff/adair_xtc``           ``build/signoff/adair_xtc``
-W-E1200 ``signoff/adair_xtc_eco2_1200`` ``build/signoff/adair_xtc_eco2_1200``
-W-E1062 ``signoff/adair_xtc_eco2``      ``build/signoff/adair_xtc_eco2``
-======= =============================== =====================================
+================================== ===================================
+development run (out folder)       configuration
+================================== ===================================
+``build/try/f_xtc_tile_1200``      ``signoff/xtc_tile_1200.toml``
+``build/try/f_xtc_tile``           ``signoff/xtc_tile.toml``
+``build/try/f_adair_xtc_1200``     ``signoff/adair_xtc_1200.toml``
+``build/try/f_adair_xtc``          ``signoff/adair_xtc.toml``
+``build/try/m4_slack_top1200``     ``signoff/adair_xtc_1200.toml``
+================================== ===================================
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels of 2.0 from their final
-layouts into ``build/adair_xtc`` and ``build/xtc_tile``, and those of the
-2.1 top into ``build/adair_xtc_eco2/views``, from its final layout
-``build/adair_xtc_eco2/eco.odb``. ``make signoff`` adds the two tables that
-take sign-off's figures, the pass-through sites and the spare cells. The chip needs the top's
-views below. The tile has views of the same kinds, which are needed only
-where a gate-level simulation or a flat timing run goes inside the macro,
-because the top's netlist instantiates ``xtc_tile`` eight times. The views of
-release 1.1, written from the 1.0 top after its ECO into
-``build/adair_xtc_eco1/views``, are replaced by these.
+``make handoff`` writes the views of both levels from their final layouts
+into ``build/xtc_tile`` and ``build/adair_xtc``. ``make signoff`` adds the
+two tables that take sign-off's figures, the pass-through sites and the
+spare cells. The chip needs the top's views below. The tile has views of the
+same kinds, which are needed only where a gate-level simulation or a flat
+timing run goes inside the macro, because the top's netlist instantiates
+``xtc_tile`` eight times.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +126,16 @@ release 1.1, written from the 1.0 top after its ECO into
    * - spare cells
      - ``adair_xtc_spares.txt``
      - clock arrival at SS, TT, FF
-     - each free spare cell by instance, cell, group, site, clock net and
-       clock arrival (Spare cells)
+     - each spare cell by instance, cell, group, site, clock net and clock
+       arrival (Spare cells)
    * - scan chains
-     - ``scan_chains.txt`` (2.0), ``build/adair_xtc_eco2/eco_chains.txt``
-       (2.1)
+     - ``scan_chains.txt``
      - none
      - each chain's flops in order from ``scan_in`` to ``scan_out`` (Scan)
 
 The tile's files carry the same names with ``xtc_tile`` in place of
-``adair_xtc``, and the tile's spare cells are listed in
-``xtc_tile_spares.txt``.
+``adair_xtc``. The tile has no pass-through sites, and its spare cells are
+listed in ``xtc_tile_spares.txt``, which ``make handoff`` writes.
 
 The Liberty views are extracted from the routed layout with the functional
 constraints of the 1.2 GHz grade and hold arcs at the ports only. Their arcs
@@ -142,11 +144,11 @@ show a path between two internal registers. The kit has a single set of RC
 rules, so the three SPEF files carry the same parasitics and differ only in
 name. The Liberty views of both levels carry the 5% derate in their check
 arcs only. Their delay arcs are plain, because the parent's constraints
-derate them like any other cell, so that the derate is applied once: the
+derate them like any other cell, so that the derate is applied once. The
 top's constraints do so for the tile, and each hand-off SDC file keeps the
 5% cell-delay derate for its own view. ``make tile_derate`` shows this on
 the worst setup and hold path out of a tile and into a tile at SS, TT and
-FF: the tile's arc on a path out of it is 1.05 (setup) or 0.95 (hold) times
+FF. The tile's arc on a path out of it is 1.05 (setup) or 0.95 (hold) times
 its plain value, and the slack of a path into it does not move when every
 check derate is held at 1.0.
 
@@ -154,16 +156,14 @@ Each SDC file is the mode's constraint file read at that corner behind the
 built clock tree. Its port delays are moved from the mean clock arrival at
 the block's registers to the clock pins by that corner's arrival, and a
 comment at its head gives the arrival used for each clock. An input takes
-the late arrival for setup and the early one for hold; an output is
+the late arrival for setup and the early one for hold. An output is
 captured at the early arrival for setup and the late one for hold. At an
 output the view is therefore pessimistic against the block's own timing by
-about the early to late spread of that register's clock, which is 43.2 ps
-for the top's ``clk`` at SS (292.4 to 335.6 ps in the head of
-``adair_xtc_func_ss.sdc``). ``make readback`` measured up to 44.8 ps at the
-top's ``sym_out_data`` at SS in release run R-2.0b. It is read
-together with the LEF and the Liberty view of the same corner. The ``func``
-files of the grade in use are taken, and the ``shift`` files at either
-grade.
+about the early to late spread of that register's clock, which is 46.2 ps
+for the top's ``clk`` at SS (312.7 to 358.9 ps in the head of
+``adair_xtc_func_ss.sdc``). The view is read together with the LEF and the
+Liberty view of the same corner. The ``func`` files of the grade in use are
+taken, and the ``shift`` files at either grade.
 
 The source constraints are ``constraints/adair_xtc.func.sdc`` (1.0625 GHz),
 ``constraints/adair_xtc.func_1200.sdc`` (1.2 GHz) and
@@ -217,44 +217,52 @@ The port budgets count from the mean clock arrival at the block's registers,
 which differs between the two clocks and between corners. A chip register
 that exchanges data with the macro should be clocked at the arrival of its
 own clock at the corner being timed, or the difference comes out of its
-budget. In release 2.0 ``s_axi_aclk`` reaches its registers 9.7 ps before
-``clk`` at SS and 13.0 ps before at FF, where in 1.x it came 14 ps after
-``clk`` at SS (1.0 sign-off S-A2). The delay chain at the ``s_axi_aclk``
-pin is sized in whole buffers on the layout flow's extraction, which read
-the two clocks 0.3 ps apart at SS and 5.9 ps at FF, closer than sign-off's
-extraction does. The arrivals are those of sign-off's clock check. They are
-the same in both modes and at both grades, because one layout serves both:
+budget. In 3.0 ``s_axi_aclk`` reaches its registers within 8 ps of ``clk``
+at SS and at FF, the hold uncertainty, where in 2.0 it came 9.7 ps early at
+SS and 13.0 ps early at FF. The layout flow now extracts the routed top as
+sign-off does, with the kit's via resistances, and sizes the delay chain at
+the ``s_axi_aclk`` pin in whole buffers on that reading. On the final layout
+the flow reads ``s_axi_aclk`` 3.7 ps after ``clk`` at SS and 4.6 ps before
+it at FF (``build/adair_xtc/logs/eco.log``).
 
-============================== ========== ========== ========== ====================
+The arrivals below are those of sign-off's clock check in the development
+run ``build/try/m4_slack_top1200``. That run read an earlier build of the
+3.0 top (DEF digest ``9a549bd4``), before the final layout was rebuilt from
+the pass-through stage on, so the release run's figures, recorded in
+``runs/release-3.0.rst``, replace them. The arrivals are the same in both
+modes and at both grades, because one layout serves both:
+
+============================== ========== ========== ========== =======================
 mean arrival at the registers  SS         TT         FF         run
-============================== ========== ========== ========== ====================
-``clk``                        322.2 ps   240.0 ps   194.2 ps   S-A1200, S-A1062
-``s_axi_aclk``                 312.6 ps   230.0 ps   181.2 ps   S-A1200, S-A1062
-``clk`` inside a tile          183.0 ps   131.7 ps   103.1 ps   S-T1200, S-T1062
-============================== ========== ========== ========== ====================
+============================== ========== ========== ========== =======================
+``clk``                        345.6 ps   257.5 ps   208.1 ps   ``m4_slack_top1200``
+``s_axi_aclk``                 349.1 ps   257.5 ps   203.0 ps   ``m4_slack_top1200``
+============================== ========== ========== ========== =======================
 
-The tile's figure counts from its own ``clk`` pin and matters only to a flat
-timing run inside the macro.
+The mean arrival of ``clk`` inside a tile, counted from the tile's own
+``clk`` pin, matters only to a flat timing run inside the macro. No run of
+the 3.0 tile has checked its clocks yet, and the release run's figure is
+recorded in ``runs/release-3.0.rst``.
 
 Every register at a port is clocked close to the mean arrival of its clock,
 and the table gives the largest difference. In ``func`` the top has 1,455
 port registers on ``clk`` and 97 on ``s_axi_aclk``. In ``shift`` the flops of
-the top's scan chains count as port registers too (3,600 on ``clk`` and 98
+the top's scan chains count as port registers too (3,601 on ``clk`` and 98
 on ``s_axi_aclk``). The figures are the same at both grades.
 
-========================================= ========== ============== ============ ================
-port registers, at most                   ``clk``    ``s_axi_aclk`` tile ``clk`` run
-========================================= ========== ============== ============ ================
-``func`` at SS                            5.9 ps     2.0 ps         5.5 ps       S-A1200, S-T1200
-``func`` at TT                            5.0 ps     1.6 ps         3.5 ps       S-A1200, S-T1200
-``func`` at FF                            5.0 ps     1.3 ps         3.8 ps       S-A1200, S-T1200
-``shift`` at SS                           6.1 ps     2.0 ps         8.7 ps       S-A1200, S-T1200
-``shift`` at TT                           5.0 ps     1.6 ps         6.2 ps       S-A1200, S-T1200
-``shift`` at FF                           5.0 ps     1.3 ps         5.2 ps       S-A1200, S-T1200
-========================================= ========== ============== ============ ================
+======================= ========== ============== ======================
+port registers, at most ``clk``    ``s_axi_aclk`` run
+======================= ========== ============== ======================
+``func`` at SS          13.5 ps    0.8 ps         ``m4_slack_top1200``
+``func`` at TT          10.2 ps    0.7 ps         ``m4_slack_top1200``
+``func`` at FF          9.4 ps     0.7 ps         ``m4_slack_top1200``
+``shift`` at SS         14.3 ps    0.8 ps         ``m4_slack_top1200``
+``shift`` at TT         10.9 ps    0.7 ps         ``m4_slack_top1200``
+``shift`` at FF         9.4 ps     0.7 ps         ``m4_slack_top1200``
+======================= ========== ============== ======================
 
-The clock skew is 11.1 ps inside the top and 14.9 ps inside the tile at both
-grades (S-A1200, S-A1062, S-T1200, S-T1062).
+The clock skew inside the top is 25.6 ps in the same run. The tile's port
+registers and clock skew are recorded with the release run.
 
 Port budgets and pins
 ---------------------
@@ -329,9 +337,26 @@ their fraction of the period at the faster grade:
 The register port has no ``AWPROT`` or ``ARPROT``, and the interconnect leaves
 them unconnected.
 
-The pins are placed by ``flow/top/pins.tcl`` and held to this map by the
-top's layout check. Signal pins use M4 to M6, and M8 and M9 carry only the
-supply. The LEF gives the position of each pin.
+The tile's own constraints take the time that the top spends outside each
+tile pin from the same file. Only a flat timing run inside the macro needs
+them. At 1.2 GHz the scan and ``out_*`` budgets follow their derivation in
+the implementation specification, because the wires from those tile pins to
+the top's pins are as long as at the slower grade:
+
+================================================================ ========== ==========
+tile ports, time outside the tile                                941 ps     833 ps
+================================================================ ========== ==========
+feeder inputs (``own_*``, ``lo_data``, ``hi_data``)              470 ps     417 ps
+column ports (``rst_n``, ``pilot_ref``, ``cfg_*``, ``coef_*``)   376 ps     333 ps
+``out_*``                                                        535 ps     487 ps
+scan inputs (``scan_en``, ``scan_in``)                           556 ps     513 ps
+``scan_out``                                                     603 ps     555 ps
+================================================================ ========== ==========
+
+The pins are placed by ``flow/top/pins.tcl`` at the positions of release
+2.0's pin table (``flow/top/pins_2.0.txt``), and the top's layout check
+holds them to this map. Signal pins use M4 to M6, and M8 and M9 carry only
+the supply. The LEF gives the position of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -368,49 +393,19 @@ supply. The LEF gives the position of each pin.
      - ``sym_out_*`` of subcarrier ``s``
      - above tile ``s``
 
-Pin changes since release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+No pin has moved since release 2.0. ``make abstract_compare`` compares the
+top's LEF with release 2.0's, rebuilt from its release commit, and fails on
+a change of outline, pin shape or layer, pin order or blocked layers. Its
+result for 3.0 reads:
 
-The outline and the map above are those of 1.x, but 504 of the 2,119 signal
-pins have moved, so the chip must take the 2.0 LEF and route to its pin
-positions. ``make pin_changes`` compares the hand-off LEFs with release 1.1's
-and writes ``pin_changes_adair_xtc.txt`` and ``pin_changes_xtc_tile.txt``
-into ``build/adair_xtc/checks``. Every moved pin stays on its edge and
-layer, and moves only along the edge:
+.. code-block:: text
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 70 14
+   adair_xtc: size 489.888 by 166.32, 2121 pins on M4, M5, M6, M8, M9, 15 blocked layers
+   PASS abstract: build/adair_xtc/adair_xtc.lef has the outline, pins, pin order and layers of build/power20/src/build/adair_xtc/adair_xtc.lef
 
-   * - edge, layer
-     - moved pins
-     - count
-   * - south, M5
-     - ``sym_in_data`` (376), ``sym_in_pilot`` (16), ``sym_in_sof`` (8),
-       ``sym_in_valid`` (8), ``rst_n``, ``scan_en``, ``scan_in[64]``, and
-       ``scan_out`` 7, 23 and 64 to 72
-     - 422
-   * - west, M4
-     - ``s_axi_rdata`` (32), ``s_axi_wdata`` (17), ``s_axi_araddr`` (11),
-       ``s_axi_awaddr`` (11), ``s_axi_bresp`` (2), ``s_axi_aresetn``,
-       ``s_axi_arready``, ``s_axi_arvalid``, ``s_axi_awready``,
-       ``s_axi_awvalid``, ``s_axi_bready``, ``s_axi_bvalid``,
-       ``s_axi_rready`` and ``s_axi_rvalid``
-     - 82
-
-``clk``, ``s_axi_aclk``, the transmit pins, the ``sym_out_*`` pins, the
-other scan pins and the supply straps have not moved. In the tile only
-``VDD`` and ``VSS`` changed (2 of 267 pins): each has 10 M5 straps instead
-of 8, and its 265 signal pins are those of 1.x.
-
-Release 2.1 moves no pin. Its pins, pin order, layers above M7 and outline
-are 2.0's (sign-off's frozen check), and its LEF is 2.0's byte for byte
-(``runs/checks-2.1.rst``, run C21-4).
-The port timing of the top's own netlist, as the
-read-back takes it, differs from 2.0's by at most 0.6 ps of setup and
-0.5 ps of hold, at ``tx_in_data[119]``, whose wire passes near the change
-and was extracted again (``make eco_readback`` in the working build against
-release run R-2.0b).
+The same comparison of the tile's LEF with 2.0's passes on its 267 pins on
+M5 and 11 blocked layers (``checks/abstract_compare.py`` on
+``build/xtc_tile/xtc_tile.lef``).
 
 Power
 -----
@@ -422,7 +417,7 @@ centre, which leaves 9 um between their edges, and every neighbour is of the
 other rail. Pads of the same rail are 35.4 um apart on the diagonals and
 50 um apart along the rows and columns. Each rail has one pad per 1,250 um2
 (800 per mm2), which is twice the density of a 50 um square grid for each
-rail. The pattern is that of 1.x.
+rail. The pattern is that of 1.x and 2.x.
 
 Sign-off takes each pad as the points of the M9 straps under it. The list is
 written from the final DEF by ``flow/top/power_sources.py`` into
@@ -444,15 +439,14 @@ pad centres                    x 20.58 to 470.58 um, y 20.66 to
 feed points on M9              456 on each rail
 ============================== ===================================
 
-Inside the macro the M5 straps over the SRAMs stand at 1.35 um in 2.0,
-against 2.7 um in 1.x, which lowers the drop at the deskew SRAMs where the
-worst point lies. The tile has 10 M5 straps of each supply instead of 8.
+Inside the macro the M5 straps over the SRAMs stand at 1.35 um, which keeps
+the drop low at the deskew SRAMs where the worst point lies. The tile has 10
+M5 straps of each supply.
 
 The static IR-drop limit of 3% per rail is divided between the levels,
 because the drop inside a tile adds to the drop of the top's grid that feeds
-it. The power comes from the testbench's workload at TT. Each SRAM counts
-with its Liberty power plus an estimate added to every instance, which
-scales with the clock, so the SRAM figures are estimates:
+it. Each SRAM counts with its Liberty power plus an estimate added to every
+instance, which scales with the clock, so the SRAM figures are estimates:
 
 =================================== ================ ================
 item                                1.0625 GHz       1.2 GHz
@@ -464,39 +458,58 @@ added, pilot table (256x32)         2.0 mW           2.3 mW
 added, coefficient store (256x128)  4.0 mW           4.6 mW
 =================================== ================ ================
 
-The supply current is the power divided by the 0.70 V supply of the drop
-analysis. The worst point of both rails lies on a deskew SRAM at both grades
-(VDD on SRAM 4, VSS on SRAM 7).
+The power comes from the testbench's workload at TT, in the traffic window
+that the workload prints, from the first symbol in to the last symbol out.
+The window runs from 2,827 to 8,006 ns at 1.0625 GHz and from 2,502 to
+7,087 ns at 1.2 GHz. The first part of the run, the testbench's set-up with
+no symbol traffic, is left out, so these figures are higher than the
+whole-run averages given for releases up to 2.1.
 
-================================== ======== ===================================== ========
-figure, 1.0625 GHz                 limit    value                                 run
-================================== ======== ===================================== ========
-power of the macro                          156.98 mW                             S-A1062
-of it, the top's own cells                  19.22 mW                              R-2.0b
-of it, the eight tiles                      54.97 mW, 6.87 mW each                R-2.0b
-of it, the ten SRAMs                        82.79 mW, 52.79 mW from Liberty and   R-2.0b
-                                            30.00 mW added
-leakage, SRAMs and the top's cells          1.294 mW, the tiles' not included     R-2.0b
-supply current on each rail                 224 mA                                S-A1062
-power of one tile                           6.87 mW                               S-T1062
-drop inside the tile, VDD and VSS  0.5%     0.130% and 0.166%                     S-T1062
-drop at the top, VDD and VSS       2.5%     1.731% and 1.989% (13.9 mV)           S-A1062
-================================== ======== ===================================== ========
+The logic is eight times the tile's own power plus the top's own cells (the
+top's ``power_mw`` less its ``macro_power_mw``). Release 3.0 holds the
+logic to at most 90% of release 2.0's, measured the same way (run P-2.0,
+``runs/power-2.0.rst``). The SRAMs' Liberty power is reported and not
+counted, because the placeholder Liberty charges every clock edge whatever
+the enables do. It is the top's ``macro_power_mw`` less the fixed estimate.
+The power of the macro adds both SRAM figures to the logic, and the supply
+current is that power divided by the 0.70 V supply of the drop analysis. In
+the tables the logic row gives the bar. The rows of one tile and of the
+top's own cells give the goals of the project's configurations, which
+together keep the logic within it.
 
-================================== ======== ===================================== ========
-figure, 1.2 GHz                    limit    value                                 run
-================================== ======== ===================================== ========
-power of the macro                          177.35 mW                             S-A1200
-of it, the top's own cells                  21.71 mW                              R-2.0b
-of it, the eight tiles                      62.07 mW, 7.76 mW each                R-2.0b
-of it, the ten SRAMs                        93.57 mW, 59.47 mW from Liberty and   R-2.0b
-                                            34.10 mW added
-leakage, SRAMs and the top's cells          1.294 mW, the tiles' not included     R-2.0b
-supply current on each rail                 253 mA                                S-A1200
-power of one tile                           7.76 mW                               S-T1200
-drop inside the tile, VDD and VSS  0.25%    0.147% and 0.187%                     S-T1200
-drop at the top, VDD and VSS       2.75%    1.955% and 2.246% (15.7 mV)           S-A1200
-================================== ======== ===================================== ========
+================================== ========== ============================== ============ ========================================
+figure, 1.0625 GHz                 bar, goal  3.0                            2.0, P-2.0   run of 3.0
+================================== ========== ============================== ============ ========================================
+power of one tile                  7.50 mW    7.201 mW                       8.757 mW     ``f_xtc_tile``
+eight tiles                                   57.611 mW                      70.055 mW    ``f_xtc_tile``
+top's own cells                    22.35 mW   19.556 mW                      21.451 mW    ``f_adair_xtc``
+logic                              82.355 mW  77.167 mW                      91.506 mW    ``f_xtc_tile``, ``f_adair_xtc``
+SRAMs, Liberty                                52.812 mW                      52.812 mW    ``f_adair_xtc``
+SRAMs, fixed estimate                         30.000 mW                      30.000 mW    limits of the grade
+power of the macro                            159.979 mW                     174.318 mW   ``f_xtc_tile``, ``f_adair_xtc``
+supply current on each rail                   229 mA                                      ``f_xtc_tile``, ``f_adair_xtc``
+drop inside the tile, VDD and VSS  0.5%       see ``runs/release-3.0.rst``
+drop at the top, VDD and VSS       2.5%       see ``runs/release-3.0.rst``
+================================== ========== ============================== ============ ========================================
+
+================================== ========== ============================== ============ ========================================
+figure, 1.2 GHz                    bar, goal  3.0                            2.0, P-2.0   run of 3.0
+================================== ========== ============================== ============ ========================================
+power of one tile                  8.47 mW    8.128 mW                       9.889 mW     ``f_xtc_tile_1200``
+eight tiles                                   65.023 mW                      79.109 mW    ``f_xtc_tile_1200``
+top's own cells                    25.24 mW   22.090 mW                      24.230 mW    ``f_adair_xtc_1200``
+logic                              93.005 mW  87.113 mW                      103.339 mW   ``f_xtc_tile_1200``, ``f_adair_xtc_1200``
+SRAMs, Liberty                                59.492 mW                      59.492 mW    ``f_adair_xtc_1200``
+SRAMs, fixed estimate                         34.100 mW                      34.100 mW    limits of the grade
+power of the macro                            180.705 mW                     196.931 mW   ``f_xtc_tile_1200``, ``f_adair_xtc_1200``
+supply current on each rail                   258 mA                                      ``f_xtc_tile_1200``, ``f_adair_xtc_1200``
+drop inside the tile, VDD and VSS  0.25%      see ``runs/release-3.0.rst``
+drop at the top, VDD and VSS       2.75%      see ``runs/release-3.0.rst``
+================================== ========== ============================== ============ ========================================
+
+In these runs the logic is 84.3% of release 2.0's at both grades. The IR
+drop of the 3.0 layouts and the worst point of each rail are recorded with
+the release run.
 
 The chip must supply the bump pattern above over the macro, in the position
 given, because the drop figures hold for it alone. On the 1.0 layout at
@@ -504,7 +517,7 @@ given, because the drop figures hold for it alone. On the 1.0 layout at
 50 um square grid, offset by 25 um in x and y from the other, one rail has no
 pad in the row nearest the deskew SRAMs along the south edge, and its drop
 rose well beyond 2.5% in either phase of the two grids (runs B1 and B2,
-below). This was not repeated on the 2.0 layout, so a chip bump map that
+below). This was not repeated on later layouts, so a chip bump map that
 differs from the pattern above must be checked again.
 
 =========================== ================= ======== ============================ ========
@@ -521,12 +534,13 @@ Register port
 -------------
 
 The registers and their access rules are those of the interface document.
-Release 2.1 adds bit 4 of ``STATUS``, ``REFUSED``. It is set at the ``clk``
-edge at which the core answers a ``COMMAND`` write with SLVERR, which is
-for an unknown operation or a write while ``BUSY`` is set. It stays set until
-a ``STATUS`` write with bit 4 set clears it, or until ``rst_n`` resets the
-core. ``s_axi_aresetn`` alone leaves it. With ``REFUSED`` clear the macro
-behaves in functional mode as release 2.0 at every port.
+Bit 4 of ``STATUS``, ``REFUSED``, is set at the ``clk`` edge at which the
+core answers a ``COMMAND`` write with SLVERR, which is for an unknown
+operation or a write while ``BUSY`` is set. It stays set until a ``STATUS``
+write with bit 4 set clears it, or until ``rst_n`` resets the core.
+``s_axi_aresetn`` alone leaves it. With ``REFUSED`` clear the macro behaves
+in functional mode as release 2.0 at every port. Its behaviour at every port
+and edge is that of release 2.1.
 
 Firmware behind a bridge that posts writes and drops their responses reads
 ``STATUS`` after a command to learn whether it ran. ``STATUS`` shows only
@@ -596,7 +610,7 @@ Scan
 
 Every flip-flop of the design is a scan flop on one of 73 chains, and no
 chain mixes the two clocks. The spare flops are the exception and stand on
-no chain (Spare cells), but for the one that release 2.1 uses. The top joins each of the tiles' chains to a pair of
+no chain (Spare cells). The top joins each of the tiles' chains to a pair of
 its ports.
 
 .. list-table::
@@ -622,29 +636,44 @@ its ports.
 
 The layout writes the exact order, from ``scan_in`` to ``scan_out``, into
 ``scan_chains.txt`` in the build folder of each level, from which the
-lengths below are counted. The top's chains are longer than in 1.0 by the 17
-registers that release 1.1 added.
+lengths below are counted. The tile's chains are shorter than in 2.0 by the
+lane registers that 3.0 removed. The top has one more ``clk`` flop than
+2.0, the flop of ``REFUSED``, and chain 71 now holds 451 flops.
 
-================================ ===================== =================================================
-chain length                     flops                 file
-================================ ===================== =================================================
-tile chains (0 to 63)            393 and 394           ``build/xtc_tile/scan_chains.txt``
-top ``clk`` chain 64             450 in 2.0, 451 in    ``build/adair_xtc/scan_chains.txt``,
-                                 2.1                   ``build/adair_xtc_eco2/eco_chains.txt``
-top ``clk`` chains (65 to 71)    450                   the same
-top ``s_axi_aclk`` chain (72)    98                    the same
-================================ ===================== =================================================
+================================ ============ ============ =================================
+chain length                     3.0          2.0          file of 3.0
+================================ ============ ============ =================================
+tile chains (0 to 63)            316 and 317  393 and 394  ``build/xtc_tile/scan_chains.txt``
+top ``clk`` chains (64 to 70)    450          450          ``build/adair_xtc/scan_chains.txt``
+top ``clk`` chain 71             451          450          the same
+top ``s_axi_aclk`` chain (72)    98           98           the same
+================================ ============ ============ =================================
+
+Each tile holds 2,533 flops on its eight chains, of which chains 1, 3, 4, 6
+and 7 hold 317 and chains 0, 2 and 5 hold 316. The flop of ``REFUSED``
+(``u_control.u_register_core.refused_q``) is the 206th flop of chain 64
+counted from ``scan_in[64]``.
 
 ASAP7's scan flops have an inverted output only, so each stage inverts, and
-a chain of ``n`` flops returns a sent bit inverted when ``n`` is odd.
+a chain of ``n`` flops returns a sent bit inverted when ``n`` is odd. In 3.0
+this holds for chain 71 and for the tiles' 317-flop chains.
 
-In release 2.1 the flop that holds ``REFUSED`` (``spare_west_sdfhx1_0``)
-stands on chain 64 as its 57th flop counted from ``scan_in[64]``, between
-``u_register_core.response_rdata_q[4]`` and ``u_coef_store.assembly_q[5]``.
-Chain 64 returns each bit one shift later than in 2.0 and inverted against
-2.0, since it now holds an odd number of flops, so 2.0's patterns for chain
-64 do not apply to 2.1. The other 72 chains are unchanged. The ECO writes its
-own chain list, ``build/adair_xtc_eco2/eco_chains.txt``.
+Four clock gates in each tile (``u_coef_gate``, ``u_lms.u_accumulator_gate``,
+``u_snapshot_gate`` and ``u_read_gate``) are ``ICGx1`` cells behind the
+clock gate wrapper, like the LMS stage gates that the tile already had.
+Their test enable is ``scan_en``, so every register behind them shifts with
+the rest of its chain. In ``func`` they open only when their registers take
+a new value:
+
+=============================== ======================================= =============================================
+gate                            registers                               open at
+=============================== ======================================= =============================================
+``u_coef_gate``                 coefficients in use                     reset, and one cycle after the accumulators
+                                                                        take a new value
+``u_lms.u_accumulator_gate``    LMS accumulators                        reset, a load, and an update on a pilot
+``u_snapshot_gate``             coefficient snapshot                    reset and a snapshot
+``u_read_gate``                 read-back data                          a read, and one cycle after it
+=============================== ======================================= =============================================
 
 ``scan_en`` is a synchronous input on ``clk``. Shift runs as follows at
 either grade:
@@ -668,50 +697,58 @@ chains.
 Spare cells
 -----------
 
-Release 2.0 carries spare cells in both levels, so that a later change can
-be made in the metal layers alone. Each group stands beside the logic that it
-serves. The inputs of its gates and flops are tied low through ``TIELOx1``
-cells and its outputs are open. The spare flops take ``clk``, so that they
-are not unclocked endpoints, and stand on no scan chain. The spare gates and
-ties are dont_touch, so the flow's repair leaves them in place.
+Both levels carry spare cells, so that a later change can be made in the
+metal layers alone. Each group stands beside the logic that it serves. The
+inputs of its gates and flops are tied low through ``TIELOx1`` cells and its
+outputs are open. The spare flops take ``clk`` as sinks of the clock tree,
+so that they are not unclocked endpoints, and stand on no scan chain. No
+spare is used in 3.0.
 
 =============== ====================================================== ===============================================
 level           groups                                                 each group
 =============== ====================================================== ===============================================
 top             9: ``west`` beside the register core in the west       4 ``SDFHx1``, 4 ``INVx2``, 4 ``BUFx2``,
-                column, and ``column0`` to ``column7`` at each feeder  5 ``NAND2x1``, 5 ``NOR2x1``, 1 ``AND2x2``,
-                column                                                 1 ``OR2x2``, 3 ``TIELOx1`` (27 cells)
+                column, and ``column0`` to ``column7`` at each feeder  6 ``NAND2x1``, 8 ``NOR2x1``, 2 ``AND2x2``,
+                column                                                 2 ``OR2x2`` (30 cells), and 4 ``TIELOx1``
 tile            4: beside the configuration registers ``cfg_step_q``,  4 ``SDFHx1``, 10 ``INVx2``, 8 ``BUFx2``,
                 ``cfg_adapt_q``, ``cfg_pilot_amp_q``,                  6 ``NAND2x1``, 6 ``NOR2x1``, 4 ``AND2x2``,
                 ``cfg_bypass_q``                                       4 ``OR2x2`` (42 cells), and 5 ``TIELOx1``
 =============== ====================================================== ===============================================
 
-The top has 243 spare cells, ties included. They are fixed in its DEF.
+The top has 306 spare cells in 9 groups and each tile 188 in 4, ties
+included. A top group holds room for a change the size of release 2.1's
+(one flop, two ``NAND2x1``, five ``NOR2x1``, an inverter, an ``AND2x2`` and
+an ``OR2x2``) with cells to spare. Every spare cell is fixed once it is
+legalized at the placement stage and ends ``FIXED`` in the final DEF. The
+spare gates, the spare flops once the clock tree stands, and the tie nets
+are dont_touch, so the later stages neither move, resize nor rewire them.
+
+``make spare_check`` checks each level's final DEF against its placement
+stage. It fails when a spare is missing, added, moved or of another master,
+is not ``FIXED`` or not dont_touch, leaves its tie net, drives a load or is
+on a chain, when a spare flop is not on a leaf of the ``clk`` tree, or when a
+group holds fewer cells than listed above or lies more than 10 um from the
+centre of the registers that it stands beside. Its result on the 3.0
+layouts (``build/xtc_tile/checks/spare_check.txt``,
+``build/adair_xtc/checks/spare_check.txt``) reads:
+
+.. code-block:: text
+
+   PASS tile spare check: 188 spare cells in 4 groups, 0 used, 20 tie nets, 0 failing
+   PASS top spare check: 306 spare cells in 9 groups, 0 used, 36 tie nets, 0 failing
+
 ``adair_xtc_spares.txt``, written by ``make signoff``, is tab-separated with
-a header line and gives instance, cell, group, x and y in um, orientation,
-clock net, and the clock arrival at SS, TT and FF from sign-off's timing in
-``func`` mode at 833 ps for every free one. The spare flops are sinks of the
-``clk`` tree on the leaves of the west column and of the feeder columns.
-``make spare_check`` checks on each level's final DEF that every spare input
-is on a net that a tie cell drives, every output is open, no spare is on a
-chain and each group lies within 10 um of the centre of the registers it
-stands beside.
+a header line. For each spare cell, ties included, it gives instance, cell,
+group, x and y in um, orientation, clock net, and the clock arrival at SS,
+TT and FF from sign-off's timing in ``func`` mode at 833 ps. The spare flops
+hang on the leaves of the ``clk`` tree in the west column and the feeder
+columns.
 
-Release 2.1 uses eleven cells of group ``west`` for ``REFUSED``
-(``eco/spares_used.txt``): ``spare_west_sdfhx1_0``, ``nand2x1_1`` and
-``nand2x1_2``, ``nor2x1_0`` to ``nor2x1_4``, ``invx2_2``, ``and2x2_0`` and
-``or2x2_0``. Its spare list leaves them out, and its spare check accepts
-exactly these, the flop on chain 64. ``west`` keeps 3 ``SDFHx1``, 3
-``INVx2``, 4 ``BUFx2`` and 3 ``NAND2x1`` free, and no ``NOR2x1``,
-``AND2x2`` or ``OR2x2``; the eight feeder-column groups are untouched.
-
-Each tile has 168 spare gates and flops and 20 ties, 188 cells (the layout's
-detail placement log). ``xtc_tile_spares.txt``, written by ``make
-tile_views``, lists the 168 gates and flops but not the ties, one to a line
-without a header, as instance, cell, x and y in um and orientation. The
-group is the configuration register in the instance name
-(``spare_cfg_step_q_INVx2_0``). The tile's spares stay where they were
-legalized, and the tile's layout is fixed inside the macro.
+``xtc_tile_spares.txt`` lists the tile's 168 spare gates and flops but not
+its 20 ties, one to a line without a header, as instance, cell, x and y in
+um and orientation. The group is the configuration register in the instance
+name (``spare_cfg_step_q_INVx2_0``). The tile's layout is fixed inside the
+macro.
 
 Pass-through
 ------------
@@ -720,29 +757,36 @@ The transmit bus (``tx_in_data`` and ``tx_in_valid``, 513 bits) crosses the
 macro west to east on M6 over the tile row, with M7 for jogs, and leaves two
 ``clk`` edges later. Each bit leaves at the height at which it enters. The
 two register stages stand in the channels between tiles (channel ``k`` lies
-between tiles ``k`` and ``k+1``), placed by ``flow/top/pass_through.tcl``:
+between tiles ``k`` and ``k+1``), placed by ``flow/top/pass_through.tcl``
+with the repeaters of ``TOP_PASS_REPEATERS`` in ``flow/top/top.mk``:
 
 ========================= ====================================================
 place                     cells of each bit
 ========================= ====================================================
 west column               a repeater (``BUFx4_ASAP7_75t_R``) at the height of
                           the ``tx_in`` pin, within 21 um of the west edge
-channel 0                 a repeater
+channel 0                 a ``BUFx4_ASAP7_75t_R`` repeater
 channel 1                 the stage 1 register, with the buffers before and
                           after it
-channels 2 to 5           a repeater in each
+channels 2 and 4          an ``INVx2_ASAP7_75t_R`` repeater in each, a pair
+                          that keeps the bit's polarity
+channels 3 and 5          no repeater
 channel 6                 the stage 2 register, with the buffers after it
 ========================= ====================================================
 
-The repeater at the pin puts the 89 um wire to channel 0 behind a cell, so
-the ``tx_in`` pins load only that repeater. The repair on the extracted
-wires adds hold buffers where hold falls short of its 10 ps margin, and also
-pads endpoints that meet hold narrowly, so a segment can carry more hold
-buffers than any bound asks for. In the 2.0 layout the repair found no
-endpoint short of its margin, and its padding left 241 hold buffers on the
-west segment and none between the stages or on the east segment
-(``logs/finish.log`` in ``build/adair_xtc``). The west segment therefore
-keeps +29.3 ps of hold at FF against 8 ps of hold uncertainty.
+The bus has 2,052 repeaters, four to a bit, where 2.0 had 3,078
+``BUFx4_ASAP7_75t_R``, one in each channel crossed
+(``build/adair_xtc/logs/pass_through.log``). The repeater at the pin puts
+the 89 um wire to channel 0 behind a cell, so the ``tx_in`` pins load only
+that repeater. The last routing stage repairs hold on the extracted wires to
+the hold uncertainty plus 2 ps and no further, and it added no hold buffer
+on the pass-through (``build/adair_xtc/logs/finish.log``):
+
+.. code-block:: text
+
+   pass-through west segment: 513 bits, 1026 buffers, 0 of them hold buffers
+   pass-through middle segment: 513 bits, 1539 buffers, 0 of them hold buffers
+   pass-through east segment: 513 bits, 514 buffers, 0 of them hold buffers
 
 The M6 tracks over the tile row, the channel rows that hold the stage
 registers and repeaters, and the pins at their heights belong to the
@@ -765,18 +809,20 @@ its site. The least slack of each segment, from sign-off's reports, is:
 slack            layout  west pin to  stage 1 to   stage 2 to
                          stage 1      stage 2      east pin
 ================ ======= ============ ============ ============
-setup at SS,     2.0     +176.8 ps    +305.0 ps    +205.0 ps
-941 ps           2.1     +176.0 ps    +305.0 ps    +205.7 ps
-setup at SS,     2.0     +121.8 ps    +197.0 ps    +150.0 ps
-833 ps           2.1     +121.0 ps    +197.0 ps    +150.7 ps
-hold at FF,      2.0     +29.3 ps     +127.8 ps    +63.4 ps
-both grades      2.1     +29.3 ps     +127.8 ps    +63.4 ps
+setup at SS,     3.0     +162.6 ps    +379.9 ps    +210.8 ps
+941 ps           2.0     +176.8 ps    +305.0 ps    +205.0 ps
+setup at SS,     3.0     +107.6 ps    +271.9 ps    +155.8 ps
+833 ps           2.0     +121.8 ps    +197.0 ps    +150.0 ps
+hold at FF,      3.0     +11.2 ps     +94.6 ps     +56.4 ps
+both grades      2.0     +29.3 ps     +127.8 ps    +63.4 ps
 ================ ======= ============ ============ ============
 
-The 2.0 figures come from release run R-2.0b, those of 2.1 from runs W-E1062
-and W-E1200. The transmit bus enters through the west column, where the 2.1
-change lies, and the segments' setup moves by less than 1 ps with the wires
-extracted again there.
+The 3.0 figures come from the timing reports of the development runs
+``f_adair_xtc`` and ``f_adair_xtc_1200``, read as ``make signoff`` reads
+them for the sites file, and those of 2.0 from release run R-2.0b. The west
+segment keeps less hold than in 2.0 because the 241 hold buffers that the
+repair padded it with are gone. Its +11.2 ps at FF is counted after the
+8 ps of hold uncertainty.
 
 Estimates
 ---------
@@ -789,14 +835,17 @@ part of the macro:
   an SRAM is an estimate.
 * The SRAMs' power is their Liberty figure plus the locked milliwatts of each
   macro in the limits of each grade (Power). The macro's power, its supply
-  current and its IR drop are therefore estimates.
+  current and its IR drop are therefore estimates. The logic's power does
+  not include them.
+* The activity comes from a simulation without cell delays, so glitch power
+  is left out of every power figure.
 * The SRAMs have no layout. The GDS holds them as empty cells named after the
   macros (``fakeregfile_64x64``, ``fakeram7_256x32``, ``fakeram_256x128``),
   which the chip must fill, and LVS took them by their LEF pins.
 * ASAP7 has no device-level LVS deck, so LVS traced the metal and vias to the
   cells' pins.
-* Sign-off's DRC samples the die, and on the top it ran on 167 of 833
-  windows (S-A1200, S-A1062).
+* Sign-off's DRC samples the die, and on the top it runs on a sample of the
+  windows (``runs/release-3.0.rst`` gives the count).
 
 Framing of the six instances
 ----------------------------
@@ -818,48 +867,54 @@ instances). Two common dealings break it:
 The eight subcarriers of one instance must carry their pilots in the same
 positions once aligned, within 63 cycles of skew.
 
-Release 2.1 hand-off
---------------------
+Earlier releases
+----------------
+
+Release 3.0 replaces 2.1, which replaced 2.0. The release commits of 1.0,
+1.1, 2.0 (``0f663a3``) and 2.1 (``d928406``) still build their releases.
+Release 2.0 was a new layout of both levels for the 1.2 GHz grade, signed
+off at both grades by release run R-2.0b (``runs/release-2.0.rst``). Against
+release 1.1 it moved 504 of the top's 2,119 signal pins along their edges
+(422 on the south edge, 82 on the west edge) and gave the tile 10 M5 straps
+of each supply instead of 8. ``make pin_changes`` lists them. A chip that
+comes from 1.1 takes the pin positions of the current LEF. In 2.0
+``s_axi_aclk`` reached its registers 9.7 ps before ``clk`` at SS and
+13.0 ps before it at FF, because the flow's extraction read the two clocks
+closer than sign-off's did. Its power figures averaged the whole workload
+run (156.98 mW at 1.0625 GHz and 177.35 mW at 1.2 GHz, run R-2.0b).
+
+Release 2.1 added ``REFUSED`` as a change in the metal layers of the 2.0
+top, with eleven spare cells of the group ``west`` (``spare_west_sdfhx1_0``,
+``nand2x1_1`` and ``nand2x1_2``, ``nor2x1_0`` to ``nor2x1_4``,
+``invx2_2``, ``and2x2_0`` and ``or2x2_0``). Its LEF was 2.0's byte for
+byte (``runs/checks-2.1.rst``, run C21-4), and so were the tile's views but
+for the SDC files, whose writer no longer put a line naming the source file
+and corner at their head (commit ``48d94eb``). The top views of 2.1 stood
+in ``build/adair_xtc_eco2/views`` under 2.0's file names. The flop of ``REFUSED`` was the 57th flop of chain 64, which had
+451 flops, so that chain returned each bit one shift later and inverted
+against 2.0. Its chain list was ``build/adair_xtc_eco2/eco_chains.txt``.
 
 Release 2.1 was signed off by release run R-2.1 from a clean checkout of
 commit ``d928406``. That commit lacks 2.1's notes. Its integration notes
 give chain 64 as 450 flops and say nothing of ``REFUSED``, the ordering rule
 or the used spares, and its design review has no rows L1 to L17 or M1 to
-M5. The hand-off of release 2.1 is therefore commit ``82d09a3``, the last
-before the function was folded into the sources. Its notes are complete, as
-they have been since ``0ba6fa1``, and it holds the record of R-2.1. It
-differs from ``d928406`` in these files alone:
+M5. The hand-off of release 2.1 is therefore commit ``82d09a3``, whose notes
+are complete and which holds the record of R-2.1. It differs from
+``d928406`` only in the README, the design review, the integration notes,
+and records and pictures under ``runs/`` that no make target reads, and
+``make handoff`` at ``82d09a3`` on R-2.1's build folder changed no layout,
+netlist or view digest (``runs/checks-2.1.rst``, run C21-1). No result of
+R-2.1 depends on the files that the two commits do not share.
 
-* ``README.md``
-* ``doc/design_review.rst`` and ``doc/integration.rst``
-* ``runs/README.rst``, ``runs/release-2.0.rst``, ``runs/release-2.1.rst``,
-  ``runs/tile-2.0.rst`` and ``runs/top-2.0.rst``
-* ``runs/images/tile-2.0.png``, ``runs/images/top-2.0-spares.png`` and
-  ``runs/images/top-2.1.png``
-
-No make target reads the README, the records or the pictures. Of the
-files under ``runs/``, sign-off reads ``runs/signoff.csv`` alone, which is
-the same at both commits. The two documents are read only by the copy of
-the ECO's sources, which hashes ``doc/*.rst`` and copies them into
-``build/adair_xtc_eco2/src/doc``. The copies of the integration notes and the design review are read by nothing
-after that. The ECO's configurations take only the patched interface
-document from that folder, which is the same at both commits, and the
-ECO's synthesis hashes only its RTL. On R-2.1's build folder, ``make
-handoff`` at ``82d09a3`` redoes that copy and nothing else, and every
-layout, netlist and view keeps its digest (``runs/checks-2.1.rst``, run
-C21-1). No result of R-2.1 depends on the files that the two commits do not
-share. From release 3.0 on, the release commit holds the hand-off
-documents.
-
-The ECO binds eleven nets of the 2.0 netlist by the names that synthesis
-and the layout generated for them: ``net259``, ``net990``, ``net5442``,
-``net5475``, ``net5547``, ``net6492``, ``_00039_``, ``_06299_``,
-``_06633_``, ``_09714_`` and ``_09742_``. Such a name holds only for the
-netlist that made it. The binding stage fails on a name that is missing,
-but not on one that a rebuilt netlist gives to another signal, and nothing
-checked before the binding that the rebuilt base was R-2.0b's. In R-2.1 the
-base's digests were compared with R-2.0b's after the run, and they matched.
-The digest of the ECO's DEF (``6040ee018c31cc13``) appears in no commit
-before the release run. It was first committed with the record of R-2.1,
-and the ECO's DEF of the working build, written before that run, has the
-same digest.
+The ECO of 2.1 bound eleven nets of the 2.0 netlist by the names that
+synthesis and the layout generated for them (``net259``, ``net990``,
+``net5442``, ``net5475``, ``net5547``, ``net6492``, ``_00039_``,
+``_06299_``, ``_06633_``, ``_09714_`` and ``_09742_``). Such a name holds
+only for the netlist that made it, and nothing checked before the binding
+that the rebuilt base was R-2.0b's. In R-2.1 the base's digests were
+compared with R-2.0b's after the run, and they matched. The digest of the
+ECO's DEF (``6040ee018c31cc13``) appears in no commit before the release
+run. It was first committed with the record of R-2.1, and the ECO's DEF of
+the working build, written before that run, has the same digest. Release
+3.0 binds no net by a generated name, and its release commit holds its
+hand-off documents.

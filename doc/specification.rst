@@ -339,9 +339,10 @@ generated net names of the 2.0 netlist without such a check.
 Status
 ------
 
-The RTL is frozen at the commit "Register port: raw reset only closes the
-readies". Both levels have been routed from it and taken through the whole
-sign-off, with the open items listed in ``signoff/pending``, and the testbench
-covers all of its lines and branches. A later change of the RTL needs a reason
+The RTL of release 3.0 is release 2.1's function with the tile's lane
+regrouped and four clock gates added for power (``runs/power-2.0.rst``);
+every output port gives 2.1's value at every edge (``make cycle_compare``).
+The RTL before it was frozen at the commit "Register port: raw reset only
+closes the readies". Open items of a sign-off stand in ``signoff/pending``. A later change of the RTL needs a reason
 from a sign-off report, a review finding or a failing test, recorded in
 ``runs/``.

@@ -113,6 +113,14 @@ top    C21-3 (2.1 checks)    sign-off bench,     not read    not read    not rea
 tile   C21-5 (2.1 checks)    sign-off power of   not read    not read    not read    - / -           not read
                              the 1.0 tile,
                              941 ps
+both   P-2.0 (power          sign-off power of   not read    not read    not read    - / -           not read
+       baseline)             the 2.0 layouts in
+                             the traffic window
+both   F-3.0 (3.0 figures)   sign-off bench,     +125.6 /    0           +9.7 /      0 / 0 router    2,750 / 2,874
+                             size, placement,    +37.2 /                 +2.5
+                             routing, power,     +146.6 /
+                             slack; 941 / 833    +48.5
+                             ps
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -132,6 +140,14 @@ they started on 2026-12-22 at 23:20 and ended at 00:31 (W-E1062) and 00:17
 (W-E1200) on 2026-12-23, before that commit. The C21 runs were made after
 release 2.1, in scratch folders, on R-2.1's build folder and on release
 1.1's commit (``checks-2.1.rst``).
+
+P-2.0 is ``make power20_signoff`` on 2.0's layouts rebuilt from 2.1's tree
+(``power-2.0.rst``). F-3.0 is the four configurations of 3.0 run for the
+checks that give ``runs/signoff.csv``'s figures, on the layouts that
+``make`` builds (``build/try/f_*`` of the working build, 2026-12-23); the
+slacks are the tile's and the top's at 941 and 833 ps. Those runs end
+PARTIAL, so a top counts no tile power: its ``power_mw`` row adds eight
+times the tile run's (``checks/signoff_rows.py --tiles``).
 
 Records
 -------
