@@ -116,6 +116,17 @@ tile   C21-5 (2.1 checks)    sign-off power of   not read    not read    not rea
 both   P-2.0 (power          sign-off power of   not read    not read    not read    - / -           not read
        baseline)             the 2.0 layouts in
                              the traffic window
+tile   D-T1, D-T2 (3.0)      sign-off power,     +33.5 /    0           +10.7 /     0 / 0 router    not read
+                             slack, bench; lane  +30.2                  +10.4
+                             and its variant
+both   D-S1 (3.0 spares)     sign-off            +35.8 /    0           +4.4 /      0 / 0 router    not read
+                             placement,          +83.4                  +12.2
+                             routing, clocks,
+                             slack, 833 ps
+top    D-C1 (3.0 clocks)     sign-off slack,     +51.3      0           +5.5        - / 0 router    not read
+                             clocks, 833 ps
+both   D-P1 (3.0             sign-off power,     +27.8 /    0           +10.0 /     - / 0 router    not read
+       repeaters)            slack, 833 ps       +21.9                  +12.4
 both   F-3.0 (3.0 figures)   sign-off bench,     +125.6 /    0           +9.7 /      0 / 0 router    2,750 / 2,874
                              size, placement,    +37.2 /                 +2.5
                              routing, power,     +146.6 /
@@ -183,6 +194,8 @@ record                          what it decided
 ``release-2.0.rst``             release 2.0: make signoff at the release bars from a clean checkout, both grades
 ``release-2.1.rst``             release 2.1: the refused-command flag as a metal-only ECO, map, frozen figures, sign-off
 ``checks-2.1.rst``              release 2.1's hand-off commit, its views against 2.0, the derived tile budgets, the 2.0 bench on 2.1, the 1.0 tile's leakage
+``power-2.0.rst``               release 2.0's power in the traffic window by level, kind and unit, the 3.0 bars and the plan of measures
+``layout-3.0.rst``              release 3.0's development: lane and clock gates, outline and pins, spares, clock readings and hold, repeaters
 =============================== =============================================================================
 
 Pictures
@@ -196,5 +209,8 @@ database lacks highlighted; main has no target for it. ``tile-2.0.png``
 (``make tile_picture_marked``) shows the 2.0 tile with its SLVT cells in
 green and its spare cells in magenta, ``top-2.0-spares.png`` (``make
 top_picture_marked``) the 2.0 top with its spare groups in cyan, and
-``top-2.1.png`` (``make eco_picture``) the 2.1 top with the spare cells that
-the ECO uses in red, each ringed.
+``top-2.1.png`` (``make eco_picture`` at 2.1's commit) the 2.1 top with the
+spare cells that the ECO uses in red, each ringed. ``tile-3.0.png`` and
+``top-3.0.png`` (``make tile_picture_marked``, ``make top_picture_marked``)
+show the 3.0 levels of run F-3.0's layouts, the tile's four new clock gates
+ringed in red.
