@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--tiles", nargs=3, action="append", default=[], metavar=("NAME", "FOLDER", "COUNT"),
                         help="a top whose run counted no tile power: add COUNT times the tile run's power_mw")
     parser.add_argument("--drop", nargs="*", default=[], help="configurations whose rows leave the table")
+    parser.add_argument("--goal", nargs=2, action="append", default=[], metavar=("NAME", "FIGURE"),
+                        help="a goal's figure that the configuration's record also compares")
     args = parser.parse_args()
 
     rows = list(csv.reader(open(args.csv)))
@@ -39,13 +41,17 @@ def main():
     names = {name for name, _ in args.run}
     kept = [row for row in rows[1:] if row[0] not in names and row[0] not in args.drop]
     tiles = {name: (folder, int(count)) for name, folder, count in args.tiles}
+    goals = {}
+    for name, figure in args.goal:
+        goals.setdefault(name, []).append(figure)
 
     for name, folder in args.run:
         found = figures(folder)
-        missing = [figure for figure in FIGURES if figure not in found]
+        wanted = FIGURES + goals.get(name, [])
+        missing = [figure for figure in wanted if figure not in found]
         if missing:
             fail(f"{folder} lacks {', '.join(missing)}")
-        for figure in FIGURES:
+        for figure in wanted:
             value = found[figure]
             if figure == "power_mw" and name in tiles:
                 tile_folder, count = tiles[name]

@@ -10,6 +10,7 @@ adair_xtc,die_area_um2,81478.2
 adair_xtc,excepted_endpoints,0
 adair_xtc,exceptions,1
 adair_xtc,hold_slack_ns,0.002497
+adair_xtc,own_power_mw,19.556
 adair_xtc,period_ns,0.941
 adair_xtc,power_mw,159.979
 adair_xtc,setup_slack_ns,0.14658
@@ -27,6 +28,7 @@ adair_xtc_1200,die_area_um2,81478.2
 adair_xtc_1200,excepted_endpoints,0
 adair_xtc_1200,exceptions,1
 adair_xtc_1200,hold_slack_ns,0.002497
+adair_xtc_1200,own_power_mw,22.09
 adair_xtc_1200,period_ns,0.833
 adair_xtc_1200,power_mw,180.705
 adair_xtc_1200,setup_slack_ns,0.048477
