@@ -33,10 +33,15 @@ cells in green, its spare cells in magenta and the four clock gates that
 hand-off is the commit `82d09a3`, whose files beyond the release run's
 commit `d928406` feed no result (`runs/checks-2.1.rst`, run C21-1).
 
-**Release 3.0 is not signed off yet.** Its layouts are built from this
-tree, and the development runs below pass every check that they ran; the
-release run, one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout with an empty build folder, is still to give its verdict.
+**Release 3.0 is not signed off.** Its release run R-3.0, one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of `e4e8e53`, gave
+SIGNOFF PASS for `xtc_tile` and `xtc_tile_1200` and SIGNOFF FAIL for both
+tops on the record check alone (the goal figure `own_power_mw` had no row
+in `runs/signoff.csv`, now added). The read-back of the top's views also
+failed at SS outputs, by 47.8 ps against an allowance of 45 ps set from
+2.0's clock spread (46.2 ps in 3.0). Every other own check passed
+(`runs/release-3.0.rst`). The run is to be repeated once the read-back's
+allowance follows the spread that each view states.
 
 ## Changes in 3.0 from 2.1
 
