@@ -7,13 +7,17 @@ READBACK_TECH = $(KIT_DIR)/KLayout/asap7.lyt
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The view may show up to 2 ps more slack than the level's own timing, for
-# the interpolation of its tables. It may show up to 45 ps less at an
-# output: its SDC captures there at the early clock arrival of the register
-# that the budgets count from for setup, and at the late one for hold, while
-# the level's own timing takes the other. That spread is 43.2 ps for the
-# top's clk at SS, and the 2.0 views came out up to 44.8 ps less there.
+# the interpolation of its tables. It may show less at an output by the
+# clock spread that the head of the view's SDC states, plus those 2 ps: the
+# SDC captures there at the early clock arrival of the register that the
+# budgets count from for setup, and at the late one for hold, while the
+# level's own timing takes the other. The largest spread stated in the file
+# serves every port, so a port budgeted from a clock of smaller spread
+# (the top's s_axi_aclk: 42.8 ps at SS against clk's 46.2 ps in 3.0) is
+# allowed a few ps more than its own spread. An SDC that states no spread
+# fails the comparison. The 2.0 views came out 44.8 ps less at a spread of
+# 43.2 ps, the 3.0 views 47.8 ps less at 46.2 ps.
 READBACK_OPTIMISM = 2
-READBACK_PESSIMISM = 45
 
 READBACK_xtc_tile_NETLIST = $(TILE_DIR)/xtc_tile.v
 READBACK_xtc_tile_PG_NETLIST = $(TILE_DIR)/xtc_tile_pg.v
@@ -92,10 +96,11 @@ $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_view.txt: $(READBACK_DIR)/$(1)_$(2)_$(
 	mv $$@.new $$@
 
 $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3)).txt: $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_block.txt \
-  $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_view.txt checks/readback_compare.py
+  $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_view.txt $(READBACK_$(1)_VIEWS)_$(2)_$(call lc,$(3)).sdc \
+  checks/readback_compare.py
 	$(call readback_result,$(PYTHON) checks/readback_compare.py --flat $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_block.txt \
 	  --view $(READBACK_DIR)/$(1)_$(2)_$(call lc,$(3))_view.txt --label '$(1) $(2) $(3)' \
-	  --optimism $(READBACK_OPTIMISM) --pessimism $(READBACK_PESSIMISM))
+	  --optimism $(READBACK_OPTIMISM) --view-sdc $(READBACK_$(1)_VIEWS)_$(2)_$(call lc,$(3)).sdc)
 endef
 
 # GDS: one top cell named as the LEF's macro, its box against the LEF's size
@@ -167,13 +172,36 @@ readback_timing_bad:
 	  TOP=readback_block_parent SDC_FILE=tests/cases/readback_block.sdc OUT_SLACKS=$(READBACK_BAD_DIR)/view.txt \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit checks/readback_timing.tcl > $(READBACK_BAD_DIR)/view.log 2>&1
 	! $(PYTHON) checks/readback_compare.py --flat $(READBACK_BAD_DIR)/block.txt --view $(READBACK_BAD_DIR)/view.txt \
-	  --label 'readback_block func SS' --optimism $(READBACK_OPTIMISM) --pessimism $(READBACK_PESSIMISM) \
+	  --label 'readback_block func SS' --optimism $(READBACK_OPTIMISM) --view-sdc tests/cases/readback_block.sdc \
 	  > $(READBACK_BAD_DIR)/timing.txt
 	cat $(READBACK_BAD_DIR)/timing.txt
 	grep -q '^FAIL readback_block func SS data_in: 1 of 1 ports differ, such as data_in setup +100.0 ps in the view' \
 	  $(READBACK_BAD_DIR)/timing.txt
 	grep -q '^PASS readback_block func SS enable: ' $(READBACK_BAD_DIR)/timing.txt
 	test "$$(grep -c '^FAIL' $(READBACK_BAD_DIR)/timing.txt)" = 1
+	# the sides exchanged: a view 100 ps short of the block, beyond the 10 ps
+	# spread that the case's SDC states, and within a stated spread of 120 ps
+	! $(PYTHON) checks/readback_compare.py --flat $(READBACK_BAD_DIR)/view.txt --view $(READBACK_BAD_DIR)/block.txt \
+	  --label 'readback_block func SS' --optimism $(READBACK_OPTIMISM) --view-sdc tests/cases/readback_block.sdc \
+	  > $(READBACK_BAD_DIR)/short.txt
+	cat $(READBACK_BAD_DIR)/short.txt
+	grep -q '^allowance readback_block func SS: the view may fall short by 12.0 ps, the clock spread of 10.0 ps' \
+	  $(READBACK_BAD_DIR)/short.txt
+	grep -q '^FAIL readback_block func SS data_in: 1 of 1 ports differ, such as data_in setup -100.0 ps in the view' \
+	  $(READBACK_BAD_DIR)/short.txt
+	test "$$(grep -c '^FAIL' $(READBACK_BAD_DIR)/short.txt)" = 1
+	sed 's/, 40.0 to 50.0 ps\./, 40.0 to 160.0 ps./' tests/cases/readback_block.sdc > $(READBACK_BAD_DIR)/wide_spread.sdc
+	$(PYTHON) checks/readback_compare.py --flat $(READBACK_BAD_DIR)/view.txt --view $(READBACK_BAD_DIR)/block.txt \
+	  --label 'readback_block func SS' --optimism $(READBACK_OPTIMISM) --view-sdc $(READBACK_BAD_DIR)/wide_spread.sdc \
+	  > $(READBACK_BAD_DIR)/wide.txt
+	grep -q '^read-back readback_block func SS: PASS' $(READBACK_BAD_DIR)/wide.txt
+	# an SDC that states no spread
+	grep -v '^# Port delays take in' tests/cases/readback_block.sdc > $(READBACK_BAD_DIR)/no_spread.sdc
+	! $(PYTHON) checks/readback_compare.py --flat $(READBACK_BAD_DIR)/block.txt --view $(READBACK_BAD_DIR)/view.txt \
+	  --label 'readback_block func SS' --optimism $(READBACK_OPTIMISM) --view-sdc $(READBACK_BAD_DIR)/no_spread.sdc \
+	  > $(READBACK_BAD_DIR)/no_spread.txt
+	cat $(READBACK_BAD_DIR)/no_spread.txt
+	grep -q '^FAIL readback_block func SS: .*no_spread.sdc states no clock spread' $(READBACK_BAD_DIR)/no_spread.txt
 
 readback_gds_bad:
 	mkdir -p $(READBACK_BAD_DIR)

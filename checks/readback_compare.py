@@ -15,17 +15,43 @@ def value(text):
     return None if text == "-" else float(text)
 
 
+SPREAD = re.compile(r"^# Port delays take in the clock arrival at (\S+), ([-\d.]+) to ([-\d.]+) ps\.$")
+
+
+def spreads(path):
+    """The clock spreads that the head of a view's SDC states: pin, early and late arrival."""
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("# Port delays take in"):
+                match = SPREAD.match(line.rstrip("\n"))
+                if not match:
+                    raise SystemExit(f"read-back: unparsed line in {path}: {line.strip()}")
+                found.append((match.group(1), float(match.group(2)), float(match.group(3))))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="port slacks of the block's own netlist and parasitics")
     parser.add_argument("--view", required=True, help="port slacks of the parent around the timing model")
     parser.add_argument("--label", required=True)
     parser.add_argument("--optimism", type=float, required=True, help="ps by which the view may exceed flat slack")
-    parser.add_argument("--pessimism", type=float, required=True, help="ps by which the view may fall short of it")
+    parser.add_argument("--view-sdc", required=True,
+                        help="the view's SDC, whose head states the clock spread that its port delays take in")
     args = parser.parse_args()
 
     flat, view = read(args.flat), read(args.view)
     lines = []
+    stated = spreads(args.view_sdc)
+    if not stated:
+        print(f"FAIL {args.label}: {args.view_sdc} states no clock spread")
+        print(f"read-back {args.label}: FAIL, no allowance")
+        sys.exit(1)
+    pin, early, late = max(stated, key=lambda item: item[2] - item[1])
+    args.pessimism = late - early + args.optimism
+    print(f"allowance {args.label}: the view may fall short by {args.pessimism:.1f} ps, the clock spread "
+          f"of {late - early:.1f} ps at {pin} that its SDC states, plus {args.optimism:g} ps")
     for name in sorted(set(flat) ^ set(view)):
         lines.append(f"FAIL {args.label} {name}: a port of the {'block' if name in flat else 'view'} alone")
 
