@@ -4,15 +4,18 @@
 # exported into the build folder and made there for those layouts alone.
 # With its stage stamps equal nothing is rebuilt, and the layouts keep the
 # release's digests. Each of 2.0's four sign-off configurations is then run
-# for its power alone, from a configuration that includes 2.0's own and adds
-# the window that the workload run prints. The tile runs before the top of
-# its grade, since the top counts the tile's power from the tile's report.
+# for its power and drop alone, from a configuration that includes 2.0's own
+# and adds the window that the workload run prints. The tile runs before the
+# top of its grade, since the top counts the tile's power from the tile's
+# report.
 POWER20_DIR = build/power20
 POWER20_SRC = $(POWER20_DIR)/src
 POWER20_BUILD = $(POWER20_SRC)/build
 POWER20_COMMIT = d928406
 POWER20_THREADS = 8
 POWER20_JOBS = 4
+# the checks of each run: the power, and the drop of both rails at that power
+POWER20_CHECKS = power,ir
 # a build folder holding 2.0's xtc_tile and adair_xtc, copied in once
 POWER20_SEED ?=
 
@@ -55,7 +58,7 @@ power20_tile_mw = $$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.arg
 power20_run = (printf '%s\n' 'include = ["signoff/$(1).toml"]' 'name = "$(1)"' '[power]' \
   'from_ns = "$(POWER_WINDOW_FROM)"' 'to_ns = "$(POWER_WINDOW_TO)"' \
   $(if $(2),"macro_mw.xtc_tile = $(call power20_tile_mw,$(2))") > $(POWER20_SRC)/signoff/$(1).window.toml && \
-  cd $(POWER20_SRC) && $(SIGNOFF) run signoff/$(1).window.toml --only power -j $(POWER20_JOBS) \
+  cd $(POWER20_SRC) && $(SIGNOFF) run signoff/$(1).window.toml --only $(POWER20_CHECKS) -j $(POWER20_JOBS) \
   --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; tail -n 4 build/signoff/$(1).log; \
   test $$status = 0)
 

@@ -32,8 +32,8 @@ TIE = re.compile(r"^TIE(HI|LO)")
 # units by instance name, first match wins
 TILE_UNITS = [
     ("input registers", None, r"(own_valid|own_sof|own_pilot|own|lo|hi|pilot_ref|cfg_\w+|coef_in_\w+|coef_snap)_q\b"),
-    ("multiply array", None, r"lanes\[\d+\]\.u_lane\.(product|own_5)_q\b"),
-    ("sum and round", None, r"lanes\[\d+\]\.u_lane\.(sum|own_6|difference|own_7|corrected|own_8)_q\b"),
+    ("multiply array", None, r"lanes\[\d+\]\.u_lane\.(product|term|own_5)_q\b"),
+    ("sum and round", None, r"lanes\[\d+\]\.u_lane\.(sum|own_6|difference|rounded|own_7|corrected|own_8)_q\b"),
     ("output registers", None, r"out_(valid|sof|pilot|data)_q\b"),
     ("LMS", None, r"u_lms\."),
     ("coefficient registers", None, r"(coef|snapshot|read_data|read_valid|coef_out_valid|coef_out_data)_q\b"),
