@@ -340,6 +340,24 @@ top_layout_bad:
 	grep -q '^FAIL signal layers: net read_data_0_0 on M8$$' $(CHECK_BAD_DIR)/top_layout.txt
 	grep -q '^FAIL scan chain clocks: chain 64 should run on clk: 3 on clk, 1 on s_axi_aclk$$' $(CHECK_BAD_DIR)/top_layout.txt
 	test "$$(grep -c '^FAIL' $(CHECK_BAD_DIR)/top_layout.txt)" = 6
+	# stage 1 at its site above the tiles leaves its channel, unless the
+	# pass-through pins reach as high
+	sed 's/( 144828 48870 )/( 144828 160650 )/' tests/cases/top_layout_bad.def > $(CHECK_BAD_DIR)/top_layout_high.def
+	sed 's/\t48\.870\tMX$$/\t160.650\tMX/;3s/\t160\.650\tMX$$/\t48.870\tMX/' tests/cases/top_layout_bad.sites \
+	  > $(CHECK_BAD_DIR)/top_layout_high.sites
+	! $(CHECK_TOP_LAYOUT) --def $(CHECK_BAD_DIR)/top_layout_high.def --sites $(CHECK_BAD_DIR)/top_layout_high.sites \
+	  --chains tests/cases/top_layout_bad.chains --lef $(call kit_lefs,RVT) $(SRAM_LEFS) tests/cases/top_layout_bad.lef \
+	  > $(CHECK_BAD_DIR)/top_layout_high.txt
+	grep '^FAIL pass-through sites' $(CHECK_BAD_DIR)/top_layout_high.txt
+	grep -q '^FAIL pass-through sites: u_pass_through.stage1_q\[0\]$$_DFF_P_ leaves channel 1; ' \
+	  $(CHECK_BAD_DIR)/top_layout_high.txt
+	sed 's/FIXED ( \(0\|489888\) 48870 )/FIXED ( \1 160866 )/' $(CHECK_BAD_DIR)/top_layout_high.def \
+	  > $(CHECK_BAD_DIR)/top_layout_high_pins.def
+	! $(CHECK_TOP_LAYOUT) --def $(CHECK_BAD_DIR)/top_layout_high_pins.def --sites $(CHECK_BAD_DIR)/top_layout_high.sites \
+	  --chains tests/cases/top_layout_bad.chains --lef $(call kit_lefs,RVT) $(SRAM_LEFS) tests/cases/top_layout_bad.lef \
+	  > $(CHECK_BAD_DIR)/top_layout_high_pins.txt
+	grep '^FAIL pass-through sites' $(CHECK_BAD_DIR)/top_layout_high_pins.txt
+	grep -q '^FAIL pass-through sites: u_pass_through.stage2_q\[0\]' $(CHECK_BAD_DIR)/top_layout_high_pins.txt
 
 # A pass-through net runs on M5 from one stage register to the other, beside
 # two that leave M6 only for their pins. The layer check of the routing

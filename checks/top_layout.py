@@ -257,8 +257,17 @@ def main():
                       f"{min(by_room):.3f} um or more of open core")
     report.item("macro orientation", count and not wrong, "; ".join(wrong[:5] if wrong else detail))
 
-    # pass-through registers at their sites, inside their channels
+    # pass-through registers at their sites, inside their channels. A channel
+    # runs from the tiles' south edge up to the tiles' north edge, or to the
+    # row above the highest pass-through pin where the pins reach higher (the
+    # 3.0 tiles are lower than 2.0's, whose pin places the top keeps).
     tile_y = (tiles[0][0][1], tiles[0][0][3]) if tiles else (0, 0)
+    pass_tops = [box[4] for name, pin in design["pins"].items()
+                 if name.startswith(("tx_in_", "tx_out_")) and "location" in pin for box in pin_box(pin)]
+    if tiles and pass_tops and max(pass_tops) > tile_y[1]:
+        # the first row boundary above the highest pin, and the row above it
+        boundary = min((y for y in rows if y >= max(pass_tops)), default=max(pass_tops))
+        tile_y = (tile_y[0], boundary + row_height)
     if args.sites is None:
         leave_out("pass-through sites", "the registers have no sites before the pass-through stage")
     else:

@@ -1008,3 +1008,52 @@ found the faults below. The runs that settle them are recorded in
        placement DEF (place, master, tie net, FIXED, clock tree), and its
        bad cases run at both levels.
      - ``make spare_check``, and ``make spare_check_bad`` (29 cases)
+
+Release 3.0 release run
+-----------------------
+
+Release run R-3.0 found the fault below in one of the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - T1
+     - medium
+     - The read-back allowed a view to fall up to 45 ps short of its level's
+       own timing at an output, a figure fixed from 2.0's clock spread of
+       43.2 ps at the top's reference register at SS. The 3.0 top's spread
+       there is 46.2 ps (312.7 to 358.9 ps), and its SS view came out
+       47.8 ps short, so R-3.0's read-back failed while the view was as
+       exact as 2.0's (1.6 ps beyond the spread in both).
+     - The allowance is the largest clock spread that the head of the
+       view's own SDC states, plus the 2 ps of interpolation that the view
+       may also show in excess; an SDC that states none fails. The largest
+       spread serves every port, so ports budgeted from ``s_axi_aclk``
+       (42.8 ps at SS) get 3.4 ps more than their own spread; this is left
+       as it is. The tile's allowance falls from 45 to 35.2 ps at SS.
+     - ``make readback``, and ``make readback_timing_bad`` (a view 100 ps
+       short beyond a stated 10 ps spread fails and passes within a stated
+       120 ps; an SDC that states no spread fails)
+   * - T2
+     - high
+     - R-3.0's layout check of the routed tile failed: 56.5% of the core
+       against a target of 53% within 3 points. The first text of the 3.0
+       release record said that every other own check had passed. The 53%
+       was not the specification's 58% but the fill that the smaller 3.0
+       netlist gave 2.0's outline (53.3%), taken as the target when that
+       outline was kept; the tile then grew 0.8 points in placement and 2.4
+       in the tree and repair.
+     - The target is the specification's 58% again. The tile keeps 2.0's
+       width and is 4.32 um lower, so that it fills 55.5% after scan; the
+       top's north margin is 4.32 um wider, so that the tiles stand where
+       2.0 has them, and the pass-through pins take 2.0's places from its
+       pin table. The release record is corrected.
+     - ``make tile_check`` (placed tile, in CI), the final layout check in
+       ``make checks``, ``make abstract_compare``, ``runs/layout-3.0.rst``
+       (run D-O1)

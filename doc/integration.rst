@@ -22,8 +22,11 @@ The chip takes 3.0 in place of 2.1 with the same abstract. The top's LEF has
 the outline, pins, pin order and layers of release 2.0, which 2.1 kept
 (``make abstract_compare``, ``build/checks/abstract/top.txt``). All other
 views are new, and the scan chains have new lengths (Scan), so test patterns
-written for 2.0 or 2.1 do not apply. The tile keeps the outline of 2.0,
-45.792 by 112.860 um, and its pins.
+written for 2.0 or 2.1 do not apply. The tile keeps the width of 2.0's
+outline and the pins on its south edge; it is 4.32 um lower (45.792 by
+108.540 um), so that the smaller 3.0 netlist lies at about the
+specification's 58% utilization, and its north pins are that much lower.
+The tiles stand where 2.0 has them, with the north margin 4.32 um wider.
 
 The power was recovered in the logic. In each tile a lane sums the complex
 products of every neighbour before its first register, which leaves 440
@@ -161,7 +164,8 @@ captured at the early arrival for setup and the late one for hold. At an
 output the view is therefore pessimistic against the block's own timing by
 about the early to late spread of that register's clock, which is 46.2 ps
 for the top's ``clk`` at SS (312.7 to 358.9 ps in the head of
-``adair_xtc_func_ss.sdc``). The view is read together with the LEF and the
+``adair_xtc_func_ss.sdc``); the read-back of the views allows each the
+largest spread that its head states, plus 2 ps. The view is read together with the LEF and the
 Liberty view of the same corner. The ``func`` files of the grade in use are
 taken, and the ``shift`` files at either grade.
 

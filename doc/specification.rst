@@ -174,7 +174,9 @@ Tile size
 
 The tile's core is sized by the placement flow from its synthesized area
 after scan swap, at 58% utilization and an aspect of about 1:2.5 (width to
-height). The plan's first figure was about 46 by 115 um for 26,000 cells of
+height). From release 3.0 the outline is given: 2.0's width, which keeps the
+tile pitch and the top's outline, and a height at which the smaller 3.0
+netlist lies within 3 points of 58% at placement and after routing. The plan's first figure was about 46 by 115 um for 26,000 cells of
 about 0.115 um2. The flow's measured figures are in ``runs/``. Inside the
 tile, a placement script puts the multiply array's input registers
 (``own_q``, ``lo_q``, ``hi_q``), coefficient registers (``coef_q``) and output

@@ -14,15 +14,19 @@ TILE_KIT_CORNER = SS
 TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-# The outline is release 2.0's, so that the top keeps its outline, pins and
-# pin order. The 3.0 netlist fills 53% of that core, the floorplan check's
-# target.
-TILE_CORE_UTILIZATION = 53
+# The outline is given. Its width is release 2.0's, so that the tiles keep
+# their pitch and the top its outline, pins and pin order. Its height is
+# 4.32 um (two top rows) under 2.0's, so that the smaller 3.0 netlist lies
+# within the specification's 58% utilization, the floorplan check's target,
+# at placement and after routing: it fills 55.5% of the core after scan, and
+# the 3.0 tile grew 0.8 points in placement and 2.4 more in the tree and
+# repair (53.3%, 54.1% and 56.5% of 2.0's outline in run R-3.0).
+TILE_CORE_UTILIZATION = 58
 TILE_CORE_ASPECT_RATIO = 2.5
 TILE_CORE_MARGIN = 1.08
 TILE_DIE_MAX_WIDTH = 46
 TILE_DIE_WIDTH = 45.792
-TILE_DIE_HEIGHT = 112.86
+TILE_DIE_HEIGHT = 108.54
 TILE_PIN_LAYER = M5
 TILE_PLACE_SITE = asap7sc7p5t
 TILE_TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

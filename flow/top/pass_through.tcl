@@ -27,16 +27,32 @@ for {set k 0} {$k < $channels} {incr k} {
 set channel(west) [list [[$block getCoreArea] xMin] [[[lindex $tiles 0 1] getBBox] xMin]]
 
 # channel rows and their fill points
-set endcap [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
+# Beside the tiles a row is cut at each tile's halo. Above the tiles it runs
+# on: the pass-through pins keep release 2.0's places, and 2.0's taller tiles
+# reached 4.32 um higher. There the channel's part of the row is taken as if
+# cut at the same halo, and its fill points step over the row's tap cells.
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set endcap [$tap_master getWidth]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set site [[lindex [$block getRows] 0] getSite]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    set box [$inst getBBox]
+    lappend taps([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach k [array names channel] {
     lassign $channel($k) left right
+    set y [$box yMin]
     if {[$box xMin] >= $left && [$box xMax] <= $right} {
-      set y [$box yMin]
       set rows($k,$y) [list [$box xMin] [$box xMax] [$row getOrient]]
       set fill($k,$y) [expr {[$box xMin] + $endcap}]
+    } elseif {[$box xMin] <= $left && [$box xMax] > $right} {
+      set row_left [expr {$k eq "west" ? [$box xMin] : $left + $halo}]
+      set rows($k,$y) [list $row_left [expr {$right - $halo}] [$row getOrient]]
+      set fill($k,$y) [expr {$row_left + $endcap}]
     }
   }
 }
@@ -56,6 +72,14 @@ proc put {inst k y} {
   lassign $::rows($k,$row_y) left right orient
   set x $::fill($k,$row_y)
   set width [[$inst getMaster] getWidth]
+  if {[info exists ::taps($row_y)]} {
+    foreach tap [lsort -integer -index 0 $::taps($row_y)] {
+      lassign $tap tap_left tap_right
+      if {$x < $tap_right && $x + $width > $tap_left} {
+        set x $tap_right
+      }
+    }
+  }
   if {$x + $width > $right - $::endcap} {
     error "row at [expr {$row_y / double($::dbu)}] um of channel $k is full"
   }

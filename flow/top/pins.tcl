@@ -38,41 +38,45 @@ proc track_free {y} {
   return 1
 }
 
-# free M6 tracks by row
-set first_row [lindex [$block getRows] 0]
-set row_height [[$first_row getSite] getHeight]
-set row_origin [[$first_row getBBox] yMin]
-set band_bottom [expr {round(($tile_y + [microns $row_height]) * $dbu)}]
-set band_top [expr {round(($tile_y + $tile_height) * $dbu) - 2 * $row_height}]
-set free {}
-foreach track [[$block findTrackGrid [[$db getTech] findLayer M6]] getGridY] {
-  if {$track >= $band_bottom && $track < $band_top && [track_free [microns $track]]} {
-    dict lappend free [expr {($track - $row_origin) / $row_height}] [microns $track]
+# With a pin table the pass-through pins take release 2.0's places from it,
+# below, whatever the tile's height.
+if {$::env(PIN_TABLE) eq ""} {
+  # free M6 tracks by row
+  set first_row [lindex [$block getRows] 0]
+  set row_height [[$first_row getSite] getHeight]
+  set row_origin [[$first_row getBBox] yMin]
+  set band_bottom [expr {round(($tile_y + [microns $row_height]) * $dbu)}]
+  set band_top [expr {round(($tile_y + $tile_height) * $dbu) - 2 * $row_height}]
+  set free {}
+  foreach track [[$block findTrackGrid [[$db getTech] findLayer M6]] getGridY] {
+    if {$track >= $band_bottom && $track < $band_top && [track_free [microns $track]]} {
+      dict lappend free [expr {($track - $row_origin) / $row_height}] [microns $track]
+    }
   }
-}
-set rows {}
-dict for {row tracks} $free {
-  if {[llength $tracks] >= 2} {
-    lappend rows [list [lindex $tracks 0] [lindex $tracks end]]
+  set rows {}
+  dict for {row tracks} $free {
+    if {[llength $tracks] >= 2} {
+      lappend rows [list [lindex $tracks 0] [lindex $tracks end]]
+    }
   }
-}
 
-set ports {}
-for {set i 0} {$i < [bus_width tx_in_data]} {incr i} {
-  lappend ports "tx_in_data\[$i\]" "tx_out_data\[$i\]"
-}
-lappend ports tx_in_valid tx_out_valid
-set needed [expr {([llength $ports] / 2 + 1) / 2}]
-if {[llength $rows] < $needed} {
-  error "only [llength $rows] rows with free M6 tracks for $needed rows of pass-through bits"
-}
-set k 0
-foreach {in out} $ports {
-  set row [lindex $rows [expr {int(($k / 2) * [llength $rows] / double($needed))}]]
-  set y [lindex $row [expr {$k % 2}]]
-  place_pin -pin_name $in -layer M6 -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name $out -layer M6 -location [list $die_width $y] -force_to_die_boundary
-  incr k
+  set ports {}
+  for {set i 0} {$i < [bus_width tx_in_data]} {incr i} {
+    lappend ports "tx_in_data\[$i\]" "tx_out_data\[$i\]"
+  }
+  lappend ports tx_in_valid tx_out_valid
+  set needed [expr {([llength $ports] / 2 + 1) / 2}]
+  if {[llength $rows] < $needed} {
+    error "only [llength $rows] rows with free M6 tracks for $needed rows of pass-through bits"
+  }
+  set k 0
+  foreach {in out} $ports {
+    set row [lindex $rows [expr {int(($k / 2) * [llength $rows] / double($needed))}]]
+    set y [lindex $row [expr {$k % 2}]]
+    place_pin -pin_name $in -layer M6 -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $out -layer M6 -location [list $die_width $y] -force_to_die_boundary
+    incr k
+  }
 }
 
 # symbol outputs above their tile pins

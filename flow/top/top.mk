@@ -24,7 +24,10 @@ TOP_CORE_MARGIN = 1.08
 TOP_CHANNEL_WIDTH = 10
 TOP_WEST_COLUMN = 40
 TOP_EAST_MARGIN = 12
-TOP_NORTH_MARGIN = 4.32
+# The north margin takes the 4.32 um by which the 3.0 tile is lower than
+# 2.0's, so that the tiles stand where 2.0 has them and the top keeps 2.0's
+# outline.
+TOP_NORTH_MARGIN = 8.64
 TOP_STRIP_ROWS_MARGIN = 9
 TOP_MACRO_HALO = 2.16
 TOP_MIN_ROUTING_LAYER = M2
@@ -99,7 +102,7 @@ $(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/stamps/scan_swap.sha
 	$(call top_run,scan_swap,flow/top/scan_swap.tcl,IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@)
 
 $(eval $(call top_stage,pass_through,$(TOP_DIR)/2_scan_swap.odb flow/top/pass_through.tcl $(TOP_COMMON), \
-  $(TOP_KIT) TOP_TAP_CELL_NAME TOP_PASS_FIRST_CHANNEL TOP_PASS_SECOND_CHANNEL TOP_PASS_REPEATERS))
+  $(TOP_KIT) TOP_TAP_CELL_NAME TOP_MACRO_HALO TOP_PASS_FIRST_CHANNEL TOP_PASS_SECOND_CHANNEL TOP_PASS_REPEATERS))
 $(TOP_DIR)/3_pass_through.odb $(TOP_DIR)/pass_through_sites.txt &: $(TOP_DIR)/stamps/pass_through.sha
 	$(call top_run,pass_through,flow/top/pass_through.tcl,IN_DB=$(TOP_DIR)/2_scan_swap.odb \
 	  OUT_DB=$(TOP_DIR)/3_pass_through.odb SITE_FILE=$(TOP_DIR)/pass_through_sites.txt)
