@@ -132,6 +132,18 @@ both   F-3.0 (3.0 figures)   sign-off bench,     +125.6 /    0           +9.7 / 
                              routing, power,     +146.6 /
                              slack; 941 / 833    +48.5
                              ps
+both   R-3.0                 make signoff,       +125.6 /    0           +9.7 /      0 / 0 deck      2,750 / 2,874
+                             --release, clean;   +37.2 /                 +2.5
+                             failed (record,     +146.6 /
+                             read-back, tile     +48.5
+                             layout)
+both   D-O1 (3.0 tile        make layouts,       not read    not read    not read    - / 0 router    not read
+       height)               checks, spare
+                             check, abstract
+both   F-3.0b (3.0 lower     sign-off size,      +121.1 /    0           +8.6        - / 0 router    2,750 / see
+       tile)                 placement,          +26.2                                               release-3.0
+                             routing, power,
+                             slack; --record
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -151,6 +163,12 @@ they started on 2026-12-22 at 23:20 and ended at 00:31 (W-E1062) and 00:17
 (W-E1200) on 2026-12-23, before that commit. The C21 runs were made after
 release 2.1, in scratch folders, on R-2.1's build folder and on release
 1.1's commit (``checks-2.1.rst``).
+
+R-3.0 and F-3.0b are recorded in ``release-3.0.rst``, D-O1 in
+``layout-3.0.rst``. F-3.0b ran the checks that give the record's figures on
+the lower tile's layouts with ``--record``; its tops were given the tile
+runs' power as the macro power of ``xtc_tile``, since a partial tile run
+is not counted.
 
 P-2.0 is ``make power20_signoff`` on 2.0's layouts rebuilt from 2.1's tree
 (``power-2.0.rst``). F-3.0 is the four configurations of 3.0 run for the

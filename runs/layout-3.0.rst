@@ -7,8 +7,9 @@ made on 2026-12-23, in scratch build folders of their own, with sign-off's
 checks named in each table; their figures are development figures, and
 the release record gives the release layouts' own. D-T1 is the tile with
 the new lane and gates, D-T2 the lighter lane beside it, D-S1 the spare
-cells, D-C1 the clock readings and hold, and D-P1 the repeaters and the
-threshold recovery.
+cells, D-C1 the clock readings and hold, D-P1 the repeaters and the
+threshold recovery, and D-O1 the lower tile that followed release run
+R-3.0.
 
 Tile lane and clock gates
 -------------------------
@@ -70,6 +71,57 @@ moved with the new netlist, 505 of them. They now go to 2.0's places from
 a table written from 2.0's final DEF (``flow/top/pins_2.0.txt``), and
 ``make abstract_compare`` finds the top's LEF equal to 2.0's in outline,
 pins, pin order and layers.
+
+Tile height
+-----------
+
+Release run R-3.0 failed the layout check of the routed tile: 56.5% of
+the core against a target of 53% within 3 points. That target was the fill
+that the smaller 3.0 netlist gave 2.0's outline (53.3% after scan), not the
+specification's 58%, and the tile grew 0.8 points in placement (54.1%) and
+2.4 more in the tree and repair. Against 58% the placed tile would have
+been 3.9 points under. Of the 118 um2 that the tile gained after
+placement, the cones that setup repair rebuilt took 58 um2 and the 486
+hold buffers 32 um2; these are on the input registers' data (144, from the
+input hold budget) and on scan paths. A hold margin of 5 ps in place of
+10 ps left 464 hold buffers and 56.6%, so the margin is not the cause and
+stays.
+
+Run D-O1 (2026-12-23, ``build/dev/h108_tile``, ``build/dev/h108_top``)
+keeps 2.0's width, so that the tile pitch and the top's outline stay, and
+lowers the tile by 4.32 um, two of the top's row pairs, to 45.792 by
+108.540 um. The top's north margin takes the 4.32 um, so the tiles stand
+where 2.0 has them. The pass-through pins keep 2.0's places from the pin
+table, and the registers of the 15 highest bits, now above the tiles'
+north edge, stand on the channel's part of the full rows there, stepping
+over tap cells.
+
+=============================  ================  ================
+tile, flow figures             R-3.0 outline     D-O1
+=============================  ================  ================
+die                            45.792 x 112.860  45.792 x 108.540
+fill after scan                53.3%             55.5%
+placed (check's figure)        54.1%             56.3%
+routed (check's figure)        56.5%             58.8%
+setup before repair, tree      -138.6 ps         -91.3 ps
+cones rebuilt, tree            375               78
+hold buffers                   486               544
+SLVT share after global route  31.9%             20.5%
+=============================  ================  ================
+
+The shorter wires of the denser core cut the setup that the tree stage
+repairs at 833 ps by a third, so fewer cones were rebuilt and fewer cells
+went to SLVT. At the top the ECO stage read +64.3 ps of setup at 833 ps
+(48.2 ps before), with no hold repair needed, and set ``s_axi_aclk``
+3.3 ps after ``clk`` at SS and 4.2 ps before it at FF (3.7 and 4.6 before).
+The top's LEF equals 2.0's (``make abstract_compare``), and ``make checks``
+and ``make spare_check`` passed on both levels: flat timing +129.4 / +21.4
+ps of setup at SS (941 / 833 ps), +9.3 ps of hold at FF. The top layout
+check failed first on the stage registers above the tiles' north edge, since
+it took a channel to end there; a channel now reaches the row above the
+highest pass-through pin, with bad cases for a register above the channel
+and for pins that reach as high. The release record gives the sign-off
+figures of these layouts.
 
 Spare cells
 -----------

@@ -34,16 +34,18 @@ hand-off is the commit `82d09a3`, whose files beyond the release run's
 commit `d928406` feed no result (`runs/checks-2.1.rst`, run C21-1).
 
 **Release 3.0** is the commit titled "Release 3.0: power recovery on a
-second base of both levels, with the read-back's allowance taken from the
-clock spread that each view states". It is signed off only when its
-release run, recorded in `runs/release-3.0.rst`, gives SIGNOFF PASS for
-all four configurations with every own check passing; until that record
-says so, release 2.1 above is the signed-off one. The first release run,
-R-3.0 (clean checkout of `e4e8e53`), gave SIGNOFF PASS for `xtc_tile` and
-`xtc_tile_1200` and failed the tops on the record check alone (the goal
-figure `own_power_mw` had no row in `runs/signoff.csv`) and the top's
-read-back at SS outputs, whose fixed allowance of 45 ps lay under 3.0's
-clock spread of 46.2 ps; both are mended in the release commit.
+second base of both levels". It is signed off only when its release run,
+recorded in `runs/release-3.0.rst`, gives SIGNOFF PASS for all four
+configurations with every own check passing; until that record says so,
+release 2.1 above is the signed-off one. The first release run, R-3.0
+(clean checkout of `e4e8e53`), gave SIGNOFF PASS for `xtc_tile` and
+`xtc_tile_1200` and failed three things: the tops' record check (the goal
+figure `own_power_mw` had no row in `runs/signoff.csv`), the top's
+read-back at SS outputs (a fixed allowance of 45 ps under 3.0's clock
+spread of 46.2 ps), and the layout check of the routed tile (56.5% of the
+core against a target of 53% that was not the specification's 58%). All
+three are mended in the release commit; the tile is now 4.32 um lower
+(review rows T1 and T2 in `doc/design_review.rst`).
 
 ## Changes in 3.0 from 2.1
 
@@ -77,24 +79,23 @@ both clocks in every bench run (`make cycle_compare`).
 
 ## Targets and results
 
-Release 3.0, development runs on the layouts that `make` builds (tile DEF
-`62acb001`, top DEF `a4ac19e6`): f-runs of sign-off's bench, size,
-placement, routing, power, slack, constrained and exceptions checks
-(`build/try/f_*`), the own flat timing (`make checks`), SLVT share and spare
-check, and
-2.0's figures from run R-2.0b and, for power, run P-2.0
-(`runs/power-2.0.rst`). Slack is setup / hold in ps, setup at SS and hold
-at FF.
+Release 3.0, development figures on the layouts that `make` builds (tile
+DEF `b6aa6006`, top DEF `6dea10f6`): run F-3.0b of sign-off's size,
+placement, routing, power, slack, constrained and exceptions checks, the
+own flat timing, SLVT share and spare check of run D-O1, and 2.0's figures
+from run R-2.0b and, for power, run P-2.0 (`runs/power-2.0.rst`). The
+release run's own figures are in `runs/release-3.0.rst`. Slack is setup /
+hold in ps, setup at SS and hold at FF.
 
 | target | required | 1.0625 GHz: 2.0 | 3.0 | 1.2 GHz: 2.0 | 3.0 |
 |---|---|---|---|---|---|
-| logic power, TT, traffic window | at most 90% of 2.0's | 91.506 mW | 77.167 mW (84.3%) | 103.339 mW | 87.113 mW (84.3%) |
-| tile power, goal | 7.50 / 8.47 mW | 8.757 mW | 7.201 mW | 9.889 mW | 8.128 mW |
-| top's own cells, goal | 22.35 / 25.24 mW | 21.451 mW | 19.556 mW | 24.230 mW | 22.090 mW |
-| top, `clk` | 941 / 833 ps | +166.8 / +14.4 | +146.6 / +2.5 | +101.8 / +14.4 | +48.5 / +2.5 |
-| tile, `clk` | 941 / 833 ps | +136.1 / +10.0 | +125.6 / +9.7 | +30.1 / +10.0 | +37.2 / +9.7 |
-| flat timing, `func` | met | +133.9 / +10.3 | +136.2 / +9.0 | +25.9 / +10.3 | +29.7 / +9.0 |
-| SLVT share, tile / top | at most 35% | 12.9% / 0% | 31.9% / 0% | same layout | same layout |
+| logic power, TT, traffic window | at most 90% of 2.0's | 91.506 mW | 74.479 mW (81.4%) | 103.339 mW | 84.095 mW (81.4%) |
+| tile power, goal | 7.50 / 8.47 mW | 8.757 mW | 6.872 mW | 9.889 mW | 7.758 mW |
+| top's own cells, goal | 22.35 / 25.24 mW | 21.451 mW | 19.503 mW | 24.230 mW | 22.030 mW |
+| top, `clk` | 941 / 833 ps | +166.8 / +14.4 | +139.6 / +9.8 | +101.8 / +14.4 | +74.6 / +9.8 |
+| tile, `clk` | 941 / 833 ps | +136.1 / +10.0 | +121.1 / +8.6 | +30.1 / +10.0 | +26.2 / +8.6 |
+| flat timing, `func` | met | +133.9 / +10.3 | +129.4 / +9.3 | +25.9 / +10.3 | +21.4 / +9.3 |
+| SLVT share, tile / top | at most 35% | 12.9% / 0% | 20.5% / 0% | same layout | same layout |
 | cells synthesized, tile / top | estimate | 17,646 / 9,645 | 17,003 / 9,687 | same | same |
 | throughput, latency | 8 symbols per lane and cycle, at most 14 cycles | 8.0, 10 | 8.0, 10 | 8.0, 10 | 8.0, 10 |
 | abstract of the top | 2.0's | | equal | | equal |
@@ -109,7 +110,7 @@ their records: `runs/release-2.1.rst`, `runs/release-2.0.rst`,
 
 Closed in 3.0:
 
-- The logic's power in traffic is 84.3% of 2.0's at both grades, against a
+- The logic's power in traffic is 81.4% of 2.0's at both grades, against a
   bar of 90% (`runs/power-2.0.rst` has the plan and its estimates).
 - `REFUSED` is synthesized with the register core; the 2.1 ECO's 31 um wire
   on the cone of `response_error_q` is gone.
@@ -128,12 +129,12 @@ Closed in 3.0:
 
 Open, with their reasons:
 
-- The tile's SLVT share is 31.9% (limit 35%), because the lane's first
-  stage is deeper. A lighter split of the lane's sum cut it to 16.7% but
-  drew 0.11 mW more a tile, so it was not taken.
-- Hold at FF at the top is +2.5 ps, on the first register of two scan
-  chains and on symbol-input registers, whose hold is repaired to the
-  uncertainty plus 2 ps.
+- The tile's SLVT share is 20.5% (limit 35%, 12.9% in 2.0), because the
+  lane's first stage is deeper. A lighter split of the lane's sum drew
+  0.11 mW more a tile on 2.0's outline, so it was not taken.
+- Hold at FF is +9.8 ps at the top and +8.6 ps in the tile, whose hold
+  repair keeps a margin of 10 ps (a margin of 5 ps saved 22 of 486 hold
+  buffers).
 - The top's hold buffers on symbol inputs (about 1,500) follow from the
   input hold budget of 0 ps from the mean arrival; they were not reduced.
 - Sign-off takes at most twelve bench runs, so `slip` and `skew` run as one
