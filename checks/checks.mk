@@ -508,3 +508,11 @@ checks_bad: path_classes_top_bad
 checks_bad: scan_shift_bad reset_sim_bad reset_sim_pass_bad slvt_share_bad top_layout_bad pass_layers_bad power_sources_bad \
   spare_check_bad pass_sites_bad \
   flat_timing_bad drc_windows_bad lib_merge_bad release_tables_bad tile_derate_bad tile_check_bad equiv_bad readback_bad
+
+# Hold buffers on each pass-through segment, of this top and of release 2.0's
+# (checks/power.mk rebuilds 2.0's layouts). A netlist without the segments,
+# such as the tile's, fails the script.
+.PHONY: pass_hold_buffers
+pass_hold_buffers: $(TOP_DIR)/final.v
+	$(PYTHON) checks/pass_hold_buffers.py --netlist $(TOP_DIR)/final.v
+	$(PYTHON) checks/pass_hold_buffers.py --netlist $(POWER20_BUILD)/adair_xtc/final.v

@@ -1057,3 +1057,17 @@ Release run R-3.0 found the fault below in one of the project's own checks.
      - ``make tile_check`` (placed tile, in CI), the final layout check in
        ``make checks``, ``make abstract_compare``, ``runs/layout-3.0.rst``
        (run D-O1)
+   * - T3
+     - high
+     - R-3.0b's read-back of the top's SS views failed in all three modes:
+       at ``scan_out`` (33 ports) and ``sym_out_valid`` (8 ports) the view
+       falls 46.9 and 46.8 ps short of the top's own timing, against an
+       allowance of 46.7 ps, the clock spread of 44.7 ps at
+       ``gen_column[7].u_feeder.pilot_q[0]`` that the SDC states plus 2 ps.
+       The 2 ps stood on two runs whose views fell 1.6 ps beyond their
+       spread; the bound of that excess was never derived.
+     - Open. The launching registers of those ports are to be traced
+       against the stated reference register's early and late arrival,
+       and the allowance derived from that, before a further release run.
+       The allowance is not widened on this run's figure.
+     - ``make readback`` (fails on R-3.0b's layouts), ``runs/release-3.0.rst``

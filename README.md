@@ -23,7 +23,8 @@ place of 2.1.
 The picture is the routed top of release 3.0 (`make top_picture_marked`):
 the eight tiles in a row, the deskew SRAMs under them, and the register
 port, pilot table and coefficient store in the west column, with the spare
-groups in cyan. `runs/images/tile-3.0.png` shows the tile with its SLVT
+groups in cyan. Above the tiles runs the north margin, 4.32 um wider than
+2.0's since the 3.0 tile is that much lower. `runs/images/tile-3.0.png` shows the tile with its SLVT
 cells in green, its spare cells in magenta and the four clock gates that
 3.0 added ringed in red.
 
@@ -33,19 +34,25 @@ cells in green, its spare cells in magenta and the four clock gates that
 hand-off is the commit `82d09a3`, whose files beyond the release run's
 commit `d928406` feed no result (`runs/checks-2.1.rst`, run C21-1).
 
-**Release 3.0** is the commit titled "Release 3.0: power recovery on a
-second base of both levels". It is signed off only when its release run,
-recorded in `runs/release-3.0.rst`, gives SIGNOFF PASS for all four
-configurations with every own check passing; until that record says so,
-release 2.1 above is the signed-off one. The first release run, R-3.0
-(clean checkout of `e4e8e53`), gave SIGNOFF PASS for `xtc_tile` and
-`xtc_tile_1200` and failed three things: the tops' record check (the goal
-figure `own_power_mw` had no row in `runs/signoff.csv`), the top's
-read-back at SS outputs (a fixed allowance of 45 ps under 3.0's clock
-spread of 46.2 ps), and the layout check of the routed tile (56.5% of the
-core against a target of 53% that was not the specification's 58%). All
-three are mended in the release commit; the tile is now 4.32 um lower
-(review rows T1 and T2 in `doc/design_review.rst`).
+**Release 3.0 is not signed off.** Its release commit is the one titled
+"Release 3.0: power recovery on a second base of both levels"
+(`b1c73cc`). Its release run R-3.0b, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, gave SIGNOFF PASS for
+`xtc_tile`, `xtc_tile_1200`, `adair_xtc` and `adair_xtc_1200` with their
+power goals, and every own check passed except the read-back of the top's
+SS views: at `scan_out` and `sym_out_valid` a view falls 46.9 ps short of
+the top's own timing, 0.2 ps beyond its allowance of 46.7 ps (the clock
+spread of 44.7 ps that the view's SDC states, plus 2 ps). The cause is not
+yet traced (`runs/release-3.0.rst`, review row T3). Until a release run
+passes in full, release 2.1 above is the signed-off one.
+
+The first release run, R-3.0 (clean checkout of `e4e8e53`), failed the
+tops' record check (the goal figure `own_power_mw` had no row), the top's
+read-back (a fixed allowance of 45 ps under 3.0's clock spread of
+46.2 ps) and the layout check of the routed tile (56.5% of the core
+against a target of 53% that was not the specification's 58%); the
+release commit mends all three, and the tile is now 4.32 um lower (review
+rows T1 and T2 in `doc/design_review.rst`).
 
 ## Changes in 3.0 from 2.1
 
@@ -79,13 +86,11 @@ both clocks in every bench run (`make cycle_compare`).
 
 ## Targets and results
 
-Release 3.0, development figures on the layouts that `make` builds (tile
-DEF `b6aa6006`, top DEF `6dea10f6`): run F-3.0b of sign-off's size,
-placement, routing, power, slack, constrained and exceptions checks, the
-own flat timing, SLVT share and spare check of run D-O1, and 2.0's figures
-from run R-2.0b and, for power, run P-2.0 (`runs/power-2.0.rst`). The
-release run's own figures are in `runs/release-3.0.rst`. Slack is setup /
-hold in ps, setup at SS and hold at FF.
+Release 3.0, from release run R-3.0b (tile DEF `b6aa6006`, top DEF
+`6dea10f6`, the layouts that `make` builds), with its own flat timing and
+SLVT share, and 2.0's figures from run R-2.0b and, for power, run P-2.0
+(`runs/power-2.0.rst`). Slack is setup / hold in ps, setup at SS and hold
+at FF; `runs/release-3.0.rst` has every mode and corner.
 
 | target | required | 1.0625 GHz: 2.0 | 3.0 | 1.2 GHz: 2.0 | 3.0 |
 |---|---|---|---|---|---|
@@ -100,6 +105,7 @@ hold in ps, setup at SS and hold at FF.
 | throughput, latency | 8 symbols per lane and cycle, at most 14 cycles | 8.0, 10 | 8.0, 10 | 8.0, 10 | 8.0, 10 |
 | abstract of the top | 2.0's | | equal | | equal |
 | ports against 2.1's RTL | equal at every edge | | 12 of 12 runs | | same RTL |
+| views read back | within the stated clock spread plus 2 ps | | SS outputs 0.2 ps beyond | | the same |
 
 Figures that rest on the SRAMs (their paths and power) are estimates, since
 the macros' Liberty views are typical only. Older releases' figures are in
@@ -144,7 +150,10 @@ Open, with their reasons:
   their SDC captures at the early arrival for setup and the late one for
   hold (`doc/integration.rst`). The read-back allows each view the largest
   spread that its SDC states plus 2 ps, so ports of `s_axi_aclk`, whose
-  spread is smaller, get a few ps more than their own.
+  spread is smaller, get a few ps more than their own. In R-3.0b the top's
+  SS view fell 2.2 ps beyond its spread at `scan_out` and `sym_out_valid`
+  (1.6 ps in 2.0 and R-3.0), so the read-back failed; what bounds the
+  excess is not yet traced.
 - DRC draws cover a sampled fifth of the top's 833 windows each.
 - From release 1.1: the exact cycle at which a `HOLD` change takes effect,
   a coefficient load or snapshot on a held tile and a core reset with the
