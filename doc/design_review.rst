@@ -1069,5 +1069,6 @@ Release run R-3.0 found the fault below in one of the project's own checks.
      - Open. The launching registers of those ports are to be traced
        against the stated reference register's early and late arrival,
        and the allowance derived from that, before a further release run.
-       The allowance is not widened on this run's figure.
+       The allowance is not widened on this run's figure. The miss stands
+       in ``signoff/pending`` under the key ``readback``.
      - ``make readback`` (fails on R-3.0b's layouts), ``runs/release-3.0.rst``

@@ -40,23 +40,15 @@ interface document, and the implementation with its budgets in the Adair-XTC
 implementation specification. These notes give what the chip needs to place,
 time, power and test the macro. Earlier releases are summarized at the end.
 
-The figures below come from sign-off runs on the 3.0 layouts in
-``build/xtc_tile`` and ``build/adair_xtc``. The release runs are recorded in
-``runs/release-3.0.rst``, which gives every figure that is not found here.
-The development runs that give figures here ran some of sign-off's checks
-on the same layouts (top DEF digest ``a4ac19e6``, tile DEF digest
-``62acb001``), except ``m4_slack_top1200``, which read an earlier build of
-the top (Clocks):
-
-================================== ===================================
-development run (out folder)       configuration
-================================== ===================================
-``build/try/f_xtc_tile_1200``      ``signoff/xtc_tile_1200.toml``
-``build/try/f_xtc_tile``           ``signoff/xtc_tile.toml``
-``build/try/f_adair_xtc_1200``     ``signoff/adair_xtc_1200.toml``
-``build/try/f_adair_xtc``          ``signoff/adair_xtc.toml``
-``build/try/m4_slack_top1200``     ``signoff/adair_xtc_1200.toml``
-================================== ===================================
+The figures below are those of release run R-3.0b, one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit,
+whose layouts have the tile DEF digest ``b6aa6006`` and the top DEF digest
+``6dea10f6``. ``runs/release-3.0.rst`` records the run and gives every
+figure that is not found here. Figures that its record does not hold are
+read from the reports of run R-3.0c, the same command on the same commit,
+which rebuilt both layouts with the same digests and gave the same figures
+wherever both runs give one. The reports stand in ``build/xtc_tile``,
+``build/adair_xtc`` and ``build/signoff`` after ``make signoff``.
 
 Hand-off views
 --------------
@@ -162,12 +154,15 @@ comment at its head gives the arrival used for each clock. An input takes
 the late arrival for setup and the early one for hold. An output is
 captured at the early arrival for setup and the late one for hold. At an
 output the view is therefore pessimistic against the block's own timing by
-about the early to late spread of that register's clock, which is 46.2 ps
-for the top's ``clk`` at SS (312.7 to 358.9 ps in the head of
-``adair_xtc_func_ss.sdc``); the read-back of the views allows each the
-largest spread that its head states, plus 2 ps. The view is read together with the LEF and the
-Liberty view of the same corner. The ``func`` files of the grade in use are
-taken, and the ``shift`` files at either grade.
+about the early to late spread of that register's clock, which is 44.7 ps
+for the top's ``clk`` at SS (302.2 to 346.9 ps in the head of
+``adair_xtc_func_ss.sdc``). The read-back of the views allows each the
+largest spread that its head states, plus 2 ps. The top's SS views fall
+short by up to 46.9 ps at ``scan_out`` and ``sym_out_valid``, 2.2 ps beyond
+the spread, so that read-back fails and stands as an open item. The view is
+read together with the LEF and the Liberty view of the same corner. The
+``func`` files of the grade in use are taken, and the ``shift`` files at
+either grade.
 
 The source constraints are ``constraints/adair_xtc.func.sdc`` (1.0625 GHz),
 ``constraints/adair_xtc.func_1200.sdc`` (1.2 GHz) and
@@ -226,47 +221,41 @@ at SS and at FF, the hold uncertainty, where in 2.0 it came 9.7 ps early at
 SS and 13.0 ps early at FF. The layout flow now extracts the routed top as
 sign-off does, with the kit's via resistances, and sizes the delay chain at
 the ``s_axi_aclk`` pin in whole buffers on that reading. On the final layout
-the flow reads ``s_axi_aclk`` 3.7 ps after ``clk`` at SS and 4.6 ps before
+the flow reads ``s_axi_aclk`` 3.3 ps after ``clk`` at SS and 4.2 ps before
 it at FF (``build/adair_xtc/logs/eco.log``).
 
-The arrivals below are those of sign-off's clock check in the development
-run ``build/try/m4_slack_top1200``. That run read an earlier build of the
-3.0 top (DEF digest ``9a549bd4``), before the final layout was rebuilt from
-the pass-through stage on, so the release run's figures, recorded in
-``runs/release-3.0.rst``, replace them. The arrivals are the same in both
-modes and at both grades, because one layout serves both:
+The arrivals below are those of sign-off's clock check. They are the same
+in both modes and at both grades, because one layout serves both. The
+mean arrival of ``clk`` inside a tile, counted from the tile's own ``clk``
+pin, matters only to a flat timing run inside the macro:
 
-============================== ========== ========== ========== =======================
-mean arrival at the registers  SS         TT         FF         run
-============================== ========== ========== ========== =======================
-``clk``                        345.6 ps   257.5 ps   208.1 ps   ``m4_slack_top1200``
-``s_axi_aclk``                 349.1 ps   257.5 ps   203.0 ps   ``m4_slack_top1200``
-============================== ========== ========== ========== =======================
-
-The mean arrival of ``clk`` inside a tile, counted from the tile's own
-``clk`` pin, matters only to a flat timing run inside the macro. No run of
-the 3.0 tile has checked its clocks yet, and the release run's figure is
-recorded in ``runs/release-3.0.rst``.
+============================== ========== ========== ==========
+mean arrival at the registers  SS         TT         FF
+============================== ========== ========== ==========
+``clk``, top                   333.0 ps   248.1 ps   200.9 ps
+``s_axi_aclk``, top            336.9 ps   249.1 ps   197.1 ps
+``clk``, tile                  191.5 ps   138.7 ps   109.4 ps
+============================== ========== ========== ==========
 
 Every register at a port is clocked close to the mean arrival of its clock,
-and the table gives the largest difference. In ``func`` the top has 1,455
-port registers on ``clk`` and 97 on ``s_axi_aclk``. In ``shift`` the flops of
-the top's scan chains count as port registers too (3,601 on ``clk`` and 98
-on ``s_axi_aclk``). The figures are the same at both grades.
+and the table gives the largest difference. In ``func`` the top has 1,456
+port registers on ``clk`` and 97 on ``s_axi_aclk``, and the tile 248. In
+``shift`` the flops of the scan chains count as port registers too (3,601
+on ``clk`` and 98 on ``s_axi_aclk`` in the top, 2,533 in the tile). The
+figures are the same at both grades.
 
-======================= ========== ============== ======================
-port registers, at most ``clk``    ``s_axi_aclk`` run
-======================= ========== ============== ======================
-``func`` at SS          13.5 ps    0.8 ps         ``m4_slack_top1200``
-``func`` at TT          10.2 ps    0.7 ps         ``m4_slack_top1200``
-``func`` at FF          9.4 ps     0.7 ps         ``m4_slack_top1200``
-``shift`` at SS         14.3 ps    0.8 ps         ``m4_slack_top1200``
-``shift`` at TT         10.9 ps    0.7 ps         ``m4_slack_top1200``
-``shift`` at FF         9.4 ps     0.7 ps         ``m4_slack_top1200``
-======================= ========== ============== ======================
+======================= ============ =================== =============
+port registers, at most ``clk``, top ``s_axi_aclk``, top ``clk``, tile
+======================= ============ =================== =============
+``func`` at SS          13.8 ps      1.9 ps              4.2 ps
+``func`` at TT          10.2 ps      1.8 ps              3.5 ps
+``func`` at FF          9.0 ps       1.7 ps              3.6 ps
+``shift`` at SS         14.5 ps      1.9 ps              7.6 ps
+``shift`` at TT         11.1 ps      1.8 ps              5.4 ps
+``shift`` at FF         9.8 ps       1.7 ps              4.0 ps
+======================= ============ =================== =============
 
-The clock skew inside the top is 25.6 ps in the same run. The tile's port
-registers and clock skew are recorded with the release run.
+The clock skew is 23.5 ps inside the top and 13.8 ps inside the tile.
 
 Port budgets and pins
 ---------------------
@@ -407,9 +396,12 @@ result for 3.0 reads:
    adair_xtc: size 489.888 by 166.32, 2121 pins on M4, M5, M6, M8, M9, 15 blocked layers
    PASS abstract: build/adair_xtc/adair_xtc.lef has the outline, pins, pin order and layers of build/power20/src/build/adair_xtc/adair_xtc.lef
 
-The same comparison of the tile's LEF with 2.0's passes on its 267 pins on
-M5 and 11 blocked layers (``checks/abstract_compare.py`` on
-``build/xtc_tile/xtc_tile.lef``).
+The same comparison of the tile's LEF with 2.0's
+(``checks/abstract_compare.py`` on ``build/xtc_tile/xtc_tile.lef``, on the
+build of R-3.0c) finds the
+width, the 267 pins on M5, their order and the 11 blocked layers of 2.0.
+It fails on the height and on 54 pins, the 52 ``out_*`` pins of the north
+edge and the ``VDD`` and ``VSS`` straps, because the tile is 4.32 um lower.
 
 Power
 -----
@@ -481,39 +473,37 @@ the tables the logic row gives the bar. The rows of one tile and of the
 top's own cells give the goals of the project's configurations, which
 together keep the logic within it.
 
-================================== ========== ============================== ============ ========================================
-figure, 1.0625 GHz                 bar, goal  3.0                            2.0, P-2.0   run of 3.0
-================================== ========== ============================== ============ ========================================
-power of one tile                  7.50 mW    7.201 mW                       8.757 mW     ``f_xtc_tile``
-eight tiles                                   57.611 mW                      70.055 mW    ``f_xtc_tile``
-top's own cells                    22.35 mW   19.556 mW                      21.451 mW    ``f_adair_xtc``
-logic                              82.355 mW  77.167 mW                      91.506 mW    ``f_xtc_tile``, ``f_adair_xtc``
-SRAMs, Liberty                                52.812 mW                      52.812 mW    ``f_adair_xtc``
-SRAMs, fixed estimate                         30.000 mW                      30.000 mW    limits of the grade
-power of the macro                            159.979 mW                     174.318 mW   ``f_xtc_tile``, ``f_adair_xtc``
-supply current on each rail                   229 mA                                      ``f_xtc_tile``, ``f_adair_xtc``
-drop inside the tile, VDD and VSS  0.5%       see ``runs/release-3.0.rst``
-drop at the top, VDD and VSS       2.5%       see ``runs/release-3.0.rst``
-================================== ========== ============================== ============ ========================================
+================================== ========== ==================== ====================
+figure, 1.0625 GHz                 bar, goal  3.0, R-3.0b          2.0, P-2.0
+================================== ========== ==================== ====================
+power of one tile                  7.50 mW    6.872 mW             8.757 mW
+eight tiles                                   54.976 mW            70.055 mW
+top's own cells                    22.35 mW   19.503 mW            21.451 mW
+logic                              82.355 mW  74.479 mW            91.506 mW
+SRAMs, Liberty                                52.814 mW            52.812 mW
+SRAMs, fixed estimate                         30.000 mW            30.000 mW
+power of the macro                            157.293 mW           174.318 mW
+supply current on each rail                   225 mA               249 mA
+drop inside the tile, VDD and VSS  0.5%       0.169% and 0.151%    0.143% and 0.172%
+drop at the top, VDD and VSS       2.5%       1.746% and 2.003%    1.741% and 2.002%
+================================== ========== ==================== ====================
 
-================================== ========== ============================== ============ ========================================
-figure, 1.2 GHz                    bar, goal  3.0                            2.0, P-2.0   run of 3.0
-================================== ========== ============================== ============ ========================================
-power of one tile                  8.47 mW    8.128 mW                       9.889 mW     ``f_xtc_tile_1200``
-eight tiles                                   65.023 mW                      79.109 mW    ``f_xtc_tile_1200``
-top's own cells                    25.24 mW   22.090 mW                      24.230 mW    ``f_adair_xtc_1200``
-logic                              93.005 mW  87.113 mW                      103.339 mW   ``f_xtc_tile_1200``, ``f_adair_xtc_1200``
-SRAMs, Liberty                                59.492 mW                      59.492 mW    ``f_adair_xtc_1200``
-SRAMs, fixed estimate                         34.100 mW                      34.100 mW    limits of the grade
-power of the macro                            180.705 mW                     196.931 mW   ``f_xtc_tile_1200``, ``f_adair_xtc_1200``
-supply current on each rail                   258 mA                                      ``f_xtc_tile_1200``, ``f_adair_xtc_1200``
-drop inside the tile, VDD and VSS  0.25%      see ``runs/release-3.0.rst``
-drop at the top, VDD and VSS       2.75%      see ``runs/release-3.0.rst``
-================================== ========== ============================== ============ ========================================
+================================== ========== ==================== ====================
+figure, 1.2 GHz                    bar, goal  3.0, R-3.0b          2.0, P-2.0
+================================== ========== ==================== ====================
+power of one tile                  8.47 mW    7.758 mW             9.889 mW
+eight tiles                                   62.065 mW            79.109 mW
+top's own cells                    25.24 mW   22.030 mW            24.230 mW
+logic                              93.005 mW  84.095 mW            103.339 mW
+SRAMs, Liberty                                59.494 mW            59.492 mW
+SRAMs, fixed estimate                         34.100 mW            34.100 mW
+power of the macro                            177.689 mW           196.931 mW
+supply current on each rail                   254 mA               281 mA
+drop inside the tile, VDD and VSS  0.25%      0.191% and 0.171%    0.162% and 0.194%
+drop at the top, VDD and VSS       2.75%      1.971% and 2.261%    1.966% and 2.260%
+================================== ========== ==================== ====================
 
-In these runs the logic is 84.3% of release 2.0's at both grades. The IR
-drop of the 3.0 layouts and the worst point of each rail are recorded with
-the release run.
+In R-3.0b the logic is 81.4% of release 2.0's at both grades.
 
 The chip must supply the bump pattern above over the macro, in the position
 given, because the drop figures hold for it alone. On the 1.0 layout at
@@ -600,7 +590,9 @@ the release the sequence is:
 
 While the core is in reset the register port holds its ready outputs low, so
 an access that waits is not an error. An access that was accepted and is cut
-off by a core reset is answered with SLVERR. An AXI reset drops the accesses
+off by a core reset is answered with SLVERR, unless the port registers the
+core's own response at an edge that samples ``rst_n`` low while the core
+reset flag is still clear. An AXI reset drops the accesses
 in flight without a response, so the interconnect must reset its own side of
 the port with it, and the datapath keeps running on its configuration.
 
@@ -655,7 +647,7 @@ top ``s_axi_aclk`` chain (72)    98           98           the same
 
 Each tile holds 2,533 flops on its eight chains, of which chains 1, 3, 4, 6
 and 7 hold 317 and chains 0, 2 and 5 hold 316. The flop of ``REFUSED``
-(``u_control.u_register_core.refused_q``) is the 206th flop of chain 64
+(``u_control.u_register_core.refused_q``) is the 205th flop of chain 64
 counted from ``scan_in[64]``.
 
 ASAP7's scan flops have an inverted output only, so each stage inverts, and
@@ -790,7 +782,7 @@ on the pass-through (``build/adair_xtc/logs/finish.log``):
 
    pass-through west segment: 513 bits, 1026 buffers, 0 of them hold buffers
    pass-through middle segment: 513 bits, 1539 buffers, 0 of them hold buffers
-   pass-through east segment: 513 bits, 514 buffers, 0 of them hold buffers
+   pass-through east segment: 513 bits, 513 buffers, 0 of them hold buffers
 
 The M6 tracks over the tile row, the channel rows that hold the stage
 registers and repeaters, and the pins at their heights belong to the
@@ -813,20 +805,19 @@ its site. The least slack of each segment, from sign-off's reports, is:
 slack            layout  west pin to  stage 1 to   stage 2 to
                          stage 1      stage 2      east pin
 ================ ======= ============ ============ ============
-setup at SS,     3.0     +162.6 ps    +379.9 ps    +210.8 ps
+setup at SS,     3.0     +164.4 ps    +387.3 ps    +213.2 ps
 941 ps           2.0     +176.8 ps    +305.0 ps    +205.0 ps
-setup at SS,     3.0     +107.6 ps    +271.9 ps    +155.8 ps
+setup at SS,     3.0     +109.4 ps    +279.3 ps    +158.2 ps
 833 ps           2.0     +121.8 ps    +197.0 ps    +150.0 ps
-hold at FF,      3.0     +11.2 ps     +94.6 ps     +56.4 ps
+hold at FF,      3.0     +9.8 ps      +93.7 ps     +54.4 ps
 both grades      2.0     +29.3 ps     +127.8 ps    +63.4 ps
 ================ ======= ============ ============ ============
 
-The 3.0 figures come from the timing reports of the development runs
-``f_adair_xtc`` and ``f_adair_xtc_1200``, read as ``make signoff`` reads
-them for the sites file, and those of 2.0 from release run R-2.0b. The west
-segment keeps less hold than in 2.0 because the 241 hold buffers that the
-repair padded it with are gone. Its +11.2 ps at FF is counted after the
-8 ps of hold uncertainty.
+The 3.0 figures are the head of the sites file of run R-3.0c, whose hold
+figures R-3.0b's record gives too, and those of 2.0 come from release run
+R-2.0b. The west segment keeps less hold than in 2.0 because the 241 hold
+buffers that the repair padded it with are gone. Its +9.8 ps at FF is
+counted after the 8 ps of hold uncertainty.
 
 Estimates
 ---------

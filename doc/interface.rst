@@ -70,9 +70,9 @@ that instance's own stream, not from a frame start common to all six, and
 each instance's pilot table holds the references of its own pilots. The block never looks at another instance's stream.
 Dealing consecutive symbols out two by two across the six instances does not
 meet this rule, because the pilot positions then repeat with a period of three
-instances. The block does not check the 32-symbol spacing itself. It requires
-only that all eight subcarriers of one instance carry their pilots in the same
-aligned positions.
+instances. The block does not check the 32-symbol spacing itself. It also
+requires that all eight subcarriers of one instance carry their pilots in the
+same aligned positions.
 
 Top-level ports
 ---------------
@@ -107,10 +107,11 @@ port              dir width edge     function
 ================= === ===== ======== ===================================================
 
 ``sym_out_sof`` and ``sym_out_pilot`` carry the flags of the aligned word
-whose corrected symbols leave in the same cycle, and are qualified by
-``sym_out_valid``. AXI4-Lite protection signals (``AWPROT``, ``ARPROT``) are
-not ports: the block ignores protection, and the interconnect leaves them
-unconnected.
+whose corrected symbols leave in the same cycle. ``sym_out_sof``,
+``sym_out_pilot`` and ``sym_out_data`` are qualified by ``sym_out_valid``,
+and are free while it is low. AXI4-Lite protection signals
+(``AWPROT``, ``ARPROT``) are not ports: the block ignores protection, and the
+interconnect leaves them unconnected.
 
 Scan chain ``8*t + c`` (``t`` = 0 to 7, ``c`` = 0 to 7) is chain ``c`` of tile
 ``t``. Chains 64 to 71 hold the top's ``clk`` registers and chain 72 its
@@ -158,11 +159,14 @@ port               dir width function
 
 The tile's latency from a word at ``own_*`` to the corrected word at
 ``out_*`` is 6 cycles: a word sampled at edge ``n`` is at the outputs after
-edge ``n+5``. If the tile first samples ``rst_n`` low at edge ``r'`` and high
-again at ``q'``, its logic is in reset from ``r'+1``: what was sampled at
+edge ``n+5``. ``out_sof``, ``out_pilot`` and ``out_data`` are free while
+``out_valid`` is low. If the
+tile first samples ``rst_n`` low at edge ``r'`` and high again at ``q'``, its
+logic is in reset from ``r'+1``: what was sampled at
 ``r'`` is lost, inputs from ``r'+1`` to ``q'`` are ignored, and the first
-inputs taken again are those sampled at ``q'+1``. A read sampled at ``r'``
-never returns, and ``coef_out_data`` keeps its value.
+inputs taken again are those sampled at ``q'+1``. A read sampled at
+``r'-1`` or ``r'`` never returns, and one sampled at ``r'-1`` still sets
+``coef_out_data``.
 
 Coefficients
 ------------
@@ -191,7 +195,7 @@ coefficient in use is ``c = sat6(rnd(a, 8))``, where
   integer, ties away from zero;
 * ``sat6(v)`` clamps to -32 to 31, and ``sat14(v)`` clamps to -8192 to 8191.
 
-After reset every accumulator is zero.
+After reset every accumulator and the snapshot register are zero.
 
 Arithmetic of the tile
 ----------------------
@@ -256,11 +260,12 @@ register. A load sampled at ``s-1`` or earlier is in the snapshot, one
 sampled at ``s`` or later is not, and the update of a pilot sampled at ``n``
 is in it when ``n+9`` is ``s`` or earlier. A read (``coef_in_valid`` with
 ``coef_in_read`` high) returns snapshot coefficient ``j`` on
-``coef_out_data``, with ``coef_out_valid`` high, two cycles after it is
-sampled, from the snapshot register as it stands after edge ``s`` (a
+``coef_out_data``, with ``coef_out_valid`` high, after edge ``s+2``, from
+the snapshot register as it stands after edge ``s`` (a
 snapshot sampled at the same edge is not seen by it). ``coef_out_valid`` is
-high only for reads, and ``coef_out_data`` holds the last returned
-coefficient until the next read returns; before the first read after power-up it is unknown.
+high only for reads. ``coef_out_data`` holds the last returned coefficient
+until the next read returns, or until a read cut off by a reset sets it
+(Tile ports). Before the first read after power-up it is unknown.
 
 Top-level pipeline
 ------------------
@@ -285,6 +290,7 @@ E9     tile output register, at ``sym_out_*``
 The latency of the last subcarrier to arrive is therefore 10 cycles: a symbol
 that is at the inputs in the cycle before ``E0`` is at the outputs in the
 cycle after ``E9``. Earlier subcarriers wait in their FIFOs for the last one.
+After one kind of restart the latency is 11 cycles until the next (Deskew).
 
 Deskew
 ------
@@ -335,6 +341,13 @@ keeps the pilot flags in step and is caught only at the next start-of-frame,
 up to a frame later; the deskew cannot see it earlier, since the streams
 carry no other marks.
 
+A restart for a mismatch takes place at E2, the edge at which the differing
+words enter the deskew output register, so a start-of-frame sampled at E2 is
+kept and one sampled earlier is dropped. ``ALIGNED`` falls at E3. Where all
+eight subcarriers carry the start-of-frame sampled at E2, each FIFO keeps
+that word in its SRAM, and until the next restart every word leaves one
+cycle later than the pipeline gives (11 cycles for the last subcarrier).
+
 Alignment is also restarted, and the FIFOs emptied, by reset.
 
 Feeders
@@ -354,8 +367,8 @@ the tiles, using subcarrier 0's flags, which agree with the others' once
 aligned. A start-of-frame selects entry 0; each later pilot cycle selects
 the entry after the previous pilot's, wrapping from 255 to 0. A start-of-frame
 in a cycle without a pilot flag restarts the count so that the next pilot uses
-entry 0. The entry is read in the cycle after the pilot enters the tiles and
-reaches ``pilot_ref`` two cycles after the pilot's own word.
+entry 0. The entry is read at E4, the edge at which the tiles sample the
+pilot's word, and reaches ``pilot_ref`` two cycles after the pilot's own word.
 
 Coefficient store
 -----------------
@@ -451,6 +464,10 @@ bits   field           meaning
 4      ``REFUSED``     a ``COMMAND`` write was refused (sticky; write 1 to clear)
 ====== =============== =============================================================
 
+``OVERFLOW`` and ``MISALIGN`` are set one edge after the edge at which
+``ALIGNED`` falls for the restart, and an event wins over a clearing write
+that the core executes at the same edge.
+
 ``COMMAND``: bits 1:0 are the operation (1: load, 2: snapshot) and bits 12:8
 the set ``n``. A write with any other operation, or while ``BUSY`` is set, is
 answered with SLVERR, sets ``REFUSED`` and does nothing else.
@@ -475,14 +492,16 @@ A write to ``ID`` is answered OKAY and changes nothing. ``STATUS`` and
 ``COMMAND`` ignore the write strobes. ``DUAL_PILOT_COUNT`` counts up to
 65,535 and holds there. It counts the cycles
 in which the aligned words entering the tiles are valid and carry a pilot
-flag on both lanes. Any write clears it, whatever its strobes.
+flag on both lanes. Any write clears it, whatever its strobes. A write that
+the core executes at ``clk`` edge ``W`` (``h+1``, Responses) clears the
+cycles that entered the tiles at ``W`` or earlier.
 
 Window accesses
 ~~~~~~~~~~~~~~~
 
 A pilot table or coefficient store access must have all four write strobes
-set; a write with any other strobe pattern is answered with SLVERR and does
-nothing.
+set; a write with any other strobe pattern is answered with SLVERR, also
+while ``BUSY`` is set, and does nothing.
 
 The coefficient store has no write mask, so writes go through a 128-bit
 holding register. Writes of bits 95:0 (``b`` = 0 to 2) fill the holding
@@ -497,11 +516,14 @@ Resource conflicts
 ========================================== ===========================================================
 requests that meet                         outcome
 ========================================== ===========================================================
-AXI access and the sequencer, pilot table  the sequencer goes first; the access waits for a cycle
-                                           without a pilot read, and a write after the sequencer has
-                                           read an entry takes effect at the entry's next use
+AXI access and the sequencer, pilot table  the sequencer goes first; the access, except a write refused
+                                           for its strobes, waits for a cycle without a pilot read, at
+                                           most one cycle with the required pilot spacing, and a write
+                                           after the sequencer has read an entry takes effect at the
+                                           entry's next use
 AXI access and a command, coefficient      the command goes first; the access, a write to the holding
-store                                      register included, waits until ``BUSY`` clears
+store                                      register included, waits until ``BUSY`` clears, except a
+                                           write refused for its strobes
 A read and a write, same SRAM, same cycle  single-port SRAMs: cannot happen, each is accessed once per
                                            cycle; deskew register files: read and write addresses
                                            always differ (see Deskew)
@@ -521,23 +543,25 @@ Responses
 ~~~~~~~~~
 
 Let ``h`` be the ``s_axi_aclk`` edge of the address handshake. A register
-access is answered from edge ``h+1``, and a window access that does not wait
-from edge ``h+2``. A window access that waits has its SRAM access at a later
-``clk`` edge ``e`` (counted from ``h`` = 0; ``e`` is at least 1) and is
-answered from ``s_axi_aclk`` edge ``h+1+ceil(e/2)``. Responses are OKAY
-except for the SLVERR cases above and an access cut off by a core reset. A
-write cut off by either reset may already have taken effect, because the
-core can execute it before the reset reaches it.
+access, and a window write refused for its strobes, is answered from edge
+``h+1``, and a window access that does not wait from edge ``h+2``. A window
+access that waits has its SRAM access at a later ``clk`` edge ``e`` (counted
+from ``h`` = 0; ``e`` is at least 1) and is answered from ``s_axi_aclk`` edge
+``h+1+ceil(e/2)``. A window access that does not wait has its SRAM access at
+``clk`` edge ``e`` = 1. Responses are OKAY except for the SLVERR cases above
+and an access cut off by a core reset. A write cut off by either reset may
+already have taken effect, because the core can execute it before the reset
+reaches it.
 
 ``ARREADY`` is high while the port is idle, no write is waiting and the core
 is not in reset, so a read is taken at the first edge that sees
 ``ARVALID``. ``ARREADY`` is low while ``AWREADY`` and ``WREADY`` are high. ``AWREADY`` and
 ``WREADY`` rise together after an edge at which the idle port sees both
 ``AWVALID`` and ``WVALID`` and no ``ARVALID``, and the write is taken at the
-next edge. After a response handshake the port is idle again.
+next edge. The port is idle from the edge of a response handshake.
 
 A load runs for 73 ``clk`` cycles after the ``COMMAND`` write executes at
-``clk`` edge ``W`` (``h+1``): tile ``t`` takes coefficient ``j`` at edge
+``clk`` edge ``W`` (``h+1``): tile ``t`` samples coefficient ``j`` at edge
 ``W+3+9t+j``, and ``BUSY`` falls at ``W+73``. A snapshot strobes every tile at
 ``W+9`` and ``BUSY`` falls at ``W+99``. An access that waits behind a command
 is answered within two ``s_axi_aclk`` edges after ``BUSY`` falls. A ``CONTROL`` write reaches the configuration registers at ``W``.
@@ -573,10 +597,12 @@ in the ``clk`` domain and a register ``T`` in the ``s_axi_aclk`` domain:
 * ``T`` copies ``F`` at every ``s_axi_aclk`` edge, and is cleared while
   ``s_axi_aresetn`` is low.
 * The port also samples ``rst_n`` itself at its own edges. At an
-  ``s_axi_aclk`` edge that samples ``F`` set or ``rst_n`` low, an access that
-  was accepted and not yet answered (one accepted at that edge included) is
-  answered with SLVERR and is not passed to the core, and the ready outputs
-  go low.
+  ``s_axi_aclk`` edge that samples ``F`` set or ``rst_n`` low, the ready
+  outputs go low, and an access accepted at that edge is not passed to the
+  core. An access that was accepted and not yet answered (one accepted at
+  that edge included) is answered with SLVERR at the first ``s_axi_aclk``
+  edge that samples ``F`` set. A response that the port registers at an
+  edge that samples ``rst_n`` low with ``F`` clear is the core's own.
 * The ready outputs are registered. They are high after an ``s_axi_aclk``
   edge at which the port is idle, samples ``F`` clear and ``rst_n`` high, so
   an access that waits through a core reset is accepted at the second
@@ -603,13 +629,15 @@ port                      behaviour
 ``sym_out_valid``         may be high after ``r`` and ``r+1`` for words taken before ``r``; low from
                           ``r+2`` until the FIFOs align again after ``q``
 ``AWREADY``, ``WREADY``,  low after the first ``s_axi_aclk`` edge at or after ``r``; an access accepted
-``ARREADY``               at that edge or before, and not yet answered, is answered with SLVERR, and
-                          the logic behind the port is reset at ``r+2``, after that edge
-``ARREADY``               high after the first ``s_axi_aclk`` edge that samples ``F`` clear; a waiting
-                          read is accepted at the next ``s_axi_aclk`` edge, and a waiting write (both
-                          valids, no ``ARVALID``) one edge later, as in normal operation
+``ARREADY``               at that edge or before, and not yet answered, is answered with SLVERR unless
+                          the port registers the core's response at that edge (Resets), and the logic
+                          behind the port is reset at ``r+2``, after that edge
+``ARREADY``, ``AWREADY``, ``ARREADY``, or ``AWREADY`` and ``WREADY`` when a write waits alone, high after
+``WREADY``                the first ``s_axi_aclk`` edge that samples ``F`` clear; the waiting access is
+                          accepted at the next edge
 ``BVALID``, ``RVALID``    for accesses accepted and not yet answered when the reset was seen, with
-                          SLVERR; a response already valid keeps its value until taken
+                          SLVERR, or with the core's response that the port registers at that edge;
+                          a response already valid keeps its value until taken
 ``tx_out_*``              unaffected
 ========================= ===========================================================================
 

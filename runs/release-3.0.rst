@@ -297,6 +297,146 @@ two runs, not derived. The cause is not traced (review row T3), and the
 allowance is not widened on this run's figure. At FF the largest shortfall
 is within 27.7 ps (spread 25.7 ps).
 
+Run R-3.0c
+----------
+
+Run R-3.0c repeats R-3.0b on another machine: one ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of ``b1c73cc`` with an empty
+build folder, from 02:33 to 04:16 on 2026-12-24. It rebuilt the four
+digests in the table above and gave SIGNOFF PASS for ``xtc_tile``,
+``xtc_tile_1200``, ``adair_xtc`` and ``adair_xtc_1200`` with their power
+goals and the record check. Every figure that both runs report is equal:
+the four configurations' power, slack and drop, the clock arrivals, the
+pass-through's hold at FF and the read-back's figures. The own checks gave
+R-3.0b's results, every one passing (the three further DRC draws with 167
+windows each) but the read-back of the top's SS views, which failed again
+with R-3.0b's figures, so ``make signoff`` ended with an error::
+
+    FAIL adair_xtc shift SS scan_out: 33 of 73 ports differ, such as scan_out[53] setup -46.9 ps in the view, ...
+    FAIL adair_xtc shift SS sym_out_valid: 8 of 8 ports differ, such as sym_out_valid[2] setup -46.8 ps in the view, ...
+
+The miss stands in ``signoff/pending`` under the key ``readback`` until a
+release run passes it. R-3.0c's reports give the figures of the
+integration notes that R-3.0b's record does not hold:
+
+==========================================  ==========================================================
+figure                                      R-3.0c
+==========================================  ==========================================================
+port registers, top ``func``                1,456 on ``clk``, 97 on ``s_axi_aclk``; tile 248
+port registers, ``shift``                   3,601 and 98 in the top, 2,533 in the tile
+largest port register offset, top ``clk``   13.8 / 10.2 / 9.0 ps in ``func`` at SS / TT / FF,
+                                            14.5 / 11.1 / 9.8 ps in ``shift``
+the same, ``s_axi_aclk``                    1.9 / 1.8 / 1.7 ps in both modes
+the same, tile ``clk``                      4.2 / 3.5 / 3.6 ps in ``func``, 7.6 / 5.4 / 4.0 ps
+                                            in ``shift``
+clock skew, top / tile                      23.5 / 13.8 ps
+clock spread in the top's SS SDC heads      302.2 to 346.9 ps at
+                                            ``gen_column[7].u_feeder.pilot_q[0]`` (``clk``),
+                                            318.4 to 360.3 ps (``s_axi_aclk``)
+pass-through setup at SS, 941 ps            +164.4 / +387.3 / +213.2 ps (west / middle / east)
+pass-through setup at SS, 833 ps            +109.4 / +279.3 / +158.2 ps
+flow's reading of ``s_axi_aclk``            3.3 ps after ``clk`` at SS, 4.2 ps before at FF
+                                            (``build/adair_xtc/logs/eco.log``)
+pass-through buffers by segment             1,026 / 1,539 / 513, none of them hold buffers
+                                            (``build/adair_xtc/logs/finish.log``)
+flop of ``REFUSED``                         205th of chain 64 (``scan_chains.txt``)
+==========================================  ==========================================================
+
+On R-3.0c's build, ``checks/abstract_compare.py`` run by hand on the
+tile's LEF against 2.0's finds 2.0's width, pins, pin order and blocked
+layers, and fails on the height and on 54 pins (the 52 ``out_*`` pins and
+the two supply straps), since the tile is 4.32 um lower. The tile's LEF is
+compared with 2.0's by no make target; the top's LEF, which the chip sees,
+is (``make abstract_compare``, PASS).
+
+Simulation S-3.0a
+-----------------
+
+Simulation S-3.0a drove release 3.0's RTL (``b1c73cc``, the same as at
+the record above) with directed stimuli of its own at the ports, to
+settle what the documents misstated or left open: the tile over 84 edges
+and the top over about 1,800, in the simulator at four threads, and the
+model on the same cases. The stimuli were scratch files and are not
+committed. What they showed, and what the documents now say:
+
+=====================================  =====================================================
+case                                   seen
+=====================================  =====================================================
+tile read sampled at ``r'-1``          ``coef_out_valid`` stays low, ``coef_out_data``
+                                       changes from 0xe45 to 0x36c after ``r'+1``
+tile read, no reset                    returned with ``coef_out_valid`` after ``s+2``
+read after reset, no snapshot          returns 0
+top, 50 idle cycles after reset        ``sym_out_data`` non-zero in 400 of 400
+                                       subcarrier-cycles with valid low
+top, traffic with common gaps          non-zero in 704 of 704 gap subcarrier-cycles;
+                                       ``sym_out_pilot`` 0x0080 with valid low after a
+                                       mismatch
+window write, ``WSTRB`` 0x7 or 0x3     SLVERR at AXI edge ``h+1``, idle or with ``BUSY``
+                                       set, no SRAM access, table entry unchanged
+window access that does not wait       SRAM access at ``clk`` edge ``e`` = 1
+write waiting alone through a core     ``AWREADY`` and ``WREADY`` high after the first edge
+reset                                  that samples ``F`` clear, write taken at the next
+read held by ``RREADY``                a waiting read's ``ARREADY`` rises after the
+                                       response handshake's edge
+load                                   64 of 64 coefficients sampled at ``W+3+9t+j``,
+                                       ``BUSY`` falls at ``W+73``
+pilot table read                       at E4 for 27 of 27 pilots
+``rst_n`` low at an AXI edge, ``F``    the read of ``ID`` accepted two ``clk`` edges
+clear                                  before is answered OKAY with its data
+``rst_n`` low between AXI edges        SLVERR at the first AXI edge that samples ``F`` set
+mismatch at E2                         ``ALIGNED`` falls at E3, ``MISALIGN`` set at E4; a
+                                       start-of-frame sampled at E1 is dropped, one at E2
+                                       kept
+``DUAL_PILOT_COUNT`` write at ``W``    count 0 after ``W+1``, 1 after ``W+2``, a dual
+with a dual pilot in every cycle       pilot in every cycle
+pilot table read, pilots every cycle   waits more than 60 cycles until the pilots stop;
+                                       with the 16-cycle spacing, ``e`` is at most 1
+=====================================  =====================================================
+
+One case departs from the model. Where all eight subcarriers carry the
+start-of-frame sampled at E2 of a mismatch, the RTL keeps that word in
+each FIFO's SRAM rather than passing the last one from its input
+register, so the start-of-frame leaves ten edges after it is sampled
+where the model gives nine, and every FIFO holds one word, with one cycle
+of latency more, until the next restart. The latency stays within the 14
+cycles allowed. It is listed as open in the README; the RTL is unchanged,
+and whether a bench run drives the case was not checked. The locked
+testbench's comment on a read cut off by a reset still says that the
+interface leaves the read-back data open.
+
+Documents corrected after R-3.0b
+--------------------------------
+
+The interface, the model's README and the integration notes were read
+against the RTL of ``b1c73cc`` and against R-3.0b's reports, and
+simulation S-3.0a settled the cases that reading left open. The RTL,
+constraints, flow, tests and layouts did not change. The documents had
+said the following, which was false of release 3.0:
+
+* A tile read cut off by a reset left ``coef_out_data`` alone. A read
+  sampled one edge before the reset's first edge still sets it.
+* The data of a word with its valid bit low was zero. The RTL's data and
+  flags are free there, and only the model gives zero.
+* Every window access waited for its SRAM. A window write refused for its
+  strobes is answered at ``h+1``, also while ``BUSY`` is set.
+* A write that waited alone through a core reset was taken one edge later
+  than a read. It is taken at the same edge.
+* The integration notes gave the figures of development runs on earlier
+  layouts (top DEF ``a4ac19e6``, tile DEF ``62acb001``, and ``9a549bd4``
+  for the clocks), among them +11.2 ps of pass-through hold at FF where the
+  delivered layout has +9.8 ps, 7.201 mW a tile where it draws 6.872 mW,
+  and a tile LEF equal to 2.0's where it is 4.32 um lower. They now give
+  R-3.0b's figures, and R-3.0c's where R-3.0b's record holds none.
+
+``signoff/pending`` was empty while R-3.0b failed the read-back; it now
+lists the miss. The interface also gives the details that decide what is
+seen at the ports: the edge of a read's return, the snapshot register's
+reset, the edge from which the port is idle, the load's sampling edge, the
+pilot table's read edge, a window access's SRAM edge, the SLVERR edge of a
+cut-off access, the restart edge of a mismatch and the latency after one
+kind of restart, the status flags at a restart, the pilot spacing that
+bounds a table access's wait, and the clearing of ``DUAL_PILOT_COUNT``.
+
 Run R-3.0
 ---------
 

@@ -43,8 +43,11 @@ power goals, and every own check passed except the read-back of the top's
 SS views: at `scan_out` and `sym_out_valid` a view falls 46.9 ps short of
 the top's own timing, 0.2 ps beyond its allowance of 46.7 ps (the clock
 spread of 44.7 ps that the view's SDC states, plus 2 ps). The cause is not
-yet traced (`runs/release-3.0.rst`, review row T3). Until a release run
-passes in full, release 2.1 above is the signed-off one.
+yet traced (`runs/release-3.0.rst`, review row T3), and the miss stands
+in `signoff/pending`. Run R-3.0c, the same command on the same commit on
+another machine, rebuilt the same layouts and gave the same results.
+Until a release run passes in full, release 2.1 above is the signed-off
+one.
 
 The first release run, R-3.0 (clean checkout of `e4e8e53`), failed the
 tops' record check (the goal figure `own_power_mw` had no row), the top's
@@ -153,8 +156,15 @@ Open, with their reasons:
   spread is smaller, get a few ps more than their own. In R-3.0b the top's
   SS view fell 2.2 ps beyond its spread at `scan_out` and `sym_out_valid`
   (1.6 ps in 2.0 and R-3.0), so the read-back failed; what bounds the
-  excess is not yet traced.
+  excess is not yet traced. The miss stands in `signoff/pending`.
 - DRC draws cover a sampled fifth of the top's 833 windows each.
+- Where all eight subcarriers carry the start-of-frame sampled at the edge
+  at which a mismatch enters the deskew output register, each FIFO keeps
+  that word in its SRAM, and every word then leaves one cycle later (11
+  cycles, within the 14 allowed) until the next restart, while the model
+  gives 10. A directed simulation of the RTL and the model shows it;
+  whether a bench run drives the case was not checked
+  (`runs/release-3.0.rst`).
 - From release 1.1: the exact cycle at which a `HOLD` change takes effect,
   a coefficient load or snapshot on a held tile and a core reset with the
   masks set are not tested (`runs/eco1-bench.rst`); a sparser bump pattern
