@@ -400,7 +400,11 @@ register, so the start-of-frame leaves ten edges after it is sampled
 where the model gives nine, and every FIFO holds one word, with one cycle
 of latency more, until the next restart. The latency stays within the 14
 cycles allowed. It is listed as open in the README; the RTL is unchanged,
-and whether a bench run drives the case was not checked. The locked
+and whether a bench run drives the case was not checked. The model also
+reads the pilot table one edge later than the RTL (at E5), so a table
+write that the model applies between those edges reaches the pilot in the
+model and not in the RTL; the model's register effects take no AXI
+cycles, and no bench run was checked for such a write. The locked
 testbench's comment on a read cut off by a reset still says that the
 interface leaves the read-back data open.
 
