@@ -290,7 +290,8 @@ E9     tile output register, at ``sym_out_*``
 The latency of the last subcarrier to arrive is therefore 10 cycles: a symbol
 that is at the inputs in the cycle before ``E0`` is at the outputs in the
 cycle after ``E9``. Earlier subcarriers wait in their FIFOs for the last one.
-After one kind of restart the latency is 11 cycles until the next (Deskew).
+After one kind of restart the latency is 11 cycles until the next cycle
+without valid words (Deskew).
 
 Deskew
 ------
@@ -345,8 +346,9 @@ A restart for a mismatch takes place at E2, the edge at which the differing
 words enter the deskew output register, so a start-of-frame sampled at E2 is
 kept and one sampled earlier is dropped. ``ALIGNED`` falls at E3. Where all
 eight subcarriers carry the start-of-frame sampled at E2, each FIFO keeps
-that word in its SRAM, and until the next restart every word leaves one
-cycle later than the pipeline gives (11 cycles for the last subcarrier).
+that word in its SRAM, and every word leaves one cycle later than the
+pipeline gives (11 cycles for the last subcarrier) until the next cycle in
+which no subcarrier has a valid word, or the next restart.
 
 Alignment is also restarted, and the FIFOs emptied, by reset.
 

@@ -70,13 +70,17 @@ Pipeline and latency
 --------------------
 
 The requirements allow 14 cycles from the last subcarrier's symbol at the
-input pins to its corrected symbol at the output pins. The pipeline uses 10:
+input pins to its corrected symbol at the output pins. The pipeline uses 10,
+and 11 for a time after one kind of restart of the deskew (the interface
+document, section Deskew):
 
 =========================== ====== ======================================================
 stage                       cycles notes
 =========================== ====== ======================================================
 input register              1      south strip, under each tile's column
-deskew SRAM write and read  1      the last subcarrier bypasses its SRAM
+deskew SRAM write and read  1      the last subcarrier bypasses its SRAM; 2 cycles for a
+                                   time after one kind of restart, when each FIFO keeps
+                                   a start-of-frame word in its SRAM (interface, Deskew)
 deskew output register      1      flags of the eight streams compared here
 feeder register             1      drives the own tile and both neighbors
 tile input register         1      tile's south edge

@@ -154,6 +154,8 @@ both   R-3.0c (repeat of     make signoff,       +121.1 /    0           +8.6 / 
                              read-back)          +74.6
 -      S-3.0a (RTL at the    directed            not read    not read    not read    - / -           not read
        ports)                simulation
+-      S-3.0b (latency       directed            not read    not read    not read    - / -           not read
+       after a restart)      simulation
 =====  ====================  ==================  =========  ==========  ==========  ==============  =====================
 
 The C runs' figure is the least of the three pass-through segments' slacks
@@ -174,7 +176,7 @@ they started on 2026-12-22 at 23:20 and ended at 00:31 (W-E1062) and 00:17
 release 2.1, in scratch folders, on R-2.1's build folder and on release
 1.1's commit (``checks-2.1.rst``).
 
-R-3.0, R-3.0b, R-3.0c, S-3.0a and F-3.0b are recorded in
+R-3.0, R-3.0b, R-3.0c, S-3.0a, S-3.0b and F-3.0b are recorded in
 ``release-3.0.rst``, D-O1 in ``layout-3.0.rst``. F-3.0b ran the checks that give the record's figures on
 the lower tile's layouts with ``--record``; its tops were given the tile
 runs' power as the macro power of ``xtc_tile``, since a partial tile run

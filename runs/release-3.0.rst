@@ -399,7 +399,8 @@ each FIFO's SRAM rather than passing the last one from its input
 register, so the start-of-frame leaves ten edges after it is sampled
 where the model gives nine, and every FIFO holds one word, with one cycle
 of latency more, until the next restart. The latency stays within the 14
-cycles allowed. It is listed as open in the README; the RTL is unchanged,
+cycles allowed. (Simulation S-3.0b below shows that with valid gaps the
+extra cycle ends sooner.) It is listed as open in the README; the RTL is unchanged,
 and whether a bench run drives the case was not checked. The model also
 reads the pilot table one edge later than the RTL (at E5), so a table
 write that the model applies between those edges reaches the pilot in the
@@ -407,6 +408,42 @@ model and not in the RTL; the model's register effects take no AXI
 cycles, and no bench run was checked for such a write. The locked
 testbench's comment on a read cut off by a reset still says that the
 interface leaves the read-back data open.
+
+Simulation S-3.0b
+-----------------
+
+Simulation S-3.0b drove the RTL of ``8622251`` (release 3.0's RTL, as at
+S-3.0a) at the top's ports, in the simulator at eight threads, over about
+2,200 edges, with a directed stimulus of its own (a scratch file, not
+committed): ``CONTROL.BYPASS`` set, so that each output word is its own
+input word, whose sequence number it carries; the eight streams in phase,
+aligned and without valid gaps, a start-of-frame every 64 words and a pilot
+every 16; on subcarrier 3 alone the pilot flag of the word two cycles
+before a start-of-frame set; 30 cycles later valid gaps common to all eight
+streams in 20% of the cycles, with no further mismatch, overflow or reset.
+Latency below is counted as in the interface's Top-level pipeline (a word
+at the inputs in the cycle before E0 and at the outputs in the cycle after
+E9 has a latency of 10).
+
+* Before the mismatch the latency was 10. The mismatch entered the deskew
+  output register at edge 154 (E2), with the eight start-of-frame words
+  (word 128) sampled at that edge; words 126 and 127 were not output.
+* Word 128 and the 34 words after it, all without gaps, had a latency of 11.
+* The first gap was at edge 189, which sampled no word; word 163, sampled
+  at edge 190, and every later word had a latency of 10 until the end of
+  the run. The gap did not appear at the outputs (word 162 left
+  after edge 198, word 163 after edge 199).
+* 1,781 of 1,783 words were output, in order; the two missing ones are
+  words 126 and 127 above.
+
+The documents had said that the extra cycle lasts until the next restart.
+The interface's Deskew and Top-level pipeline sections, the
+specification's pipeline table, the model's README and the README's open
+items now say that it lasts until the next cycle in which no subcarrier has
+a valid word, or the next restart. The tile testbench's comment on a read
+cut off by a reset was brought to its locked text, which says that such a
+read still sets ``coef_out_data``. The RTL, constraints, flow, tests and
+layouts did not change.
 
 Documents corrected after R-3.0b
 --------------------------------

@@ -177,7 +177,7 @@ module xtc_tile_tb;
     for (longint n = current - 5; n < current; n++) if (n >= 0) word_alive[int'(n % RING)] = 0;
 
     // A read sampled one edge before the reset never returns. One sampled two edges before loses its
-    // valid, and the interface leaves open whether its data still reaches coef_out_data.
+    // valid but still sets coef_out_data, and either value is accepted here.
     for (int i = 0; i < RING; i++) begin
       if (!read_alive[i]) continue;
       if (read_edge[i] == current - 2) read_partial[i] = 1;

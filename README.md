@@ -161,7 +161,8 @@ Open, with their reasons:
 - Where all eight subcarriers carry the start-of-frame sampled at the edge
   at which a mismatch enters the deskew output register, each FIFO keeps
   that word in its SRAM, and every word then leaves one cycle later (11
-  cycles, within the 14 allowed) until the next restart, while the model
+  cycles, within the 14 allowed) until the next cycle in which no
+  subcarrier has a valid word, or the next restart, while the model
   gives 10. A directed simulation of the RTL and the model shows it;
   whether a bench run drives the case was not checked
   (`runs/release-3.0.rst`).
